@@ -1,0 +1,264 @@
+.. -----------------------------------------------------------------------------
+.. plan.rst  Bude-CHN design plan and specification
+.. -----------------------------------------------------------------------------
+
+===========================
+Bude-CHN design plan
+===========================
+
+Bude-CHN is the tree channelizer of one uplink beam. It is hardened as one flat
+block, ``bude_chn``, on IHP SG13G2 at 137.5 MHz. A node engine filters the
+split nodes of a five-level tree one after another, sharing eight
+multiply-accumulate lanes across nodes and levels. Samples between levels are
+kept in four level banks, and each node's filter history in two state banks.
+The ports, registers and the behaviour seen at them are given in the
+Bude-CHN interface specification. This document gives the structure, the
+schedule, the clocking and the floorplan, and derives the main sizes.
+
+1. Units
+========
+
+The block contains the units listed in the table below, one module per file.
+
+=================== ========================================================
+Module              Function
+=================== ========================================================
+``chn_axis_in``     Input skid buffer (8 samples), input ring writer, block count
+``chn_sched``       Node walk, job issue, read sequencer, scoreboard, credits,
+                    state-bank traffic, enable and disable sequencing
+``chn_window``      Two 23-sample window banks, read-ahead buffer, pre-adders,
+                    operand broadcast register
+``chn_lane``        Operand capture, 17 x 16 multiply, 36-bit accumulate
+``chn_rndsat``      Centre term, round half to even, saturation, write-back
+``chn_router``      Leaf buffer (32 entries), output stream register
+``chn_regs``        Register file and core side of the APB handshake
+``chn_apb``         APB slave in the ``pclk`` domain
+``chn_sram_256x32`` Level bank wrapper, read data register
+``chn_sram_256x64`` State bank wrapper, read data register
+``chn_clkgate``     Clock gate with test enable (sg13g2_slgcp_1)
+``chn_sync``        Two-flop synchronizer
+``chn_rstsync``     Reset synchronizer with test bypass
+``chn_clkmux``      Test clock mux for the APB domain
+=================== ========================================================
+
+The number of lanes is the parameter ``LANES``, even, from 6 to 10. Lanes work
+in pairs, and each pair processes one output of one node (one job). The even
+lane of a pair takes the six I operands and the odd lane the six Q operands.
+
+2. Memories
+===========
+
+2.1 Level banks
+---------------
+
+Four single-port 256 x 32 macros hold the sample streams between levels, one
+sample a word. Banks 0 and 1 form pair A and banks 2 and 3 form pair B. A
+stream is striped over the two banks of a pair. Sample i of the stream of
+position c lies in bank (i + c) mod 2 of its pair, at word base(c) + i/2. A
+read of one word in both banks gives two consecutive samples, which is the
+input of one job. The low and high outputs of one job go to different banks,
+so both are written in one cycle.
+
+A node at level L reads the pair of level L and writes the pair of level L+1.
+Levels alternate between pairs, so a node never reads and writes the same pair.
+The map is static and is given in the table below. A region of levels 2 to 4
+holds one sibling pair. Pre-order makes this safe, because a parent writes its
+children's region only after the previous sibling pair's subtree has finished.
+
+==================== ===== =============== ====================================
+Region               Pair  Words per bank  Streams
+==================== ===== =============== ====================================
+Input ring           A     0 to 175        Position 1, 352 samples
+Level 1              B     0 to 127        Positions 2 (0-63) and 3 (64-127)
+Level 2              A     176 to 239      Even position at 176, odd at 208
+Level 3              B     128 to 159      Even position at 128, odd at 144
+Level 4              A     240 to 255      Even position at 240, odd at 248
+==================== ===== =============== ====================================
+
+The input ring holds one block and 96 samples of the next. Block k starts at
+ring slot 256 k mod 352. A ring slot is written again only after the node or
+pass-through that reads it has read it.
+
+Each pair serves one operation per cycle, on both of its banks. The priority
+is fixed.
+
+1. A result write of one job (two samples, one in each bank).
+2. A read for the window (two samples of one stream).
+3. An input ring write (two consecutive input samples, pair A only).
+
+Result writes never wait, so the lanes never stall and no write queue is
+needed. A read that loses waits in the read sequencer. An input write that
+loses waits in the input skid buffer, whose fill lowers ``s_axis_tready``.
+
+2.2 State banks
+---------------
+
+Two single-port 256 x 64 macros hold the node histories, two samples a word.
+The 22 samples of node p form 11 words. Words 0 to 5 lie in state bank 0 at
+address 6(p-1) + j, and words 6 to 10 in state bank 1 at address 5(p-1) + j - 6.
+Word j holds history samples 2j (bits 31:0) and 2j+1 (bits 63:32), where
+sample 21 is the newest. A history-valid bit for each node is cleared at
+enable. A node whose bit is clear starts from a window of zeros instead of a
+read of the state banks, and sets its bit when its history is written back.
+Each write-back stores all 11 words, so state bank contents from before enable
+are never used.
+
+2.3 Read timing
+---------------
+
+Both macros have registered read data with an access time of 5.15 to 5.4 ns at
+the slow corner. Each wrapper captures the read data in a register clocked by
+``clk`` with no logic in front of it. A read requested in cycle t is sampled by
+the macro at the end of cycle t and is available from the wrapper's register
+in cycle t+2. Every macro is enabled only in cycles that access it. ``A_DLY``
+is tied high and the BIST inputs low.
+
+3. Node engine
+==============
+
+3.1 Node walk
+-------------
+
+For each block the scheduler walks the split nodes in pre-order. The next
+split node after p is found from the mask. It is 2p if that node splits,
+else 2p+1 if that node splits, else the high child of the nearest ancestor
+whose high child splits and has not been visited yet. The walk of a block
+ends after the last split node. With ``MASK`` bit 0 clear the block is a single
+pass-through step instead.
+
+3.2 Window and job issue
+------------------------
+
+The read sequencer reads the streams of the nodes in walk order, one word per
+read, into the read-ahead buffer of eight entries of two samples. It runs up
+to eight entries ahead of job issue, and continues into the next node and the
+next block. Each entry carries its node. The window has two banks of 23
+samples. The active bank holds the node now issuing. The other bank is loaded
+with the next node's history while the active bank runs.
+
+A job is issued when a lane pair is free, the read-ahead buffer holds the
+node's next two samples, and the leaf buffer has room for the job's leaf
+outputs. Issue shifts the two samples into the active bank. In the next cycle
+the pre-adders form the six I and six Q operand sums and the broadcast
+register takes them with the centre sample, the node, the output index and the
+level. In the cycle after that the chosen pair captures the broadcast. At most
+one job is issued a cycle, so pairs finish on different cycles.
+
+After a node's last job the banks change roles. The finished bank's last 22
+samples are written back to the state banks (11 words, six cycles), and the
+bank is then loaded with the history of the node after next (six cycles and
+two of read latency). A node followed by itself (a tree with only node 1
+split) keeps its active bank and its history is not written back or read.
+
+3.3 Lanes
+---------
+
+A lane has two stages. At capture the lane loads six 17-bit operands and the
+six 16-bit coefficients of the job's level into shift registers. In each of
+the next six cycles the multiplier takes the first entry of both and the
+registers shift, and the product of 33 bits is registered. The second stage
+adds the product into the 36-bit accumulator, which the first product of a job
+loads instead of adding. The accumulate loop with its clear mux is the
+single-cycle path of the lane. A pair accepts a new job every six cycles. The
+lane enables are decoded from the scheduler's issue register one cycle ahead
+of operand capture, and open the lane's clock gates. A lane without a job keeps
+its operand and coefficient registers gated, so its multiplier inputs do not
+move.
+
+3.4 Round and saturate
+----------------------
+
+When a pair finishes, the stage adds and subtracts the centre term, rounds
+half to even from 15 fraction bits and saturates to 16 bits, for I and Q, in
+two pipeline stages. A child that splits receives its sample through a result
+write to its level pair. A leaf child's sample goes to the leaf buffer with
+its tag. The last leaf sample of a block is marked for ``m_axis_tlast``.
+
+3.5 Hazards
+-----------
+
+Four hazards are handled by the scheduler.
+
+* Read after write on a child stream. Each job has a sequence number in issue
+  order, and results are written in that order. The scheduler keeps the
+  first sequence number of the last node walked at each level. A read of
+  word w of the stream of position c waits until the result of the parent's
+  output 2w+1 has been written.
+* Leaf buffer overflow. A job reserves its leaf entries at issue and is not
+  issued without them.
+* Ring overwrite. The input writer writes a ring slot only after its sample of
+  the previous lap has been read.
+* History order. A node's write-back always completes before any read of the
+  same node's history.
+
+4. Throughput
+=============
+
+The cycle budget of one block of 256 samples through the full tree is given in
+the table below, for eight lanes.
+
+=========================================================== =========
+Item                                                        Cycles
+=========================================================== =========
+Products, 5 levels x 128 node outputs x 12 / 8 lanes        960
+History traffic of level-4 nodes, 16 x 2 cycles              32
+Read after write at level-3 to level-4 hand-overs, 8 x 4     32
+Total                                                       about 1,024
+=========================================================== =========
+
+The budget at eight lanes has no margin. With ten lanes the products take 768
+cycles and the level-4 history traffic about 70, which leaves more than 10%.
+``LANES`` is set from the throughput run: eight if it meets 4.0 cycles per
+sample, ten otherwise.
+
+5. Clocks, resets and modes
+===========================
+
+5.1 Clocks
+----------
+
+``clk`` clocks everything except the APB slave. ``pclk`` clocks the APB slave
+through ``chn_clkmux``, which selects ``clk`` when ``test_mode`` is high.
+
+5.2 Crossing between the domains
+--------------------------------
+
+An APB access raises a request level in the ``pclk`` domain and holds its
+address, write data and direction in registers without reset, which change
+only when a request is raised. The core synchronizes the request with two
+flops, captures the held fields once in the cycle in which it sees the
+request, performs the access and raises an acknowledge level with the read
+data and the error bit in held registers. The APB slave synchronizes the
+acknowledge, completes the access and lowers the request, and the core then
+lowers the acknowledge. Every crossing other than the two handshake levels and
+the reset is held data qualified by a synchronized level.
+
+5.3 Resets
+----------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. ``rst_n`` also has a synchronizer into the
+``pclk`` domain, through which the APB slave sees a core reset. In test mode
+the synchronizers are bypassed.
+
+5.4 Modes
+---------
+
+The timing modes are listed in the table below.
+
+========= ============================ ============================================
+Mode      Clocks                       Case analysis
+========= ============================ ============================================
+``func``  ``clk`` 7.27 ns, ``pclk`` 20 ns ``test_mode`` = 0, ``scan_en`` = 0
+``shift`` ``clk`` 40 ns                ``test_mode`` = 1, ``scan_en`` = 1,
+                                       ``rst_n`` = 1, ``presetn`` = 1
+========= ============================ ============================================
+
+6. Power
+========
+
+Every register group with an enable is behind a clock gate, one for each lane,
+window bank, broadcast register, read-ahead entry, leaf buffer entry and
+register-file word. Synthesis infers gates for the remaining enabled
+registers. An idle block toggles only the clock trunk, the input unit and the
+synchronizers. The target is at least 90% of flops behind clock gates.

@@ -1,0 +1,129 @@
+# -----------------------------------------------------------------------------
+# Makefile  Build of the bude_chn block
+# -----------------------------------------------------------------------------
+
+TOP        := bude_chn
+BUILD      := build
+SYNTH_DIR  := $(BUILD)/synth
+FLOW_DIR   := $(BUILD)/flow
+
+# RTL list from the design description, else every source in rtl/
+RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES  := $(wildcard rtl/*.sv)
+endif
+
+# Kit and layout platform, as installed
+export PDK_ROOT  ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+SDC_FUNC   := constraints/$(TOP)_func.sdc
+SDC_SHIFT  := constraints/$(TOP)_shift.sdc
+SDC_COMMON := constraints/$(TOP)_common.sdc
+NETLIST    := $(SYNTH_DIR)/$(TOP).v
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan global-place place picture check-floorplan check-floorplan-bad clean-flow FORCE
+
+all: place check-floorplan
+
+# -----------------------------------------------------------------------------
+# Content keys
+# -----------------------------------------------------------------------------
+
+# A step reruns when the hash of its inputs changes, never for a date alone:
+# the key file is rewritten only when the hashes differ.
+define content_key
+$(1): FORCE $(2)
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Run a command into a log, and show the end of the log if it fails
+define logged
+$(1) > $(2) 2>&1 || { tail -25 $(2); exit 1; }
+endef
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+SYNTH_INPUTS := $(RTL_FILES) $(SDC_FUNC) $(SDC_COMMON) tools/bude_chn_synth.tcl
+
+$(eval $(call content_key,$(SYNTH_DIR)/synth.key,$(SYNTH_INPUTS)))
+
+$(NETLIST): $(SYNTH_DIR)/synth.key
+	$(call logged,$(SYNTHESIS) $(SYNTH_DIR) $(SDC_FUNC) $(RTL_FILES),$(SYNTH_DIR)/$(TOP).log)
+
+synth: $(NETLIST)
+
+# -----------------------------------------------------------------------------
+# Layout stages
+# -----------------------------------------------------------------------------
+
+export FLOW_BUILD   := $(FLOW_DIR)
+export FLOW_NETLIST := $(NETLIST)
+export FLOW_SDC     := $(SDC_FUNC)
+
+FLOW_SETTINGS := flow/config.tcl flow/checks.tcl
+
+# $(call stage,name,inputs): flow/name.tcl writes name.odb and name.def
+define stage
+$(eval $(call content_key,$(FLOW_DIR)/$(1).key,flow/$(1).tcl $(FLOW_SETTINGS) $(2)))
+$(FLOW_DIR)/$(1).def: $(FLOW_DIR)/$(1).key
+	$$(call logged,$(LAYOUT) flow/$(1).tcl,$(FLOW_DIR)/$(1).log)
+endef
+
+$(eval $(call stage,1_floorplan,$(NETLIST) $(SDC_FUNC) $(SDC_COMMON)))
+$(eval $(call stage,2_macros,$(FLOW_DIR)/1_floorplan.def))
+$(eval $(call stage,3_pins,$(FLOW_DIR)/2_macros.def))
+$(eval $(call stage,4_scan,$(FLOW_DIR)/3_pins.def))
+$(eval $(call stage,5_grid,$(FLOW_DIR)/4_scan.def))
+$(eval $(call stage,6_global_place,$(FLOW_DIR)/5_grid.def flow/scan_stitch.tcl $(SDC_FUNC) $(SDC_COMMON)))
+$(eval $(call stage,7_detail_place,$(FLOW_DIR)/6_global_place.def $(SDC_FUNC) $(SDC_COMMON)))
+
+floorplan: $(FLOW_DIR)/5_grid.def
+
+global-place: $(FLOW_DIR)/6_global_place.def
+
+place: $(FLOW_DIR)/7_detail_place.def picture
+
+# -----------------------------------------------------------------------------
+# Picture
+# -----------------------------------------------------------------------------
+
+PLACE_PICTURE := $(FLOW_DIR)/reports/place.png
+
+$(eval $(call content_key,$(FLOW_DIR)/picture.key,flow/picture.tcl $(FLOW_DIR)/7_detail_place.def))
+
+$(PLACE_PICTURE): $(FLOW_DIR)/picture.key
+	@mkdir -p $(@D)
+	$(call logged,FLOW_PICTURE_DEF=$(FLOW_DIR)/7_detail_place.def FLOW_PICTURE=$(abspath $@) $(PICTURE) flow/picture.tcl,$(FLOW_DIR)/picture.log)
+
+picture: $(PLACE_PICTURE)
+
+# -----------------------------------------------------------------------------
+# Floorplan and scan targets
+# -----------------------------------------------------------------------------
+
+CHECK_FLOORPLAN := $(FLOW_DIR)/4_scan.def
+CHECK_PLACED    := $(FLOW_DIR)/7_detail_place.def
+
+check-floorplan: $(CHECK_FLOORPLAN) $(CHECK_PLACED)
+	CHECK_FLOORPLAN_DEF=$(CHECK_FLOORPLAN) CHECK_PLACED_DEF=$(CHECK_PLACED) \
+	  $(CHECKER) scripts/check_floorplan.tcl
+
+# The check must fail on a placed design with one input pin moved north
+check-floorplan-bad: $(CHECK_FLOORPLAN) $(CHECK_PLACED)
+	CHECK_PLACED_DEF=$(CHECK_PLACED) CHECK_BAD_DEF=$(FLOW_DIR)/bad_pin.def \
+	  $(CHECKER) scripts/check_floorplan_bad.tcl
+	if CHECK_FLOORPLAN_DEF=$(CHECK_FLOORPLAN) CHECK_PLACED_DEF=$(FLOW_DIR)/bad_pin.def \
+	  $(CHECKER) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_bad.log 2>&1; then \
+	  echo "check-floorplan passed a moved pin"; exit 1; \
+	fi
+	grep "FAIL pins s_axis_.*misplaced: s_axis_tvalid" $(FLOW_DIR)/check_bad.log
+
+clean-flow:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,59 @@
+# -----------------------------------------------------------------------------
+# 3_pins.tcl  Port placement by interface
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+source $build_dir/outline.tcl
+
+load_stage 2_macros
+
+proc port_names {patterns} {
+  lsort -dictionary [lmap port [get_ports $patterns] { get_full_name $port }]
+}
+
+# -----------------------------------------------------------------------------
+# Output stream, inner edges of the notch
+# -----------------------------------------------------------------------------
+
+# The subband switch sits in the notch, so the output stream leaves from both
+# inner edges, starting next to their common corner.
+set stream_out [port_names m_axis_*]
+set half [expr {([llength $stream_out] + 1) / 2}]
+
+set y [expr {$track_pitch_y * ceil(($notch_y + $notch_pin_gap) / $track_pitch_y)}]
+foreach name [lrange $stream_out 0 $half-1] {
+  place_pin -pin_name $name -layer $pin_layer_h \
+    -location [list [expr {$notch_x - $pin_length / 2.0}] $y] -pin_size [list $pin_length $pin_width]
+  set y [expr {$y + 2 * $track_pitch_y}]
+}
+
+set x [expr {$track_pitch_x * ceil(($notch_x + $notch_pin_gap) / $track_pitch_x)}]
+foreach name [lrange $stream_out $half end] {
+  place_pin -pin_name $name -layer $pin_layer_v \
+    -location [list $x [expr {$notch_y - $pin_length / 2.0}]] -pin_size [list $pin_width $pin_length]
+  set x [expr {$x + 2 * $track_pitch_x}]
+}
+
+# -----------------------------------------------------------------------------
+# Input stream, west edge
+# -----------------------------------------------------------------------------
+
+# South-west half of the edge, beside the input unit
+set_io_pin_constraint -region left:$margin_y-$notch_y -pin_names [port_names s_axis_*]
+set_io_pin_constraint -group -order -pin_names [port_names s_axis_tdata*]
+
+# -----------------------------------------------------------------------------
+# Register interface, clocks, resets and test, south edge
+# -----------------------------------------------------------------------------
+
+# South edge of the south-west quarter: the level banks sit on the rest
+set south [port_names {apb_* clk pclk rst_n presetn test_mode scan_en scan_in* scan_out*}]
+set_io_pin_constraint -region bottom:$margin_x-$notch_x -pin_names $south
+foreach bus {apb_paddr* apb_pwdata* apb_prdata* scan_in* scan_out*} {
+  set_io_pin_constraint -group -order -pin_names [port_names $bus]
+}
+
+place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -min_distance 2 -min_distance_in_tracks
+
+save_stage 3_pins

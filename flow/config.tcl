@@ -1,0 +1,130 @@
+# -----------------------------------------------------------------------------
+# config.tcl  Layout settings by stage, and design loading
+# -----------------------------------------------------------------------------
+
+# -----------------------------------------------------------------------------
+# Inputs
+# -----------------------------------------------------------------------------
+
+set kit       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set build_dir $::env(FLOW_BUILD)
+set netlist   $::env(FLOW_NETLIST)
+set sdc_file  $::env(FLOW_SDC)
+
+# Views as sign-off reads them: the platform's technology LEF (its TopMetal1
+# pitch and via rules differ from the kit's), the kit's 256x32 bank
+set platform   $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef   $platform/lef/sg13g2_tech.lef
+set cell_lef   $platform/lef/sg13g2_stdcell.lef
+set macro_lefs [list \
+  $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+  $platform/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef]
+
+# Slow corner only: placement is judged where setup binds
+set slow_libs [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib]
+
+set thread_count 8
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+set site_name        CoreSite
+set utilization      0.54
+set utilization_tol  0.01
+set aspect_ratio     1.5
+set margin_x         10.08
+set margin_y         7.56
+
+# Scan twins counted in the outline, and swapped in before the grid
+array set scan_twin {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+
+# Tracks on the cells' grid, not the platform's
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Wires of this block stay this far from the notch, so the notch pins abut it
+set notch_clearance 0.5
+
+set signal_layers  {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+set obstruct_layers {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2}
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+set state_master   RM_IHPSG13_1P_256x64_c2_bm_bist
+set level_master   RM_IHPSG13_1P_256x32_c2_bm_bist
+set macro_halo     10.0
+set state_channel  60.0
+set level_channel  120.0
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+set pin_layer_h   Metal3
+set pin_layer_v   Metal2
+set pin_length    1.0
+set pin_width     0.3
+set notch_pin_gap 10.0
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+
+set rail_width        0.44
+set macro_m5_width    2.0
+set macro_m5_pitch    20.0
+set strap_tm1_width   5.0
+set strap_tm1_pitch   75.0
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+set scan_chains     4
+set scan_stripe     60.0
+set lockup_master   sg13g2_dllrq_1
+set scan_buffer     sg13g2_buf_2
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+set place_density   0.62
+
+# Unit regions hold a unit's registers at this density; no other cell enters
+set region_density  0.5
+
+# -----------------------------------------------------------------------------
+# Loading
+# -----------------------------------------------------------------------------
+
+proc read_libraries {} {
+  foreach lef [concat [list $::tech_lef $::cell_lef] $::macro_lefs] { read_lef $lef }
+  foreach lib $::slow_libs { read_liberty $lib }
+}
+
+proc um {value} { expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])} }
+proc dbu {value} { expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]} }
+
+proc load_stage {name} {
+  read_libraries
+  read_db $::build_dir/$name.odb
+}
+
+proc save_stage {name} {
+  write_db  $::build_dir/$name.odb
+  write_def $::build_dir/$name.def
+}
+
+set_thread_count $thread_count

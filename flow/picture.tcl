@@ -1,0 +1,14 @@
+# -----------------------------------------------------------------------------
+# picture.tcl  Layout picture of a placed stage
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] config.tcl]
+
+foreach lef [concat [list $tech_lef $cell_lef] $macro_lefs] { read_lef $lef }
+read_def $::env(FLOW_PICTURE_DEF)
+
+# The offscreen window has no size, so the area is given
+set die [[ord::get_db_block] getDieArea]
+gui::set_display_controls "Nets/Power"  visible false
+gui::set_display_controls "Nets/Ground" visible false
+save_image -area [list 0 0 [dbu [$die xMax]] [dbu [$die yMax]]] -width 1600 $::env(FLOW_PICTURE)

@@ -1,0 +1,357 @@
+# -----------------------------------------------------------------------------
+# check_floorplan.tcl  Floorplan and scan targets of the placed block
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. flow config.tcl]
+
+set failures 0
+proc verdict {name ok detail} {
+  global failures
+  if {$ok} {
+    puts "PASS $name: $detail"
+  } else {
+    puts "FAIL $name: $detail"
+    incr failures
+  }
+}
+
+proc load_def {file} {
+  if {![file exists $file]} { puts "FAIL input: $file is missing"; exit 1 }
+  if {[[ord::get_db] getChip] eq "NULL"} {
+    foreach lef [concat [list $::tech_lef $::cell_lef] $::macro_lefs] { read_lef $lef }
+  } else {
+    odb::dbChip_destroy [[ord::get_db] getChip]
+  }
+  read_def $file
+  return [ord::get_db_block]
+}
+
+proc box_of {box} { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }
+
+proc overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+}
+
+# Notch: the placement blockage that holds the die's north-east corner
+proc find_notch {block} {
+  set die [$block getDieArea]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} { return [box_of $box] }
+  }
+  return {}
+}
+
+# -----------------------------------------------------------------------------
+# Flow settings
+# -----------------------------------------------------------------------------
+
+verdict settings/utilization [expr {$utilization == 0.54}] "target $utilization"
+verdict settings/aspect      [expr {$aspect_ratio == 1.5}] "bounding box $aspect_ratio : 1"
+verdict settings/layers      [expr {[lindex $signal_layers end] eq "TopMetal1" && "TopMetal2" ni $signal_layers}] \
+  "signal layers $signal_layers"
+verdict settings/chains      [expr {$scan_chains == 4}] "$scan_chains chains"
+
+# -----------------------------------------------------------------------------
+# Outline and utilization at the floorplan
+# -----------------------------------------------------------------------------
+
+set block [load_def $::env(CHECK_FLOORPLAN_DEF)]
+set die   [$block getDieArea]
+set notch [find_notch $block]
+if {![llength $notch]} { puts "FAIL notch: no placement blockage at the north-east corner"; exit 1 }
+lassign $notch notch_x0 notch_y0
+set width  [dbu [$die dx]]
+set height [dbu [$die dy]]
+set l_area [expr {$width * $height - [dbu [expr {[$die xMax] - $notch_x0}]] * [dbu [expr {[$die yMax] - $notch_y0}]]}]
+
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {$area + [dbu [$master getWidth]] * [dbu [$master getHeight]]}]
+}
+set used [expr {$area / $l_area}]
+verdict outline/utilization [expr {abs($used - $utilization) <= $utilization_tol}] \
+  [format "%.2f%% of the L (%.0f um2 of %.0f um2)" [expr {100 * $used}] $area $l_area]
+verdict outline/aspect [expr {abs($width / $height - $aspect_ratio) < 0.01}] [format "%.2f x %.2f um" $width $height]
+verdict outline/notch [expr {abs([dbu $notch_x0] - $width / 2) < 0.5 && abs([dbu $notch_y0] - $height / 2) < 3.78}] \
+  [format "notch from (%.2f, %.2f)" [dbu $notch_x0] [dbu $notch_y0]]
+
+# -----------------------------------------------------------------------------
+# Placed design
+# -----------------------------------------------------------------------------
+
+set block [load_def $::env(CHECK_PLACED_DEF)]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+set notch [find_notch $block]
+if {![llength $notch]} { puts "FAIL notch: no placement blockage at the north-east corner"; exit 1 }
+lassign $notch notch_x0 notch_y0
+set die_x1 [$die xMax]
+set die_y1 [$die yMax]
+
+# -----------------------------------------------------------------------------
+# Keep-outs in the notch
+# -----------------------------------------------------------------------------
+
+set inside {}
+foreach inst [$block getInsts] {
+  if {[overlap [box_of [$inst getBBox]] $notch]} { lappend inside [$inst getName] }
+}
+verdict notch/cells [expr {![llength $inside]}] "[llength $inside] cells in the notch [lrange $inside 0 4]"
+
+set rows 0
+foreach row [$block getRows] {
+  if {[overlap [box_of [$row getBBox]] $notch]} { incr rows }
+}
+verdict notch/rows [expr {!$rows}] "$rows rows in the notch"
+
+# Wires may come up to the clearance that lets the notch pins abut it
+set clear [um $notch_clearance]
+set keep_out [list [expr {$notch_x0 + $clear}] [expr {$notch_y0 + $clear}] $die_x1 $die_y1]
+set wires 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[overlap [box_of $sbox] $keep_out]} { incr wires }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [odb::getWireShapes $wire] {
+      if {[overlap [box_of [$shape getBox]] $keep_out]} { incr wires }
+    }
+  }
+}
+verdict notch/wires [expr {!$wires}] "$wires wire shapes in the notch"
+
+set blocked {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[box_of $box] eq $keep_out} { lappend blocked [[$box getTechLayer] getName] }
+}
+set open_layers [lmap layer $obstruct_layers { if {$layer in $blocked} continue; set layer }]
+verdict notch/obstructions [expr {![llength $open_layers]}] "layers without obstruction: $open_layers"
+
+# -----------------------------------------------------------------------------
+# Pin sides
+# -----------------------------------------------------------------------------
+
+set corner_reach [um 150]
+proc pin_side {bterm} {
+  global die notch_x0 notch_y0 corner_reach
+  set box [$bterm getBBox]
+  if {[$box xMin] == [$die xMin]} { return west }
+  if {[$box yMin] == [$die yMin]} { return south }
+  if {[$box xMax] == [$die xMax]} { return east }
+  if {[$box yMax] == [$die yMax]} { return north }
+  set near_corner [expr {abs([$box xMax] - $notch_x0) + abs([$box yMax] - $notch_y0) <= $corner_reach + $corner_reach}]
+  if {[$box xMax] == $notch_x0 && [$box yMin] >= $notch_y0 && $near_corner} { return notch }
+  if {[$box yMax] == $notch_y0 && [$box xMin] >= $notch_x0 && $near_corner} { return notch }
+  return inside
+}
+
+set sides {
+  s_axis_*   west
+  m_axis_*   notch
+  apb_*      south
+  clk        south
+  pclk       south
+  rst_n      south
+  presetn    south
+  test_mode  south
+  scan_en    south
+  scan_in*   south
+  scan_out*  south
+}
+set pin_layers {Metal2 Metal3 Metal4 Metal5}
+foreach {pattern side} $sides {
+  set wrong {}
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]]} continue
+    incr count
+    set layers [lsort -unique [lmap pin [$bterm getBPins] { lmap box [$pin getBoxes] { [$box getTechLayer] getName } }]]
+    if {![llength [$bterm getBPins]] || [pin_side $bterm] ne $side || [llength [lmap layer [join $layers] { if {$layer in $pin_layers} continue; set layer }]]} {
+      lappend wrong [$bterm getName]
+    }
+  }
+  verdict "pins $pattern" [expr {$count && ![llength $wrong]}] "$count on the $side edge expected, misplaced: $wrong"
+}
+
+# -----------------------------------------------------------------------------
+# Macros by quarter
+# -----------------------------------------------------------------------------
+
+proc banks {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} continue
+    regexp {bank_?(\d+)} [$inst getName] -> number
+    lappend found [list $number $inst]
+  }
+  lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }
+}
+
+set state [banks $state_master]
+set level [banks $level_master]
+verdict macros/count [expr {[llength $state] == 2 && [llength $level] == 4}] "[llength $state] state banks, [llength $level] level banks"
+
+set ok 1
+set detail {}
+foreach inst $state {
+  lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+  if {[$inst getOrient] ne "R0" || $x1 > $notch_x0 || $y0 < $notch_y0} { set ok 0 }
+  lappend detail "[$inst getName] [$inst getOrient]"
+}
+lassign [box_of [[lindex $state 0] getBBox]] - bank0_y0 - bank0_y1
+lassign [box_of [[lindex $state 1] getBBox]] - bank1_y0 - bank1_y1
+set channel [dbu [expr {$bank0_y0 - $bank1_y1}]]
+if {$bank0_y1 != [$core yMax] || abs($channel - $state_channel) > 0.01} { set ok 0 }
+verdict macros/state $ok "north-west quarter, pins south, against the north edge, channel [format %.2f $channel] um: $detail"
+
+set ok 1
+set detail {}
+foreach inst $level {
+  lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+  if {$x0 < $notch_x0 || $y1 > $notch_y0} { set ok 0 }
+  lappend detail "[$inst getName] [$inst getOrient]"
+}
+set upper [lrange $level 0 1]
+set lower [lrange $level 2 3]
+foreach inst $upper { if {[$inst getOrient] ne "R0"} { set ok 0 } }
+foreach inst $lower { if {[$inst getOrient] ne "MX"} { set ok 0 } }
+set channel [dbu [expr {[[[lindex $upper 0] getBBox] yMin] - [[[lindex $lower 0] getBBox] yMax]}]]
+if {abs($channel - $level_channel) > 0.01} { set ok 0 }
+verdict macros/level $ok "south-east quarter, pins into one channel of [format %.2f $channel] um: $detail"
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+set scan_masters [lsort -unique [lmap {plain twin} [array get scan_twin] { set twin }]]
+set plain_flops 0
+set scan_flops  0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[info exists scan_twin($master_name)]} { incr plain_flops }
+  if {$master_name in $scan_masters} { incr scan_flops }
+}
+verdict scan/swap [expr {!$plain_flops && $scan_flops}] "$scan_flops scan flops, $plain_flops plain flops left"
+
+# Follow each chain from its input port through SCD and Q, lockup latches
+# included, to its output port. Buffers and inverter pairs that repair put
+# on a net are passed; a chain that arrives inverted counts as broken.
+proc sinks {net} {
+  set pins {}
+  set ports {}
+  set todo [list $net 0]
+  while {[llength $todo]} {
+    set todo [lassign $todo net inverted]
+    foreach bterm [$net getBTerms] {
+      if {!$inverted} { lappend ports [$bterm getName] }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      switch -glob [[$inst getMaster] getName] {
+        sg13g2_buf_* { lappend todo [[$inst findITerm X] getNet] $inverted }
+        sg13g2_inv_* { lappend todo [[$inst findITerm Y] getNet] [expr {!$inverted}] }
+        default      { if {!$inverted} { lappend pins $iterm } }
+      }
+    }
+  }
+  list $pins $ports
+}
+
+set lengths {}
+set chain_detail {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set end ""
+  set seen [dict create]
+  while {$end eq ""} {
+    lassign [sinks $net] pins ports
+    if {"scan_out\[$chain\]" in $ports} { set end reached; break }
+    set next ""
+    foreach iterm $pins {
+      set inst [$iterm getInst]
+      set pin  [[$iterm getMTerm] getName]
+      if {$pin eq "SCD" || ($pin eq "D" && [[$inst getMaster] getName] eq $lockup_master)} { set next $inst }
+    }
+    if {$next eq "" || [dict exists $seen [$next getName]]} { set end broken; break }
+    dict set seen [$next getName] 1
+    if {[[$next getMaster] getName] in $scan_masters} { incr length }
+    set net [[$next findITerm Q] getNet]
+  }
+  lappend lengths $length
+  if {$end eq "reached"} {
+    lappend chain_detail "chain $chain $length"
+  } else {
+    lappend chain_detail "chain $chain broken after $length"
+    set broken 1
+  }
+}
+set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+set total  [tcl::mathop::+ {*}$lengths]
+verdict scan/chains [expr {![info exists broken] && $spread <= 1 && $total == $scan_flops}] \
+  "[join $chain_detail {, }]; $total of $scan_flops scan flops"
+
+# -----------------------------------------------------------------------------
+# Routing layers
+# -----------------------------------------------------------------------------
+
+set top_level [[[ord::get_db_tech] findLayer [lindex $signal_layers end]] getRoutingLevel]
+set above 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+        set layer [$via getTopLayer]
+      } else {
+        set layer [$sbox getTechLayer]
+      }
+      if {[$layer getRoutingLevel] > $top_level} { incr above }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [odb::getWireShapes $wire] {
+      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} { incr above }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_level} { incr above }
+    }
+  }
+}
+verdict layers/top [expr {!$above}] "$above shapes above [lindex $signal_layers end]"
+
+set supply_pins {}
+foreach name {VDD VSS} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { lappend supply_pins "$name missing"; continue }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] { lappend supply_pins "$name [[$box getTechLayer] getName]" }
+  }
+}
+set supply_layers [lsort -unique $supply_pins]
+verdict layers/supply [expr {$supply_layers eq [list "VDD TopMetal1" "VSS TopMetal1"]}] "supply pins $supply_layers"
+
+# -----------------------------------------------------------------------------
+# Verdict
+# -----------------------------------------------------------------------------
+
+if {$failures} {
+  puts "check_floorplan: $failures checks failed"
+  exit 1
+}
+puts "check_floorplan: all checks passed"

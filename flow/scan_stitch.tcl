@@ -43,6 +43,17 @@ proc feeds_one_register {inst} {
   expr {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "D"}
 }
 
+# A register whose reset pin is tied off. A chain must not end on one either,
+# or scan_out would show an unreset value after a functional reset.
+proc lacks_reset {inst} {
+  set driver [net_driver [[$inst findITerm RESET_B] getNet]]
+  expr {$driver eq "" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}
+}
+
+proc unfit_to_end {inst} {
+  expr {[feeds_one_register $inst] || [lacks_reset $inst]}
+}
+
 # -----------------------------------------------------------------------------
 # Order by location
 # -----------------------------------------------------------------------------
@@ -95,10 +106,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set members [lrange $ordered $start [expr {$start + $length - 1}]]
   incr start $length
 
-  # Move a tail that feeds one register back into the chain
+  # End the chain on a reset register that is no synchronizer stage
   set tail [expr {$length - 1}]
-  while {$tail > 0 && [feeds_one_register [lindex $members $tail]]} { incr tail -1 }
-  if {[feeds_one_register [lindex $members $tail]]} { flow_fail "chain $chain has no register fit to end it" }
+  while {$tail > 0 && [unfit_to_end [lindex $members $tail]]} { incr tail -1 }
+  if {[unfit_to_end [lindex $members $tail]]} { flow_fail "chain $chain has no register fit to end it" }
   set members [concat [lreplace $members $tail $tail] [list [lindex $members $tail]]]
 
   set previous_net    [[$block findBTerm "scan_in\[$chain\]"] getNet]

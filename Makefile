@@ -23,6 +23,8 @@ SDC_COMMON := constraints/$(TOP)_common.sdc
 NETLIST    := $(SYNTH_DIR)/$(TOP).v
 
 include tools/tools.mk
+include tools/equiv.mk
+include tools/xcheck.mk
 
 .PHONY: all synth floorplan global-place place picture check-floorplan check-floorplan-bad clean-flow FORCE
 

@@ -30,7 +30,7 @@ XCHECK_MODELS := $(XCHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 # $(call xcheck_sim,netlist,folder): the log and the exit status in folder
 define xcheck_sim
 rm -rf $(2) && mkdir -p $(2)
-printf '%s\n' -nospecify +define+FUNCTIONAL $(XCHECK_MODELS) $(1) tests/xcheck_tb.sv > $(2)/files.f
+printf '%s\n' -nospecify +define+FUNCTIONAL $(XCHECK_MODELS) $(1) tb/xcheck_tb.sv > $(2)/files.f
 { $(XCHECK_PIN) poppy sim -f $(2)/files.f --top xcheck_tb --seed 1 --threads 4 > $(2)/sim.log 2>&1; echo $$? > $(2)/status; }
 grep -h -e '^XCHECK' -e '^xcheck: ' -e '^ERROR' $(2)/sim.log || { tail -20 $(2)/sim.log; exit 1; }
 endef
@@ -40,7 +40,7 @@ endef
 # -----------------------------------------------------------------------------
 
 # Passes on exit 0 with one pass line, no fail line and no error
-xcheck: $(XCHECK_NETLIST) tests/xcheck_tb.sv
+xcheck: $(XCHECK_NETLIST) tb/xcheck_tb.sv
 	$(call xcheck_sim,$(XCHECK_NETLIST),$(XCHECK_RUN))
 	test "$$(cat $(XCHECK_RUN)/status)" = 0
 	test "$$(grep -c '^XCHECK PASS' $(XCHECK_RUN)/sim.log)" = 1
@@ -50,7 +50,7 @@ xcheck: $(XCHECK_NETLIST) tests/xcheck_tb.sv
 # output s_axis_tready then stays unknown
 XCHECK_FAULT := $(XCHECK_DIR)/unreset.v
 
-xcheck-selftest: $(XCHECK_NETLIST) tests/xcheck_tb.sv tools/equiv/netlist_copy.tcl
+xcheck-selftest: $(XCHECK_NETLIST) tb/xcheck_tb.sv tools/equiv/netlist_copy.tcl
 	@mkdir -p $(XCHECK_DIR)
 	tclsh tools/equiv/netlist_copy.tcl $(XCHECK_NETLIST) $(XCHECK_FAULT) tie 'u_regs.cfg_enable$$_DFFE_PP0P_' RESET_B "1'b1"
 	$(call xcheck_sim,$(XCHECK_FAULT),$(XCHECK_DIR)/unreset)

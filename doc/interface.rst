@@ -253,8 +253,9 @@ low until the block is enabled again and has output. While the APB slave sees
 the core reset, it answers every access in its access phase with
 ``apb_pready`` and ``apb_pslverr`` high and changes nothing. An access in flight
 when ``rst_n`` falls ends in the same way. The core reset is seen by the APB
-slave from at most two ``pclk`` edges after ``rst_n`` falls until two ``pclk``
-edges after it rises, and by the core until two ``clk`` edges after it rises.
+slave from at most three ``pclk`` edges after ``rst_n`` falls until three
+``pclk`` edges after it rises, and by the core until two ``clk`` edges after it
+rises.
 
 5.2 APB reset alone
 -------------------

@@ -21,6 +21,7 @@ module bude_chn_tb;
   localparam real PCLK_NS      = 20.0;
   localparam real RESET_MIN_NS = 80.0;
   localparam real NEVER_NS     = 1.0e15;
+  localparam real RATE_LIMIT   = 4.0;
 
   localparam int  IN_OFF       = 0;
   localparam int  IN_FULL      = 1;
@@ -50,7 +51,7 @@ module bude_chn_tb;
   // ---------------------------------------------------------------------------
 
   logic        clk           = 1'b0;
-  logic        pclk          = 1'b0;
+  logic        pclk;
   logic        rst_n         = 1'b1;
   logic        presetn       = 1'b1;
   logic        s_axis_tvalid = 1'b0;
@@ -114,9 +115,16 @@ module bude_chn_tb;
     forever #(clk_half_ns) clk = ~clk;
   end
 
+  // In test mode the APB logic runs on clk, so pclk follows clk there and the
+  // APB pins stay synchronous to the clock that samples them.
+  logic pclk_free     = 1'b0;
+  bit   pclk_from_clk = 1'b0;
+
   initial begin
-    forever #(PCLK_NS / 2.0) pclk = ~pclk;
+    forever #(PCLK_NS / 2.0) pclk_free = ~pclk_free;
   end
+
+  assign pclk = pclk_from_clk ? clk : pclk_free;
 
   // ---------------------------------------------------------------------------
   // Run state and reporting
@@ -847,6 +855,7 @@ module bude_chn_tb;
   task automatic apb_raw(input bit write, input logic [7:0] address, input logic [31:0] wdata,
                          output logic [31:0] rdata, output bit slverr, output int status);
     int waited;
+    int limit;
     rdata  = 32'h0;
     slverr = 1'b0;
     status = XFER_DONE;
@@ -873,6 +882,12 @@ module bude_chn_tb;
     end
     apb_penable = 1'b1;
     waited = 0;
+
+    // In test mode pclk follows clk, so the limit of eight pclk cycles is
+    // kept as a time.
+    limit = APB_LIMIT;
+    if (pclk_from_clk)
+      limit = int'($ceil(real'(APB_LIMIT) * PCLK_NS / clk_period_ns));
     forever begin
       @(posedge pclk);
       if (apb_aborted) begin
@@ -885,9 +900,9 @@ module bude_chn_tb;
       waited = waited + 1;
       if (apb_pready === 1'b1)
         break;
-      if (waited == APB_LIMIT)
+      if (waited == limit)
         fail($sformatf("APB %s of 0x%02h not complete within %0d pclk cycles",
-                       direction(write), address, APB_LIMIT));
+                       direction(write), address, limit));
       if (waited > 64) begin
         #1.0;
         apb_psel    = 1'b0;
@@ -1347,6 +1362,8 @@ module bude_chn_tb;
     end
     rate = real'(done_cycle[base + 11] - done_cycle[base + 3]) / (8.0 * BLOCK);
     $display("FIGURE cycles_per_sample %0.3f", rate);
+    if (rate > RATE_LIMIT)
+      fail($sformatf("%0.3f cycles per sample with the full tree, limit %0.1f", rate, RATE_LIMIT));
     for (int block = base + 1; block < base + 13; block++)
       note($sformatf("block %0d took %0d cycles", block - base, done_cycle[block] - done_cycle[block - 1]));
     disable_block();
@@ -1709,6 +1726,61 @@ module bude_chn_tb;
     case_active = 1'b0;
   endtask
 
+  task automatic enter_both_resets();
+    clear_of_edges();
+    rst_n       = 1'b0;
+    presetn     = 1'b0;
+    apb_aborted = 1'b1;
+    note_core_fall();
+    #(RESET_MIN_NS);
+  endtask
+
+  task automatic leave_both_resets();
+    #(RESET_MIN_NS);
+    clear_of_edges();
+    presetn      = 1'b1;
+    rst_n        = 1'b1;
+    core_rise_ns = $realtime;
+  endtask
+
+  task automatic test_mode_phase();
+    logic [31:0] data;
+
+    // Enter test mode with both resets low
+    note("test mode with scan_en low");
+    enter_both_resets();
+    test_mode     = 1'b1;
+    pclk_from_clk = 1'b1;
+    leave_both_resets();
+    wait_cycles(12);
+
+    // Register accesses on clk
+    reg_read(ADDR_MASK);
+    data = random_test() | 32'h1;
+    reg_write(ADDR_MASK, data);
+    reg_read(ADDR_MASK);
+    if (last_status != XFER_DONE || last_slverr || last_rdata !== {1'b0, data[30:0]})
+      fail($sformatf("MASK read back in test mode: %08h, written %08h", last_rdata, data));
+    reg_write(coef_address(3, 2), random_test());
+    reg_read(coef_address(3, 2));
+    reg_read(ADDR_STATUS);
+    reg_read(8'h30);
+    reg_write(ADDR_STATUS, 32'h1);
+
+    // Traffic in test mode
+    start_traffic(1'b1);
+    wait_drain(9000, 1'b1);
+    disable_block();
+
+    // Back to functional mode through both resets
+    note("functional mode again");
+    enter_both_resets();
+    test_mode     = 1'b0;
+    pclk_from_clk = 1'b0;
+    leave_both_resets();
+    after_core_reset(1'b1);
+  endtask
+
   task automatic test_resets();
     real length;
 
@@ -1785,6 +1857,8 @@ module bude_chn_tb;
       end
       after_core_reset(trial == 1);
     end
+
+    test_mode_phase();
 
     // Traffic after all of it
     start_traffic(1'b1);
@@ -1883,7 +1957,7 @@ module bude_chn_tb;
       "backpressure": watchdog_ns = 200000.0;
       "extremes":     watchdog_ns = 120000.0;
       "config":       watchdog_ns = 250000.0;
-      "resets":       watchdog_ns = 300000.0;
+      "resets":       watchdog_ns = 400000.0;
       "apbreset":     watchdog_ns = 300000.0;
       default:        watchdog_ns = 1000.0;
     endcase

@@ -225,7 +225,9 @@ busy, and cannot change then.
 --------------
 
 The slave inserts wait states. An access completes within eight ``pclk``
-cycles after its access phase begins, depending on the phase of ``clk``.
+cycles (160 ns) after its access phase begins, depending on the phase of
+``clk``. In test mode the APB logic runs on ``clk`` and an access completes
+within the same 160 ns.
 ``apb_prdata`` and ``apb_pslverr`` are valid in the cycle in which
 ``apb_pready`` is high and zero otherwise. Back-to-back accesses are allowed.
 

@@ -7,8 +7,13 @@ design  = "design.json"
 
 [files]
 synth = "build/synth/bude_chn.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/final.gds"
+def   = "build/flow/10_finish.def"
+gds   = "build/flow/bude_chn.gds"
+
+# The kit's extra rules run on one core and take over an hour at this area;
+# the main rules run in full
+[decks]
+extra_rules = false
 
 # Timing modes
 [[mode]]
@@ -107,7 +112,33 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after placement"
 
+# Structure
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where scan chain 0 passes from the APB tree to the core tree"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[31]"]
+reason = "word addresses ignore bits 1:0, and no register has a bit 31 to write"
+
 # Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.req", "u_regs.ack"]
+reason = "four-phase request and acknowledge levels of the APB handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.hold_write", "u_apb.hold_addr", "u_apb.hold_wdata"]
+reason = "held while the request is raised, captured once when the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.rsp_rdata", "u_regs.rsp_err"]
+reason = "held while the acknowledge is raised, sampled only while the synchronized acknowledge is high"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "presetn"]

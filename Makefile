@@ -26,7 +26,7 @@ include tools/tools.mk
 include tools/equiv.mk
 include tools/xcheck.mk
 
-.PHONY: all synth floorplan global-place place picture check-floorplan check-floorplan-bad clean-flow FORCE
+.PHONY: all synth floorplan global-place place cts route finish gds picture route-picture signoff check-floorplan check-floorplan-bad clean-flow FORCE
 
 all: place check-floorplan
 
@@ -85,12 +85,34 @@ $(eval $(call stage,4_scan,$(FLOW_DIR)/3_pins.def))
 $(eval $(call stage,5_grid,$(FLOW_DIR)/4_scan.def))
 $(eval $(call stage,6_global_place,$(FLOW_DIR)/5_grid.def flow/scan_stitch.tcl $(SDC_FUNC) $(SDC_COMMON)))
 $(eval $(call stage,7_detail_place,$(FLOW_DIR)/6_global_place.def $(SDC_FUNC) $(SDC_COMMON)))
+$(eval $(call stage,8_cts,$(FLOW_DIR)/7_detail_place.def $(SDC_FUNC) $(SDC_COMMON) tools/tools.mk))
+$(eval $(call stage,9_route,$(FLOW_DIR)/8_cts.def $(SDC_FUNC) $(SDC_COMMON)))
+$(eval $(call stage,10_finish,$(FLOW_DIR)/9_route.def))
 
 floorplan: $(FLOW_DIR)/5_grid.def
 
 global-place: $(FLOW_DIR)/6_global_place.def
 
 place: $(FLOW_DIR)/7_detail_place.def picture
+
+cts: $(FLOW_DIR)/8_cts.def
+
+route: $(FLOW_DIR)/9_route.def
+
+finish: $(FLOW_DIR)/10_finish.def
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+
+GDS := $(FLOW_DIR)/$(TOP).gds
+
+$(eval $(call content_key,$(FLOW_DIR)/gds.key,flow/gds_merge.py $(FLOW_DIR)/10_finish.def))
+
+$(GDS): $(FLOW_DIR)/gds.key
+	$(call logged,$(GDS_MERGE) flow/gds_merge.py $(FLOW_DIR)/10_finish.def $@,$(FLOW_DIR)/gds.log)
+
+gds: $(GDS)
 
 # -----------------------------------------------------------------------------
 # Picture
@@ -105,6 +127,25 @@ $(PLACE_PICTURE): $(FLOW_DIR)/picture.key
 	$(call logged,FLOW_PICTURE_DEF=$(FLOW_DIR)/7_detail_place.def FLOW_PICTURE=$(abspath $@) $(PICTURE) flow/picture.tcl,$(FLOW_DIR)/picture.log)
 
 picture: $(PLACE_PICTURE)
+
+ROUTE_PICTURE := $(FLOW_DIR)/reports/route.png
+
+$(eval $(call content_key,$(FLOW_DIR)/route_picture.key,flow/picture.tcl $(FLOW_DIR)/10_finish.def))
+
+$(ROUTE_PICTURE): $(FLOW_DIR)/route_picture.key
+	@mkdir -p $(@D)
+	$(call logged,FLOW_PICTURE_DEF=$(FLOW_DIR)/10_finish.def FLOW_PICTURE=$(abspath $@) $(PICTURE) flow/picture.tcl,$(FLOW_DIR)/route_picture.log)
+
+route-picture: $(ROUTE_PICTURE)
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+SIGNOFF_DIR := $(BUILD)/signoff/full
+
+signoff: $(GDS) $(ROUTE_PICTURE)
+	$(SIGNOFF) run signoff/$(TOP).toml --out $(SIGNOFF_DIR)
 
 # -----------------------------------------------------------------------------
 # Floorplan and scan targets

@@ -25,14 +25,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # -----------------------------------------------------------------------------
 
-# TopMetal1 straps are the block's supply pins and feed the rails directly.
-# Core Metal5 straps were tried and left out: any of them stops the via
-# stacks of the opposite rails for some 8 um each side (PDN-0179).
-# TopMetal2 is left to the chip.
+# Metal1 and Metal5 both run east-west, so no via joins them. Metal4 straps
+# under the TopMetal1 straps pick up the rails, Metal5 straps cross both, and
+# the TopMetal1 straps are the block's supply pins. TopMetal2 is left to the
+# chip.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe  -grid core -layer Metal1    -width $rail_width -followpins
+add_pdn_stripe  -grid core -layer Metal4    -width $strap_m4_width -pitch $strap_tm1_pitch \
+  -offset [expr {$strap_tm1_pitch / 2.0 + ($strap_tm1_width - $strap_m4_width) / 2.0}]
+add_pdn_stripe  -grid core -layer Metal5    -width $strap_m5_width -pitch $strap_m5_pitch -offset $strap_m5_offset
 add_pdn_stripe  -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch -offset [expr {$strap_tm1_pitch / 2.0}]
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 Metal4}
+add_pdn_connect -grid core -layers {Metal4 Metal5}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # -----------------------------------------------------------------------------
 # Bank grid

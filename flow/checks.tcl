@@ -35,9 +35,64 @@ proc read_constraints {file} {
 }
 
 proc check_constrained {} {
-  if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]} {
-    flow_fail "check_setup found unconstrained endpoints, unclocked registers or loops"
+  if {![check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks]} {
+    flow_fail "check_setup found unclocked registers, loops or unconnected generated clocks"
   }
+
+  # Once the tree is built the timer lists the input ports that the block
+  # never reads (apb_paddr[1:0] and apb_pwdata[31]) as unconstrained
+  # endpoints. Only an input port whose net has no load is passed over.
+  set listing [file join $::build_dir check_setup.txt]
+  check_setup -verbose -unconstrained_endpoints > $listing
+  set handle [open $listing]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set block [ord::get_db_block]
+  set open {}
+  foreach line $lines {
+    if {[string trim $line] eq "" || [regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $line]} continue
+    if {![regexp {^\s+(\S+)$} $line -> name]} { flow_fail "check_setup wrote a line not understood: $line" }
+    set bterm [$block findBTerm $name]
+    set net   [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    if {$net ne "NULL" && [$bterm getIoType] eq "INPUT" && ![llength [$net getITerms]]} {
+      puts "Unread input port $name passed over"
+      continue
+    }
+    lappend open $name
+  }
+  if {[llength $open]} { flow_fail "[llength $open] unconstrained endpoints: [lrange $open 0 9]" }
+}
+
+# -----------------------------------------------------------------------------
+# Congestion
+# -----------------------------------------------------------------------------
+
+# The output pins on the notch's south edge lie just below it, and the global
+# router counts each into the gcell above, which the notch closes: those
+# gcells overflow by a few wires that reach the pins from below. Overflow is
+# passed over there alone and fails anywhere else.
+proc check_congestion {report notch reach} {
+  lassign $notch notch_x notch_y
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set passed 0
+  set failed {}
+  foreach line [split $text "\n"] {
+    if {![string match "*bbox =*" $line]} continue
+    if {![regexp {\(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line -> x0 y0 x1 y1]} {
+      flow_fail "congestion report line not understood: $line"
+    }
+    if {$x1 >= $notch_x - $reach && $y1 >= $notch_y - $reach} {
+      incr passed
+    } else {
+      lappend failed "($x0, $y0)-($x1, $y1)"
+    }
+  }
+  set areas [regexp -all -line {^violation type} $text]
+  if {$areas != $passed + [llength $failed]} { flow_fail "congestion report has $areas areas but [expr {$passed + [llength $failed]}] boxes" }
+  puts "Congested gcells: $areas, at the notch pins: $passed"
+  if {[llength $failed]} { flow_fail "global route overflows at [llength $failed] gcells away from the notch: [lrange $failed 0 4]" }
 }
 
 # -----------------------------------------------------------------------------

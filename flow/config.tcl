@@ -26,6 +26,13 @@ set slow_libs [list \
   $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
   $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib]
 
+# Both corners from the clock tree on: setup binds at slow, hold at fast.
+# The SRAMs' fast view is the kit's -55 C one, next to the cells' -40 C.
+set fast_libs [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib]
+
 set thread_count 8
 
 # -----------------------------------------------------------------------------
@@ -82,10 +89,14 @@ set notch_pin_gap 10.0
 # -----------------------------------------------------------------------------
 
 set rail_width        0.44
-set macro_m5_width    2.0
-set macro_m5_pitch    20.0
+set strap_m4_width    1.6
+set strap_m5_width    2.0
+set strap_m5_pitch    30.24
+set strap_m5_offset   7.56
 set strap_tm1_width   5.0
 set strap_tm1_pitch   75.0
+set macro_m5_width    2.0
+set macro_m5_pitch    20.0
 
 # -----------------------------------------------------------------------------
 # Scan
@@ -106,6 +117,63 @@ set place_density   0.62
 set region_density  0.5
 
 # -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# Cells that repair and the tree leave alone: tri-states, the hold latch,
+# a gate without test enable, and the kit's fill and diode cells
+set dont_use_cells       {sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp}
+
+# Liberty's fanout limit of 8 binds the clock pins too. No buffer distance
+# is given: 160 um made a tree of 27 levels and 5,700 buffers, against 13
+# levels and 1,900 buffers when the tree builder spaces its own buffers.
+set cts_cluster_size     8
+
+# Tree options that only the layout tool knows, from the tool layer
+set cts_tool_options     [expr {[info exists ::env(FLOW_CTS_OPTIONS)] ? $::env(FLOW_CTS_OPTIONS) : ""}]
+
+set port_buffer          sg13g2_buf_4
+
+# Hold into the SRAMs needs this margin at the fast corner. Setup repair
+# aims past zero because global routes read worse than the placement.
+set hold_margin          0.1
+set setup_margin         0.3
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+# Signals route from Metal2 up, since Metal1 holds the rails and cell pins
+set route_layers         {Metal2 Metal3 Metal4 Metal5 TopMetal1}
+
+# Global routing capacity taken off by layer. Cuts of 0.1 and more overflowed
+# east of the leaf router's region and between the upper level banks. With
+# none, a quarter of the tracks is used.
+array set route_adjustment {
+  Metal2    0.0
+  Metal3    0.0
+  Metal4    0.0
+  Metal5    0.0
+  TopMetal1 0.0
+}
+
+# Gcells that may overflow: those within this distance of the notch, where
+# the notch edge splits the output pins' gcells
+set notch_overflow_reach 8.0
+
+set route_setup_margin   0.1
+
+set antenna_diode        sg13g2_antennanp
+set antenna_margin       30
+
+# -----------------------------------------------------------------------------
+# Finish
+# -----------------------------------------------------------------------------
+
+# Plain fill only: the decap cells break Metal1 spacing (M1.b)
+set fill_cells           {sg13g2_fill_2 sg13g2_fill_1}
+
+# -----------------------------------------------------------------------------
 # Loading
 # -----------------------------------------------------------------------------
 
@@ -114,12 +182,39 @@ proc read_libraries {} {
   foreach lib $::slow_libs { read_liberty $lib }
 }
 
+proc read_corner_libraries {} {
+  foreach lef [concat [list $::tech_lef $::cell_lef] $::macro_lefs] { read_lef $lef }
+  define_corners slow fast
+  foreach lib $::slow_libs { read_liberty -corner slow $lib }
+  foreach lib $::fast_libs { read_liberty -corner fast $lib }
+}
+
 proc um {value} { expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])} }
 proc dbu {value} { expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]} }
 
 proc load_stage {name} {
   read_libraries
   read_db $::build_dir/$name.odb
+}
+
+proc load_corner_stage {name} {
+  read_corner_libraries
+  read_db $::build_dir/$name.odb
+}
+
+# Worst and total slack of setup and hold at each corner, printed and kept
+proc report_corner_slack {file} {
+  set handle [open $file w]
+  puts $handle [format "%-6s %10s %10s %10s %10s" corner setup_wns setup_tns hold_wns hold_tns]
+  foreach corner {slow fast} {
+    set figures [list $corner]
+    foreach path {max min} {
+      lappend figures [sta::worst_slack -$path -corner $corner] [sta::total_negative_slack -$path -corner $corner]
+    }
+    puts $handle [format "%-6s %10.3f %10.3f %10.3f %10.3f" {*}$figures]
+  }
+  close $handle
+  puts [exec cat $file]
 }
 
 proc save_stage {name} {

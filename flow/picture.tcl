@@ -11,4 +11,6 @@ read_def $::env(FLOW_PICTURE_DEF)
 set die [[ord::get_db_block] getDieArea]
 gui::set_display_controls "Nets/Power"  visible false
 gui::set_display_controls "Nets/Ground" visible false
-save_image -area [list 0 0 [dbu [$die xMax]] [dbu [$die yMax]]] -width 1600 $::env(FLOW_PICTURE)
+set width 1600
+if {[info exists ::env(FLOW_PICTURE_WIDTH)]} { set width $::env(FLOW_PICTURE_WIDTH) }
+save_image -area [list 0 0 [dbu [$die xMax]] [dbu [$die yMax]]] -width $width $::env(FLOW_PICTURE)

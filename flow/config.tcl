@@ -33,6 +33,12 @@ set fast_libs [list \
   $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
   $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib]
 
+# Typical corner, for the hand-off timing view alone
+set typ_libs [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib]
+
 set thread_count 8
 
 # -----------------------------------------------------------------------------
@@ -45,6 +51,10 @@ set utilization_tol  0.01
 set aspect_ratio     1.5
 set margin_x         10.08
 set margin_y         7.56
+
+# Outline frozen with the RTL (die width and height in um). The floorplan
+# still derives it from the netlist and fails if they differ.
+set frozen_die_size  {2072.64 1383.48}
 
 # Scan twins counted in the outline, and swapped in before the grid
 array set scan_twin {

@@ -25,8 +25,10 @@ NETLIST    := $(SYNTH_DIR)/$(TOP).v
 include tools/tools.mk
 include tools/equiv.mk
 include tools/xcheck.mk
+include tools/scan.mk
+include tools/power.mk
 
-.PHONY: all synth floorplan global-place place cts route finish gds picture route-picture signoff check-floorplan check-floorplan-bad clean-flow FORCE
+.PHONY: all synth floorplan global-place place cts route finish gds views picture route-picture signoff check-floorplan check-floorplan-bad clean-flow FORCE
 
 all: place check-floorplan
 
@@ -115,6 +117,24 @@ $(GDS): $(FLOW_DIR)/gds.key
 gds: $(GDS)
 
 # -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+VIEW_DIR     := $(FLOW_DIR)/views
+VIEW_CORNERS := slow typ fast
+VIEW_INPUTS  := flow/views.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(SDC_COMMON) $(FLOW_DIR)/10_finish.def
+
+$(eval $(call content_key,$(VIEW_DIR)/views.key,$(VIEW_INPUTS)))
+
+# One session a corner
+$(VIEW_DIR)/bude_chn_%.lib: $(VIEW_DIR)/views.key
+	$(call logged,FLOW_VIEW_CORNER=$* $(LAYOUT) flow/views.tcl,$(VIEW_DIR)/views_$*.log)
+
+$(VIEW_DIR)/bude_chn.lef: $(VIEW_DIR)/bude_chn_slow.lib
+
+views: $(GDS) $(VIEW_DIR)/bude_chn.lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/bude_chn_$(corner).lib)
+
+# -----------------------------------------------------------------------------
 # Picture
 # -----------------------------------------------------------------------------
 
@@ -170,3 +190,24 @@ check-floorplan-bad: $(CHECK_FLOORPLAN) $(CHECK_PLACED)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# -----------------------------------------------------------------------------
+# Testbench and continuous integration
+# -----------------------------------------------------------------------------
+
+.PHONY: bench signoff-ci signoff-early ci
+
+bench:
+	$(MAKE) -f tb/bench.mk bench
+
+# Checks that need only the sources
+CI_CHECKS := lock,design,bench,coverage,mutants
+
+signoff-ci:
+	$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
+
+# Constraints and taps on the globally placed block
+signoff-early: $(FLOW_DIR)/6_global_place.def
+	$(SIGNOFF) run signoff/$(TOP).toml --early $< --out $(BUILD)/signoff/early
+
+ci: signoff-ci place check-floorplan check-floorplan-bad equiv xcheck signoff-early

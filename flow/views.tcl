@@ -1,0 +1,45 @@
+# -----------------------------------------------------------------------------
+# views.tcl  Hand-off LEF, timing view and constraints
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+
+# One corner a session: with several loaded, a fast view would get the slow
+# clock-to-output and hide hold misses at the chip level
+set corner   $::env(FLOW_VIEW_CORNER)
+set view_dir $build_dir/views
+file mkdir $view_dir
+
+foreach lef [concat [list $tech_lef $cell_lef] $macro_lefs] { read_lef $lef }
+foreach lib [set ${corner}_libs] { read_liberty $lib }
+read_db $build_dir/10_finish.odb
+read_spef $build_dir/9_route.spef
+
+# The chip drives the ports itself, so the view is timed from a copy of the
+# constraints without the driving cells, which would count into every arc
+set sdc_copy $view_dir/sdc_$corner
+file mkdir $sdc_copy
+foreach source [glob [file dirname $sdc_file]/*.sdc] {
+  set handle [open $source]
+  set text   [read $handle]
+  close $handle
+  set kept [lsearch -all -inline -not -regexp [split $text "\n"] {^\s*set_driving_cell}]
+  set copy [open $sdc_copy/[file tail $source] w]
+  puts $copy [join $kept "\n"]
+  close $copy
+}
+
+set ::clock_tree_built 1
+read_constraints $sdc_copy/[file tail $sdc_file]
+
+write_timing_model -library_name bude_chn_$corner $view_dir/bude_chn_$corner.lib
+
+# -----------------------------------------------------------------------------
+# Abstract and constraints, once
+# -----------------------------------------------------------------------------
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/bude_chn.lef
+  write_sdc $view_dir/bude_chn.sdc
+}

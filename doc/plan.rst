@@ -206,10 +206,12 @@ Read after write at level-3 to level-4 hand-overs, 8 x 4     32
 Total                                                       about 1,024
 =========================================================== =========
 
-The budget at eight lanes has no margin. With ten lanes the products take 768
-cycles and the level-4 history traffic about 70, which leaves more than 10%.
-``LANES`` is set from the throughput run: eight if it meets 4.0 cycles per
-sample, ten otherwise.
+The budget at eight lanes has no margin on paper. The read-ahead buffer lets
+a parent's first results reach its child 13 cycles after issue, so most
+hand-overs cost less than the table allows. The testbench run
+``test=throughput`` measured 1,009 cycles a block, 3.941 cycles per sample, at
+eight lanes. A scratch run at ten lanes gave 3.668 for 40,221 cells against
+35,971, so ``LANES`` is 8.
 
 5. Clocks, resets and modes
 ===========================
@@ -262,3 +264,110 @@ window bank, broadcast register, read-ahead entry, leaf buffer entry and
 register-file word. Synthesis infers gates for the remaining enabled
 registers. An idle block toggles only the clock trunk, the input unit and the
 synchronizers. The target is at least 90% of flops behind clock gates.
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+The outline is an L in a 3:2 bounding box with its north-east quarter removed
+for the subband switch. Its area is the standard-cell area with scan flops
+plus the macro area, divided by the starting utilization of 54%. The figures
+of the first synthesis with scan flops are given in the table below.
+
+=============================== ===================
+Item                            Value
+=============================== ===================
+Standard cells with scan flops  775,879 um2
+Macros (six SRAMs)              384,315 um2
+Area of the L at 54%            2,150,585 um2
+Bounding box                    2072.64 x 1383.48 um
+Notch (north-east quarter)      from x 1036.32, y 691.74
+Utilization of the L            53.9%
+=============================== ===================
+
+The floorplan stage derives these figures from the synthesized netlist, so
+the outline follows the netlist until RTL freeze. The outline is fixed from
+RTL freeze on (section 9).
+
+7.2 Macros and regions
+----------------------
+
+The quarters are used as the data flow requires.
+
+* North-west quarter. State banks 0 and 1 are stacked against the north edge
+  with their pins facing south and a 60 um channel between them, which holds
+  the read data registers of bank 0.
+* South-east quarter. The four level banks form a 2 x 2 group. The lower row
+  is mirrored, so all pins face one shared channel of 120 um that holds the
+  bank registers.
+* South-west quarter and the rest of the north-west quarter. The window, the
+  scheduler, round and saturate and the lanes lie between the two macro
+  groups. The input unit's registers lie in a strip on the west edge.
+* Notch corner. The leaf router's registers lie in a region of their own under
+  the inner corner of the notch, next to the output pins.
+
+Macros keep a halo of 10 um. The notch carries a hard placement blockage, a
+routing obstruction on every layer and no rows.
+
+7.3 Pins
+--------
+
+The input stream is on the west edge. The output stream is on the two inner
+edges of the notch, starting 10 um from their corner. APB, clocks, resets and
+test ports are on the south edge of the south-west quarter.
+
+7.4 Power grid
+--------------
+
+The grid is given in the table below. TopMetal1 straps are the block's supply
+pins, and TopMetal2 is left to the chip. Metal1 and Metal5 both run east to
+west, so the rails reach Metal5 through Metal4 straps that lie under each
+TopMetal1 strap.
+
+============ ======== ========= ============ =============================
+Layer        Width    Pitch     Direction    Use
+============ ======== ========= ============ =============================
+Metal1       0.44 um  row       east-west    Cell rails
+Metal4       1.6 um   75 um     north-south  Rails to Metal5, under TopMetal1
+Metal5       2.0 um   30.24 um  east-west    Core straps
+Metal5       2.0 um   20 um     east-west    Over the SRAMs, across their
+                                             Metal4 supply pins
+TopMetal1    5.0 um   75 um     north-south  Supply pins of the block
+============ ======== ========= ============ =============================
+
+7.5 Clock tree
+--------------
+
+The tree keeps IHP's fanout limit of eight at every buffer and clock gate.
+The SRAM read paths kept more than 0.79 ns of setup slack after the tree, so
+their clock pins get no useful skew. One lockup latch joins scan chain 0 where
+it passes from the ``pclk`` tree to the ``clk`` tree.
+
+8. Sizes and margins
+====================
+
+The main sizes and the margins they leave are given in the table below.
+
+=============================== ============ ============================================
+Item                            Value        Reason
+=============================== ============ ============================================
+Input ring                      352 samples  One block and 96 samples, so a full ring
+                                             never stops the block in flight
+Input skid buffer               8 samples    Covers the ring writer's wait behind reads
+                                             and result writes
+Read-ahead buffer               8 x 2        Four jobs ahead of issue plus the 3-cycle
+                                samples      read latency
+Leaf buffer                     32 entries   Peak credit demand of the full tree is 18
+Accumulator                     36 bits      Largest sum is 6 x 2^17 x 2^15 < 2^35
+Cycles per block, full tree     1,009        1.5% below the 1,024 of the rated rate
+Lane multiply stage             5.9 ns       Worst placed path, 0.77 ns of slack
+=============================== ============ ============================================
+
+9. RTL freeze
+=============
+
+The RTL was frozen at commit ``e8de44c``, the last commit that changed a file
+in ``rtl/``. From then on an RTL change needs a reason from a report, a review
+or a failing test. The outline of section 7.1 is fixed with it.

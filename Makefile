@@ -164,8 +164,13 @@ route-picture: $(ROUTE_PICTURE)
 
 SIGNOFF_DIR := $(BUILD)/signoff/full
 
-signoff: $(GDS) $(ROUTE_PICTURE)
+# The command's checks, then the project's own: scan shift through every
+# chain, the four-state reset check on the final netlist, the power ratios
+# and the gated-flop share
+signoff: $(GDS) $(ROUTE_PICTURE) views
 	$(SIGNOFF) run signoff/$(TOP).toml --out $(SIGNOFF_DIR)
+	$(MAKE) scan-shift power gated-flops
+	$(MAKE) xcheck XCHECK_NETLIST=$(FLOW_DIR)/$(TOP).v
 
 # -----------------------------------------------------------------------------
 # Floorplan and scan targets

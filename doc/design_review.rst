@@ -51,8 +51,8 @@ R10   minor    Leaving test mode with the resets released  ``test_mode`` changes
                was unsafe.                                 are low.
 R11   minor    With mask bit 0 clear no path led to the    Pass-through from the input ring to the leaf   ``test=masks`` (0x00000000)
                output.                                     buffer with tag 1.
-R12   minor    A 21-sample history lost one sample at each The history holds 22 samples.                 Every bit-exact run spans
-               block boundary for the even phase.                                                         three blocks or more
+R12   minor    A 21-sample history lost one sample at      The history holds 22 samples.                  Every bit-exact run spans
+               each block boundary for the even phase.                                                    three blocks or more
 R13   serious  Multiply and accumulate in one cycle took   Two lane stages: multiply into a product       Placed timing at the slow
                11.8 ns against 7.05 ns.                    register, then the accumulate loop.            corner, lane paths reported
 R14   serious  The standard-cell area was underestimated.  Outline derived from the first synthesis with  First synthesis and

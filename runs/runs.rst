@@ -1,0 +1,36 @@
+.. -----------------------------------------------------------------------------
+.. runs.rst  Table of runs
+.. -----------------------------------------------------------------------------
+
+============
+Runs
+============
+
+Every run that decided something is listed in the table below, with the
+commit of the scripts and RTL it used. Setup and hold slack are the worst over
+modes and corners that the run timed. A dash marks a figure that the stage
+does not have. Area is the standard-cell area (scan flops, tree and repair
+included where the stage has them) without the 384,315 um2 of SRAMs.
+
+=========== ======== ============== ========= ====== ======== ========= ==== ============ ==============================
+Run         Commit   Stage reached  WNS (ns)  TNS    Hold     Overflow  DRC  Area (um2)   Record
+                                                     (ns)
+=========== ======== ============== ========= ====== ======== ========= ==== ============ ==============================
+synth-8     e8de44c  synthesis      --        --     --       --        --   659,252      `2026-12-23-lanes.rst`_
+synth-10    e8de44c  synthesis      --        --     --       --        --   726,113      `2026-12-23-lanes.rst`_
+place-1     a93072f  detailed place -1.88     --     --       --        --   --           `2026-12-23-place.rst`_
+place-2     a93072f  detailed place +0.77     0      --       --        --   775,879      `2026-12-23-place.rst`_
+route-1     b311dc6  sign-off       --        --     --       --        --   --           `2026-12-23-route.rst`_
+route-2     b311dc6  sign-off       +0.677    0      +0.081   13 tracks 0    879,079      `2026-12-23-route.rst`_
+signoff-1   d0a8826  sign-off PASS  +0.677    0      +0.081   13 tracks 0    879,079      `2026-12-23-route.rst`_
+power-1     b311dc6  power          --        --     --       --        --   879,079      `2026-12-23-power.rst`_
+=========== ======== ============== ========= ====== ======== ========= ==== ============ ==============================
+
+.. _`2026-12-23-lanes.rst`: 2026-12-23-lanes.rst
+.. _`2026-12-23-place.rst`: 2026-12-23-place.rst
+.. _`2026-12-23-route.rst`: 2026-12-23-route.rst
+.. _`2026-12-23-power.rst`: 2026-12-23-power.rst
+
+The overflow of 13 tracks lies on 6 global-route cells at the output pins on
+the south edge of the notch, whose cells above are closed by the notch. The
+detailed router completed these nets with no violation.

@@ -104,6 +104,33 @@ Static IR drop                 0.11% (1.36 mV)
 DRC markers                    0
 ============================== =========================
 
+The worst paths of the functional mode at the slow corner, and the worst
+hold paths at the fast corner, are listed below (slack in ns, start and end).
+
+.. code-block:: text
+
+   setup func slow   0.6771  u_rndsat.wr_pair              -> u_level_bank0.u_macro
+   setup func slow   0.6885  u_sched.rd_back2_pair         -> u_rndsat.leaf_data[13]
+   setup func slow   0.7095  u_sched.rd_back2_pair         -> u_window.g_bank[1].g_slot[11].value[13]
+   setup func slow   0.7353  u_level_bank2.u_macro         -> u_level_bank2.rdata[15]
+   hold  shift fast  0.0814  scan_in[0]                    -> u_apb.hold_addr[5]
+   hold  shift fast  0.0828  u_router.g_entry[17].value[4] -> u_router.g_entry[22].value[4]
+
+The worst setup path is a result write into a level bank, and the read of a
+level bank lies 0.74 ns from the clock, so the SRAM interface binds the clock
+ahead of the lanes.
+
+The global router's congestion report names six cells over capacity, all at
+the output pins on the south edge of the notch.
+
+.. code-block:: text
+
+   Horizontal congestion  capacity:4 usage:6  (1058.4, 691.2) - (1065.6, 698.4)
+   Vertical congestion    capacity:0 usage:3  (1044.0, 684.0) - (1051.2, 691.2)
+
+No congestion picture was drawn, because the picture tool reads the DEF, which
+carries no global-route data.
+
 3. Not checked
 ==============
 

@@ -68,12 +68,12 @@ The second review found the cases in the table below.
 ===== ======== =========================================== ============================================== ==============================
 Case  Severity Failing case                                Fix                                            Covered by
 ===== ======== =========================================== ============================================== ==============================
-S1    serious  A level-4 node that wrote back only its 8   Every write-back stores all 11 words, and the  ``test=config`` (enable after
-               new words left 3 words from before enable,  history-valid bits are cleared at enable.      an earlier session),
-               which its second block then read.                                                          ``test=random``
-S2    serious  An input burst during a node that writes    Result writes have the highest priority at     ``test=random`` (input bursts)
-               pair A overflowed four-entry write queues.  the level pair, so they never wait. The input
-                                                           writer waits instead and its skid buffer
+S1    serious  A level-4 node that wrote back only its 8   Every write-back stores all 11 words, and the  Gate-level ``test=workload``
+               new words left 3 words from before enable,  history-valid bits are cleared at enable.      from random SRAM contents,
+               which its second block then read.                                                          four-state runs from unknown
+S2    serious  An input burst during a node that writes    Result writes have the highest priority at     ``test=throughput`` (input
+               pair A overflowed four-entry write queues.  the level pair, so they never wait. The input  always valid), assertion on
+                                                           writer waits instead and its skid buffer       pair collisions
                                                            lowers ``s_axis_tready``.
 S3    serious  No mode timed scan capture between the      A capture mode (``test_mode`` 1, ``scan_en``   Sign-off timing in mode
                ``pclk`` and ``clk`` trees.                 0, ``clk`` 40 ns) is timed with all paths      ``capture``

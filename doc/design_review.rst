@@ -70,7 +70,7 @@ Case  Severity Failing case                                Fix                  
 ===== ======== =========================================== ============================================== ==============================
 S1    serious  A level-4 node that wrote back only its 8   Every write-back stores all 11 words, and the  Gate-level ``test=workload``
                new words left 3 words from before enable,  history-valid bits are cleared at enable.      from random SRAM contents,
-               which its second block then read.                                                          four-state runs from unknown
+               which its second block then read.                                                          and the four-state runs
 S2    serious  An input burst during a node that writes    Result writes have the highest priority at     ``test=throughput`` (input
                pair A overflowed four-entry write queues.  the level pair, so they never wait. The input  always valid), assertion on
                                                            writer waits instead and its skid buffer       pair collisions

@@ -131,6 +131,14 @@ the output pins on the south edge of the notch.
 No congestion picture was drawn, because the picture tool reads the DEF, which
 carries no global-route data.
 
+A clean checkout of commit ``5c499e7`` was then built from the RTL with
+``make signoff`` (run signoff-2). The DEF and the netlist came out
+byte-identical to those of signoff-1, and the verdict was
+``SIGNOFF PASS bude_chn: 30 passed; not applicable: frozen, rebuilt, levels,
+faults``, with the record check passing against ``runs/signoff.csv``. The scan
+shift simulation, the four-state check on the final netlist, the power ratios
+and the gated-flop share passed after it.
+
 3. Not checked
 ==============
 

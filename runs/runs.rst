@@ -23,6 +23,7 @@ place-2     a93072f  detailed place +0.77     0      --       --        --   775
 route-1     b311dc6  sign-off       --        --     --       --        --   --           `2026-12-23-route.rst`_
 route-2     b311dc6  sign-off       +0.677    0      +0.081   13 tracks 0    879,079      `2026-12-23-route.rst`_
 signoff-1   d0a8826  sign-off PASS  +0.677    0      +0.081   13 tracks 0    879,079      `2026-12-23-route.rst`_
+signoff-2   5c499e7  sign-off PASS  +0.677    0      +0.081   13 tracks 0    879,079      `2026-12-23-route.rst`_
 power-1     b311dc6  power          --        --     --       --        --   879,079      `2026-12-23-power.rst`_
 =========== ======== ============== ========= ====== ======== ========= ==== ============ ==============================
 

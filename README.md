@@ -14,14 +14,15 @@ with its north-east quarter left to the subband switch.
 
 ## Status
 
-The block is signed off. The whole sign-off run on the routed block gave
-`SIGNOFF PASS` (29 checks passed; frozen, rebuilt, levels, faults and record
+The block is signed off. `make signoff` on a clean checkout of commit
+`5c499e7` rebuilt the block from the RTL to GDS and gave `SIGNOFF PASS` (30
+checks passed, the record check included; frozen, rebuilt, levels and faults
 not applicable), and the project's own scripts passed: scan shift through all
-four chains, the four-state reset check, the power ratios and the gated-flop
-share. The figures below come from that run (run signoff-1 in
-[runs/runs.rst](runs/runs.rst)): layout scripts of commit `b311dc6`,
-configuration of commit `d0a8826`, RTL frozen at commit `e8de44c`. The layout
-rebuilt byte-identically at commit `c528067`, where the outline was frozen.
+four chains, the four-state reset check on the final netlist, the power
+ratios and the gated-flop share. That is run signoff-2 in
+[runs/runs.rst](runs/runs.rst), and the figures below come from it unless a
+row names another run. The RTL is frozen at commit `e8de44c`. Later commits
+change documents only.
 
 The block is flat, so the command's timing is the flat timing of the whole
 design.
@@ -53,22 +54,22 @@ below.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV | 7.27 ns, setup slack >= 0 | +0.677 ns | signoff-1 |
-| Hold, all modes, slow and fast corners | slack >= 0 with 50 ps | +0.081 ns (shift, fast) | signoff-1 |
-| Modes | func, shift (and capture) | all timed, 51 of 51 slack items | signoff-1 |
-| Throughput, full tree | <= 4.0 cycles per sample | 3.941 (34.9 MS/s) | signoff-1, `test=throughput` |
-| Size | <= 60,000 cells (planned 30,000) | 35,965 synthesized, 46,627 placed | signoff-1 |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV | 7.27 ns, setup slack >= 0 | +0.677 ns | signoff-2 |
+| Hold, all modes, slow and fast corners | slack >= 0 with 50 ps | +0.081 ns (shift, fast) | signoff-2 |
+| Modes | func, shift (and capture) | all timed, 51 of 51 slack items | signoff-2 |
+| Throughput, full tree | <= 4.0 cycles per sample | 3.941 (34.9 MS/s) | signoff-2, `test=throughput` |
+| Size | <= 60,000 cells (planned 30,000) | 35,965 synthesized, 46,627 placed | signoff-2 |
 | Starting utilization of the L | 54% | 53.9% | place-2 |
 | Outline | L, 3:2 box, north-east quarter notched | 2072.64 x 1383.48 um box | place-2 |
-| Layers | Metal1 to TopMetal1, TopMetal2 free | no wire on TopMetal2 | signoff-1 |
-| Static IR drop | <= 3% per rail | 0.11% | signoff-1 |
+| Layers | Metal1 to TopMetal1, TopMetal2 free | no wire on TopMetal2 | signoff-2 |
+| Static IR drop | <= 3% per rail | 0.11% | signoff-2 |
 | Idle power | <= 18% of full load | 9.5% (4.83 of 50.93 mW, typical) | power-1 |
 | Depth-three tree | <= 70% of full load | 65.0% (33.10 mW) | power-1 |
 | Flops behind clock gates | >= 90% | 93.4% | power-1 |
-| DRC, LVS, antennas | clean | 0 markers, pass, pass | signoff-1 |
-| Coverage | >= 90% lines and branches | 100%, 100% | signoff-1 |
-| Mutants | >= 85% all, >= 70% control | 100%, 90% | signoff-1 |
-| Scan | four chains, equal length | 2005, 2005, 2004, 2004 | signoff-1 layout, `make scan-shift` |
+| DRC, LVS, antennas | clean | 0 markers, pass, pass | signoff-2 |
+| Coverage | >= 90% lines and branches | 100%, 100% | signoff-2 |
+| Mutants | >= 85% all, >= 70% control | 100%, 90% | signoff-2 |
+| Scan | four chains, equal length | 2005, 2005, 2004, 2004 | signoff-2 layout, `make scan-shift` |
 
 ## Documents
 

@@ -59,3 +59,9 @@ load_ff   = 10
 [[goal]]
 figure = "bench_cycles_per_sample"
 max    = 4.0
+
+# Outline fixed at RTL freeze: the L of 2,150,592 um2 (54% starting
+# utilization) in its 3:2 box of 2072.64 x 1383.48 um, counted as the box
+[[goal]]
+figure = "die_area_um2"
+max    = 2867456.0

@@ -54,7 +54,9 @@ set_keep_registers
 # low and is joined to scan_en when the scan flops are swapped in.
 set_clock_gating -cells sg13g2_slgcp_1
 
-read_rtl -top bude_chn {*}$rtl_files
+# Array bits are named as the RTL reader of sign-off names them, so every
+# register pairs by name in the RTL check
+read_rtl -arrays bits -top bude_chn {*}$rtl_files
 link_design bude_chn
 
 read_sdc -read_dir /opt/signoff $sdc_file

@@ -123,14 +123,6 @@ what   = "unread_input"
 names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[31]"]
 reason = "word addresses ignore bits 1:0, and no register has a bit 31 to write"
 
-# Registers whose names synthesis changed. Arrays of the scheduler are named by
-# element and bit in the netlist, and the read-ahead head pointer takes the
-# name of its output port in the RTL. The equivalence check of the layout's
-# netlist against the RTL proves them.
-[[retimed]]
-registers = ["u_sched.*", "ra_head_sel"]
-reason    = "array registers and a port-named register are named apart by synthesis; proved by the equivalence check"
-
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"

@@ -28,10 +28,15 @@ foreach name [lrange $stream_out 0 $half-1] {
   set y [expr {$y + 2 * $track_pitch_y}]
 }
 
+# The notch's south edge lies 0.54 um above a gcell line, and the router
+# counts a pin in the gcell of its middle. A 1 um pin then fell into the
+# gcells that the notch closes, which overflowed. These pins reach down past
+# the gcell line, so they are counted in the open gcells below.
+set reach [expr {$notch_y - $gcell_size * floor($notch_y / $gcell_size) + $pin_length}]
 set x [expr {$track_pitch_x * ceil(($notch_x + $notch_pin_gap) / $track_pitch_x)}]
 foreach name [lrange $stream_out $half end] {
   place_pin -pin_name $name -layer $pin_layer_v \
-    -location [list $x [expr {$notch_y - $pin_length / 2.0}]] -pin_size [list $pin_width $pin_length]
+    -location [list $x [expr {$notch_y - $reach / 2.0}]] -pin_size [list $pin_width $reach]
   set x [expr {$x + 2 * $track_pitch_x}]
 }
 

@@ -18,10 +18,12 @@ set_dont_use $dont_use_cells
 
 # Every port that switches meets a buffer first. buffer_ports leaves out the
 # clock inputs and the inputs held by case analysis, so those that still
-# reach logic are buffered one by one.
+# reach logic are buffered one by one. The core clock is left to the tree,
+# whose root buffer stands at the port.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {[$bterm getIoType] ne "INPUT"} continue
+  if {[$bterm getName] in $clock_ports} continue
   set loads [[$bterm getNet] getITerms]
   if {![llength $loads]} continue
   set first [[[lindex $loads 0] getInst] getMaster]
@@ -35,6 +37,14 @@ detailed_placement
 # -----------------------------------------------------------------------------
 # Clock trees
 # -----------------------------------------------------------------------------
+
+# The unit regions kept other cells out of the router's and the input unit's
+# register boxes, so their clock buffers stood outside and drove long wires:
+# those branches came 0.4 ns late. The registers are placed by now, and the
+# regions are removed before the tree.
+set block [ord::get_db_block]
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$cts_tool_options

@@ -22,8 +22,9 @@ foreach layer [array names route_adjustment] {
   set_global_routing_layer_adjustment $layer $route_adjustment($layer)
 }
 
-global_route -allow_congestion -congestion_report_file $build_dir/reports/congestion.rpt -verbose
-check_congestion $build_dir/reports/congestion.rpt [list $notch_x $notch_y] $notch_overflow_reach
+file delete $build_dir/reports/congestion.rpt $build_dir/reports/congestion_repair.rpt
+tee -variable route_log {global_route -allow_congestion -congestion_report_file $build_dir/reports/congestion.rpt -verbose}
+check_congestion $route_log $build_dir/reports/congestion.rpt
 
 estimate_parasitics -global_routing
 report_corner_slack $build_dir/reports/global_route_slack.rpt
@@ -35,8 +36,8 @@ repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold  -hold_margin  $hold_margin -setup_margin $route_setup_margin
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
-check_congestion $build_dir/reports/congestion_repair.rpt [list $notch_x $notch_y] $notch_overflow_reach
+tee -variable route_log {global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt -verbose}
+check_congestion $route_log $build_dir/reports/congestion_repair.rpt
 
 estimate_parasitics -global_routing
 report_corner_slack $build_dir/reports/global_route_repair_slack.rpt

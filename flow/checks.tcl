@@ -67,32 +67,22 @@ proc check_constrained {} {
 # Congestion
 # -----------------------------------------------------------------------------
 
-# The output pins on the notch's south edge lie just below it, and the global
-# router counts each into the gcell above, which the notch closes: those
-# gcells overflow by a few wires that reach the pins from below. Overflow is
-# passed over there alone and fails anywhere else.
-proc check_congestion {report notch reach} {
-  lassign $notch notch_x notch_y
-  set handle [open $report]
-  set text [read $handle]
-  close $handle
-  set passed 0
-  set failed {}
-  foreach line [split $text "\n"] {
-    if {![string match "*bbox =*" $line]} continue
-    if {![regexp {\(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line -> x0 y0 x1 y1]} {
-      flow_fail "congestion report line not understood: $line"
-    }
-    if {$x1 >= $notch_x - $reach && $y1 >= $notch_y - $reach} {
-      incr passed
-    } else {
-      lappend failed "($x0, $y0)-($x1, $y1)"
-    }
+# Any overflow stops the flow before detailed routing. The router writes its
+# report file only where it overflows, so its printed summary is read.
+proc check_congestion {route_log report} {
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $route_log -> horizontal vertical total]} {
+    flow_fail "global route printed no congestion summary"
   }
-  set areas [regexp -all -line {^violation type} $text]
-  if {$areas != $passed + [llength $failed]} { flow_fail "congestion report has $areas areas but [expr {$passed + [llength $failed]}] boxes" }
-  puts "Congested gcells: $areas, at the notch pins: $passed"
-  if {[llength $failed]} { flow_fail "global route overflows at [llength $failed] gcells away from the notch: [lrange $failed 0 4]" }
+  puts "Global route overflow: $total"
+  if {$total} {
+    set first unknown
+    if {[file exists $report]} {
+      set handle [open $report]
+      regexp -line {bbox = (.*)$} [read $handle] -> first
+      close $handle
+    }
+    flow_fail "global route overflows by $total tracks, the first gcell at $first"
+  }
 }
 
 # -----------------------------------------------------------------------------

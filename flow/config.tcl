@@ -94,6 +94,9 @@ set pin_length    1.0
 set pin_width     0.3
 set notch_pin_gap 10.0
 
+# Global routing cells of 15 Metal2 pitches, counted from the die origin
+set gcell_size    7.2
+
 # -----------------------------------------------------------------------------
 # Power grid
 # -----------------------------------------------------------------------------
@@ -143,6 +146,7 @@ set cts_cluster_size     8
 set cts_tool_options     [expr {[info exists ::env(FLOW_CTS_OPTIONS)] ? $::env(FLOW_CTS_OPTIONS) : ""}]
 
 set port_buffer          sg13g2_buf_4
+set clock_ports          {clk}
 
 # Hold into the SRAMs needs this margin at the fast corner. Setup repair
 # aims past zero because global routes read worse than the placement.
@@ -166,10 +170,6 @@ array set route_adjustment {
   Metal5    0.0
   TopMetal1 0.0
 }
-
-# Gcells that may overflow: those within this distance of the notch, where
-# the notch edge splits the output pins' gcells
-set notch_overflow_reach 8.0
 
 set route_setup_margin   0.1
 
@@ -232,4 +232,4 @@ proc save_stage {name} {
   write_def $::build_dir/$name.def
 }
 
-set_thread_count $thread_count
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : $thread_count}]

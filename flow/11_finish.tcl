@@ -1,12 +1,12 @@
 # -----------------------------------------------------------------------------
-# 10_finish.tcl  Filler cells, final database and netlist
+# 11_finish.tcl  Filler cells, final database and netlist
 # -----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source $build_dir/outline.tcl
 
-load_corner_stage 9_route
+load_corner_stage 10_eco
 
 # -----------------------------------------------------------------------------
 # Fill
@@ -23,7 +23,7 @@ check_placement -verbose
 check_supply
 check_macros [list [um $notch_x] [um $notch_y] [um $die_width] [um $die_height]]
 
-save_stage 10_finish
+save_stage 11_finish
 
 # Netlist without fill, with supplies for the hand-off
 write_verilog -remove_cells $fill_cells $build_dir/bude_chn.v

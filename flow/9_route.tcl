@@ -91,9 +91,7 @@ puts [format "Signal wire length %.0f um" [dbu $length]]
 set violations [regexp -all -line {^violation type} [exec cat $build_dir/reports/route_drc.rpt]]
 puts "Router violations: $violations"
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/9_route.spef
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/9_route.spef }
+extract_corners $build_dir/9_route
 report_corner_slack $build_dir/reports/route_slack.rpt
 report_clock_skew -setup -digits 3 > $build_dir/reports/route_timing.rpt
 report_clock_skew -hold -digits 3 >> $build_dir/reports/route_timing.rpt

@@ -177,6 +177,22 @@ set antenna_diode        sg13g2_antennanp
 set antenna_margin       30
 
 # -----------------------------------------------------------------------------
+# Extraction and ECO
+# -----------------------------------------------------------------------------
+
+# The kit's extraction rules and cut resistances, as sign-off reads them. The
+# rules hold one nominal corner; wire capacitance is taken 12% higher at the
+# slow corner and 12% lower at the fast one.
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set kit_tech_lef     $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+array set corner_capacitance {slow 1.12 fast 0.88}
+
+# The ECO repairs up to these slacks on the extracted layout, which leave
+# room for the difference from sign-off's own extraction
+set eco_setup_margin 0.1
+set eco_hold_margin  0.05
+
+# -----------------------------------------------------------------------------
 # Finish
 # -----------------------------------------------------------------------------
 
@@ -225,6 +241,38 @@ proc report_corner_slack {file} {
   }
   close $handle
   puts [exec cat $file]
+}
+
+# Extraction with the kit's rules, written as a nominal SPEF and a SPEF for
+# each corner, which the timer then reads. The database must be saved first,
+# since extraction drops the router's patches.
+proc extract_corners {base} {
+  set handle [open $::kit_tech_lef]
+  set layer ""
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} { set layer $name }
+    if {[regexp {^\s*RESISTANCE\s+([\d.eE+-]+)\s*;} $line -> ohms] && $layer ne ""} {
+      set tech_layer [[ord::get_db_tech] findLayer $layer]
+      if {$tech_layer ne "NULL" && [$tech_layer getType] eq "CUT"} { $tech_layer setResistance $ohms }
+    }
+  }
+  close $handle
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $base.spef
+  foreach corner {slow fast} {
+    set source [open $base.spef]
+    set target [open ${base}_$corner.spef w]
+    while {[gets $source line] >= 0} {
+      if {[regexp {^\*C_UNIT\s+([\d.]+)\s+(\S+)} $line -> value unit]} {
+        set line "*C_UNIT [expr {$value * $::corner_capacitance($corner)}] $unit"
+      }
+      puts $target $line
+    }
+    close $source
+    close $target
+    read_spef -corner $corner ${base}_$corner.spef
+  }
 }
 
 proc save_stage {name} {

@@ -13,8 +13,9 @@ file mkdir $view_dir
 
 foreach lef [concat [list $tech_lef $cell_lef] $macro_lefs] { read_lef $lef }
 foreach lib [set ${corner}_libs] { read_liberty $lib }
-read_db $build_dir/10_finish.odb
-read_spef $build_dir/9_route.spef
+read_db $build_dir/11_finish.odb
+array set corner_spef [list slow 10_eco_slow.spef typ 10_eco.spef fast 10_eco_fast.spef]
+read_spef $build_dir/$corner_spef($corner)
 
 # The chip drives the ports itself, so the view is timed from a copy of the
 # constraints without the driving cells, which would count into every arc

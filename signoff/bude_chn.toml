@@ -7,7 +7,7 @@ design  = "design.json"
 
 [files]
 synth = "build/synth/bude_chn.v"
-def   = "build/flow/10_finish.def"
+def   = "build/flow/11_finish.def"
 gds   = "build/flow/bude_chn.gds"
 
 # The kit's extra rules run on one core and take over an hour at this area;

@@ -27,8 +27,9 @@ include tools/equiv.mk
 include tools/xcheck.mk
 include tools/scan.mk
 include tools/power.mk
+include picture.mk
 
-.PHONY: all synth floorplan global-place place cts route finish gds views picture route-picture signoff check-floorplan check-floorplan-bad clean-flow FORCE
+.PHONY: all synth floorplan global-place place cts route eco finish gds views picture route-picture signoff check-floorplan check-floorplan-bad clean-flow FORCE
 
 all: place check-floorplan
 
@@ -72,6 +73,7 @@ export FLOW_NETLIST := $(NETLIST)
 export FLOW_SDC     := $(SDC_FUNC)
 
 FLOW_SETTINGS := flow/config.tcl flow/checks.tcl
+FINAL_DEF     := $(FLOW_DIR)/11_finish.def
 
 # $(call stage,name,inputs): flow/name.tcl writes name.odb and name.def
 define stage
@@ -89,7 +91,8 @@ $(eval $(call stage,6_global_place,$(FLOW_DIR)/5_grid.def flow/scan_stitch.tcl $
 $(eval $(call stage,7_detail_place,$(FLOW_DIR)/6_global_place.def $(SDC_FUNC) $(SDC_COMMON)))
 $(eval $(call stage,8_cts,$(FLOW_DIR)/7_detail_place.def $(SDC_FUNC) $(SDC_COMMON) tools/tools.mk))
 $(eval $(call stage,9_route,$(FLOW_DIR)/8_cts.def $(SDC_FUNC) $(SDC_COMMON)))
-$(eval $(call stage,10_finish,$(FLOW_DIR)/9_route.def))
+$(eval $(call stage,10_eco,$(FLOW_DIR)/9_route.def $(SDC_FUNC) $(SDC_COMMON)))
+$(eval $(call stage,11_finish,$(FLOW_DIR)/10_eco.def))
 
 floorplan: $(FLOW_DIR)/5_grid.def
 
@@ -101,7 +104,9 @@ cts: $(FLOW_DIR)/8_cts.def
 
 route: $(FLOW_DIR)/9_route.def
 
-finish: $(FLOW_DIR)/10_finish.def
+eco: $(FLOW_DIR)/10_eco.def
+
+finish: $(FINAL_DEF)
 
 # -----------------------------------------------------------------------------
 # GDS
@@ -109,10 +114,10 @@ finish: $(FLOW_DIR)/10_finish.def
 
 GDS := $(FLOW_DIR)/$(TOP).gds
 
-$(eval $(call content_key,$(FLOW_DIR)/gds.key,flow/gds_merge.py $(FLOW_DIR)/10_finish.def))
+$(eval $(call content_key,$(FLOW_DIR)/gds.key,flow/gds_merge.py $(FINAL_DEF)))
 
 $(GDS): $(FLOW_DIR)/gds.key
-	$(call logged,$(GDS_MERGE) flow/gds_merge.py $(FLOW_DIR)/10_finish.def $@,$(FLOW_DIR)/gds.log)
+	$(call logged,$(GDS_MERGE) flow/gds_merge.py $(FINAL_DEF) $@,$(FLOW_DIR)/gds.log)
 
 gds: $(GDS)
 
@@ -122,7 +127,7 @@ gds: $(GDS)
 
 VIEW_DIR     := $(FLOW_DIR)/views
 VIEW_CORNERS := slow typ fast
-VIEW_INPUTS  := flow/views.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(SDC_COMMON) $(FLOW_DIR)/10_finish.def
+VIEW_INPUTS  := flow/views.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(SDC_COMMON) $(FINAL_DEF)
 
 $(eval $(call content_key,$(VIEW_DIR)/views.key,$(VIEW_INPUTS)))
 
@@ -150,11 +155,11 @@ picture: $(PLACE_PICTURE)
 
 ROUTE_PICTURE := $(FLOW_DIR)/reports/route.png
 
-$(eval $(call content_key,$(FLOW_DIR)/route_picture.key,flow/picture.tcl $(FLOW_DIR)/10_finish.def))
+$(eval $(call content_key,$(FLOW_DIR)/route_picture.key,flow/picture.tcl $(FINAL_DEF)))
 
 $(ROUTE_PICTURE): $(FLOW_DIR)/route_picture.key
 	@mkdir -p $(@D)
-	$(call logged,FLOW_PICTURE_DEF=$(FLOW_DIR)/10_finish.def FLOW_PICTURE=$(abspath $@) $(PICTURE) flow/picture.tcl,$(FLOW_DIR)/route_picture.log)
+	$(call logged,FLOW_PICTURE_DEF=$(FINAL_DEF) FLOW_PICTURE=$(abspath $@) $(PICTURE) flow/picture.tcl,$(FLOW_DIR)/route_picture.log)
 
 route-picture: $(ROUTE_PICTURE)
 

@@ -22,6 +22,7 @@ module bude_chn_tb;
   localparam real RESET_MIN_NS = 80.0;
   localparam real NEVER_NS     = 1.0e15;
   localparam real RATE_LIMIT   = 4.0;
+  localparam int  BLOCK_LIMIT  = 1009;
 
   localparam int  IN_OFF       = 0;
   localparam int  IN_FULL      = 1;
@@ -1352,8 +1353,9 @@ module bude_chn_tb;
   // ---------------------------------------------------------------------------
 
   task automatic test_throughput();
-    int  base;
-    real rate;
+    int     base;
+    real    rate;
+    longint period;
     base = blocks_done;
     run_case("full_tree", IN_FULL, 5);
     if (blocks_done - base < 13) begin
@@ -1364,8 +1366,16 @@ module bude_chn_tb;
     $display("FIGURE cycles_per_sample %0.3f", rate);
     if (rate > RATE_LIMIT)
       fail($sformatf("%0.3f cycles per sample with the full tree, limit %0.1f", rate, RATE_LIMIT));
-    for (int block = base + 1; block < base + 13; block++)
-      note($sformatf("block %0d took %0d cycles", block - base, done_cycle[block] - done_cycle[block - 1]));
+
+    // Block period in steady state
+    // Input on every cycle and m_axis_tready high make the gap between the
+    // tlast transfers of consecutive blocks equal to one block's processing.
+    for (int block = base + 1; block < base + 13; block++) begin
+      period = done_cycle[block] - done_cycle[block - 1];
+      note($sformatf("block %0d took %0d cycles", block - base, period));
+      if (block > base + 3 && block <= base + 11 && period > BLOCK_LIMIT)
+        fail($sformatf("block %0d took %0d cycles with the full tree, limit %0d", block - base, period, BLOCK_LIMIT));
+    end
     disable_block();
   endtask
 

@@ -170,12 +170,40 @@ route-picture: $(ROUTE_PICTURE)
 SIGNOFF_DIR := $(BUILD)/signoff/full
 
 # The command's checks, then the project's own: scan shift through every
-# chain, the four-state reset check on the final netlist, the power ratios
-# and the gated-flop share
+# chain, the four-state reset check on the final netlist, the power ratios,
+# the gated-flop share and the clock tree's skew and insertion delay
 signoff: $(GDS) $(ROUTE_PICTURE) views
 	$(SIGNOFF) run signoff/$(TOP).toml --out $(SIGNOFF_DIR)
-	$(MAKE) scan-shift power gated-flops
+	$(MAKE) scan-shift power gated-flops clock-tree
 	$(MAKE) xcheck XCHECK_NETLIST=$(FLOW_DIR)/$(TOP).v
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+.PHONY: clock-tree clock-tree-bad
+
+CLOCK_CORNERS := slow fast
+CLOCK_RESULTS := $(foreach corner,$(CLOCK_CORNERS),$(FLOW_DIR)/reports/clock_tree_$(corner).txt)
+
+# Skew and insertion delay of clk and pclk, one corner a session
+$(FLOW_DIR)/reports/clock_tree_%.txt: $(FINAL_DEF) scripts/clock_tree.tcl $(SDC_FUNC)
+	$(call logged,CLOCK_CORNER=$* CLOCK_RESULT=$@ CLOCK_DEF=$(FINAL_DEF) CLOCK_SDC=$(SDC_FUNC) \
+	  CLOCK_SPEF=$(FLOW_DIR)/10_eco_$*.spef $(CHECKER) scripts/clock_tree.tcl,$(FLOW_DIR)/clock_tree_$*.log)
+	@grep -E '^(clk|pclk) ' $(FLOW_DIR)/clock_tree_$*.log
+
+clock-tree: $(CLOCK_RESULTS)
+
+# The check must fail on a layout where one register hangs on the clock root
+clock-tree-bad: $(FINAL_DEF)
+	perl -ne 'push @lines, $$_; END { for (@lines) { if (/^\s+- clknet_leaf\S* .*?( \( \S+ CLK \))/) { $$pin = $$1; s/\Q$$pin\E//; last } } \
+	  s/^(\s+- clk \( PIN clk \).*?\( \S+ A \))/$$1$$pin/ for @lines; print @lines }' \
+	  $(FINAL_DEF) > $(FLOW_DIR)/clock_bad.def
+	@! cmp -s $(FINAL_DEF) $(FLOW_DIR)/clock_bad.def || { echo "no register was moved"; exit 1; }
+	@if CLOCK_CORNER=slow CLOCK_RESULT=$(FLOW_DIR)/clock_bad.txt CLOCK_DEF=$(FLOW_DIR)/clock_bad.def CLOCK_SDC=$(SDC_FUNC) \
+	  CLOCK_SPEF=$(FLOW_DIR)/10_eco_slow.spef $(CHECKER) scripts/clock_tree.tcl > $(FLOW_DIR)/clock_bad.log 2>&1; then \
+	  echo "clock-tree passed a register on the clock root"; exit 1; fi
+	grep '^FAIL clock tree' $(FLOW_DIR)/clock_bad.log
 
 # -----------------------------------------------------------------------------
 # Floorplan and scan targets

@@ -1,0 +1,104 @@
+# -----------------------------------------------------------------------------
+# clock_tree.tcl  Clock skew and insertion delay on the final layout
+# -----------------------------------------------------------------------------
+
+set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set corner   $::env(CLOCK_CORNER)
+set result   $::env(CLOCK_RESULT)
+
+# Limits of the tree in doc/plan.rst section 7.5, by clock: skew between
+# register clock pins and mean insertion delay (ns)
+array set skew_limit {
+  clk,slow  0.25
+  clk,fast  0.12
+  pclk,slow 0.15
+  pclk,fast 0.08
+}
+array set latency_limit {
+  clk,slow  1.90
+  clk,fast  0.80
+  pclk,slow 1.20
+  pclk,fast 0.50
+}
+
+array set corner_name {slow slow_1p08V_125C fast fast_1p32V_m40C}
+array set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
+
+# -----------------------------------------------------------------------------
+# Layout and timing at one corner
+# -----------------------------------------------------------------------------
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+read_lef $platform/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_name($corner).lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$sram_corner($corner).lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$sram_corner($corner).lib
+read_def $::env(CLOCK_DEF)
+
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+read_spef $::env(CLOCK_SPEF)
+
+# -----------------------------------------------------------------------------
+# Arrivals at the register clock pins
+# -----------------------------------------------------------------------------
+
+# Every register clock pin must be reached by a clock
+set failed 0
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  if {![llength [get_property $pin clocks]]} { lappend unclocked [get_full_name $pin] }
+}
+if {[llength $unclocked]} {
+  puts "FAIL clock tree: [llength $unclocked] register clock pins have no clock, such as [lindex $unclocked 0]"
+  exit 1
+}
+
+set output [open $result w]
+puts $output [format "%-5s %-6s %6s %9s %9s %9s %9s %9s" clock corner sinks min_ns mean_ns max_ns skew_ns status]
+
+foreach clock {clk pclk} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {$clock in [lmap arriving [get_property $pin clocks] { get_full_name $arriving }]} { lappend pins $pin }
+  }
+  if {![llength $pins]} {
+    puts "FAIL clock $clock reaches no register"
+    exit 1
+  }
+  set arrivals {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      puts "FAIL clock $clock has no arrival at [get_full_name $pin]"
+      exit 1
+    }
+    lappend arrivals [list $arrival [get_full_name $pin]]
+  }
+  set arrivals [lsort -real -index 0 $arrivals]
+  lassign [lindex $arrivals 0] earliest first_pin
+  lassign [lindex $arrivals end] latest last_pin
+  set sum 0.0
+  foreach item $arrivals { set sum [expr {$sum + [lindex $item 0]}] }
+  set mean [expr {$sum / [llength $arrivals]}]
+  set skew [expr {$latest - $earliest}]
+
+  set status pass
+  if {$skew > $skew_limit($clock,$corner) || $mean > $latency_limit($clock,$corner)} {
+    set status fail
+    incr failed
+  }
+  puts $output [format "%-5s %-6s %6d %9.3f %9.3f %9.3f %9.3f %9s" $clock $corner [llength $arrivals] $earliest $mean $latest $skew $status]
+  puts [format "%s %s: %d sinks, insertion %.3f to %.3f ns (mean %.3f), skew %.3f ns (limit %.2f), latest %s, earliest %s" \
+    $clock $corner [llength $arrivals] $earliest $latest $mean $skew $skew_limit($clock,$corner) $last_pin $first_pin]
+}
+close $output
+
+if {$failed} {
+  puts "FAIL clock tree: $failed clocks over their skew or insertion limit at $corner"
+  exit 1
+}
+puts "PASS clock tree at $corner"

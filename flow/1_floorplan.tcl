@@ -86,9 +86,10 @@ foreach row [$block getRows] {
 # The notch belongs to the subband switch: no cells, no wires of this block
 set notch [list [um $notch_x] [um $notch_y] [um $die_width] [um $die_height]]
 odb::dbBlockage_create $block {*}$notch
-set keep_out [list [um [expr {$notch_x + $notch_clearance}]] [um [expr {$notch_y + $notch_clearance}]] [um $die_width] [um $die_height]]
 foreach layer_name $obstruct_layers {
-  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] {*}$keep_out
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set clear [$layer getSpacing]
+  odb::dbObstruction_create $block $layer [expr {[um $notch_x] + $clear}] [expr {[um $notch_y] + $clear}] [um $die_width] [um $die_height]
 }
 
 # -----------------------------------------------------------------------------

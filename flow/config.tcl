@@ -68,11 +68,12 @@ array set scan_twin {
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 
-# Wires of this block stay this far from the notch, so the notch pins abut it
-set notch_clearance 0.5
-
 set signal_layers  {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
-set obstruct_layers {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2}
+# The notch is closed on each of the block's layers from that layer's
+# minimum spacing past its edge. Pins end at the edge, and no shape of the
+# block can reach past it. TopMetal2 is the chip's and carries no obstruction,
+# so the abstract leaves it free.
+set obstruct_layers {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1}
 
 # -----------------------------------------------------------------------------
 # Macros

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+source $build_dir/outline.tcl
 
 # One corner a session: with several loaded, a fast view would get the slow
 # clock-to-output and hide hold misses at the chip level
@@ -41,6 +42,33 @@ write_timing_model -library_name bude_chn_$corner $view_dir/bude_chn_$corner.lib
 # -----------------------------------------------------------------------------
 
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/bude_chn.lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/bude_chn.lef.box
   write_sdc $view_dir/bude_chn.sdc
+
+  # The abstract obstructs the bounding box; each obstruction is cut to the
+  # two rectangles of the L, so the switch can use the notch
+  set handle [open $view_dir/bude_chn.lef.box]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set south [format "%.3f %.3f %.3f %.3f" 0 0 $die_width $notch_y]
+  set west  [format "%.3f %.3f %.3f %.3f" 0 $notch_y $notch_x $die_height]
+  set cut 0
+  set in_obstruction 0
+  set lef {}
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} { set in_obstruction 1 }
+    if {$in_obstruction && [regexp {^(\s*)RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;} $line -> indent x0 y0 x1 y1]
+        && $x0 == 0 && $y0 == 0 && abs($x1 - $die_width) < 0.001 && abs($y1 - $die_height) < 0.001} {
+      lappend lef "${indent}RECT $south ;" "${indent}RECT $west ;"
+      incr cut
+      continue
+    }
+    if {[regexp {^\s*END\s*$} $line]} { set in_obstruction 0 }
+    lappend lef $line
+  }
+  if {!$cut} { flow_fail "the abstract has no obstruction over the bounding box to cut" }
+  set handle [open $view_dir/bude_chn.lef w]
+  puts -nonewline $handle [join $lef "\n"]
+  close $handle
+  puts "Obstructions cut to the L: $cut"
 }

@@ -108,29 +108,30 @@ foreach row [$block getRows] {
 }
 verdict notch/rows [expr {!$rows}] "$rows rows in the notch"
 
-# Wires may come up to the clearance that lets the notch pins abut it
-set clear [um $notch_clearance]
-set keep_out [list [expr {$notch_x0 + $clear}] [expr {$notch_y0 + $clear}] $die_x1 $die_y1]
+set notch_wires [list $notch_x0 $notch_y0 $die_x1 $die_y1]
 set wires 0
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
-      if {[overlap [box_of $sbox] $keep_out]} { incr wires }
+      if {[overlap [box_of $sbox] $notch_wires]} { incr wires }
     }
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     foreach shape [odb::getWireShapes $wire] {
-      if {[overlap [box_of [$shape getBox]] $keep_out]} { incr wires }
+      if {[overlap [box_of [$shape getBox]] $notch_wires]} { incr wires }
     }
   }
 }
 verdict notch/wires [expr {!$wires}] "$wires wire shapes in the notch"
 
+# Each layer is closed from its minimum spacing past the notch edge
 set blocked {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
-  if {[box_of $box] eq $keep_out} { lappend blocked [[$box getTechLayer] getName] }
+  set layer [$box getTechLayer]
+  set clear [$layer getSpacing]
+  if {[box_of $box] eq [list [expr {$notch_x0 + $clear}] [expr {$notch_y0 + $clear}] $die_x1 $die_y1]} { lappend blocked [$layer getName] }
 }
 set open_layers [lmap layer $obstruct_layers { if {$layer in $blocked} continue; set layer }]
 verdict notch/obstructions [expr {![llength $open_layers]}] "layers without obstruction: $open_layers"

@@ -28,6 +28,7 @@ include tools/xcheck.mk
 include tools/scan.mk
 include tools/power.mk
 include picture.mk
+include handoff.mk
 
 .PHONY: all synth floorplan global-place place cts route eco finish gds views picture route-picture signoff check-floorplan check-floorplan-bad clean-flow FORCE
 
@@ -169,13 +170,26 @@ route-picture: $(ROUTE_PICTURE)
 
 SIGNOFF_DIR := $(BUILD)/signoff/full
 
+# --record to write runs/signoff.csv, --release for the release bars
+SIGNOFF_FLAGS ?=
+
 # The command's checks, then the project's own: scan shift through every
 # chain, the four-state reset check on the final netlist, the power ratios,
 # the gated-flop share and the clock tree's skew and insertion delay
 signoff: $(GDS) $(ROUTE_PICTURE) views
-	$(SIGNOFF) run signoff/$(TOP).toml --out $(SIGNOFF_DIR)
+	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
 	$(MAKE) scan-shift power gated-flops clock-tree
 	$(MAKE) xcheck XCHECK_NETLIST=$(FLOW_DIR)/$(TOP).v
+
+# The kit's extra DRC rules, left out of the whole run, on the same GDS from a
+# copy of the configuration. They run on one core for about two hours.
+.PHONY: drc-extra
+
+drc-extra: $(GDS)
+	@mkdir -p $(BUILD)/signoff
+	sed 's/^extra_rules = false/extra_rules = true/' signoff/$(TOP).toml > $(BUILD)/signoff/$(TOP).toml
+	grep -q '^extra_rules = true' $(BUILD)/signoff/$(TOP).toml
+	$(SIGNOFF) run $(BUILD)/signoff/$(TOP).toml --only drc --out $(BUILD)/signoff/drc_extra
 
 # -----------------------------------------------------------------------------
 # Clock tree

@@ -1,0 +1,461 @@
+.. -----------------------------------------------------------------------------
+.. integration.rst  Bude-CHN hard macro datasheet for chip integration
+.. -----------------------------------------------------------------------------
+
+=====================================
+Bude-CHN integration datasheet
+=====================================
+
+Bude-CHN is hardened as one flat hard macro, ``bude_chn``, on IHP SG13G2. The
+payload processor places it four times, once per uplink beam, with the
+subband switch of each beam placed in the notch of the macro's L outline.
+This datasheet gives what the chip needs to place, supply, clock, time and
+test the macro. The ports and their behaviour are specified in the Bude-CHN
+interface specification, and the floorplan is derived in the Bude-CHN design
+plan, section 7.
+
+Figures marked RUN-TBD come from the current build, named RUN-TBD here, and
+are replaced from one run when the block is rebuilt. Section 11 says which
+checks of the current build fail. Every file named below is in the hand-off
+package of section 10.
+
+1. Outline
+==========
+
+The outline is an L in a 2072.64 x 1383.48 um bounding box with the
+north-east quarter removed for the subband switch. The origin is the
+south-west corner of the bounding box. The corners of the L are listed in the
+table below, counter-clockwise from the origin.
+
+====== ============ ============ =========================================
+Corner x (um)       y (um)       Position
+====== ============ ============ =========================================
+1      0.00         0.00         South-west corner
+2      2072.64      0.00         South-east corner
+3      2072.64      691.74       East edge, south-east corner of the notch
+4      1036.32      691.74       Inner corner of the notch
+5      1036.32      1383.48      North edge, north-west corner of the notch
+6      0.00         1383.48      North-west corner
+====== ============ ============ =========================================
+
+The notch is the rectangle from (1036.32, 691.74) to (2072.64, 1383.48). Its
+west side (x = 1036.32) and its south side (y = 691.74) are the inner edges of
+the L. The standard-cell rows keep 10.08 um from the west and east edges and
+7.56 um from the south and north edges.
+
+The abstract gives the bounding box as its SIZE, declares no SYMMETRY and
+carries no OVERLAP outline of the L. Each instance is therefore placed in
+orientation N, and the chip's placer must accept the switch inside the
+macro's bounding box.
+
+2. Pins
+=======
+
+2.1 Edges
+---------
+
+The signal pins lie on four edges, as the specification's floorplan requires.
+The edges are named in the table below.
+
+=========== ============================================ ===============================
+Edge        Position                                     Interface
+=========== ============================================ ===============================
+West        x = 0, south half of the west edge           Input stream
+South       y = 0, south-west quarter                    APB, clocks, resets, test, scan
+Inner east  x = 1036.32 (west side of the notch),        Output stream
+            from 10 um north of the inner corner
+Inner north y = 691.74 (south side of the notch),        Output stream
+            from 10 um east of the inner corner
+=========== ============================================ ===============================
+
+Pins on the inner edges end exactly on the edge and reach into the L by the
+length given in the pin table. The switch connects to them from inside the
+notch on the pin's own layer.
+
+2.2 Pin table
+-------------
+
+Every signal pin is listed in the table below with its direction, edge, layer,
+centre and shape, sorted by edge and position along the edge. The table is
+generated from the final DEF by ``make pin-table`` (script
+``scripts/pin_table.py``), and ``make handoff`` fails when the committed table
+differs from the layout handed off.
+
+.. include:: integration_pins.rst
+
+3. Supplies
+===========
+
+3.1 Supply pins
+---------------
+
+The supply pins are the TopMetal1 straps of the block's grid. They run
+north-south, 5 um wide, with VDD and VSS alternating every 37.5 um. Straps in
+the south-east quarter stop 1.14 um short of the notch. The straps are listed
+in the table below, generated with the pin table.
+
+.. include:: integration_supply.rst
+
+3.2 Joining the chip grid
+-------------------------
+
+TopMetal2 belongs to the chip. The chip's TopMetal2 straps must run east-west
+across the macro and join every TopMetal1 strap of their own net that they
+cross with a TopVia2 array. A VDD and a VSS TopMetal2 strap must cross the
+macro at least every 200 um in y, over the west half and over the south-east
+quarter, so every TopMetal1 strap is fed at least every 200 um of its length.
+
+At that pitch the straps add almost nothing to the drop. The full-load current
+at the fast corner (73.35 mW at 1.32 V, RUN-TBD) is 55.6 mA on 27,360 um of
+VDD strap, or about 2 uA/um on average. With twice that density, a 5 um
+TopMetal1 strap of 0.021 ohm per square (0.0042 ohm/um) drops 0.08 mV (0.006%)
+midway between two feeds 200 um apart, and each crossing carries about 0.8 mA.
+One TopVia2 cut of 2.2 ohm would drop 1.8 mV (0.13%) there, so every crossing
+must carry the full array that the overlap of the two straps holds.
+
+3.3 Static IR drop
+------------------
+
+The block's own static drop at each corner is given in the table below,
+RUN-TBD. It was measured by ``scripts/ir_drop.tcl`` on the final DEF and the
+corner's SPEF, under the full-load activity of the power run, with every
+TopMetal1 strap fed along its whole length as the chip's grid would feed it.
+The drops of the block and of the chip's grid add, and the specification
+allows 3% per rail in total, so the last column is what the chip's grid and
+package may spend.
+
+====== ==== ========== ========= ========= ======== ================
+Corner Rail Supply (V) Power     Drop (mV) Drop (%) Left to the chip
+                       (mW)                         (%)
+====== ==== ========== ========= ========= ======== ================
+slow   VDD  1.08       47.98     1.838     0.170    2.830
+slow   VSS  1.08       47.98     1.293     0.120    2.880
+typ    VDD  1.20       58.46     2.068     0.172    2.828
+typ    VSS  1.20       58.46     1.443     0.120    2.880
+fast   VDD  1.32       73.35     2.331     0.177    2.823
+fast   VSS  1.32       73.35     1.635     0.124    2.876
+====== ==== ========== ========= ========= ======== ================
+
+The worst VDD drop lies next to the inner corner of the notch, where the leaf
+router and the output buffers sit. Sign-off's own analysis at the typical
+supply, with its own activity, found 0.114% on VDD and 0.085% on VSS (RUN-
+TBD).
+
+4. Clocks
+=========
+
+``clk`` clocks the core and ``pclk`` the APB slave, as the specification's
+section 5 describes. Each drives one clock tree that starts at its pin. The
+insertion delay from each pin to the register and SRAM clock pins is given in
+the table below, RUN-TBD. It was measured by ``scripts/clock_insertion.tcl``
+on the final DEF and the corner's SPEF, at nominal delay and with an ideal
+edge at the pin, which is how the timing views count it. The last two columns
+are the views' own clock tree paths, read at a 0.05 ns slew on the pin.
+
+====== ===== ===== ======== ======= ======= ========= =========
+Corner Clock Sinks Earliest Mean    Latest  View min  View max
+                   (ns)     (ns)    (ns)    (ns)      (ns)
+====== ===== ===== ======== ======= ======= ========= =========
+slow   clk   7944  1.247    1.382   1.458   1.275     1.486
+slow   pclk  81    0.595    0.660   0.666   0.626     0.697
+typ    clk   7944  0.800    0.887   0.932   0.825     0.957
+typ    pclk  81    0.372    0.419   0.424   0.400     0.451
+fast   clk   7944  0.547    0.604   0.640   0.566     0.659
+fast   pclk  81    0.250    0.284   0.288   0.272     0.311
+====== ===== ===== ======== ======= ======= ========= =========
+
+For balancing, the chip treats the macro's clock pin as a sink with the mean
+insertion delay of the corner, so that the macro's registers and the chip's
+registers at the other end of each port see the edge at the same time. Every
+port budget of section 5 counts from that mean arrival. In scan shift, ``clk``
+also clocks the APB slave through ``chn_clkmux``, so the ``pclk`` registers
+then hang on the ``clk`` tree.
+
+5. Port timing
+==============
+
+5.1 Budgets
+-----------
+
+The port budgets of sign-off, and the drivers and loads that they assume, are
+given in the table below. Each delay is the external part of the path, counted
+from the clock edge as it reaches the block's registers on average (the mean
+insertion delay of section 4), not from the clock pin. When the chip's
+registers at the other end see the same edge at the same time, the budget is
+the chip's own clock-to-output and wire delay for an input, and its wire delay
+and setup time for an output.
+
+================= ==================================== ===== =========== =========== ============ ====
+Interface         Ports                                Clock Input max   Output max  Driver       Load
+                                                             (ns)        (ns)                     (fF)
+================= ==================================== ===== =========== =========== ============ ====
+Input stream      ``s_axis_tvalid``, ``s_axis_tdata``  clk   3.6         --          sg13g2_buf_4 --
+Input stream      ``s_axis_tready``                    clk   --          3.6         --           20
+Output stream     ``m_axis_tvalid``, ``m_axis_tdata``, clk   --          2.9         --           10
+                  ``m_axis_tuser``, ``m_axis_tlast``
+Output stream     ``m_axis_tready``                    clk   2.9         --          sg13g2_buf_4 --
+APB               ``apb_psel``, ``apb_penable``,       pclk  10.0        --          sg13g2_buf_4 --
+                  ``apb_pwrite``, ``apb_paddr``,
+                  ``apb_pwdata``
+APB               ``apb_prdata``, ``apb_pready``,      pclk  --          10.0        --           10
+                  ``apb_pslverr``
+Scan              ``scan_in``                          clk   1.8175 (10) --          sg13g2_buf_4 --
+Scan              ``scan_out``                         clk   --          1.8175 (10) --           10
+Clocks and resets ``clk``, ``pclk``, ``rst_n``,        --    --          --          sg13g2_buf_4 --
+                  ``presetn``
+Test              ``test_mode``, ``scan_en``           --    --          --          sg13g2_buf_4 --
+================= ==================================== ===== =========== =========== ============ ====
+
+Every minimum delay is 0 ns, so hold is checked as if the chip's side of the
+path took no time. The scan ports get a quarter of the clock period, 1.8175 ns
+in the functional mode and 10 ns (in parentheses) in the shift and capture
+modes, which run ``clk`` at 40 ns. ``rst_n`` and ``presetn`` are asynchronous.
+Their assertion reaches every register within one core period (7.27 ns) and
+their release is taken in by synchronizers, so they carry no setup or hold
+budget. ``test_mode`` and ``scan_en`` are static in functional use.
+
+The input capacitances of the clock, reset and test pins at the slow corner
+(RUN-TBD) are given in the table below, for sizing the chip's drivers.
+
+=============== ================
+Pin             Capacitance (fF)
+=============== ================
+``clk``         90.8
+``pclk``        5.3
+``rst_n``       3.7
+``presetn``     3.5
+``test_mode``   5.6
+``scan_en``     4.9
+=============== ================
+
+5.2 Slack at the ports
+----------------------
+
+The worst sign-off slack of each port group in the functional mode is given
+in the table below, RUN-TBD, setup at the slow corner and hold at the fast
+corner. It is what the ports keep beyond their budgets.
+
+====================================== ============ =============
+Ports                                  Setup slow   Hold fast
+                                       (ns)         (ns)
+====================================== ============ =============
+``s_axis_tvalid``, ``s_axis_tdata``    1.033        0.144
+``s_axis_tready``                      2.609        0.233
+``m_axis_tready``                      1.133        0.216
+``m_axis`` outputs                     2.711        0.257
+APB inputs                             7.436        0.113
+APB outputs                            7.953        0.181
+``scan_in``                            2.608        0.143
+``scan_out``                           2.258        0.269
+====================================== ============ =============
+
+5.3 Timing views
+----------------
+
+The timing views give each port's setup, hold and clock-to-output arcs
+relative to the clock pins, at the corner's supply, temperature and
+parasitics. They are written without the 5% OCV derates that sign-off puts on
+every cell and net, and without a driving cell on the clock pins, which the
+chip provides. The chip therefore applies its own derates to the macro's delay
+arcs as to any cell. Setup and hold arcs are constraints and are not derated
+by the chip's cell derates, so the chip keeps a margin of 5% of the clock
+insertion and data path delay inside the block on them (at most about 0.2 ns
+at the slow corner).
+
+``make check-views`` compares every port arc of each view with sign-off
+timing of the same corner and the functional mode. The arcs must agree within
+5% of the delay that they span (the port register's clock and the data path)
+plus 50 ps, because the views leave out the OCV derates and the buf_4 driver
+that sign-off puts on every input and clock pin. Arcs that sign-off does not
+time from the same clock (``scan_in[0]``, which enters the ``pclk`` domain)
+and APB inputs whose worst path sign-off reports from another port are listed
+in the check's record as not compared.
+
+6. Resets and test mode
+=======================
+
+6.1 Resets
+----------
+
+The resets are asserted asynchronously and released synchronously in their own
+domain (Bude-CHN interface specification, section 5). The rules for the chip's
+reset sequencing are given in the table below.
+
+=============== ======================= =======================================
+Reset           Minimum low             Release
+=============== ======================= =======================================
+``rst_n``       80 ns                   Any time, ``clk`` running, in either
+                                        order with ``presetn``
+``presetn``     80 ns                   Any time, ``pclk`` running, in either
+                                        order with ``rst_n``
+=============== ======================= =======================================
+
+Both clocks must run while a reset is low for its minimum length, because the
+reset of each domain is seen by the other through synchronizers.
+
+6.2 Test mode
+-------------
+
+``test_mode`` changes only while both ``rst_n`` and ``presetn`` are asserted.
+With ``test_mode`` high the APB slave runs on ``clk``, the reset
+synchronizers are bypassed, and ``scan_en`` opens every clock gate. The chip
+enters and leaves scan as follows.
+
+1. Assert ``rst_n`` and ``presetn`` and hold them for at least 80 ns with the
+   clocks running.
+2. Change ``test_mode`` while both resets stay asserted.
+3. Release both resets. In test mode they act on the registers directly, so
+   they are released before the first shift or capture edge and held high for
+   the whole test, as the shift and capture constraints assume.
+4. Shift with ``scan_en`` high and capture with ``scan_en`` low.
+5. To leave test mode, assert both resets again, lower ``test_mode``, and
+   release the resets as in section 6.1.
+
+7. Scan
+=======
+
+The four chains run from ``scan_in[n]`` to ``scan_out[n]`` and shift at 25 MHz
+(40 ns) on ``clk`` with ``scan_en`` high. Their lengths in the current build
+are given in the table below, RUN-TBD.
+
+===== ================ ================= ========= ==========================================
+Chain Input            Output            Registers Notes
+===== ================ ================= ========= ==========================================
+0     ``scan_in[0]``   ``scan_out[0]``   2005      Starts in the APB slave and passes to the
+                                                   core through lockup latch
+                                                   ``scan_lockup_0_0``
+1     ``scan_in[1]``   ``scan_out[1]``   2005
+2     ``scan_in[2]``   ``scan_out[2]``   2004
+3     ``scan_in[3]``   ``scan_out[3]``   2004
+===== ================ ================= ========= ==========================================
+
+A pattern therefore takes 2005 shift cycles, 80.2 us at 25 MHz. The capture
+mode runs ``clk`` at the shift rate with ``test_mode`` high and ``scan_en``
+low. In functional use the chip holds ``scan_en`` low and drives every
+``scan_in`` to a constant, and each ``scan_out`` follows the last register of
+its chain.
+
+8. Keep-outs
+============
+
+The keep-outs that the chip and the switch rely on are given in the table
+below.
+
+========================= ====================== ==========================================
+Region                    Layers                 Rule
+========================= ====================== ==========================================
+Notch                     Every layer            No shape of the block. Output pins end on
+                                                 the inner edges.
+Whole outline             TopVia2, TopMetal2     No shape of the block. Free for the chip's
+                                                 grid and wires.
+The L                     Metal1 to TopMetal1    Block only. The chip routes nothing here.
+========================= ====================== ==========================================
+
+``make check-views`` checks the first two rules on the abstract and on the
+GDS. In the current build (RUN-TBD) the GDS has no shape on TopVia2 or
+TopMetal2, and shapes of Metal2 to Metal5 and Via2 to Via4 at the output pins
+and along the inner edges reach up to 0.145 um into the notch. Until that is
+corrected, the switch keeps its shapes, other than its connections to the
+pins, at least 0.145 um plus the layer's spacing away from the inner edges.
+
+9. Antenna data
+===============
+
+The abstract carries the antenna data of its pins, summarized in the table
+below (RUN-TBD). The chip's router and antenna check read it from the LEF.
+
+=========== ============================================== ================================
+Pins        Data                                           Exceptions
+=========== ============================================== ================================
+87 inputs   ANTENNAGATEAREA, ANTENNAMAXAREACAR,            ``apb_paddr[0]``, ``apb_paddr[1]``,
+            ANTENNAMAXSIDEAREACAR, ANTENNAMAXCUTCAR,       ``apb_pwdata[31]`` carry none,
+            ANTENNAMODEL OXIDE1                            since no gate reads them
+79 outputs  ANTENNADIFFAREA                                None
+163 pins    ANTENNAPARTIALMETALAREA and SIDEAREA of the    Three unread inputs
+            block's own wire below the pin
+=========== ============================================== ================================
+
+The per-pin values are listed in the record of ``make check-views``. A chip
+wire into an input of the block counts the gate area given there, and a wire
+driven by an output counts the block's driver as its diffusion area. The
+block itself passed sign-off's antenna check with no net in fault (RUN-TBD).
+
+10. Hand-off package
+====================
+
+``make handoff`` builds the package in ``build/handoff/`` from the final
+layout. It runs ``make check-views`` and the pin-table comparison first, and
+writes ``MANIFEST.txt`` last, with the sha256 of every file, the git commit and
+whether the working tree was clean. A failed check leaves no manifest. The
+files and the corner each was written at are listed in the table below.
+
+============================== ======================================================= ===========================
+File                           Content                                                 Corner
+============================== ======================================================= ===========================
+``bude_chn.gds``               Layout, the final DEF merged with the cell and SRAM GDS --
+``bude_chn.lef``               Abstract with pins, obstructions and antenna data       Written in the slow session
+``bude_chn_slow.lib``          Timing view                                             1.08 V, 125 C, max RC
+``bude_chn_typ.lib``           Timing view                                             1.20 V, 25 C, typical RC
+``bude_chn_fast.lib``          Timing view (SRAMs at their -55 C view)                 1.32 V, -40 C, min RC
+``bude_chn.v``                 Netlist without supplies or fill                        --
+``bude_chn_pg.v``              Netlist with supplies, without fill                     --
+``bude_chn.spef``              Parasitics of the final netlist                         Typical RC
+``bude_chn_slow.spef``         Parasitics of the final netlist                         Max RC
+``bude_chn_fast.spef``         Parasitics of the final netlist                         Min RC
+``sdc/bude_chn_func.sdc``      Functional constraints                                  --
+``sdc/bude_chn_shift.sdc``     Scan shift constraints                                  --
+``sdc/bude_chn_capture.sdc``   Scan capture constraints                                --
+``sdc/bude_chn_common.sdc``    Derates, drivers and loads, read by the three above     --
+``power/idle.rpt``             Power, configured with no valid input                   slow, typ, fast
+``power/partial.rpt``          Power, tree split to depth three                        slow, typ, fast
+``power/full.rpt``             Power, full tree at full load                           slow, typ, fast
+``clock_insertion.txt``        Insertion delay of section 4                            slow, typ, fast
+``ir_drop.txt``                Static drop of section 3.3                              slow, typ, fast
+``check_views.txt``            Record of the view check                                slow, typ, fast
+``MANIFEST.txt``               sha256 of each file, commit and tree state              --
+============================== ======================================================= ===========================
+
+The constraints place their port delays with ``at_mean_arrival``, a procedure
+of the sign-off command's SDC library, which picks the register clock pin
+nearest the mean insertion delay as the delay's reference pin. A flow without
+that library replaces it by ``-clock`` and a ``-reference_pin`` on such a
+register.
+
+The power of the three loads in run RUN-TBD, standard cells only, is given in
+the table below. The SRAMs add 7.53 mW at full load at the typical corner.
+
+====== ========= ============ ========= ========== ============
+Corner Idle (mW) Partial (mW) Full (mW) Idle share Partial share
+====== ========= ============ ========= ========== ============
+slow   3.832     27.105       41.775    9.2%       64.9%
+typ    4.830     33.103       50.930    9.5%       65.0%
+fast   6.016     41.138       63.289    9.5%       65.0%
+====== ========= ============ ========= ========== ============
+
+The make targets of the package are listed in the table below.
+
+============================== ===========================================================
+Target                         What it does
+============================== ===========================================================
+``make handoff``               Builds and checks the package and writes its manifest
+``make check-views``           Checks the LEF, GDS and timing views against the final DEF
+                               and sign-off, and writes ``check_views.txt``
+``make check-views-bad``       Runs the check on a LEF with one pin moved and one
+                               obstruction removed, and requires both to be reported
+``make pin-table``             Regenerates the pin and supply tables of sections 2 and 3
+``make integration-figures``   Measures the insertion delay and the IR drop at each corner
+============================== ===========================================================
+
+11. Open items
+==============
+
+In the current build (RUN-TBD) ``make check-views`` fails as listed below.
+The package is not complete until it passes.
+
+* The abstract obstructs the whole bounding box on Metal1 to TopMetal2, the
+  notch and TopMetal2 included, so the switch cannot be placed in the notch and
+  the chip's TopMetal2 cannot cross the macro.
+* Shapes of the GDS reach up to 0.145 um into the notch (section 8).
+* The sign-off and power runs precede the current layout, so the timing views
+  are compared with sign-off of another layout, and the IR drop of section 3.3
+  and the power figures of section 10 are those of the layout before it.

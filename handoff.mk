@@ -1,0 +1,185 @@
+# -----------------------------------------------------------------------------
+# handoff.mk  Hand-off package for chip integration
+# -----------------------------------------------------------------------------
+
+# Parasitics of the final netlist: typical RC, and the corner extractions
+# from which the slow and fast views are written
+HANDOFF_SPEF      ?= $(FLOW_DIR)/10_eco.spef
+HANDOFF_SPEF_slow ?= $(FLOW_DIR)/10_eco_slow.spef
+HANDOFF_SPEF_typ  ?= $(HANDOFF_SPEF)
+HANDOFF_SPEF_fast ?= $(FLOW_DIR)/10_eco_fast.spef
+
+HANDOFF_DIR  := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+
+# Notch of the L in um, from the frozen outline
+HANDOFF_NOTCH := 1036.32 691.74 2072.64 1383.48
+
+HANDOFF_LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+HANDOFF_MODES     := func shift capture
+HANDOFF_LOADS     := idle partial full
+
+# Sign-off corner of each timing view
+HANDOFF_SIGNOFF_slow := slow_1p08V_125C
+HANDOFF_SIGNOFF_typ  := typ_1p20V_25C
+HANDOFF_SIGNOFF_fast := fast_1p32V_m40C
+
+.PHONY: handoff check-views check-views-bad pin-table check-pin-table integration-figures
+
+# GDS, VIEW_DIR and SIGNOFF_DIR are set further down the Makefile, so the
+# prerequisites below that name them are expanded a second time, once the
+# whole Makefile has been read
+.SECONDEXPANSION:
+
+# -----------------------------------------------------------------------------
+# Files of the package
+# -----------------------------------------------------------------------------
+
+HANDOFF_CORNERS := slow typ fast
+
+HANDOFF_VIEWS   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+HANDOFF_SDC     := $(foreach mode,$(HANDOFF_MODES) common,$(HANDOFF_DIR)/sdc/$(TOP)_$(mode).sdc)
+HANDOFF_POWER   := $(foreach load,$(HANDOFF_LOADS),$(HANDOFF_DIR)/power/$(load).rpt)
+HANDOFF_FIGURES := $(HANDOFF_DIR)/clock_insertion.txt $(HANDOFF_DIR)/ir_drop.txt
+HANDOFF_RECORD  := $(HANDOFF_DIR)/check_views.txt
+
+HANDOFF_SPEFS   := $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_DIR)/$(TOP)_slow.spef $(HANDOFF_DIR)/$(TOP)_fast.spef
+
+HANDOFF_FILES := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_VIEWS) \
+                 $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_pg.v $(HANDOFF_SPEFS) \
+                 $(HANDOFF_SDC) $(HANDOFF_POWER) $(HANDOFF_FIGURES)
+
+handoff_copy = @mkdir -p $(@D) && cp $< $@ && echo "copied $< to $@"
+
+$(HANDOFF_DIR)/$(TOP).gds: $$(GDS)
+	$(handoff_copy)
+
+$(HANDOFF_DIR)/$(TOP).lef: $$(VIEW_DIR)/$(TOP).lef
+	$(handoff_copy)
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $$(VIEW_DIR)/$(TOP)_%.lib
+	$(handoff_copy)
+
+$(HANDOFF_DIR)/$(TOP).spef: $$(HANDOFF_SPEF)
+	$(handoff_copy)
+
+$(HANDOFF_DIR)/$(TOP)_slow.spef: $$(HANDOFF_SPEF_slow)
+	$(handoff_copy)
+
+$(HANDOFF_DIR)/$(TOP)_fast.spef: $$(HANDOFF_SPEF_fast)
+	$(handoff_copy)
+
+$(HANDOFF_DIR)/%.v: $(FLOW_DIR)/%.v
+	$(handoff_copy)
+
+$(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc
+	$(handoff_copy)
+
+$(HANDOFF_DIR)/power/%.rpt: $(POWER_DIR)/%.rpt
+	$(handoff_copy)
+
+# Written by the layout stages beside the final DEF, and by the power run
+$(FLOW_DIR)/$(TOP)_pg.v $(FLOW_DIR)/$(TOP).spef $(HANDOFF_SPEF_slow) $(HANDOFF_SPEF_fast): $$(FINAL_DEF) ;
+$(foreach load,$(HANDOFF_LOADS),$(POWER_DIR)/$(load).rpt): $(POWER_DIR)/summary.txt ;
+
+# -----------------------------------------------------------------------------
+# Measured figures
+# -----------------------------------------------------------------------------
+
+FIGURE_DIR := $(HANDOFF_WORK)/figures
+FIGURE_ENV  = FIGURE_CORNER=$* FIGURE_DEF=$(FINAL_DEF) FIGURE_SPEF=$(HANDOFF_SPEF_$*) FIGURE_RESULT=$@
+
+# Insertion delay of clk and pclk, nominal and without a driver on the pins
+$(FIGURE_DIR)/clock_insertion_%.txt: $$(FINAL_DEF) $$(HANDOFF_SPEF_$$*) scripts/clock_insertion.tcl $(SDC_FUNC) $(SDC_COMMON)
+	@mkdir -p $(@D)
+	$(call logged,$(FIGURE_ENV) $(LAYOUT) scripts/clock_insertion.tcl,$(FIGURE_DIR)/clock_insertion_$*.log)
+
+# Static drop of both rails under the full-load activity
+$(FIGURE_DIR)/ir_drop_%.txt: $$(FINAL_DEF) $$(HANDOFF_SPEF_$$*) scripts/ir_drop.tcl $(POWER_DIR)/workload.saif
+	@mkdir -p $(@D)
+	$(call logged,$(FIGURE_ENV) FIGURE_SAIF=$(POWER_DIR)/workload.saif $(LAYOUT) scripts/ir_drop.tcl,$(FIGURE_DIR)/ir_drop_$*.log)
+
+# One table of all corners
+join_figures = @mkdir -p $(@D) && { head -n 1 $<; for part in $^; do tail -n +2 $$part; done; } > $@ && cat $@
+
+$(HANDOFF_DIR)/clock_insertion.txt: $(foreach corner,$(HANDOFF_CORNERS),$(FIGURE_DIR)/clock_insertion_$(corner).txt)
+	$(join_figures)
+
+$(HANDOFF_DIR)/ir_drop.txt: $(foreach corner,$(HANDOFF_CORNERS),$(FIGURE_DIR)/ir_drop_$(corner).txt)
+	$(join_figures)
+
+integration-figures: $(HANDOFF_FIGURES)
+
+# -----------------------------------------------------------------------------
+# Pin tables of the datasheet
+# -----------------------------------------------------------------------------
+
+PIN_TABLES := doc/integration_pins.rst doc/integration_supply.rst
+
+# $(call pin_table,folder)
+pin_table = $(PIN_CPUS) $(PYTHON_EXE) scripts/pin_table.py $(FINAL_DEF) $(1)/integration_pins.rst $(1)/integration_supply.rst --notch $(HANDOFF_NOTCH)
+
+pin-table: $$(FINAL_DEF) scripts/pin_table.py scripts/def_layout.py
+	$(call pin_table,doc)
+
+# The committed tables must be those of the layout handed off
+check-pin-table: $$(FINAL_DEF) scripts/pin_table.py scripts/def_layout.py
+	@mkdir -p $(HANDOFF_WORK)/doc
+	$(call pin_table,$(HANDOFF_WORK)/doc)
+	@for table in $(PIN_TABLES); do \
+	  cmp -s $$table $(HANDOFF_WORK)/$$table || { echo "FAIL pin tables: $$table differs from $(FINAL_DEF); run make pin-table"; exit 1; }; \
+	done
+	@echo "PASS pin tables: $(PIN_TABLES) agree with $(FINAL_DEF)"
+
+# -----------------------------------------------------------------------------
+# View check
+# -----------------------------------------------------------------------------
+
+CHECK_VIEWS_INPUTS := $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_VIEWS) $$(FINAL_DEF) \
+                      scripts/check_views.py scripts/def_layout.py
+
+# $(call check_views,lef,record)
+check_views = $(PIN_CPUS) $(PYTHON_EXE) scripts/check_views.py --lef $(1) --def $(FINAL_DEF) \
+  --gds $(HANDOFF_DIR)/$(TOP).gds --layer-map $(HANDOFF_LAYER_MAP) --notch $(HANDOFF_NOTCH) \
+  $(foreach corner,$(HANDOFF_CORNERS),--view $(corner) $(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_SIGNOFF_$(corner))) \
+  --timing $(SIGNOFF_DIR)/timing --signoff-report $(SIGNOFF_DIR)/report.json --record $(2)
+
+# A manifest of an earlier package never stands beside a failed check
+check-views: $(CHECK_VIEWS_INPUTS)
+	rm -f $(HANDOFF_DIR)/MANIFEST.txt
+	$(call check_views,$(HANDOFF_DIR)/$(TOP).lef,$(HANDOFF_RECORD))
+
+# The check must fail on a copy of the LEF with m_axis_tdata[0] moved half a
+# track north and the first Metal4 obstruction removed
+VIEWS_BAD := $(HANDOFF_WORK)/bad
+
+check-views-bad: $(CHECK_VIEWS_INPUTS)
+	@mkdir -p $(VIEWS_BAD)
+	perl -ne 'if (/^  PIN m_axis_tdata\[0\]$$/) { $$pin = 1 }' \
+	  -e 'if ($$pin && s/^(\s+RECT\s+)(\S+) (\S+) (\S+) (\S+)/sprintf("%s%s %.3f %s %.3f", $$1, $$2, $$3 + 0.42, $$4, $$5 + 0.42)/e) { $$pin = 0 }' \
+	  -e 'if (/^  OBS$$/) { $$obs = 1 }' \
+	  -e 'if ($$obs && /^\s+LAYER Metal4 ;/) { $$gap = 1; print; next }' \
+	  -e 'if ($$gap && /^\s+RECT/) { $$gap = 0; next }' \
+	  -e 'print' $(HANDOFF_DIR)/$(TOP).lef > $(VIEWS_BAD)/$(TOP).lef
+	@[ $$(diff $(HANDOFF_DIR)/$(TOP).lef $(VIEWS_BAD)/$(TOP).lef | grep -c '^<') -eq 2 ] || { echo "LEF copy not corrupted as intended"; exit 1; }
+	@if $(call check_views,$(VIEWS_BAD)/$(TOP).lef,$(VIEWS_BAD)/check_views.txt) > $(VIEWS_BAD)/check.log 2>&1; then \
+	  echo "check-views passed a LEF with a moved pin and an open gap"; exit 1; fi
+	grep '^FAIL pins/shapes: 1 pins differ: m_axis_tdata\[0\] Metal3 .* in the LEF' $(VIEWS_BAD)/check.log
+	grep '^FAIL cover/lef: Metal4 leaves' $(VIEWS_BAD)/check.log
+
+# -----------------------------------------------------------------------------
+# Package
+# -----------------------------------------------------------------------------
+
+# The manifest is written last, so a failed check leaves none
+$(HANDOFF_DIR)/MANIFEST.txt: FORCE check-views check-pin-table $(HANDOFF_FILES)
+	@{ echo "commit  $$(git rev-parse HEAD)"; \
+	  changed=$$(git status --porcelain | wc -l); \
+	  if [ $$changed -eq 0 ]; then echo "tree    clean"; else echo "tree    not clean, $$changed paths changed or untracked"; fi; \
+	  echo "final   $(FINAL_DEF) sha256 $$(sha256sum $(FINAL_DEF) | cut -d ' ' -f 1)"; \
+	  echo; \
+	  cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_FILES) $(HANDOFF_RECORD)); } > $@.part
+	mv $@.part $@
+	@cat $@
+
+handoff: $(HANDOFF_DIR)/MANIFEST.txt

@@ -47,7 +47,7 @@ foreach group [$block getGroups] { odb::dbGroup_destroy $group }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$cts_tool_options
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -buf_list $cts_buffers -root_buf $cts_root_buffer {*}$cts_tool_options
 
 # Port delays count from the mean clock arrival, which the tree now sets
 set ::clock_tree_built 1

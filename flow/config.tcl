@@ -143,6 +143,12 @@ set dont_use_cells       {sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sighold sg13g2_lg
 # levels and 1,900 buffers when the tree builder spaces its own buffers.
 set cts_cluster_size     8
 
+# Buffers of size 4 and up, and a root of size 16 at the pin. With sizes 1
+# and 2 as well, the tree had 11 levels and 1,892 buffers, and the weak
+# stages in long branches added about 0.25 ns of latency at the slow corner.
+set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer      sg13g2_buf_16
+
 # Tree options that only the layout tool knows, from the tool layer
 set cts_tool_options     [expr {[info exists ::env(FLOW_CTS_OPTIONS)] ? $::env(FLOW_CTS_OPTIONS) : ""}]
 

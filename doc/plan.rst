@@ -340,10 +340,63 @@ TopMetal1    5.0 um   75 um     north-south  Supply pins of the block
 7.5 Clock tree
 --------------
 
-The tree keeps IHP's fanout limit of eight at every buffer and clock gate.
-The SRAM read paths kept more than 0.79 ns of setup slack after the tree, so
-their clock pins get no useful skew. One lockup latch joins scan chain 0 where
-it passes from the ``pclk`` tree to the ``clk`` tree.
+The sinks of each clock are given in the table below, counted in the
+synthesized netlist with scan flops.
+
+============================================ ======== ============================
+Sink group                                   Sinks    Driven from
+============================================ ======== ============================
+Flops behind the 147 clock gates of ``clk``  7,487    16 to 347 flops a gate
+Ungated flops on ``clk``                     451      The tree
+SRAM clock pins                              6        The tree
+Gate clock pins                              147      The tree
+Flops and the lockup latch on ``pclk``       81       The test clock mux
+============================================ ======== ============================
+
+Of the 147 gates, 136 drive 9 to 64 flops and 11 drive 65 to 347. IHP's
+fanout limit of eight holds at every buffer and gate, so a gate with up to 64
+flops drives one level of leaf buffers, and a larger one two levels. The
+upper tree of ``clk`` then drives about 210 loads: the 147 gates, 57 leaf
+buffers for the ungated flops and the six SRAMs. At a fanout of eight these
+need three levels below the root buffer at the pin, so a gated flop lies six
+or seven cells from the pin and an ungated one five. The tree builder splits
+its upper levels in two rather than in eight, over a core that the clock
+crosses for up to 2 mm from its pin on the south edge, so eight to ten levels
+are expected. The tree uses ``sg13g2_buf_4``, ``sg13g2_buf_8`` and
+``sg13g2_buf_16``, with a ``sg13g2_buf_16`` root at the pin. Sizes 1 and 2
+are left out, since a weak buffer driving a long branch is a slow stage.
+
+Short branches (ungated flops, small gates and the SRAM pins) are padded to
+the latency of the deep gated branches by the tree builder, which times each
+gate and its sub-tree as one branch. The SRAM clock pins are balanced as
+plain sinks, because their read paths keep more than 0.79 ns of setup slack
+and need no useful skew. The ``pclk`` tree is small: the 81 sinks lie next to
+the APB pins, behind the test clock mux, which passes ``clk`` to them in the
+test modes. One lockup latch joins scan chain 0 where it passes from the
+``pclk`` tree to the ``clk`` tree.
+
+The expected figures and the limits that ``make clock-tree`` holds the final
+layout to are given in the table below. At 0.15 to 0.2 ns a stage at the slow
+corner, eight to ten stages give 1.4 to 1.9 ns. The 5% OCV derate on that
+latency costs up to 0.1 ns of each path, 1.3% of the period. At a fanout of
+eight with 7,944 sinks, about 1,000 leaf buffers and 1,500 in all are
+expected.
+
+======= ====== ===================== ================ ==================
+Clock   Corner Expected insertion    Insertion limit  Skew limit
+                (ns)                  (ns)             (ns)
+======= ====== ===================== ================ ==================
+clk     slow   1.4 to 1.9            2.0              0.25
+clk     fast   0.6 to 0.8            0.85             0.12
+pclk    slow   0.7 to 1.0            1.1              0.15
+pclk    fast   0.3 to 0.4            0.5              0.08
+======= ====== ===================== ================ ==================
+
+The unit regions hold the leaf router's and the input unit's registers in
+boxes of their own during placement, and keep every other cell out. They are
+removed before the tree is built. Left in place, they kept the clock buffers
+of those registers outside the boxes, and the router's gated branches then
+came up to 0.4 ns later than the rest of the tree.
 
 8. Sizes and margins
 ====================

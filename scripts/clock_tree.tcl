@@ -16,9 +16,9 @@ array set skew_limit {
   pclk,fast 0.08
 }
 array set latency_limit {
-  clk,slow  1.90
-  clk,fast  0.80
-  pclk,slow 1.20
+  clk,slow  2.00
+  clk,fast  0.85
+  pclk,slow 1.10
   pclk,fast 0.50
 }
 

@@ -2,16 +2,16 @@ name,figure,value
 bude_chn,bench_cycles_per_sample,3.941
 bude_chn,bench_window_end_ns,75459
 bude_chn,bench_window_start_ns,28000.4
-bude_chn,cell_area_um2,879079
+bude_chn,cell_area_um2,866176
 bude_chn,core_area_um2,2.80853e+06
 bude_chn,die_area_um2,2.86746e+06
 bude_chn,excepted_endpoints,166
 bude_chn,exceptions,18
-bude_chn,hold_slack_ns,0.081368
+bude_chn,hold_slack_ns,0.054631
 bude_chn,max_delays_ns,7.27
 bude_chn,period_ns,7.27
-bude_chn,power_mw,56.481
-bude_chn,setup_slack_ns,0.67706
+bude_chn,power_mw,58.9622
+bude_chn,setup_slack_ns,0.3287
 bude_chn,synth_cells,35965
 bude_chn,timed_endpoints,50711
-bude_chn,wire_length_um,3.28467e+06
+bude_chn,wire_length_um,3.50196e+06

@@ -33,7 +33,8 @@ PORT_SLEW_NS = 0.05
 # The views leave out the 5% OCV derate that sign-off puts on every cell and
 # net, and sign-off drives each input and clock port with a buf_4 that the chip
 # replaces with its own driver, so an arc may differ from sign-off by 5% of the
-# delay it spans (port register clock and data path) plus 50 ps.
+# delay it spans (port register clock and data path), plus the delay of that
+# driver on the clock pin as sign-off's own path reports it, plus 50 ps.
 SPAN_FRACTION = 0.05
 FIXED_TOLERANCE_NS = 0.050
 
@@ -609,6 +610,21 @@ def arc_value(tables, timing_group, kinds, values, pick):
     return pick(figures)
 
 
+def clock_driver_delay(report_path, clock):
+    """Largest delay at the clock pin itself (the driver sign-off puts there)
+    in one of sign-off's path reports."""
+    pattern = re.compile(r"^\s*(?:\d+\s+)?[\d.]+\s+[\d.]+\s+([\d.]+)\s+[\d.]+\s+[\^v]\s+" + re.escape(clock) + r" \(in\)\s*$")
+    delays = []
+    with open(report_path) as handle:
+        for line in handle:
+            match = pattern.match(line)
+            if match:
+                delays.append(float(match.group(1)))
+    if not delays:
+        raise ValueError(f"{report_path}: no path starts at {clock} (in)")
+    return max(delays)
+
+
 def check_timing(report, corner, lib_path, signoff_corner, timing_dir, mode, def_pins, same_layout):
     name = f"timing/{corner}"
     tsv = os.path.join(timing_dir, mode, signoff_corner, "sta.tsv")
@@ -625,7 +641,19 @@ def check_timing(report, corner, lib_path, signoff_corner, timing_dir, mode, def
         return
     try:
         signoff = read_signoff(tsv)
-    except ValueError as error:
+        path_reports = [os.path.join(timing_dir, mode, signoff_corner, kind + ".rpt") for kind in ("setup", "hold")]
+        driver = {}
+        for clock in ("clk", "pclk"):
+            found = []
+            for path in path_reports:
+                try:
+                    found.append(clock_driver_delay(path, clock))
+                except ValueError:
+                    pass
+            if not found:
+                raise ValueError(f"no sign-off path report of {mode}/{signoff_corner} starts at {clock} (in)")
+            driver[clock] = max(found)
+    except (ValueError, OSError) as error:
         report.result(name, False, str(error))
         return
 
@@ -714,7 +742,7 @@ def check_timing(report, corner, lib_path, signoff_corner, timing_dir, mode, def
                 view = arc_value(tables, arc, ("cell_rise", "cell_fall"), values, min)
                 figure = slack + reference + signoff["uncertainty"][(clock, "hold")] - external
                 span = figure
-            tolerance = SPAN_FRACTION * span + FIXED_TOLERANCE_NS
+            tolerance = SPAN_FRACTION * span + driver[clock] + FIXED_TOLERANCE_NS
             rows.append((pin_name, arc_type + (" early" if early_arc else ""), clock, view, figure,
                          view - figure, tolerance))
 

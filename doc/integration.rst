@@ -14,10 +14,9 @@ test the macro. The ports and their behaviour are specified in the Bude-CHN
 interface specification, and the floorplan is derived in the Bude-CHN design
 plan, section 7.
 
-Figures marked RUN-TBD come from the current build, named RUN-TBD here, and
-are replaced from one run when the block is rebuilt. Section 11 says which
-checks of the current build fail. Every file named below is in the hand-off
-package of section 10.
+The figures come from run signoff-5, the layout of commit ``722d5a7``, which
+later commits leave unchanged (the record of the runs names each one). Every
+file named below is in the hand-off package of section 10.
 
 1. Outline
 ==========
@@ -90,9 +89,9 @@ differs from the layout handed off.
 ---------------
 
 The supply pins are the TopMetal1 straps of the block's grid. They run
-north-south, 5 um wide, with VDD and VSS alternating every 37.5 um. Straps in
-the south-east quarter stop 1.14 um short of the notch. The straps are listed
-in the table below, generated with the pin table.
+north-south, 5 um wide, with VDD and VSS alternating every 37.5 um. Straps
+in the south-east quarter end on the notch's south edge. The straps are
+listed in the table below, generated with the pin table.
 
 .. include:: integration_supply.rst
 
@@ -106,7 +105,7 @@ macro at least every 200 um in y, over the west half and over the south-east
 quarter, so every TopMetal1 strap is fed at least every 200 um of its length.
 
 At that pitch the straps add almost nothing to the drop. The full-load current
-at the fast corner (73.35 mW at 1.32 V, RUN-TBD) is 55.6 mA on 27,360 um of
+at the fast corner (75.07 mW at 1.32 V) is 56.9 mA on 27,360 um of
 VDD strap, or about 2 uA/um on average. With twice that density, a 5 um
 TopMetal1 strap of 0.021 ohm per square (0.0042 ohm/um) drops 0.08 mV (0.006%)
 midway between two feeds 200 um apart, and each crossing carries about 0.8 mA.
@@ -116,8 +115,7 @@ must carry the full array that the overlap of the two straps holds.
 3.3 Static IR drop
 ------------------
 
-The block's own static drop at each corner is given in the table below,
-RUN-TBD. It was measured by ``scripts/ir_drop.tcl`` on the final DEF and the
+The block's own static drop at each corner is given in the table below. It was measured by ``scripts/ir_drop.tcl`` on the final DEF and the
 corner's SPEF, under the full-load activity of the power run, with every
 TopMetal1 strap fed along its whole length as the chip's grid would feed it.
 The drops of the block and of the chip's grid add, and the specification
@@ -128,18 +126,18 @@ package may spend.
 Corner Rail Supply (V) Power     Drop (mV) Drop (%) Left to the chip
                        (mW)                         (%)
 ====== ==== ========== ========= ========= ======== ================
-slow   VDD  1.08       47.98     1.838     0.170    2.830
-slow   VSS  1.08       47.98     1.293     0.120    2.880
-typ    VDD  1.20       58.46     2.068     0.172    2.828
-typ    VSS  1.20       58.46     1.443     0.120    2.880
-fast   VDD  1.32       73.35     2.331     0.177    2.823
-fast   VSS  1.32       73.35     1.635     0.124    2.876
+slow   VDD  1.08       51.63     1.986     0.184     2.816
+slow   VSS  1.08       51.63     1.635     0.151     2.849
+typ    VDD  1.20       61.40     2.163     0.180     2.820
+typ    VSS  1.20       61.40     1.737     0.145     2.855
+fast   VDD  1.32       75.07     2.423     0.184     2.816
+fast   VSS  1.32       75.07     1.858     0.141     2.859
 ====== ==== ========== ========= ========= ======== ================
 
-The worst VDD drop lies next to the inner corner of the notch, where the leaf
-router and the output buffers sit. Sign-off's own analysis at the typical
-supply, with its own activity, found 0.114% on VDD and 0.085% on VSS (RUN-
-TBD).
+The worst VDD drop lies in the north-west quarter, at (920.9, 1092.4) um
+between the state banks and the window's registers, and the worst VSS drop in
+the south-west quarter, at (599.8, 340.6) um. Sign-off's own analysis at the
+typical supply, with its own activity, found 0.122% on VDD and 0.092% on VSS.
 
 4. Clocks
 =========
@@ -147,7 +145,7 @@ TBD).
 ``clk`` clocks the core and ``pclk`` the APB slave, as the specification's
 section 5 describes. Each drives one clock tree that starts at its pin. The
 insertion delay from each pin to the register and SRAM clock pins is given in
-the table below, RUN-TBD. It was measured by ``scripts/clock_insertion.tcl``
+the table below. It was measured by ``scripts/clock_insertion.tcl``
 on the final DEF and the corner's SPEF, at nominal delay and with an ideal
 edge at the pin, which is how the timing views count it. The last two columns
 are the views' own clock tree paths, read at a 0.05 ns slew on the pin.
@@ -156,12 +154,12 @@ are the views' own clock tree paths, read at a 0.05 ns slew on the pin.
 Corner Clock Sinks Earliest Mean    Latest  View min  View max
                    (ns)     (ns)    (ns)    (ns)      (ns)
 ====== ===== ===== ======== ======= ======= ========= =========
-slow   clk   7944  1.247    1.382   1.458   1.275     1.486
-slow   pclk  81    0.595    0.660   0.666   0.626     0.697
-typ    clk   7944  0.800    0.887   0.932   0.825     0.957
-typ    pclk  81    0.372    0.419   0.424   0.400     0.451
-fast   clk   7944  0.547    0.604   0.640   0.566     0.659
-fast   pclk  81    0.250    0.284   0.288   0.272     0.311
+slow   clk   7944  1.279    1.391   1.460   1.307     1.488
+slow   pclk  81    0.791    0.829   0.848   0.820     0.878
+typ    clk   7944  0.817    0.894   0.934   0.841     0.959
+typ    pclk  81    0.496    0.520   0.532   0.521     0.557
+fast   clk   7944  0.552    0.607   0.642   0.571     0.661
+fast   pclk  81    0.332    0.349   0.356   0.352     0.376
 ====== ===== ===== ======== ======= ======= ========= =========
 
 For balancing, the chip treats the macro's clock pin as a sink with the mean
@@ -215,16 +213,16 @@ their release is taken in by synchronizers, so they carry no setup or hold
 budget. ``test_mode`` and ``scan_en`` are static in functional use.
 
 The input capacitances of the clock, reset and test pins at the slow corner
-(RUN-TBD) are given in the table below, for sizing the chip's drivers.
+are given in the table below, for sizing the chip's drivers.
 
 =============== ================
 Pin             Capacitance (fF)
 =============== ================
-``clk``         90.8
-``pclk``        5.3
-``rst_n``       3.7
-``presetn``     3.5
-``test_mode``   5.6
+``clk``         93.3
+``pclk``        20.0
+``rst_n``       3.4
+``presetn``     4.0
+``test_mode``   5.0
 ``scan_en``     4.9
 =============== ================
 
@@ -232,21 +230,21 @@ Pin             Capacitance (fF)
 ----------------------
 
 The worst sign-off slack of each port group in the functional mode is given
-in the table below, RUN-TBD, setup at the slow corner and hold at the fast
+in the table below, setup at the slow corner and hold at the fast
 corner. It is what the ports keep beyond their budgets.
 
 ====================================== ============ =============
 Ports                                  Setup slow   Hold fast
                                        (ns)         (ns)
 ====================================== ============ =============
-``s_axis_tvalid``, ``s_axis_tdata``    1.033        0.144
-``s_axis_tready``                      2.609        0.233
-``m_axis_tready``                      1.133        0.216
-``m_axis`` outputs                     2.711        0.257
-APB inputs                             7.436        0.113
-APB outputs                            7.953        0.181
-``scan_in``                            2.608        0.143
-``scan_out``                           2.258        0.269
+``s_axis_tvalid``, ``s_axis_tdata``    0.942        0.158
+``s_axis_tready``                      2.351        0.290
+``m_axis_tready``                      0.942        0.264
+``m_axis`` outputs                     3.032        0.173
+APB inputs                             6.930        0.123
+APB outputs                            8.042        0.193
+``scan_in``                            3.209        0.145
+``scan_out``                           3.424        0.313
 ====================================== ============ =============
 
 5.3 Timing views
@@ -264,9 +262,11 @@ at the slow corner).
 
 ``make check-views`` compares every port arc of each view with sign-off
 timing of the same corner and the functional mode. The arcs must agree within
-5% of the delay that they span (the port register's clock and the data path)
-plus 50 ps, because the views leave out the OCV derates and the buf_4 driver
-that sign-off puts on every input and clock pin. Arcs that sign-off does not
+5% of the delay that they span (the port register's clock and the data path),
+plus the delay of the buf_4 driver on the clock pin in sign-off's own paths
+(0.14 ns at the slow corner), plus 50 ps, because the views leave out the OCV
+derates and that driver. In signoff-5 the largest difference was 0.32 ns at
+the slow corner, on ``scan_out[3]``, against 0.36 ns allowed. Arcs that sign-off does not
 time from the same clock (``scan_in[0]``, which enters the ``pclk`` domain)
 and APB inputs whose worst path sign-off reports from another port are listed
 in the check's record as not compared.
@@ -315,8 +315,8 @@ enters and leaves scan as follows.
 =======
 
 The four chains run from ``scan_in[n]`` to ``scan_out[n]`` and shift at 25 MHz
-(40 ns) on ``clk`` with ``scan_en`` high. Their lengths in the current build
-are given in the table below, RUN-TBD.
+(40 ns) on ``clk`` with ``scan_en`` high. Their lengths in signoff-5
+are given in the table below.
 
 ===== ================ ================= ========= ==========================================
 Chain Input            Output            Registers Notes
@@ -352,17 +352,15 @@ The L                     Metal1 to TopMetal1    Block only. The chip routes not
 ========================= ====================== ==========================================
 
 ``make check-views`` checks the first two rules on the abstract and on the
-GDS. In the current build (RUN-TBD) the GDS has no shape on TopVia2 or
-TopMetal2, and shapes of Metal2 to Metal5 and Via2 to Via4 at the output pins
-and along the inner edges reach up to 0.145 um into the notch. Until that is
-corrected, the switch keeps its shapes, other than its connections to the
-pins, at least 0.145 um plus the layer's spacing away from the inner edges.
+GDS, and both passed in signoff-5. The block's notch obstruction starts one
+minimum spacing of each layer past the inner edges, so that pins end exactly
+on the edges and no wire or via of the block crosses them.
 
 9. Antenna data
 ===============
 
 The abstract carries the antenna data of its pins, summarized in the table
-below (RUN-TBD). The chip's router and antenna check read it from the LEF.
+below. The chip's router and antenna check read it from the LEF.
 
 =========== ============================================== ================================
 Pins        Data                                           Exceptions
@@ -378,7 +376,7 @@ Pins        Data                                           Exceptions
 The per-pin values are listed in the record of ``make check-views``. A chip
 wire into an input of the block counts the gate area given there, and a wire
 driven by an output counts the block's driver as its diffusion area. The
-block itself passed sign-off's antenna check with no net in fault (RUN-TBD).
+block itself passed sign-off's antenna check with no net in fault (signoff-5).
 
 10. Hand-off package
 ====================
@@ -421,15 +419,16 @@ nearest the mean insertion delay as the delay's reference pin. A flow without
 that library replaces it by ``-clock`` and a ``-reference_pin`` on such a
 register.
 
-The power of the three loads in run RUN-TBD, standard cells only, is given in
-the table below. The SRAMs add 7.53 mW at full load at the typical corner.
+The power of the three loads on the layout of signoff-5, standard cells only,
+is given in the table below. The SRAMs add 7.53 mW at full load at the
+typical corner.
 
 ====== ========= ============ ========= ========== ============
 Corner Idle (mW) Partial (mW) Full (mW) Idle share Partial share
 ====== ========= ============ ========= ========== ============
-slow   3.832     27.105       41.775    9.2%       64.9%
-typ    4.830     33.103       50.930    9.5%       65.0%
-fast   6.016     41.138       63.289    9.5%       65.0%
+slow   3.922     28.553       44.150    8.9%       64.7%
+typ    4.943     34.890       53.863    9.2%       64.8%
+fast   6.164     43.371       66.950    9.2%       64.8%
 ====== ========= ============ ========= ========== ============
 
 The make targets of the package are listed in the table below.
@@ -449,13 +448,7 @@ Target                         What it does
 11. Open items
 ==============
 
-In the current build (RUN-TBD) ``make check-views`` fails as listed below.
-The package is not complete until it passes.
-
-* The abstract obstructs the whole bounding box on Metal1 to TopMetal2, the
-  notch and TopMetal2 included, so the switch cannot be placed in the notch and
-  the chip's TopMetal2 cannot cross the macro.
-* Shapes of the GDS reach up to 0.145 um into the notch (section 8).
-* The sign-off and power runs precede the current layout, so the timing views
-  are compared with sign-off of another layout, and the IR drop of section 3.3
-  and the power figures of section 10 are those of the layout before it.
+The abstract declares no SYMMETRY and no OVERLAP outline of the L, so a chip
+placer that reads only the SIZE sees the notch as part of the macro. The
+timing views carry no OCV derate (section 5.3). Both are left to the chip's
+flow.

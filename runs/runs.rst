@@ -25,13 +25,20 @@ route-2     b311dc6  sign-off       +0.677    0      +0.081   13 tracks 0    879
 signoff-1   d0a8826  sign-off PASS  +0.677    0      +0.081   13 tracks 0    879,079      `2026-12-23-route.rst`_
 signoff-2   5c499e7  sign-off PASS  +0.677    0      +0.081   13 tracks 0    879,079      `2026-12-23-route.rst`_
 power-1     b311dc6  power          --        --     --       --        --   879,079      `2026-12-23-power.rst`_
+rtl-1       bddb6ca  RTL check      --        --     --       --        --   --           `2026-12-24-closure.rst`_
+rtl-2       ea24560  RTL check      --        --     --       --        --   --           `2026-12-24-closure.rst`_
+signoff-3   fec2119  sign-off       +0.397    0      +0.052   0 tracks  0    859,358      `2026-12-24-closure.rst`_
+signoff-4   d34618b  sign-off PASS  +0.488    0      +0.040   0 tracks  0    873,488      `2026-12-24-closure.rst`_
+signoff-5   722d5a7  sign-off PASS  +0.329    0      +0.055   0 tracks  0    866,176      `2026-12-24-closure.rst`_
 =========== ======== ============== ========= ====== ======== ========= ==== ============ ==============================
 
 .. _`2026-12-23-lanes.rst`: 2026-12-23-lanes.rst
 .. _`2026-12-23-place.rst`: 2026-12-23-place.rst
 .. _`2026-12-23-route.rst`: 2026-12-23-route.rst
 .. _`2026-12-23-power.rst`: 2026-12-23-power.rst
+.. _`2026-12-24-closure.rst`: 2026-12-24-closure.rst
 
-The overflow of 13 tracks lies on 6 global-route cells at the output pins on
-the south edge of the notch, whose cells above are closed by the notch. The
-detailed router completed these nets with no violation.
+The overflow of 13 tracks up to signoff-2 lay on 6 global-route cells at the
+output pins on the south edge of the notch, whose cells above are closed by
+the notch. From commit a247b0c on, those pins reach into the open gcells
+below, and any overflow stops the flow.

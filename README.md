@@ -10,45 +10,56 @@ SRAMs hold the samples between levels and the filter histories. The block is
 hardened flat as `bude_chn` on IHP SG13G2 at 137.5 MHz, in an L-shaped outline
 with its north-east quarter left to the subband switch.
 
-![Routed block](runs/bude_chn_route.png)
+![Floorplan by unit](doc/bude_chn_floorplan.png)
+
+The picture shows the placed block by unit, drawn by `make floorplan-picture`
+from the placed DEF. Registers carry their unit's name; the colour of a
+gate without one is inferred from the registers it connects to. The routed
+layout is in [runs/bude_chn_route.png](runs/bude_chn_route.png).
 
 ## Status
 
-The block is signed off. `make signoff` on a clean checkout of commit
-`5c499e7` rebuilt the block from the RTL to GDS and gave `SIGNOFF PASS` (30
-checks passed, the record check included; frozen, rebuilt, levels and faults
-not applicable), and the project's own scripts passed: scan shift through all
-four chains, the four-state reset check on the final netlist, the power
-ratios and the gated-flop share. That is run signoff-2 in
-[runs/runs.rst](runs/runs.rst), and the figures below come from it unless a
-row names another run. The RTL is frozen at commit `e8de44c`. Later commits
-change documents only.
+The block is signed off. Run signoff-5 (the layout of commit `722d5a7`, which
+later commits leave unchanged) gave `SIGNOFF PASS` with 29 checks passed, and
+the project's own scripts passed on the same layout: scan shift through all
+four chains, the power ratios, the gated-flop share, the clock tree limits and
+the view check. The figures below come from it unless a row names another
+run; [runs/runs.rst](runs/runs.rst) lists every run.
 
 The block is flat, so the command's timing is the flat timing of the whole
 design.
 
 Closed:
 - Specification, reference model, RTL at full size (eight lanes), testbench
-  with twelve runs, and the review table.
-- Constraints for the functional, scan shift and scan capture modes.
-- Floorplan, placement, clock tree, routing, GDS and hand-off views (LEF,
-  Liberty at three corners, netlist, SPEF, SDC).
-- Sign-off, power figures, scan shift simulation, RTL freeze.
+  with twelve runs, and the review table. The RTL is frozen at `e8de44c`.
+- Constraints for the functional, scan shift and scan capture modes, with no
+  retimed-register entry: every register pairs by name in the RTL check.
+- Floorplan, placement, a clock tree derived in the plan (section 7.5) and
+  checked by `make clock-tree`, routing with no global-route overflow, a
+  timing ECO stage on the extracted routed layout, fill and GDS.
+- Hand-off: `make handoff` builds the GDS, LEF, Liberty at three corners,
+  netlists, SPEF, SDC of each mode and power reports with a manifest, and
+  checks the views against the final layout and sign-off. The integration
+  datasheet is [doc/integration.rst](doc/integration.rst).
 
 Open and unchecked:
 - The whole sign-off run leaves out the kit's extra DRC rules
-  (`[decks] extra_rules = false`), because they run on one core for about two
-  hours at this area. A separate sign-off run of the DRC alone with the extra
-  rules on the same GDS (outside CI, from a scratch copy of the configuration)
-  passed with 0 errors for the maximum rule set; density was not checked.
-- Two of 20 control mutants survive: a stuck enable that delays one history
-  load by a cycle (the full tree then takes 3.973 cycles a sample, still
-  within the limit) and a lost reset on a register that reloads every cycle.
-- The throughput margin at eight lanes is 1.5%.
+  (`[decks] extra_rules = false`), as sign-off does at a release of over
+  10,000 cells, because they run on one core for about two hours. They are
+  run apart on the same GDS by `make drc-extra`. On the GDS of signoff-2 they passed with 0 errors for the maximum rule set.
+  Density was not
+  checked.
+- One of 20 control mutants survives: a lost reset on a register that
+  reloads in every cycle of every reset, shown unobservable at the ports in
+  [runs/2026-12-24-closure.rst](runs/2026-12-24-closure.rst).
+- The throughput margin at eight lanes is 1.5% (3.941 cycles a sample
+  against 4.0), and a full-tree block takes exactly the plan's 1,009 cycles.
 - The IR drop is fed over every TopMetal1 strap, standing for the chip's
   grid; the drop of the chip's own grid adds to it.
 - Scan capture is timed but not simulated, and no test patterns are
   generated.
+- The timing views carry no OCV derate, and the abstract declares no outline
+  of the L; both are left to the chip's flow.
 
 ## Targets and results
 
@@ -57,29 +68,31 @@ below.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV | 7.27 ns, setup slack >= 0 | +0.677 ns | signoff-2 |
-| Hold, all modes, slow and fast corners | slack >= 0 with 50 ps | +0.081 ns (shift, fast) | signoff-2 |
-| Modes | func, shift (and capture) | all timed, 51 of 51 slack items | signoff-2 |
-| Throughput, full tree | <= 4.0 cycles per sample | 3.941 (34.9 MS/s) | signoff-2, `test=throughput` |
-| Size | <= 60,000 cells (planned 30,000) | 35,965 synthesized, 46,627 placed | signoff-2 |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV | 7.27 ns, setup slack >= 0 | +0.329 ns | signoff-5 |
+| Hold, all modes, slow and fast corners | slack >= 0 with 50 ps | +0.055 ns (shift, fast) | signoff-5 |
+| Modes | func, shift (and capture) | all timed at three corners | signoff-5 |
+| Throughput, full tree | <= 4.0 cycles per sample | 3.941 (34.9 MS/s) | signoff-5, `test=throughput` |
+| Size | <= 60,000 cells (planned 30,000) | 35,965 synthesized | signoff-5 |
 | Starting utilization of the L | 54% | 53.9% | place-2 |
-| Outline | L, 3:2 box, north-east quarter notched | 2072.64 x 1383.48 um box | place-2 |
-| Layers | Metal1 to TopMetal1, TopMetal2 free | no wire on TopMetal2 | signoff-2 |
-| Static IR drop | <= 3% per rail | 0.11% | signoff-2 |
-| Idle power | <= 18% of full load | 9.5% (4.83 of 50.93 mW, typical) | power-1 |
-| Depth-three tree | <= 70% of full load | 65.0% (33.10 mW) | power-1 |
-| Flops behind clock gates | >= 90% | 93.4% | power-1 |
-| DRC, LVS, antennas | clean | 0 markers, pass, pass | signoff-2 |
-| Coverage | >= 90% lines and branches | 100%, 100% | signoff-2 |
-| Mutants | >= 85% all, >= 70% control | 100%, 90% | signoff-2 |
-| Scan | four chains, equal length | 2005, 2005, 2004, 2004 | signoff-2 layout, `make scan-shift` |
+| Outline | L, 3:2 box, north-east quarter notched | 2072.64 x 1383.48 um box, die area 2,867,456 um2 | signoff-5 |
+| Layers | Metal1 to TopMetal1, TopMetal2 free | no shape on TopMetal2, none in the notch | signoff-5, `make check-views` |
+| Static IR drop | <= 3% per rail | 0.122% (sign-off), 0.184% worst corner (own) | signoff-5 |
+| Idle power | <= 18% of full load | 9.2% (4.94 of 53.86 mW, typical) | signoff-5, `make power` |
+| Depth-three tree | <= 70% of full load | 64.8% (34.89 mW) | signoff-5, `make power` |
+| Flops behind clock gates | >= 90% | 93.4% | signoff-5, `make gated-flops` |
+| Clock tree | plan section 7.5 | 1.545 ns insertion, 0.144 ns skew, 8 levels | signoff-5 |
+| DRC, LVS, antennas | clean | 0 markers, pass, pass | signoff-5 |
+| Coverage | >= 90% lines and branches | 100%, 100% | signoff-5 |
+| Mutants | >= 85% all, >= 70% control | 100%, 95% | signoff-5 |
+| Scan | four chains, equal length | 2005, 2005, 2004, 2004 | signoff-5, `make scan-shift` |
 
 ## Documents
 
 | Document | Contents |
 |---|---|
 | [doc/interface.rst](doc/interface.rst) | Ports, registers, stream behaviour, resets and test mode |
-| [doc/plan.rst](doc/plan.rst) | Structure, schedule, clocking, floorplan, sizes and RTL freeze |
+| [doc/plan.rst](doc/plan.rst) | Structure, schedule, clocking, floorplan, clock tree, sizes and RTL freeze |
+| [doc/integration.rst](doc/integration.rst) | Datasheet for chip integration: outline, pins, supplies, clocks, port timing, test, keep-outs, hand-off files |
 | [doc/design_review.rst](doc/design_review.rst) | Review findings with their fixes and tests |
 | [runs/runs.rst](runs/runs.rst) | Table of runs and the record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | Tools, versions and which tool runs each step |
@@ -96,17 +109,18 @@ judges the design and is not part of this repository. Results go to `build/`.
 | `make bench` | All testbench runs in both simulators |
 | `make synth` | Synthesis at the slow corner |
 | `make place` | Floorplan, macros, pins, scan, power grid, global and detailed placement |
-| `make finish gds` | Clock tree, routing, fill, final DEF and netlist, merged GDS |
+| `make finish gds` | Clock tree, routing, ECO, fill, final DEF and netlist, merged GDS |
 | `make views` | Hand-off LEF, timing views at three corners and SDC |
-| `make signoff` | The whole sign-off run on the routed block, then the project's own sign-off scripts |
-| `make power` | Idle, partial-load and full-load power, their ratios and the gated-flop share |
-| `make scan-shift` | Scan shift simulation through the four chains |
+| `make signoff` | The whole sign-off run on the routed block, then the project's own scripts (scan shift, power, gated flops, clock tree, four-state reset check); `SIGNOFF_FLAGS=--release` for the release bars |
+| `make handoff` | The hand-off package with its manifest in `build/handoff/`, after the view check |
+| `make drc-extra` | Sign-off's DRC with the kit's extra rules on the same GDS |
+| `make power` | Idle, partial-load and full-load power and their ratios |
+| `make clock-tree` | Clock skew and insertion delay at the slow and fast corners |
+| `make floorplan-picture` | The picture above |
 
-The hand-off views are written by `make views` and `make power` to
-`build/flow/`: the GDS `bude_chn.gds`, the DEF `10_finish.def`, the netlist
-`bude_chn.v` (and `bude_chn_pg.v` with supplies), the parasitics
-`9_route.spef`, and in `views/` the LEF `bude_chn.lef`, the timing views
-`bude_chn_slow.lib`, `bude_chn_typ.lib` and `bude_chn_fast.lib` and the
-written SDC. The constraints by mode are in `constraints/`. The idle,
-partial-load and full-load power reports are `build/power/idle.rpt`,
-`partial.rpt` and `full.rpt`.
+`make handoff` writes the GDS, the LEF, the Liberty views at the slow,
+typical and fast corners, the netlist with and without supplies, the SPEF,
+the SDC of each mode, the idle, partial-load and full-load power reports and
+`MANIFEST.txt` with the checksum of each file and the commit it was built
+from. The chip's use of each file is described in
+[doc/integration.rst](doc/integration.rst).

@@ -34,11 +34,11 @@ $(EQUIV_DIR)/6_global_place.v: $(EQUIV_DEF) tools/equiv/def_netlist.tcl
 # -----------------------------------------------------------------------------
 
 # $(call equiv_job,netlist,folder): the reference, the netlist copy and the job
-# file. eqcheck refuses a path through the build link and inputs in its own
+# file. The reference names array bits as synthesis now does (--names slang). eqcheck refuses a path through the build link and inputs in its own
 # folder, so it runs in the real folder with its inputs in in/.
 define equiv_job
 rm -rf $(2) && mkdir -p $(2)/in
-$(EQUIV_PIN) gatesyn ref --top $(TOP) $(EQUIV_LIBS:%=--lib %) --remove-port scan_out --threads 4 \
+$(EQUIV_PIN) gatesyn ref --top $(TOP) $(EQUIV_LIBS:%=--lib %) --names slang --remove-port scan_out --threads 4 \
   --findings $(2)/in/reference.findings -o $(2)/in/reference.v $(RTL_FILES) \
   > $(2)/reference.log 2>&1 || { tail -20 $(2)/reference.log; exit 1; }
 tclsh tools/equiv/netlist_copy.tcl $(1) $(2)/in/netlist.v drop scan_out

@@ -30,6 +30,7 @@ rtl-2       ea24560  RTL check      --        --     --       --        --   -- 
 signoff-3   fec2119  sign-off       +0.397    0      +0.052   0 tracks  0    859,358      `2026-12-24-closure.rst`_
 signoff-4   d34618b  sign-off PASS  +0.488    0      +0.040   0 tracks  0    873,488      `2026-12-24-closure.rst`_
 signoff-5   722d5a7  sign-off PASS  +0.329    0      +0.055   0 tracks  0    866,176      `2026-12-24-closure.rst`_
+release-1   c8efda4  release PASS   +0.329    0      +0.055   0 tracks  0    866,176      `2026-12-24-release.rst`_
 =========== ======== ============== ========= ====== ======== ========= ==== ============ ==============================
 
 .. _`2026-12-23-lanes.rst`: 2026-12-23-lanes.rst
@@ -37,6 +38,7 @@ signoff-5   722d5a7  sign-off PASS  +0.329    0      +0.055   0 tracks  0    866
 .. _`2026-12-23-route.rst`: 2026-12-23-route.rst
 .. _`2026-12-23-power.rst`: 2026-12-23-power.rst
 .. _`2026-12-24-closure.rst`: 2026-12-24-closure.rst
+.. _`2026-12-24-release.rst`: 2026-12-24-release.rst
 
 The overflow of 13 tracks up to signoff-2 lay on 6 global-route cells at the
 output pins on the south edge of the notch, whose cells above are closed by

@@ -19,12 +19,17 @@ layout is in [runs/bude_chn_route.png](runs/bude_chn_route.png).
 
 ## Status
 
-The block is signed off. Run signoff-5 (the layout of commit `722d5a7`, which
-later commits leave unchanged) gave `SIGNOFF PASS` with 29 checks passed, and
-the project's own scripts passed on the same layout: scan shift through all
-four chains, the power ratios, the gated-flop share, the clock tree limits and
-the view check. The figures below come from it unless a row names another
-run; [runs/runs.rst](runs/runs.rst) lists every run.
+Release 1.0 is commit `c8efda4`. A clean checkout of it ran
+`make signoff SIGNOFF_FLAGS=--release` and gave `SIGNOFF PASS` with the
+release bars (30 checks passed, nothing open; frozen, rebuilt, levels and
+faults not applicable). The project's own scripts passed after it: scan shift
+through all four chains, the power ratios, the gated-flop share, the clock
+tree limits and the four-state reset check. `make handoff` then built the
+package with a clean tree and passed the view check. That is run release-1 in
+[runs/runs.rst](runs/runs.rst), recorded in
+[runs/2026-12-24-release.rst](runs/2026-12-24-release.rst), and the figures
+below come from it unless a row names another run. Later commits change
+documents only.
 
 The block is flat, so the command's timing is the flat timing of the whole
 design.
@@ -68,23 +73,23 @@ below.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV | 7.27 ns, setup slack >= 0 | +0.329 ns | signoff-5 |
-| Hold, all modes, slow and fast corners | slack >= 0 with 50 ps | +0.055 ns (shift, fast) | signoff-5 |
-| Modes | func, shift (and capture) | all timed at three corners | signoff-5 |
-| Throughput, full tree | <= 4.0 cycles per sample | 3.941 (34.9 MS/s) | signoff-5, `test=throughput` |
-| Size | <= 60,000 cells (planned 30,000) | 35,965 synthesized | signoff-5 |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV | 7.27 ns, setup slack >= 0 | +0.329 ns | release-1 |
+| Hold, all modes, slow and fast corners | slack >= 0 with 50 ps | +0.055 ns (shift, fast) | release-1 |
+| Modes | func, shift (and capture) | all timed at three corners | release-1 |
+| Throughput, full tree | <= 4.0 cycles per sample | 3.941 (34.9 MS/s) | release-1, `test=throughput` |
+| Size | <= 60,000 cells (planned 30,000) | 35,965 synthesized | release-1 |
 | Starting utilization of the L | 54% | 53.9% | place-2 |
-| Outline | L, 3:2 box, north-east quarter notched | 2072.64 x 1383.48 um box, die area 2,867,456 um2 | signoff-5 |
-| Layers | Metal1 to TopMetal1, TopMetal2 free | no shape on TopMetal2, none in the notch | signoff-5, `make check-views` |
-| Static IR drop | <= 3% per rail | 0.122% (sign-off), 0.184% worst corner (own) | signoff-5 |
-| Idle power | <= 18% of full load | 9.2% (4.94 of 53.86 mW, typical) | signoff-5, `make power` |
-| Depth-three tree | <= 70% of full load | 64.8% (34.89 mW) | signoff-5, `make power` |
-| Flops behind clock gates | >= 90% | 93.4% | signoff-5, `make gated-flops` |
-| Clock tree | plan section 7.5 | 1.545 ns insertion, 0.144 ns skew, 8 levels | signoff-5 |
-| DRC, LVS, antennas | clean | 0 markers, pass, pass | signoff-5 |
-| Coverage | >= 90% lines and branches | 100%, 100% | signoff-5 |
-| Mutants | >= 85% all, >= 70% control | 100%, 95% | signoff-5 |
-| Scan | four chains, equal length | 2005, 2005, 2004, 2004 | signoff-5, `make scan-shift` |
+| Outline | L, 3:2 box, north-east quarter notched | 2072.64 x 1383.48 um box, die area 2,867,456 um2 | release-1 |
+| Layers | Metal1 to TopMetal1, TopMetal2 free | no shape on TopMetal2, none in the notch | release-1, `make check-views` |
+| Static IR drop | <= 3% per rail | 0.122% (sign-off), 0.184% worst corner (own) | release-1 |
+| Idle power | <= 18% of full load | 9.2% (4.94 of 53.86 mW, typical) | release-1, `make power` |
+| Depth-three tree | <= 70% of full load | 64.8% (34.89 mW) | release-1, `make power` |
+| Flops behind clock gates | >= 90% | 93.4% | release-1, `make gated-flops` |
+| Clock tree | plan section 7.5 | 1.545 ns insertion, 0.144 ns skew, 8 levels | release-1 |
+| DRC, LVS, antennas | clean | 0 markers, pass, pass | release-1 |
+| Coverage | >= 90% lines and branches | 100%, 100% | release-1 |
+| Mutants | >= 85% all, >= 70% control | 100%, 95% | release-1 |
+| Scan | four chains, equal length | 2005, 2005, 2004, 2004 | release-1, `make scan-shift` |
 
 ## Documents
 

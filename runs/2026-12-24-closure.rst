@@ -83,7 +83,7 @@ the branches of their gates were driven by buffers outside the box, through
 long wires and up to four levels of buffers of size 1 and 2 below each gate.
 
 A trial of the tree stage alone on the placed layout then removed the regions
-before the tree: the tree's own skew fell from 496 to 86 ps. Copies of the
+before the tree: the tree's own skew fell from 496 to 89 ps. Copies of the
 clock gates, one for each group of nearby registers, were also tried. They
 cut the insertion delay by 0.27 ns but added 760 gates and left more skew, and
 were not kept.

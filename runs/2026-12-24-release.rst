@@ -84,7 +84,14 @@ failed as required on a LEF with one pin moved and one obstruction removed
 4. Not run
 ==========
 
-The whole run leaves out the kit's extra DRC rules. They run apart with
-``make drc-extra`` on the release GDS; the README gives their verdict.
+The whole run leaves out the kit's extra DRC rules. They ran apart with
+``make drc-extra`` on the GDS of signoff-5, whose shapes are the release's,
+and the check passed::
+
+    Number of DRC errors for maximum rule set: 0
+    KLayout DRC run for maximum ruleSet completed in 8371.69 seconds
+    PASS  drc          3 of 3 items passed, 9490 s
+            note: density was not checked
+
 Density was not checked. Scan capture is timed but not simulated, and no test
 patterns were generated.

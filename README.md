@@ -51,7 +51,8 @@ Open and unchecked:
 - The whole sign-off run leaves out the kit's extra DRC rules
   (`[decks] extra_rules = false`), as sign-off does at a release of over
   10,000 cells, because they run on one core for about two hours. They are
-  run apart on the same GDS by `make drc-extra`. On the GDS of signoff-2 they passed with 0 errors for the maximum rule set.
+  run apart on the same GDS by `make drc-extra`. On the GDS of signoff-5, whose geometry is the release's, the DRC check
+  with them passed (`Number of DRC errors for maximum rule set: 0`, 9,490 s).
   Density was not
   checked.
 - One of 20 control mutants survives: a lost reset on a register that

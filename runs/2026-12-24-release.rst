@@ -85,13 +85,16 @@ failed as required on a LEF with one pin moved and one obstruction removed
 ==========
 
 The whole run leaves out the kit's extra DRC rules. They ran apart with
-``make drc-extra`` on the GDS of signoff-5, whose shapes are the release's,
-and the check passed::
+``make drc-extra`` in the release checkout, on the release GDS (sha256
+``054e67ed``), and the check passed::
 
     Number of DRC errors for maximum rule set: 0
-    KLayout DRC run for maximum ruleSet completed in 8371.69 seconds
-    PASS  drc          3 of 3 items passed, 9490 s
+    KLayout DRC run for maximum ruleSet completed in 8052.55 seconds
+    PASS  drc          3 of 3 items passed, 9140 s
             note: density was not checked
+
+The same run on the GDS of signoff-5, whose shapes are the release's, had
+passed with 0 errors too (9,490 s).
 
 Density was not checked. Scan capture is timed but not simulated, and no test
 patterns were generated.

@@ -51,8 +51,9 @@ Open and unchecked:
 - The whole sign-off run leaves out the kit's extra DRC rules
   (`[decks] extra_rules = false`), as sign-off does at a release of over
   10,000 cells, because they run on one core for about two hours. They are
-  run apart on the same GDS by `make drc-extra`. On the GDS of signoff-5, whose geometry is the release's, the DRC check
-  with them passed (`Number of DRC errors for maximum rule set: 0`, 9,490 s).
+  run apart on the same GDS by `make drc-extra`. On the release GDS of release-1 the DRC check with them passed
+  (`Number of DRC errors for maximum rule set: 0`, 9,140 s), as it did on the
+  GDS of signoff-5.
   Density was not
   checked.
 - One of 20 control mutants survives: a lost reset on a register that

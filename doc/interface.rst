@@ -164,8 +164,12 @@ Address   Name         Access Reset      Description
 0x00      ``CTRL``     RW     0x00000000 Bit 0 ``ENABLE``
 0x04      ``STATUS``   RO     0x00000000 Bit 0 ``BUSY``
 0x08      ``MASK``     RW     0x00000000 Bits 30:0 split mask, bit p-1 for node p
+0x0C      ``SAT``      W1C    0x00000000 Bits 30:0 clip status, bit p-1 for node p
 0x40+     ``COEF``     RW     0x00000000 Bits 15:0 coefficient c(L,k), Q1.15
 ========= ============ ====== ========== ==========================================
+
+Access RW is read and write, RO is read only, and W1C is read and write one to
+clear.
 
 Coefficient c(L,k) for level L from 0 to 4 and tap k from 0 to 5 lies at
 address 0x40 + 0x20 L + 4 k. Tap k multiplies the operand pair at distance 2k
@@ -194,6 +198,7 @@ Write of ``MASK`` or ``COEF``,
 while ENABLE = 0 and busy = 0           written     0
 Write of ``MASK`` or ``COEF``,
 while ENABLE = 1 or busy = 1            refused     1
+Write of ``SAT``, at any time           clear ones  0
 Write of ``STATUS`` or an undefined
 address                                 ignored     1
 Any access while the core is in reset   ignored     1
@@ -220,6 +225,35 @@ waits for ``STATUS.BUSY`` to clear.
 
 The mask and coefficients are read by the processing only while the block is
 busy, and cannot change then.
+
+4.4 Saturation status
+---------------------
+
+``SAT`` records which nodes have clipped a result since it was last cleared.
+``SAT`` was added in release 1.1. Bit p-1 belongs to node p, from 1 to 31, as in
+``MASK``. A node clips when the rounded value of any of its results lies outside
+-32768 to 32767 before saturation. The results of node p are the I and Q
+samples of its low and high branches, whether the branch is a leaf or is
+written back for the next level. Pass-through (``MASK`` bit 0 clear) never
+clips.
+
+A clip sets its bit two ``clk`` cycles after the node's result is rounded. The
+bit then stays set until software clears it. Every clip of a block is recorded
+by the cycle in which the last leaf sample of that block is accepted on
+``m_axis``, so a read after that cycle shows every node that clipped in the
+block.
+
+A write of ``SAT`` clears each bit that is written as 1 and leaves each bit that
+is written as 0. It is accepted at any time, whether the block is enabled or
+busy or not, and ends with ``apb_pslverr`` low. When a clip sets a bit in the
+same ``clk`` cycle in which a write clears it, the bit stays set, so no clip is
+lost. Enabling or disabling the block does not change ``SAT``, and neither does
+a read.
+
+A read returns ``SAT`` as it stands in the one ``clk`` cycle in which the core
+performs the access. A clip recorded after that cycle is seen by the next read.
+While nodes are clipping, a read therefore returns every clip recorded up to
+that cycle, and a write of the value read clears exactly those bits.
 
 4.3 APB timing
 --------------
@@ -248,7 +282,7 @@ Reset       Minimum low   What it covers
 5.1 Core reset alone
 --------------------
 
-``rst_n`` clears the registers, the node histories, the input and output
+``rst_n`` clears the registers (``SAT`` included), the node histories, the input and output
 buffers and all processing. Samples held inside the block are lost.
 ``s_axis_tready`` and ``m_axis_tvalid`` are low while ``rst_n`` is low and stay
 low until the block is enabled again and has output. While the APB slave sees
@@ -265,7 +299,8 @@ rises.
 ``presetn`` aborts the access in flight, and ``apb_pready``, ``apb_pslverr`` and
 ``apb_prdata`` are low while it is low. A write in flight when ``presetn``
 falls either takes effect completely or not at all. The register file and the
-processing are not affected. The first access after ``presetn`` rises is
+processing are not affected, so ``SAT`` keeps its bits and goes on recording
+clips, and a write of ``SAT`` in flight clears either all of its bits or none. The first access after ``presetn`` rises is
 served normally.
 
 5.3 Both resets

@@ -424,3 +424,69 @@ Lane multiply stage             5.9 ns       Worst placed path, 0.77 ns of slack
 The RTL was frozen at commit ``e8de44c``, the last commit that changed a file
 in ``rtl/``. From then on an RTL change needs a reason from a report, a review
 or a failing test. The outline of section 7.1 is fixed with it.
+
+10. Release 1.1: node saturation status
+=======================================
+
+Release 1.1 adds the ``SAT`` register of the interface specification (section
+4.4). It is made as an ECO on the routed database of release 1.0, so the RTL,
+testbench and scripts of release 1.0 are kept as they are. The RTL, model and
+testbench changes are patches in ``eco/`` that the build applies to a copy.
+
+10.1 Logic
+----------
+
+The round and saturate stage (section 3.4) already holds the four sums of a
+node output in its sum registers, with the node number in the descriptor.
+A clip flag is taken from the same rounded values before saturation. It is
+registered with the node number in the round and saturate unit as
+``sat_valid`` and ``sat_node``, behind a clock gate that opens while a sum is
+valid and in the cycle after. The register file decodes the node number into
+one set bit of ``SAT``. Each bit is written as (``SAT`` and not clear) or set,
+so a set and a clear in the same cycle leave the bit set. The clear comes from
+the write access that the register file already performs from its local copy
+of the APB request, so ``SAT`` stays in the ``clk`` domain and a read of it uses
+the existing qualified response path. No new crossing is added.
+
+The new registers are given in the table below.
+
+=========================== ======= ============== ==================================
+Register                    Bits    Clock gate     Reset
+=========================== ======= ============== ==================================
+``u_rndsat.sat_valid``      1       ``u_rndsat``   ``rst_n``, to 0
+``u_rndsat.sat_node``       5       ``u_rndsat``   ``rst_n``, to 0
+``u_regs.sat``              31      ``u_regs``     ``rst_n``, to 0
+=========================== ======= ============== ==================================
+
+The read multiplexer and the error decode of the register file gain address
+0x0C, so the response registers ``rsp_rdata`` and ``rsp_err`` change their
+next-state functions. No other register changes.
+
+10.2 Timing
+-----------
+
+The set path has two register stages. The first runs from the sum registers
+through the 22-bit rounding increment and the range compare to ``sat_valid``,
+inside the round and saturate unit. It is shorter than the existing path from
+the same registers through rounding and saturation to the leaf and result
+registers. The second runs from ``sat_valid`` and ``sat_node`` across the core
+to the register file, with a 5-bit decode and one OR-AND at ``SAT``. At the
+slow corner a 2 mm wire with buffers takes about 1.5 ns, against the 7.05 ns
+setup budget of section 8.
+
+10.3 ECO
+--------
+
+The patched RTL is synthesized with the script of release 1.0. Registers keep
+their RTL names, so the registers whose next state changed are matched by name
+between the new netlist and the routed database. The ECO stage copies the
+fan-in cones of those registers and of the new registers from the new netlist
+into the database, removes the cones that they replace, and places only the
+new cells, with every other cell locked. The new flops are scan flops, stitched
+into the four chains so that the chain lengths stay within one register of
+each other. The two new clock gates hang on the clock nets that feed their
+neighbouring gates in the same unit, ``u_regs.u_mask_gate`` and
+``u_rndsat.u_out_gate``. The 31 ``SAT`` flops get clock buffers below their gate,
+because the kit's fanout limit of 8 also binds the clock tree. Global and
+detailed routing then run incrementally, followed by repair, antenna repair,
+fill and the GDS.

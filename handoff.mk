@@ -150,7 +150,8 @@ check-views: $(CHECK_VIEWS_INPUTS)
 	$(call check_views,$(HANDOFF_DIR)/$(TOP).lef,$(HANDOFF_RECORD))
 
 # The check must fail on a copy of the LEF with m_axis_tdata[0] moved half a
-# track north and the first Metal4 obstruction removed
+# track north and the first Metal4 obstruction removed, on a copy without the
+# OVERLAP outline and on one with the outline moved a site east
 VIEWS_BAD := $(HANDOFF_WORK)/bad
 
 check-views-bad: $(CHECK_VIEWS_INPUTS)
@@ -166,6 +167,16 @@ check-views-bad: $(CHECK_VIEWS_INPUTS)
 	  echo "check-views passed a LEF with a moved pin and an open gap"; exit 1; fi
 	grep '^FAIL pins/shapes: 1 pins differ: m_axis_tdata\[0\] Metal3 .* in the LEF' $(VIEWS_BAD)/check.log
 	grep '^FAIL cover/lef: Metal4 leaves' $(VIEWS_BAD)/check.log
+	perl -ne 'print unless /^\s+LAYER OVERLAP ;/ .. /^\s+POLYGON/' $(HANDOFF_DIR)/$(TOP).lef > $(VIEWS_BAD)/no_outline.lef
+	perl -pe 's/(-?[\d.]+) (-?[\d.]+)/sprintf("%.3f %s", $$1 + 0.48, $$2)/ge if /^\s+POLYGON/' $(HANDOFF_DIR)/$(TOP).lef > $(VIEWS_BAD)/moved_outline.lef
+	@[ $$(diff $(HANDOFF_DIR)/$(TOP).lef $(VIEWS_BAD)/no_outline.lef | grep -c '^<') -eq 2 ] || { echo "OVERLAP outline not removed as intended"; exit 1; }
+	@[ $$(diff $(HANDOFF_DIR)/$(TOP).lef $(VIEWS_BAD)/moved_outline.lef | grep -c '^<') -eq 1 ] || { echo "OVERLAP outline not moved as intended"; exit 1; }
+	@for copy in no_outline moved_outline; do \
+	  if $(call check_views,$(VIEWS_BAD)/$$copy.lef,$(VIEWS_BAD)/$$copy.txt) > $(VIEWS_BAD)/$$copy.log 2>&1; then \
+	    echo "check-views passed $(VIEWS_BAD)/$$copy.lef"; exit 1; fi; \
+	done
+	grep '^FAIL outline/lef: no OVERLAP shape' $(VIEWS_BAD)/no_outline.log
+	grep '^FAIL outline/lef: OVERLAP differs from the L' $(VIEWS_BAD)/moved_outline.log
 
 # -----------------------------------------------------------------------------
 # Package

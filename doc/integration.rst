@@ -42,10 +42,14 @@ west side (x = 1036.32) and its south side (y = 691.74) are the inner edges of
 the L. The standard-cell rows keep 10.08 um from the west and east edges and
 7.56 um from the south and north edges.
 
-The abstract gives the bounding box as its SIZE, declares no SYMMETRY and
-carries no OVERLAP outline of the L. Each instance is therefore placed in
-orientation N, and the chip's placer must accept the switch inside the
-macro's bounding box.
+The abstract gives the bounding box as its SIZE and the L itself as one
+POLYGON on the OVERLAP layer of its OBS, through the six corners of the table
+above. A placer that reads the OVERLAP outline leaves the notch free for the
+switch, while one that reads only the SIZE sees the notch as part of the
+macro. The polygon is read by OpenROAD, which stores it as the two rectangles
+of the L, and by KLayout's LEF reader as one polygon. ``make check-views``
+requires the OVERLAP shapes to equal the die of the final DEF less the notch.
+The abstract declares no SYMMETRY, so each instance is placed in orientation N.
 
 2. Pins
 =======
@@ -391,7 +395,7 @@ files and the corner each was written at are listed in the table below.
 File                           Content                                                 Corner
 ============================== ======================================================= ===========================
 ``bude_chn.gds``               Layout, the final DEF merged with the cell and SRAM GDS --
-``bude_chn.lef``               Abstract with pins, obstructions and antenna data       Written in the slow session
+``bude_chn.lef``               Abstract with pins, obstructions, L outline, antennas   Written in the slow session
 ``bude_chn_slow.lib``          Timing view                                             1.08 V, 125 C, max RC
 ``bude_chn_typ.lib``           Timing view                                             1.20 V, 25 C, typical RC
 ``bude_chn_fast.lib``          Timing view (SRAMs at their -55 C view)                 1.32 V, -40 C, min RC
@@ -440,7 +444,9 @@ Target                         What it does
 ``make check-views``           Checks the LEF, GDS and timing views against the final DEF
                                and sign-off, and writes ``check_views.txt``
 ``make check-views-bad``       Runs the check on a LEF with one pin moved and one
-                               obstruction removed, and requires both to be reported
+                               obstruction removed, on one without the OVERLAP outline
+                               and on one with it moved, and requires each fault to be
+                               reported
 ``make pin-table``             Regenerates the pin and supply tables of sections 2 and 3
 ``make integration-figures``   Measures the insertion delay and the IR drop at each corner
 ============================== ===========================================================
@@ -448,7 +454,7 @@ Target                         What it does
 11. Open items
 ==============
 
-The abstract declares no SYMMETRY and no OVERLAP outline of the L, so a chip
-placer that reads only the SIZE sees the notch as part of the macro. The
-timing views carry no OCV derate (section 5.3). Both are left to the chip's
-flow.
+The abstract declares no SYMMETRY, and the L is given only on the OVERLAP
+layer, so a chip placer that ignores that layer still sees the notch as part
+of the macro. The timing views carry no OCV derate (section 5.3). These are
+left to the chip's flow.

@@ -4,7 +4,6 @@
 
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] checks.tcl]
-source $build_dir/outline.tcl
 
 # One corner a session: with several loaded, a fast view would get the slow
 # clock-to-output and hide hold misses at the chip level
@@ -45,6 +44,21 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/bude_chn.lef.box
   write_sdc $view_dir/bude_chn.sdc
 
+  # The L from the database, as the die less the notch blockage
+  set block [ord::get_db_block]
+  set die   [$block getDieArea]
+  set corner_boxes {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} { lappend corner_boxes $box }
+  }
+  if {[llength $corner_boxes] != 1} { flow_fail "[llength $corner_boxes] blockages at the north-east corner of the die, one notch expected" }
+  set notch      [lindex $corner_boxes 0]
+  set die_width  [dbu [$die dx]]
+  set die_height [dbu [$die dy]]
+  set notch_x    [dbu [expr {[$notch xMin] - [$die xMin]}]]
+  set notch_y    [dbu [expr {[$notch yMin] - [$die yMin]}]]
+
   # The abstract obstructs the bounding box; each obstruction is cut to the
   # two rectangles of the L, so the switch can use the notch
   set handle [open $view_dir/bude_chn.lef.box]
@@ -52,11 +66,20 @@ if {$corner eq "slow"} {
   close $handle
   set south [format "%.3f %.3f %.3f %.3f" 0 0 $die_width $notch_y]
   set west  [format "%.3f %.3f %.3f %.3f" 0 $notch_y $notch_x $die_height]
+
+  # Placers take a rectilinear block's outline from the OVERLAP layer, and
+  # see the bounding box of SIZE without it
+  set outline [format "%.3f %.3f %.3f %.3f %.3f %.3f %.3f %.3f %.3f %.3f %.3f %.3f" \
+    0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
   set cut 0
   set in_obstruction 0
   set lef {}
   foreach line $lines {
-    if {[regexp {^\s*OBS\s*$} $line]} { set in_obstruction 1 }
+    if {[regexp {^(\s*)OBS\s*$} $line -> indent]} {
+      lappend lef $line "$indent  LAYER OVERLAP ;" "$indent   POLYGON $outline ;"
+      set in_obstruction 1
+      continue
+    }
     if {$in_obstruction && [regexp {^(\s*)RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;} $line -> indent x0 y0 x1 y1]
         && $x0 == 0 && $y0 == 0 && abs($x1 - $die_width) < 0.001 && abs($y1 - $die_height) < 0.001} {
       lappend lef "${indent}RECT $south ;" "${indent}RECT $west ;"
@@ -71,4 +94,5 @@ if {$corner eq "slow"} {
   puts -nonewline $handle [join $lef "\n"]
   close $handle
   puts "Obstructions cut to the L: $cut"
+  puts "Outline on OVERLAP: $outline"
 }

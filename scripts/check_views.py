@@ -108,6 +108,11 @@ def read_lef(path):
                     pin["rects"].append(shape)
                 else:
                     macro["obstructions"].append(shape)
+            elif head == "POLYGON" and section == "obs":
+                values = [float(word) for word in words[1:-1]]
+                if words[-1] != ";" or len(values) < 8 or len(values) % 2:
+                    raise LefError(f"line {number}: POLYGON without three or more whole points")
+                macro["polygons"].append((layer, list(zip(values[0::2], values[1::2]))))
             elif head == "END":
                 section = "pin" if section == "port" else "macro"
             elif head == "CLASS" and section == "port":
@@ -162,7 +167,8 @@ def read_lef(path):
         elif head == "MACRO":
             if macro is not None:
                 raise LefError(f"line {number}: a second MACRO {words[1]}")
-            macro = {"name": words[1], "pins": {}, "obstructions": [], "size": None, "origin": (0.0, 0.0)}
+            macro = {"name": words[1], "pins": {}, "obstructions": [], "polygons": [], "size": None,
+                     "origin": (0.0, 0.0)}
             section = "macro"
         elif head == "END" and words[1:] == ["LIBRARY"]:
             section = "end"
@@ -510,6 +516,24 @@ def check_cover(report, lef, die, notch, dbu):
                   else "; ".join(gaps))
 
 
+def check_outline(report, lef, die, notch, dbu):
+    l_shape = region_of([die], dbu) - region_of([notch], dbu)
+    outline = region_of([shape[1:] for shape in lef["obstructions"] if shape[0] == "OVERLAP"], dbu)
+    for layer, points in lef["polygons"]:
+        if layer == "OVERLAP":
+            outline.insert(db.Polygon([db.Point(round(x / dbu), round(y / dbu)) for x, y in points]))
+    difference = outline ^ l_shape
+    if outline.is_empty():
+        text = "no OVERLAP shape, so a placer reads SIZE as the outline"
+    elif difference.is_empty():
+        text = f"OVERLAP gives the L, the die {rect_text(die)} less the notch {rect_text(notch)}"
+    else:
+        box = difference.bbox()
+        text = (f"OVERLAP differs from the L by {um(difference.area() * dbu * dbu)} um2 within "
+                + rect_text([value * dbu for value in (box.left, box.bottom, box.right, box.top)]))
+    report.result("outline/lef", not outline.is_empty() and difference.is_empty(), text)
+
+
 def record_antenna(report, lef):
     inputs = [pin for pin in lef["pins"].values() if pin["use"] == "SIGNAL" and pin["direction"] == "INPUT"]
     outputs = [pin for pin in lef["pins"].values() if pin["use"] == "SIGNAL" and pin["direction"] == "OUTPUT"]
@@ -847,9 +871,7 @@ def main():
             die = layout.die
             report.result("lef/size", abs(lef["size"][0] - die[2]) <= SHAPE_TOLERANCE_UM and abs(lef["size"][1] - die[3]) <= SHAPE_TOLERANCE_UM,
                           f"SIZE {um(lef['size'][0])} BY {um(lef['size'][1])} against the die {rect_text(die)}")
-            report.note("lef/outline", "SIZE is the bounding box of the L, and the abstract carries "
-                        + ("an OVERLAP outline" if any(shape[0] == "OVERLAP" for shape in lef["obstructions"])
-                           else "no OVERLAP outline of the L"))
+            check_outline(report, lef, die, notch, dbu)
             check_pins(report, lef, layout)
             check_notch(report, lef, notch, dbu)
             check_chip_layers(report, lef)

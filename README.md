@@ -65,8 +65,9 @@ Open and unchecked:
   grid; the drop of the chip's own grid adds to it.
 - Scan capture is timed but not simulated, and no test patterns are
   generated.
-- The timing views carry no OCV derate, and the abstract declares no outline
-  of the L; both are left to the chip's flow.
+- The timing views carry no OCV derate, which is left to the chip's flow.
+- The abstract gives the L as a polygon on the OVERLAP layer, so a placer
+  that reads only its SIZE still sees the notch as part of the macro.
 
 ## Targets and results
 

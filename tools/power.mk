@@ -9,7 +9,8 @@ PDK_ROOT ?= /opt/pdk
 
 POWER_DIR     := $(BUILD)/power
 POWER_NETLIST := $(FLOW_DIR)/$(TOP).v
-POWER_SPEF    := $(FLOW_DIR)/10_eco.spef
+POWER_SPEF    ?= $(FLOW_DIR)/10_eco.spef
+POWER_LAYOUT  ?= $(FLOW_DIR)/11_finish.def
 POWER_SDC     := constraints/$(TOP)_func.sdc
 POWER_TESTS   := idle partial workload
 
@@ -55,7 +56,7 @@ POWER_SAIFS   := $(addprefix $(POWER_DIR)/,$(addsuffix .saif,$(POWER_TESTS)))
 # -----------------------------------------------------------------------------
 
 # The routed netlist and its parasitics come from the finish stage
-$(POWER_NETLIST) $(POWER_SPEF): $(FLOW_DIR)/11_finish.def ;
+$(POWER_NETLIST) $(POWER_SPEF): $(POWER_LAYOUT) ;
 
 $(POWER_DIR)/files.f: $(POWER_NETLIST) tb/$(TOP)_tb.sv
 	@mkdir -p $(@D)

@@ -175,11 +175,14 @@ SIGNOFF_FLAGS ?=
 
 # The command's checks, then the project's own: scan shift through every
 # chain, the four-state reset check on the final netlist, the power ratios,
-# the gated-flop share and the clock tree's skew and insertion delay
+# the gated-flop share and the clock tree's skew and insertion delay. Release
+# 1.0 comes first, then the ECO of release 1.1 on its database.
 signoff: $(GDS) $(ROUTE_PICTURE) views
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
 	$(MAKE) scan-shift power gated-flops clock-tree
 	$(MAKE) xcheck XCHECK_NETLIST=$(FLOW_DIR)/$(TOP).v
+	$(MAKE) eco-signoff
+	$(MAKE) eco-checks
 
 # The kit's extra DRC rules, left out of the whole run, on the same GDS from a
 # copy of the configuration. They run on one core for about two hours.
@@ -197,13 +200,14 @@ drc-extra: $(GDS)
 
 .PHONY: clock-tree clock-tree-bad
 
-CLOCK_CORNERS := slow fast
+CLOCK_CORNERS   := slow fast
+CLOCK_SPEF_BASE ?= $(FLOW_DIR)/10_eco
 CLOCK_RESULTS := $(foreach corner,$(CLOCK_CORNERS),$(FLOW_DIR)/reports/clock_tree_$(corner).txt)
 
 # Skew and insertion delay of clk and pclk, one corner a session
 $(FLOW_DIR)/reports/clock_tree_%.txt: $(FINAL_DEF) scripts/clock_tree.tcl $(SDC_FUNC)
 	$(call logged,CLOCK_CORNER=$* CLOCK_RESULT=$@ CLOCK_DEF=$(FINAL_DEF) CLOCK_SDC=$(SDC_FUNC) \
-	  CLOCK_SPEF=$(FLOW_DIR)/10_eco_$*.spef $(CHECKER) scripts/clock_tree.tcl,$(FLOW_DIR)/clock_tree_$*.log)
+	  CLOCK_SPEF=$(CLOCK_SPEF_BASE)_$*.spef $(CHECKER) scripts/clock_tree.tcl,$(FLOW_DIR)/clock_tree_$*.log)
 	@grep -E '^(clk|pclk) ' $(FLOW_DIR)/clock_tree_$*.log
 
 clock-tree: $(CLOCK_RESULTS)
@@ -267,3 +271,9 @@ CI_STEPS := signoff-ci place check-floorplan check-floorplan-bad equiv xcheck si
 # Make stops at the first failing step, so the count is printed only on success
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+# -----------------------------------------------------------------------------
+# Release 1.1
+# -----------------------------------------------------------------------------
+
+include eco.mk

@@ -13,8 +13,11 @@ file mkdir $view_dir
 
 foreach lef [concat [list $tech_lef $cell_lef] $macro_lefs] { read_lef $lef }
 foreach lib [set ${corner}_libs] { read_liberty $lib }
-read_db $build_dir/11_finish.odb
-array set corner_spef [list slow 10_eco_slow.spef typ 10_eco.spef fast 10_eco_fast.spef]
+# The final stage of 1.0 unless an ECO names its own
+set final_stage [expr {[info exists ::env(FLOW_VIEW_STAGE)] ? $::env(FLOW_VIEW_STAGE) : "11_finish"}]
+set spef_base   [expr {[info exists ::env(FLOW_VIEW_SPEF)] ? $::env(FLOW_VIEW_SPEF) : "10_eco"}]
+read_db $build_dir/$final_stage.odb
+array set corner_spef [list slow ${spef_base}_slow.spef typ $spef_base.spef fast ${spef_base}_fast.spef]
 read_spef $build_dir/$corner_spef($corner)
 
 # The chip drives the ports itself, so the view is timed from a copy of the

@@ -1,0 +1,128 @@
+# -----------------------------------------------------------------------------
+# eco.mk  Release 1.1, SAT as an ECO on the 1.0 database
+# -----------------------------------------------------------------------------
+
+# Fixed paths, so that a make run for the ECO's checks that moves BUILD and
+# FLOW_DIR still finds the release 1.0 database
+ECO_DIR      := build/eco
+ECO_SRC      := $(ECO_DIR)/src
+ECO_SYNTH    := $(ECO_DIR)/synth
+ECO_FLOW     := $(ECO_DIR)/flow
+ECO_BASE     := build/flow
+ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO_NETLIST  := $(ECO_SYNTH)/$(TOP).v
+ECO_FINAL    := $(ECO_FLOW)/eco_3_finish.def
+ECO_GDS      := $(ECO_FLOW)/$(TOP).gds
+ECO_SIGNOFF  := $(BUILD)/signoff/sat
+
+.PHONY: eco-src eco-synth eco-layout eco-gds eco-views eco-signoff eco-checks eco-handoff eco-ci
+
+# -----------------------------------------------------------------------------
+# Patched sources
+# -----------------------------------------------------------------------------
+
+# A copy of the 1.0 sources with the patches applied, and the case files
+# that the patched model writes
+ECO_COPIED := design.json $(RTL_FILES) $(wildcard tb/*.sv tb/*.mk tb/pending tb/models/* model/*.py tests/cases/*)
+
+$(eval $(call content_key,$(ECO_DIR)/src.key,$(ECO_COPIED) $(ECO_PATCHES)))
+
+$(ECO_SRC)/design.json: $(ECO_DIR)/src.key
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r design.json rtl tb model tests $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(ECO_SRC) && python3 model/gen_cases.py > gen_cases.log
+
+eco-src: $(ECO_SRC)/design.json
+
+# -----------------------------------------------------------------------------
+# Synthesis and cones
+# -----------------------------------------------------------------------------
+
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
+$(ECO_NETLIST): $(ECO_SRC)/design.json $(SDC_FUNC) $(SDC_COMMON) tools/bude_chn_synth.tcl
+	@mkdir -p $(ECO_SYNTH)
+	$(call logged,$(SYNTHESIS) $(ECO_SYNTH) $(SDC_FUNC) $(ECO_RTL),$(ECO_SYNTH)/$(TOP).log)
+
+eco-synth: $(ECO_NETLIST)
+
+ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib:$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib:$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+
+$(ECO_FLOW)/eco_patch.tcl: $(ECO_NETLIST) $(ECO_BASE)/$(TOP).v flow/eco_cones.py eco/changed_registers.txt
+	@mkdir -p $(@D)
+	$(call logged,python3 flow/eco_cones.py $(ECO_NETLIST) $(ECO_BASE)/$(TOP).v $(ECO_LIBERTY) eco/changed_registers.txt $@ $(ECO_FLOW)/eco_cones.rpt,$(ECO_FLOW)/eco_cones.log)
+	@head -6 $(ECO_FLOW)/eco_cones.rpt
+
+# -----------------------------------------------------------------------------
+# Layout stages on the 1.0 database
+# -----------------------------------------------------------------------------
+
+ECO_ENV := FLOW_BUILD=$(ECO_FLOW) FLOW_ECO_START=$(ECO_BASE) FLOW_NETLIST=$(ECO_NETLIST)
+
+define eco_stage
+$(eval $(call content_key,$(ECO_FLOW)/$(1).key,flow/$(1).tcl $(FLOW_SETTINGS) $(2)))
+$(ECO_FLOW)/$(1).def: $(ECO_FLOW)/$(1).key
+	$$(call logged,$(ECO_ENV) $(LAYOUT) flow/$(1).tcl,$(ECO_FLOW)/$(1).log)
+endef
+
+$(eval $(call eco_stage,eco_1_patch,$(ECO_FLOW)/eco_patch.tcl $(FINAL_DEF) $(ECO_BASE)/scan_chains.txt))
+$(eval $(call eco_stage,eco_2_repair,$(ECO_FLOW)/eco_1_patch.def $(SDC_FUNC) $(SDC_COMMON)))
+$(eval $(call eco_stage,eco_3_finish,$(ECO_FLOW)/eco_2_repair.def))
+
+eco-layout: $(ECO_FINAL)
+
+$(eval $(call content_key,$(ECO_FLOW)/gds.key,flow/gds_merge.py $(ECO_FINAL)))
+
+$(ECO_GDS): $(ECO_FLOW)/gds.key
+	$(call logged,$(GDS_MERGE) flow/gds_merge.py $(ECO_FINAL) $@,$(ECO_FLOW)/gds.log)
+
+eco-gds: $(ECO_GDS)
+
+# -----------------------------------------------------------------------------
+# Views, checks and sign-off of the ECO
+# -----------------------------------------------------------------------------
+
+# The 1.0 rules run again with the ECO's folders and final stage
+ECO_MAKE := FLOW_VIEW_STAGE=eco_3_finish FLOW_VIEW_SPEF=eco_2_repair $(MAKE) \
+  BUILD=$(ECO_DIR) FLOW_DIR=$(ECO_FLOW) FINAL_DEF=$(ECO_FINAL) GDS=$(ECO_GDS) \
+  SIGNOFF_DIR=$(ECO_SIGNOFF) CLOCK_SPEF_BASE=$(ECO_FLOW)/eco_2_repair \
+  POWER_LAYOUT=$(ECO_FINAL) POWER_SPEF=$(ECO_FLOW)/eco_2_repair.spef \
+  HANDOFF_SPEF=$(ECO_FLOW)/eco_2_repair.spef HANDOFF_SPEF_slow=$(ECO_FLOW)/eco_2_repair_slow.spef \
+  HANDOFF_SPEF_fast=$(ECO_FLOW)/eco_2_repair_fast.spef
+
+eco-views: $(ECO_GDS)
+	$(ECO_MAKE) views
+
+eco-signoff: eco-src eco-views check-eco-frozen
+	$(SIGNOFF) run signoff/$(TOP)_sat.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)
+
+eco-checks: eco-layout
+	$(ECO_MAKE) scan-shift power gated-flops clock-tree
+	$(ECO_MAKE) xcheck XCHECK_NETLIST=$(ECO_FLOW)/$(TOP).v
+
+eco-handoff: eco-views
+	$(ECO_MAKE) handoff
+
+# Function checks of the ECO configuration, for CI
+eco-ci: eco-src
+	$(SIGNOFF) run signoff/$(TOP)_sat.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/sat_ci
+
+# -----------------------------------------------------------------------------
+# Frozen exceptions
+# -----------------------------------------------------------------------------
+
+# The except list of the ECO configuration is generated from the two layouts
+# and kept in the repository. The sign-off target fails when it is stale.
+ECO_FROZEN   := signoff/$(TOP)_sat.frozen.toml
+ECO_PATTERNS := eco_sat_*,u_regs.sat*,u_regs.u_sat_gate*,u_rndsat.sat_*,u_rndsat.u_sat_gate*
+
+.PHONY: eco-frozen check-eco-frozen
+
+eco-frozen: $(ECO_FINAL) $(FINAL_DEF)
+	python3 scripts/frozen_except.py $(FINAL_DEF) $(ECO_FINAL) '$(ECO_PATTERNS)' $(ECO_FROZEN)
+
+check-eco-frozen: $(ECO_FINAL) $(FINAL_DEF)
+	@mkdir -p $(ECO_DIR)
+	python3 scripts/frozen_except.py $(FINAL_DEF) $(ECO_FINAL) '$(ECO_PATTERNS)' $(ECO_DIR)/frozen.toml
+	cmp -s $(ECO_DIR)/frozen.toml $(ECO_FROZEN) || { echo "FAIL $(ECO_FROZEN) is stale: run make eco-frozen"; exit 1; }

@@ -82,3 +82,54 @@ S4    serious  Disable did not say what happens to a       Disable finishes only
                complete block waiting in the ring or to    discards every other sample. Enabling while
                enable written again while busy.            busy is refused with ``apb_pslverr``.
 ===== ======== =========================================== ============================================== ==============================
+
+3. Review of release 1.1
+========================
+
+The change that adds ``SAT`` (plan section 10) was reviewed before its patch
+was committed, against the requirements, the specification and the change's
+plan only. The findings are given in the table below. The row H1 comes from
+a reading of the release 1.0 hand-off.
+
+===== ======== =========================================== ============================================== ==============================
+Case  Severity Failing case                                Fix                                            Covered by
+===== ======== =========================================== ============================================== ==============================
+T1    serious  The plan did not tie ``sat_valid`` to a     ``sat_valid`` loads the clip flag and a valid  Bit-exact runs with a final
+               valid sum, so a held sum that clipped could sum, so it returns to 0 in the cycle after the clear of ``SAT`` after the
+               set its bit again after every clear.        last sum (plan 10.1).                          case (``test=extremes``)
+T2    minor    The enable of the ``SAT`` clock gate was    The gate opens for ``sat_valid``, a write of   Clips with the APB idle in
+               not given, so a clip with no write could be 0x0C and reset (plan 10.1).                    every clipping run
+               lost.
+T3    serious  A new gate with one buffer below it clocks  Each gated branch is measured after the patch  ``make clock-tree`` on the ECO
+               its flops up to 0.4 ns before the tree's    and given delay stages or an earlier clock net layout, skew within the limits
+               other flops, over the 0.25 ns skew limit.   until it is within 0.06 ns of the mean arrival at slow and fast
+                                                           (plan 10.3).
+T4    serious  A new gate on a full leaf net breaks the    Every anchored pin joins the nearest net of    Sign-off ``electrical`` on the
+               fanout limit of 8.                          its signal with fewer than 8 loads.            ECO layout
+T5    serious  An access in flight when ``rst_n`` falls    The specification (section 5.1) states that    ``test=resets`` with the reset
+               can complete normally if the core has       such an access completes normally with the     in each phase of a ``SAT``
+               already performed it, which the             data from before the reset. The response       access
+               specification did not allow.                registers keep no reset.
+T6    minor    A write of ``SAT`` during a core reset had  "Outside a core reset" in section 4.4 and the  ``test=resets``
+               two outcomes in the specification.          access outcome table.
+T7    minor    "No clip is lost" and "clears exactly those Section 4.4 states that a clip on a set bit    ``test=extremes``
+               bits" claimed too much, since a clip on a   merges into it, and that a read after a
+               set bit after a read is cleared by the      block's last leaf can show the next block's
+               write of the value read.                    clips.
+T8    minor    The cycle in which a bit sets and the cycle Section 4.4 states the read window in port     Assertions of the testbench
+               of a read could not be seen at the ports.   terms. The cycle figure moved to the plan.
+T9    minor    Removing the whole old cone would remove    Only cells left without a load are removed.    Sign-off ``equiv`` and ``rtl``
+               logic that unchanged registers share.                                                      on the ECO netlist
+T10   minor    The copied clip logic duplicates the        The plan states the copy, and the slack of     Sign-off ``slack`` on the ECO
+               rounding and loads the sum registers.       both stages is read from the extracted timing. layout
+T11   minor    The set path's budget cited a figure that   Budget derived in plan 10.2, the gate enable   Sign-off ``slack``
+               the plan does not hold.                     listed as a second endpoint.
+T12   minor    Stitching by place could put ``clk`` flops  New flops go only between two ``clk`` tree     Scan shift simulation of the
+               into the ``pclk`` part of chain 0, ahead of registers.                                     ECO netlist, shift-mode hold
+               its lockup latch, and miss hold in shift.
+T13   minor    Section 4.4 came before 4.3 and left out    Sections reordered, core reset named.          Document build
+               the core reset.
+H1    serious  The abstract gave the bounding box as SIZE  The abstract carries the L as a polygon on the ``make check-views-bad``
+               and no outline, so a chip placer read the   OVERLAP layer, and the view check fails on an
+               notch as part of the block.                 abstract without it or with it moved.
+===== ======== =========================================== ============================================== ==============================

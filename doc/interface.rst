@@ -198,7 +198,7 @@ Write of ``MASK`` or ``COEF``,
 while ENABLE = 0 and busy = 0           written     0
 Write of ``MASK`` or ``COEF``,
 while ENABLE = 1 or busy = 1            refused     1
-Write of ``SAT``, at any time           clear ones  0
+Write of ``SAT``, outside core reset    clear ones  0
 Write of ``STATUS`` or an undefined
 address                                 ignored     1
 Any access while the core is in reset   ignored     1
@@ -226,6 +226,16 @@ waits for ``STATUS.BUSY`` to clear.
 The mask and coefficients are read by the processing only while the block is
 busy, and cannot change then.
 
+4.3 APB timing
+--------------
+
+The slave inserts wait states. An access completes within eight ``pclk``
+cycles (160 ns) after its access phase begins, depending on the phase of
+``clk``. In test mode the APB logic runs on ``clk`` and an access completes
+within the same 160 ns.
+``apb_prdata`` and ``apb_pslverr`` are valid in the cycle in which
+``apb_pready`` is high and zero otherwise. Back-to-back accesses are allowed.
+
 4.4 Saturation status
 ---------------------
 
@@ -237,33 +247,26 @@ samples of its low and high branches, whether the branch is a leaf or is
 written back for the next level. Pass-through (``MASK`` bit 0 clear) never
 clips.
 
-A clip sets its bit two ``clk`` cycles after the node's result is rounded. The
-bit then stays set until software clears it. Every clip of a block is recorded
-by the cycle in which the last leaf sample of that block is accepted on
-``m_axis``, so a read after that cycle shows every node that clipped in the
-block.
+A bit stays set until software clears it or a core reset clears all bits.
+Every clip of a block is recorded by the cycle in which the last leaf sample of
+that block is accepted on ``m_axis``, so a read that begins after that cycle
+shows every node that clipped in the block. The read can also show clips of
+the next block, whose first node may already be running.
 
 A write of ``SAT`` clears each bit that is written as 1 and leaves each bit that
-is written as 0. It is accepted at any time, whether the block is enabled or
-busy or not, and ends with ``apb_pslverr`` low. When a clip sets a bit in the
-same ``clk`` cycle in which a write clears it, the bit stays set, so no clip is
-lost. Enabling or disabling the block does not change ``SAT``, and neither does
+is written as 0. Outside a core reset it is accepted at any time, whether the
+block is enabled or busy or not, and ends with ``apb_pslverr`` low. When a clip
+sets a bit in the same ``clk`` cycle in which a write clears it, the bit stays
+set. Enabling or disabling the block does not change ``SAT``, and neither does
 a read.
 
-A read returns ``SAT`` as it stands in the one ``clk`` cycle in which the core
-performs the access. A clip recorded after that cycle is seen by the next read.
-While nodes are clipping, a read therefore returns every clip recorded up to
-that cycle, and a write of the value read clears exactly those bits.
-
-4.3 APB timing
---------------
-
-The slave inserts wait states. An access completes within eight ``pclk``
-cycles (160 ns) after its access phase begins, depending on the phase of
-``clk``. In test mode the APB logic runs on ``clk`` and an access completes
-within the same 160 ns.
-``apb_prdata`` and ``apb_pslverr`` are valid in the cycle in which
-``apb_pready`` is high and zero otherwise. Back-to-back accesses are allowed.
+A read returns ``SAT`` as it stood in one ``clk`` cycle between the start of
+its access phase and ``apb_pready``. While nodes are clipping, a read therefore
+returns a value that contains every clip recorded before the access phase
+began and no bit that was clear when ``apb_pready`` rose. ``SAT`` holds one bit
+for each node, not a count. A node that clips again after a read, while its
+bit is still set, is merged into that bit, and a write of the value read then
+clears it too.
 
 5. Resets
 =========
@@ -288,7 +291,9 @@ buffers and all processing. Samples held inside the block are lost.
 low until the block is enabled again and has output. While the APB slave sees
 the core reset, it answers every access in its access phase with
 ``apb_pready`` and ``apb_pslverr`` high and changes nothing. An access in flight
-when ``rst_n`` falls ends in the same way. The core reset is seen by the APB
+when ``rst_n`` falls ends in the same way, unless the core had already
+performed it. It then completes normally, with the data from before the
+reset. The core reset is seen by the APB
 slave from at most three ``pclk`` edges after ``rst_n`` falls until three
 ``pclk`` edges after it rises, and by the core until two ``clk`` edges after it
 rises.

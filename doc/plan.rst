@@ -438,12 +438,15 @@ testbench changes are patches in ``eco/`` that the build applies to a copy.
 
 The round and saturate stage (section 3.4) already holds the four sums of a
 node output in its sum registers, with the node number in the descriptor.
-A clip flag is taken from the same rounded values before saturation. It is
-registered with the node number in the round and saturate unit as
-``sat_valid`` and ``sat_node``, behind a clock gate that opens while a sum is
-valid and in the cycle after. The register file decodes the node number into
-one set bit of ``SAT``. Each bit is written as (``SAT`` and not clear) or set,
-so a set and a clear in the same cycle leave the bit set. The clear comes from
+A clip flag is taken from the same rounded values before saturation. The
+flag and a valid sum are registered with the node number in the round and
+saturate unit as ``sat_valid`` and ``sat_node``, behind a clock gate that opens
+while a sum is valid and in the cycle after, so ``sat_valid`` returns to 0
+once the sums stop. The register file decodes the node number into one set
+bit of ``SAT``. Its clock gate opens for ``sat_valid``, for a write of 0x0C and
+during reset. Each bit is written as (``SAT`` and not clear) or set, so a set
+and a clear in the same cycle leave the bit set. A clip reaches ``SAT`` two
+``clk`` cycles after its sums are registered. The clear comes from
 the write access that the register file already performs from its local copy
 of the APB request, so ``SAT`` stays in the ``clk`` domain and a read of it uses
 the existing qualified response path. No new crossing is added.
@@ -467,12 +470,14 @@ next-state functions. No other register changes.
 
 The set path has two register stages. The first runs from the sum registers
 through the 22-bit rounding increment and the range compare to ``sat_valid``,
-inside the round and saturate unit. It is shorter than the existing path from
-the same registers through rounding and saturation to the leaf and result
-registers. The second runs from ``sat_valid`` and ``sat_node`` across the core
-to the register file, with a 5-bit decode and one OR-AND at ``SAT``. At the
-slow corner a 2 mm wire with buffers takes about 1.5 ns, against the 7.05 ns
-setup budget of section 8.
+inside the round and saturate unit. The ECO copies this logic beside the
+existing rounding, which adds load on the sum registers. The second runs from
+``sat_valid`` and ``sat_node`` across the core to the register file, with a
+5-bit decode and one OR-AND at ``SAT``, and to the enable of its clock gate.
+The period less the 3% setup uncertainty leaves 7.05 ns. Less the 5% OCV,
+clock-to-output, setup and the decode, about 5.8 ns remain for the wire, and a
+2 mm wire with buffers takes about 1.5 ns at the slow corner. The slack of
+both stages is read from the ECO's extracted timing.
 
 10.3 ECO
 --------
@@ -481,12 +486,22 @@ The patched RTL is synthesized with the script of release 1.0. Registers keep
 their RTL names, so the registers whose next state changed are matched by name
 between the new netlist and the routed database. The ECO stage copies the
 fan-in cones of those registers and of the new registers from the new netlist
-into the database, removes the cones that they replace, and places only the
-new cells, with every other cell locked. The new flops are scan flops, stitched
-into the four chains so that the chain lengths stay within one register of
-each other. The two new clock gates hang on the clock nets that feed their
-neighbouring gates in the same unit, ``u_regs.u_mask_gate`` and
-``u_rndsat.u_out_gate``. The 31 ``SAT`` flops get clock buffers below their gate,
-because the kit's fanout limit of 8 also binds the clock tree. Global and
-detailed routing then run incrementally, followed by repair, antenna repair,
-fill and the GDS.
+into the database. The old data pins let go of their cones, and only the cells
+left without a load are removed, so logic that the cones share with unchanged
+registers stays. Only the new cells are placed, with every other cell locked.
+
+The new flops are scan flops. They are stitched into the four chains only
+between two registers of the ``clk`` tree, never into the ``pclk`` part of
+chain 0 ahead of its lockup latch, so that the chain lengths stay within one
+register of each other (2,014, 2,014, 2,014 and 2,013). Reset, clock and test
+enable pins join the nearest net of the same signal that has room under the
+fanout limit of 8.
+
+Each new clock gate drives its flops through a buffer of size 16 and leaf
+buffers of size 8, as the tree builder left the gates of the same units. The
+ECO does not build the tree again, so the gated branches are then brought to
+the mean clock arrival of the other registers at the slow corner. An early
+branch gets a delay stage after its gate, and a late one moves its gate to an
+earlier clock net. Global and detailed routing run incrementally, followed by
+repair of the new cells alone, antenna repair, fill and the GDS. The
+equivalence of the ECO netlist with the patched RTL is proved by sign-off.

@@ -164,9 +164,15 @@ proc resolve {key} {
     }
     pin  { return [pin_net [lindex $key 1] [lindex $key 2]] }
     port {
+      # Behind the port's input buffer, where the port has one
       set bterm [$::block findBTerm [lindex $key 1]]
       if {$bterm eq "NULL"} { flow_fail "no port [lindex $key 1]" }
-      return [$bterm getNet]
+      set net [$bterm getNet]
+      set loads [$net getITerms]
+      if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
+      }
+      return $net
     }
   }
   flow_fail "key not understood: $key"

@@ -165,6 +165,24 @@ def main():
             fail(f"net {net} on pin {pin} reaches no register of the database")
         return ("anchor", pin, members)
 
+    # Reset pins of unchanged registers that the net reaches through buffers
+    def reset_pins(net):
+        found = set()
+        pending = [net]
+        seen = set()
+        while pending:
+            current = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for load, load_pin in loads.get(current, []):
+                load_master = cells[load][0]
+                if load_pin == "RESET_B" and load in kept and load not in changed:
+                    found.add(database_name(load))
+                elif load_master.startswith("sg13g2_buf_") and load_pin == "A":
+                    pending.append(cells[load][1]["X"])
+        return sorted(found)
+
     def net_key(net):
         if net in net_keys:
             return net_keys[net]
@@ -177,6 +195,13 @@ def main():
         else:
             source, pin = driver[net]
             master = cells[source][0]
+            # The core reset, wherever unchanged registers take it, is shared
+            # with them rather than built again from the port
+            reset_loads = reset_pins(net)
+            if source not in kept and not SEQUENTIAL.match(master) and reset_loads:
+                key = ("anchor", "RESET_B", reset_loads)
+                net_keys[net] = key
+                return key
             if source in kept:
                 key = ("pin", database_name(source), pin)
             elif source in added_registers or not SEQUENTIAL.match(master):

@@ -20,3 +20,16 @@ extra_rules = false
 start  = "build/flow/11_finish.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "SAT is added as an ECO on the signed-off release 1.0 layout"
+
+# ECO size, from the estimate made before the first sign-off run
+[[goal]]
+figure = "cells_added"
+max    = 900
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 2600

@@ -126,3 +126,21 @@ check-eco-frozen: $(ECO_FINAL) $(FINAL_DEF)
 	@mkdir -p $(ECO_DIR)
 	python3 scripts/frozen_except.py $(FINAL_DEF) $(ECO_FINAL) '$(ECO_PATTERNS)' $(ECO_DIR)/frozen.toml
 	cmp -s $(ECO_DIR)/frozen.toml $(ECO_FROZEN) || { echo "FAIL $(ECO_FROZEN) is stale: run make eco-frozen"; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Picture of the ECO
+# -----------------------------------------------------------------------------
+
+# Kept in the run record, and redrawn on every call for the same reason as
+# the floorplan picture
+ECO_PICTURE     := runs/2026-12-24-eco-sat.png
+ECO_PICTURE_LOG := $(ECO_DIR)/eco_picture.log
+
+.PHONY: eco-picture
+
+$(ECO_PICTURE): FORCE scripts/eco_picture.py $(FINAL_DEF) $(ECO_FINAL)
+	@mkdir -p $(ECO_DIR)
+	$(call logged,$(PIN_CPUS) $(PYTHON_EXE) scripts/eco_picture.py $(FINAL_DEF) $(ECO_FINAL) $@,$(ECO_PICTURE_LOG))
+	@cat $(ECO_PICTURE_LOG)
+
+eco-picture: $(ECO_PICTURE)

@@ -73,6 +73,59 @@ proc sink_iterms {net} {
   return $sinks
 }
 
+# True if the net is reached from the clk port through buffers alone, with no
+# clock gate or mux on the way
+proc on_free_clock {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "clk"} { return 1 }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+proc earlier_net {gate offset} {
+  global block balance_band
+  # Earlier net of the free clock tree with room, leaf nets first, and
+  # the nearest of each kind. A leaf net drives registers and gates only,
+  # so the added load slows no branch.
+  set clock [$gate findITerm CLK]
+  set wanted [expr {[clock_arrival $clock] - $offset}]
+  set best ""
+  set best_cost 1e30
+  lassign [$gate getLocation] gate_x gate_y
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || $net eq [$clock getNet]} continue
+    set driver ""
+    set loads 0
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr loads
+        if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { set leaf 0 }
+      }
+    }
+    if {$driver eq "" || $loads >= 8 || ![on_free_clock $net]} continue
+    set net_arrival [clock_arrival $driver]
+    if {![string is double -strict $net_arrival] || abs($net_arrival - $wanted) > $balance_band} continue
+    lassign [[$driver getInst] getLocation] x y
+    set cost [expr {abs($x - $gate_x) + abs($y - $gate_y) + ($leaf ? 0 : 1e9)}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
 proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
 
 # Instances placed and nets routed again for a change in the patch
@@ -179,35 +232,28 @@ for {set round 0} {$round < 6} {incr round} {
       odb::dbInst_destroy $stage
       odb::dbNet_destroy $output
       lappend changed_nets $input
-    } else {
-      # Earlier clock net with room, nearest first
+    } elseif {[set best [earlier_net $gate $offset]] ne ""} {
       set clock [$gate findITerm CLK]
-      set wanted [expr {[clock_arrival $clock] - $offset}]
-      set best ""
-      set best_cost 1e30
-      lassign [$gate getLocation] gate_x gate_y
-      foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || $net eq [$clock getNet]} continue
-        set driver ""
-        set loads 0
-        foreach iterm [$net getITerms] {
-          if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
-        }
-        if {$driver eq "" || $loads >= 8 || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
-        set net_arrival [clock_arrival $driver]
-        if {![string is double -strict $net_arrival] || abs($net_arrival - $wanted) > $balance_band} continue
-        lassign [[$driver getInst] getLocation] x y
-        set cost [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-        if {$cost < $best_cost} {
-          set best $net
-          set best_cost $cost
-        }
-      }
-      if {$best eq ""} { flow_fail "no earlier clock net for $name" }
       lappend changed_nets [$clock getNet] $best
       $clock disconnect
       $clock connect $best
       puts "Clock group $name: gate moved to [$best getName]"
+    } elseif {[llength [set roots [lsearch -all -inline -glob [lmap iterm [$gated getITerms] { [$iterm getInst] getName }] eco_sat_clock_*_root]]]} {
+      # The gate drives its leaf buffers itself, without the root buffer
+      set root [$block findInst [lindex $roots 0]]
+      set output [[$root findITerm X] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        $iterm disconnect
+        $iterm connect $gated
+        lappend changed_cells [$iterm getInst]
+      }
+      puts "Clock group $name: root buffer [$root getName] taken out"
+      odb::dbInst_destroy $root
+      odb::dbNet_destroy $output
+      lappend changed_nets $gated
+    } else {
+      flow_fail "no earlier clock net for $name"
     }
   }
   if {![llength $changed_cells] && ![llength $changed_nets]} {

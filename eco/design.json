@@ -66,6 +66,9 @@
       "+test=config",
       "+test=resets",
       "+test=apbreset"
+    ],
+    "defines": [
+      "CASES_DIR=\"build/eco/src/tests/cases/\""
     ]
   },
   "spec": "doc/interface.rst",

@@ -15,7 +15,7 @@ ECO_FINAL    := $(ECO_FLOW)/eco_3_finish.def
 ECO_GDS      := $(ECO_FLOW)/$(TOP).gds
 ECO_SIGNOFF  := $(BUILD)/signoff/sat
 
-.PHONY: eco-src eco-synth eco-layout eco-gds eco-views eco-signoff eco-checks eco-handoff eco-ci
+.PHONY: eco-src eco-bench eco-synth eco-layout eco-gds eco-views eco-signoff eco-checks eco-handoff eco-ci
 
 # -----------------------------------------------------------------------------
 # Patched sources
@@ -23,17 +23,22 @@ ECO_SIGNOFF  := $(BUILD)/signoff/sat
 
 # A copy of the 1.0 sources with the patches applied, and the case files
 # that the patched model writes
-ECO_COPIED := design.json $(RTL_FILES) $(wildcard tb/*.sv tb/*.mk tb/pending tb/models/* model/*.py tests/cases/*)
+ECO_COPIED := design.json tools/bench_sim.mk $(RTL_FILES) $(wildcard tb/*.sv tb/*.mk tb/pending tb/models/* model/*.py tests/cases/*)
 
 $(eval $(call content_key,$(ECO_DIR)/src.key,$(ECO_COPIED) $(ECO_PATCHES)))
 
 $(ECO_SRC)/design.json: $(ECO_DIR)/src.key
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r design.json rtl tb model tests $(ECO_SRC)/
+	mkdir -p $(ECO_SRC)/tools && cp tools/bench_sim.mk $(ECO_SRC)/tools/
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
 	cd $(ECO_SRC) && python3 model/gen_cases.py > gen_cases.log
 
 eco-src: $(ECO_SRC)/design.json
+
+# The patched testbench in both simulators, run inside the copy
+eco-bench: eco-src
+	$(MAKE) -f $(ECO_SRC)/tb/bench.mk bench
 
 # -----------------------------------------------------------------------------
 # Synthesis and cones

@@ -15,3 +15,19 @@ bude_chn,setup_slack_ns,0.3287
 bude_chn,synth_cells,35965
 bude_chn,timed_endpoints,50711
 bude_chn,wire_length_um,3.50196e+06
+bude_chn_sat,bench_cycles_per_sample,3.941
+bude_chn_sat,bench_window_end_ns,75459
+bude_chn_sat,bench_window_start_ns,28000.4
+bude_chn_sat,cell_area_um2,871846
+bude_chn_sat,core_area_um2,2.80853e+06
+bude_chn_sat,die_area_um2,2.86746e+06
+bude_chn_sat,excepted_endpoints,166
+bude_chn_sat,exceptions,18
+bude_chn_sat,hold_slack_ns,0.056001
+bude_chn_sat,max_delays_ns,7.27
+bude_chn_sat,period_ns,7.27
+bude_chn_sat,power_mw,59.1009
+bude_chn_sat,setup_slack_ns,0.259916
+bude_chn_sat,synth_cells,36199
+bude_chn_sat,timed_endpoints,50976
+bude_chn_sat,wire_length_um,3.58691e+06

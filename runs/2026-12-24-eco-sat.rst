@@ -42,3 +42,91 @@ Nets rerouted               at most 2,600 About 1,600 nets on new pins, and the
 Fill displaced and added    about 2,500   Not counted by the frozen check
                             and 1,000
 =========================== ============= =====================================
+
+2. Run eco-1
+============
+
+Run eco-1 is ``signoff run signoff/bude_chn_sat.toml --record`` on the layout
+built by ``make eco-layout eco-views`` from commit ``21bdf7f`` (a later commit
+only copies the simulator include into the patched tree). The 1.0 database
+that it starts from is the release-1 layout, final DEF sha256 ``e13e36a3...``,
+which the 1.0 build left unchanged. The command's verdict was::
+
+    PASS  frozen       7 of 7 items passed, 224 s
+            note: placement: frozen.except allows 476 changes
+            note: clock_tree: frozen.except allows 47 changes
+    PASS  mutants      2 of 2 items passed, 637 s
+            note: survivor 105 (control): chn_sched.sv:716: u_sched.hl_back2 is never reset
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS bude_chn_sat: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The same tree passed ``signoff run signoff/bude_chn.toml`` (SIGNOFF PASS, 30
+passed, record 18 of 18), so the 1.0 configuration still passes with its
+shared part moved to ``signoff/bude_chn.common.toml``. ``make eco-checks`` then
+passed: scan shift through chains of 2,014, 2,014, 2,014 and 2,013 registers,
+power, 93.41% of 8,055 flops gated, the clock tree and the four-state reset
+check.
+
+The ``[frozen]`` figures against the estimate are given in the table below.
+
+=========================== ============= =============
+Figure                      Estimate      eco-1
+=========================== ============= =============
+Cells added                 at most 900   872
+Cells removed               about 480     476
+Cells resized               --            0
+Cells moved                 0             0
+Nets rerouted               at most 2,600 2,346
+=========================== ============= =============
+
+The worst paths before and after are given in the table below. The 1.0
+paths are those of the 1.0 configuration's run on the same tree.
+
+============ ============================================ ========= =========
+Check        Path                                         1.0       eco-1
+============ ============================================ ========= =========
+Setup, slow  1.0: ``u_router.read_ptr[1]`` to             +0.329    +0.260
+             ``m_axis_tdata[30]``. eco-1:
+             ``u_regs.word_addr[0]`` to ``rsp_rdata[13]``,
+             through the copied read multiplexer
+Hold, fast   ``scan_in[0]`` to ``u_apb.hold_addr[5]``     +0.055    +0.056
+             (shift)
+============ ============================================ ========= =========
+
+The power of the ECO layout (``make eco-checks``, typical corner) is given in
+the table below.
+
+=============== ========= ========= =========
+Load            release-1 eco-1     Change
+=============== ========= ========= =========
+Idle            4.943 mW  4.965 mW  +0.022
+Depth three     34.890 mW 34.993 mW +0.103
+Full            53.863 mW 54.017 mW +0.154
+Idle share      9.2%      9.2%
+Depth share     64.8%     64.8%
+=============== ========= ========= =========
+
+3. Clock balance
+================
+
+The first trial left the six new ``u_rndsat`` flops 0.30 ns before the mean
+arrival of the tree and the ``SAT`` flops 0.12 ns after it, so the skew at the
+slow corner was 0.77 ns against a limit of 0.25 ns. The gated branches are now
+measured after the patch (``eco_2_repair``). The ``u_rndsat`` branch got one
+delay stage and the ``u_regs`` gate moved to an earlier net of the free tree.
+A trial that allowed any leaf net put the gate on a leaf of another gate's
+branch, which would have clocked ``SAT`` only when that gate opened. The search
+now takes nets reached from ``clk`` through buffers alone. Skew on the ECO
+layout is 0.179 ns at slow and 0.098 ns at fast, against 0.148 and 0.09 ns of
+release-1, and within the limits.
+
+4. Not done
+===========
+
+The release run of 1.1 (a clean checkout running
+``make signoff SIGNOFF_FLAGS=--release`` and ``make eco-handoff``) was started
+and stopped before it ended, so release 1.1 is not made. The ECO's hand-off
+package was built once from the working tree (``make eco-handoff``, view check
+PASS with 20 checks), not from a clean checkout. The datasheet's figures still
+come from signoff-5. The DRC with the kit's extra rules was not run on the ECO
+GDS.

@@ -87,8 +87,9 @@ Check        Path                                         1.0       eco-1
 ============ ============================================ ========= =========
 Setup, slow  1.0: ``u_router.read_ptr[1]`` to             +0.329    +0.260
              ``m_axis_tdata[30]``. eco-1:
-             ``u_regs.word_addr[0]`` to ``rsp_rdata[13]``,
-             through the copied read multiplexer
+             ``u_regs.word_addr[0]`` to
+             ``rsp_rdata[13]``, through the copied read
+             multiplexer
 Hold, fast   ``scan_in[0]`` to ``u_apb.hold_addr[5]``     +0.055    +0.056
              (shift)
 ============ ============================================ ========= =========

@@ -31,6 +31,18 @@ package with a clean tree and passed the view check. That is run release-1 in
 below come from it unless a row names another run. Later commits change
 documents only.
 
+Release 1.1 adds the `SAT` register (node clip status at 0x0C, interface
+specification section 4.4) as an ECO on the release 1.0 database, which stays
+its base: the RTL, model and testbench changes are patches in `eco/` applied to
+a copy, and `flow/eco_*.tcl` patch the routed 1.0 layout. Its own sign-off
+configuration, `signoff/bude_chn_sat.toml`, holds a `[frozen]` table against
+the 1.0 final DEF and goals on the ECO's size. Run eco-1 (commit `21bdf7f`,
+[runs/2026-12-24-eco-sat.rst](runs/2026-12-24-eco-sat.rst)) gave
+`SIGNOFF PASS bude_chn_sat` with 30 checks passed, and the project's scripts
+passed on the ECO layout. Release 1.1 itself is not made yet: its clean-checkout
+run with the release bars was stopped before it ended. CI on a clean clone of
+commit `dc72baa` passed (`ci: 8 passed, 0 failed`, 6.8 minutes).
+
 The block is flat, so the command's timing is the flat timing of the whole
 design.
 
@@ -48,6 +60,13 @@ Closed:
   datasheet is [doc/integration.rst](doc/integration.rst).
 
 Open and unchecked:
+- Release 1.1 is not made: `make signoff SIGNOFF_FLAGS=--release` and
+  `make eco-handoff` have not run on a clean checkout. The ECO's hand-off
+  package was built once from the working tree, the datasheet's figures
+  still come from signoff-5, and the DRC with the kit's extra rules was not
+  run on the ECO's GDS.
+- The ECO's clock skew is 0.179 ns at the slow corner (limit 0.25 ns,
+  release-1 0.148 ns), after its gated branches were balanced by script.
 - The whole sign-off run leaves out the kit's extra DRC rules
   (`[decks] extra_rules = false`), as sign-off does at a release of over
   10,000 cells, because they run on one core for about two hours. They are
@@ -66,8 +85,9 @@ Open and unchecked:
 - Scan capture is timed but not simulated, and no test patterns are
   generated.
 - The timing views carry no OCV derate, which is left to the chip's flow.
-- The abstract gives the L as a polygon on the OVERLAP layer, so a placer
-  that reads only its SIZE still sees the notch as part of the macro.
+- The abstract gives the L as a polygon on the OVERLAP layer (checked by
+  `make check-views`), and a placer that reads only its SIZE still sees the
+  notch as part of the macro. No chip placer was tried on it.
 
 ## Targets and results
 
@@ -113,7 +133,7 @@ judges the design and is not part of this repository. Results go to `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's function checks, the flow through placement with its checks, the floorplan check, equivalence, the four-state reset check and the early sign-off run |
+| `make ci` | The test command: sign-off's function checks, the flow through placement with its checks, the floorplan check, equivalence, the four-state reset check, the early sign-off run and the ECO configuration's function checks |
 | `make bench` | All testbench runs in both simulators |
 | `make synth` | Synthesis at the slow corner |
 | `make place` | Floorplan, macros, pins, scan, power grid, global and detailed placement |
@@ -125,6 +145,10 @@ judges the design and is not part of this repository. Results go to `build/`.
 | `make power` | Idle, partial-load and full-load power and their ratios |
 | `make clock-tree` | Clock skew and insertion delay at the slow and fast corners |
 | `make floorplan-picture` | The picture above |
+| `make eco-layout` | Release 1.1: the patched copy, its synthesis and the ECO stages on the 1.0 database |
+| `make eco-signoff eco-checks` | Sign-off of the ECO configuration and the project's scripts on the ECO layout (also run by `make signoff`) |
+| `make eco-handoff` | The hand-off package from the ECO's final database in `build/eco/handoff/` |
+| `make eco-bench` | The patched testbench in both simulators |
 
 `make handoff` writes the GDS, the LEF, the Liberty views at the slow,
 typical and fast corners, the netlist with and without supplies, the SPEF,

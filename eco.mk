@@ -15,7 +15,7 @@ ECO_FINAL    := $(ECO_FLOW)/eco_3_finish.def
 ECO_GDS      := $(ECO_FLOW)/$(TOP).gds
 ECO_SIGNOFF  := $(BUILD)/signoff/sat
 
-.PHONY: eco-src eco-bench eco-synth eco-layout eco-gds eco-views eco-signoff eco-checks eco-handoff eco-ci
+.PHONY: eco-src eco-bench eco-synth eco-layout eco-gds eco-views eco-signoff eco-checks eco-handoff eco-drc-extra eco-ci
 
 # -----------------------------------------------------------------------------
 # Patched sources
@@ -108,6 +108,14 @@ eco-checks: eco-layout
 
 eco-handoff: eco-views
 	$(ECO_MAKE) handoff
+
+# The kit's extra DRC rules on the ECO's GDS, from a copy of its configuration,
+# as drc-extra runs them on the 1.0 GDS
+eco-drc-extra: eco-src $(ECO_GDS)
+	@mkdir -p $(ECO_DIR)/signoff
+	sed 's/^extra_rules = false/extra_rules = true/' signoff/$(TOP)_sat.toml > $(ECO_DIR)/signoff/$(TOP)_sat.toml
+	grep -q '^extra_rules = true' $(ECO_DIR)/signoff/$(TOP)_sat.toml
+	$(SIGNOFF) run $(ECO_DIR)/signoff/$(TOP)_sat.toml --only drc --out $(ECO_DIR)/signoff/drc_extra
 
 # Function checks of the ECO configuration, for CI
 eco-ci: eco-src

@@ -24,7 +24,7 @@ HANDOFF_SIGNOFF_slow := slow_1p08V_125C
 HANDOFF_SIGNOFF_typ  := typ_1p20V_25C
 HANDOFF_SIGNOFF_fast := fast_1p32V_m40C
 
-.PHONY: handoff check-views check-views-bad pin-table check-pin-table integration-figures
+.PHONY: handoff check-views check-views-bad pin-table check-pin-table integration-figures port-slack port-slack-bad
 
 # GDS, VIEW_DIR and SIGNOFF_DIR are set further down the Makefile, so the
 # prerequisites below that name them are expanded a second time, once the
@@ -109,6 +109,23 @@ $(HANDOFF_DIR)/ir_drop.txt: $(foreach corner,$(HANDOFF_CORNERS),$(FIGURE_DIR)/ir
 	$(join_figures)
 
 integration-figures: $(HANDOFF_FIGURES)
+
+# Worst slack of each port group in the functional mode, for section 5.2 of
+# the datasheet, from sign-off's timing records
+PORT_SLACK_BAD := $(HANDOFF_WORK)/port_slack_bad
+
+port-slack: scripts/port_slack.py
+	@mkdir -p $(HANDOFF_WORK)
+	python3 scripts/port_slack.py $(SIGNOFF_DIR) $(HANDOFF_WORK)/port_slack.txt
+
+# The script must fail on a record with one slack line cut short
+port-slack-bad: scripts/port_slack.py
+	@mkdir -p $(PORT_SLACK_BAD)/timing/func
+	cp -r $(SIGNOFF_DIR)/timing/func/slow_1p08V_125C $(SIGNOFF_DIR)/timing/func/fast_1p32V_m40C $(PORT_SLACK_BAD)/timing/func/
+	perl -i -pe 's/^(slack\t\S+\t[^\t]+\t\S+\t\S+)\t.*$$/$$1/ if /^slack\t/ && !$$done++' $(PORT_SLACK_BAD)/timing/func/slow_1p08V_125C/sta.tsv
+	@if python3 scripts/port_slack.py $(PORT_SLACK_BAD) > $(PORT_SLACK_BAD)/check.log 2>&1; then \
+	  echo "port_slack.py read a cut slack line"; exit 1; fi
+	grep 'cannot read the slack line' $(PORT_SLACK_BAD)/check.log
 
 # -----------------------------------------------------------------------------
 # Pin tables of the datasheet

@@ -9,6 +9,7 @@ ECO_SRC      := $(ECO_DIR)/src
 ECO_SYNTH    := $(ECO_DIR)/synth
 ECO_FLOW     := $(ECO_DIR)/flow
 ECO_BASE     := build/flow
+ECO_BASE_DEF := $(ECO_BASE)/11_finish.def
 ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
 ECO_NETLIST  := $(ECO_SYNTH)/$(TOP).v
 ECO_FINAL    := $(ECO_FLOW)/eco_3_finish.def
@@ -71,7 +72,7 @@ $(ECO_FLOW)/$(1).def: $(ECO_FLOW)/$(1).key
 	$$(call logged,$(ECO_ENV) $(LAYOUT) flow/$(1).tcl,$(ECO_FLOW)/$(1).log)
 endef
 
-$(eval $(call eco_stage,eco_1_patch,$(ECO_FLOW)/eco_patch.tcl $(FINAL_DEF) $(ECO_BASE)/scan_chains.txt))
+$(eval $(call eco_stage,eco_1_patch,$(ECO_FLOW)/eco_patch.tcl $(ECO_BASE_DEF) $(ECO_BASE)/scan_chains.txt))
 $(eval $(call eco_stage,eco_2_repair,$(ECO_FLOW)/eco_1_patch.def $(SDC_FUNC) $(SDC_COMMON)))
 $(eval $(call eco_stage,eco_3_finish,$(ECO_FLOW)/eco_2_repair.def))
 
@@ -88,7 +89,11 @@ eco-gds: $(ECO_GDS)
 # Views, checks and sign-off of the ECO
 # -----------------------------------------------------------------------------
 
-# The 1.0 rules run again with the ECO's folders and final stage
+# The 1.0 rules run again with the ECO's folders and final stage. In that run
+# the rules above for the ECO's netlist and GDS replace the 1.0 rules of the
+# same targets, which make reports as overridden recipes. The ECO stages key
+# on ECO_BASE_DEF, not on FINAL_DEF, which this run points at the ECO's own
+# final DEF.
 ECO_MAKE := FLOW_VIEW_STAGE=eco_3_finish FLOW_VIEW_SPEF=eco_2_repair $(MAKE) \
   BUILD=$(ECO_DIR) FLOW_DIR=$(ECO_FLOW) FINAL_DEF=$(ECO_FINAL) GDS=$(ECO_GDS) \
   SIGNOFF_DIR=$(ECO_SIGNOFF) CLOCK_SPEF_BASE=$(ECO_FLOW)/eco_2_repair \
@@ -132,12 +137,12 @@ ECO_PATTERNS := eco_sat_*,u_regs.sat*,u_regs.u_sat_gate*,u_rndsat.sat_*,u_rndsat
 
 .PHONY: eco-frozen check-eco-frozen
 
-eco-frozen: $(ECO_FINAL) $(FINAL_DEF)
-	python3 scripts/frozen_except.py $(FINAL_DEF) $(ECO_FINAL) '$(ECO_PATTERNS)' $(ECO_FROZEN)
+eco-frozen: $(ECO_FINAL) $(ECO_BASE_DEF)
+	python3 scripts/frozen_except.py $(ECO_BASE_DEF) $(ECO_FINAL) '$(ECO_PATTERNS)' $(ECO_FROZEN)
 
-check-eco-frozen: $(ECO_FINAL) $(FINAL_DEF)
+check-eco-frozen: $(ECO_FINAL) $(ECO_BASE_DEF)
 	@mkdir -p $(ECO_DIR)
-	python3 scripts/frozen_except.py $(FINAL_DEF) $(ECO_FINAL) '$(ECO_PATTERNS)' $(ECO_DIR)/frozen.toml
+	python3 scripts/frozen_except.py $(ECO_BASE_DEF) $(ECO_FINAL) '$(ECO_PATTERNS)' $(ECO_DIR)/frozen.toml
 	cmp -s $(ECO_DIR)/frozen.toml $(ECO_FROZEN) || { echo "FAIL $(ECO_FROZEN) is stale: run make eco-frozen"; exit 1; }
 
 # -----------------------------------------------------------------------------
@@ -151,9 +156,9 @@ ECO_PICTURE_LOG := $(ECO_DIR)/eco_picture.log
 
 .PHONY: eco-picture
 
-$(ECO_PICTURE): FORCE scripts/eco_picture.py $(FINAL_DEF) $(ECO_FINAL)
+$(ECO_PICTURE): FORCE scripts/eco_picture.py $(ECO_BASE_DEF) $(ECO_FINAL)
 	@mkdir -p $(ECO_DIR)
-	$(call logged,$(PIN_CPUS) $(PYTHON_EXE) scripts/eco_picture.py $(FINAL_DEF) $(ECO_FINAL) $@,$(ECO_PICTURE_LOG))
+	$(call logged,$(PIN_CPUS) $(PYTHON_EXE) scripts/eco_picture.py $(ECO_BASE_DEF) $(ECO_FINAL) $@,$(ECO_PICTURE_LOG))
 	@cat $(ECO_PICTURE_LOG)
 
 eco-picture: $(ECO_PICTURE)

@@ -14,9 +14,15 @@ test the macro. The ports and their behaviour are specified in the Bude-CHN
 interface specification, and the floorplan is derived in the Bude-CHN design
 plan, section 7.
 
-The figures come from run signoff-5, the layout of commit ``722d5a7``, which
-later commits leave unchanged (the record of the runs names each one). Every
-file named below is in the hand-off package of section 10.
+This datasheet describes release 1.1, which adds the ``SAT`` register as an
+ECO on the routed layout of release 1.0 (section 13). Its figures come from
+run release-2, a clean checkout of the release commit ``46269ef`` that built
+and signed off both layouts: the release 1.0 layout, final DEF sha256
+``e13e36a3...``, and the release 1.1 layout that the ECO made from it, final
+DEF sha256 ``281950f4...``. A figure of release 1.0 is marked as such where it
+stands beside one of 1.1. Every file named below is in the hand-off package
+of section 10, which ``make eco-handoff`` builds for release 1.1 and
+``make handoff`` for release 1.0.
 
 1. Outline
 ==========
@@ -109,7 +115,7 @@ macro at least every 200 um in y, over the west half and over the south-east
 quarter, so every TopMetal1 strap is fed at least every 200 um of its length.
 
 At that pitch the straps add almost nothing to the drop. The full-load current
-at the fast corner (75.07 mW at 1.32 V) is 56.9 mA on 27,360 um of
+at the fast corner (75.25 mW at 1.32 V) is 57.0 mA on 27,360 um of
 VDD strap, or about 2 uA/um on average. With twice that density, a 5 um
 TopMetal1 strap of 0.021 ohm per square (0.0042 ohm/um) drops 0.08 mV (0.006%)
 midway between two feeds 200 um apart, and each crossing carries about 0.8 mA.
@@ -119,52 +125,79 @@ must carry the full array that the overlap of the two straps holds.
 3.3 Static IR drop
 ------------------
 
-The block's own static drop at each corner is given in the table below. It was measured by ``scripts/ir_drop.tcl`` on the final DEF and the
-corner's SPEF, under the full-load activity of the power run, with every
-TopMetal1 strap fed along its whole length as the chip's grid would feed it.
-The drops of the block and of the chip's grid add, and the specification
-allows 3% per rail in total, so the last column is what the chip's grid and
-package may spend.
+The block's own static drop at each corner in release 1.1 is given in the
+table below (run release-2, ``ir_drop.txt`` of the package). It was measured
+by ``scripts/ir_drop.tcl`` on the final DEF and the corner's SPEF, under the
+full-load activity of the power run, with every TopMetal1 strap fed along its
+whole length as the chip's grid would feed it. The drops of the block and of
+the chip's grid add, and the specification allows 3% per rail in total, so the
+last column is what the chip's grid and package may spend.
 
 ====== ==== ========== ========= ========= ======== ================
 Corner Rail Supply (V) Power     Drop (mV) Drop (%) Left to the chip
                        (mW)                         (%)
 ====== ==== ========== ========= ========= ======== ================
-slow   VDD  1.08       51.63     1.986     0.184     2.816
-slow   VSS  1.08       51.63     1.635     0.151     2.849
-typ    VDD  1.20       61.40     2.163     0.180     2.820
-typ    VSS  1.20       61.40     1.737     0.145     2.855
-fast   VDD  1.32       75.07     2.423     0.184     2.816
-fast   VSS  1.32       75.07     1.858     0.141     2.859
+slow   VDD  1.08       51.76     1.986     0.184     2.816
+slow   VSS  1.08       51.76     1.652     0.153     2.847
+typ    VDD  1.20       61.55     2.163     0.180     2.820
+typ    VSS  1.20       61.55     1.755     0.146     2.854
+fast   VDD  1.32       75.25     2.423     0.184     2.816
+fast   VSS  1.32       75.25     1.876     0.142     2.858
 ====== ==== ========== ========= ========= ======== ================
 
 The worst VDD drop lies in the north-west quarter, at (920.9, 1092.4) um
 between the state banks and the window's registers, and the worst VSS drop in
-the south-west quarter, at (599.8, 340.6) um. Sign-off's own analysis at the
-typical supply, with its own activity, found 0.122% on VDD and 0.092% on VSS.
+the south-west quarter, at (599.8, 340.6) um, as in release 1.0, whose VDD
+drops were the same and whose VSS drops were up to 0.018 mV lower. Sign-off's
+own analysis of release 1.1 at the typical supply, with its own activity,
+found 0.122% on VDD and 0.091% on VSS (run release-2).
 
 4. Clocks
 =========
 
 ``clk`` clocks the core and ``pclk`` the APB slave, as the specification's
 section 5 describes. Each drives one clock tree that starts at its pin. The
-insertion delay from each pin to the register and SRAM clock pins is given in
-the table below. It was measured by ``scripts/clock_insertion.tcl``
-on the final DEF and the corner's SPEF, at nominal delay and with an ideal
-edge at the pin, which is how the timing views count it. The last two columns
-are the views' own clock tree paths, read at a 0.05 ns slew on the pin.
+insertion delay of release 1.1 from each pin to the register and SRAM clock
+pins is given in the table below (run release-2, ``clock_insertion.txt`` of the
+package). It was measured by ``scripts/clock_insertion.tcl`` on the final DEF
+and the corner's SPEF, at nominal delay and with an ideal edge at the pin,
+which is how the timing views count it. The last two columns are the views'
+own clock tree paths, read at a 0.05 ns slew on the pin (record of the view
+check).
 
 ====== ===== ===== ======== ======= ======= ========= =========
 Corner Clock Sinks Earliest Mean    Latest  View min  View max
                    (ns)     (ns)    (ns)    (ns)      (ns)
 ====== ===== ===== ======== ======= ======= ========= =========
-slow   clk   7944  1.279    1.391   1.460   1.307     1.488
-slow   pclk  81    0.791    0.829   0.848   0.820     0.878
-typ    clk   7944  0.817    0.894   0.934   0.841     0.959
-typ    pclk  81    0.496    0.520   0.532   0.521     0.557
-fast   clk   7944  0.552    0.607   0.642   0.571     0.661
-fast   pclk  81    0.332    0.349   0.356   0.352     0.376
+slow   clk   7981  1.279    1.395   1.489   1.308     1.517
+slow   pclk  81    0.792    0.830   0.849   0.821     0.879
+typ    clk   7981  0.815    0.896   0.947   0.839     0.972
+typ    pclk  81    0.496    0.520   0.532   0.521     0.558
+fast   clk   7981  0.531    0.608   0.642   0.550     0.661
+fast   pclk  81    0.333    0.350   0.357   0.352     0.376
 ====== ===== ===== ======== ======= ======= ========= =========
+
+The skew between register clock pins, as ``make clock-tree`` measures it with
+sign-off's derates and the buf_4 driver on the pin, is given in the table
+below against the limits of the Bude-CHN design plan, section 7.5.
+
+====== ===== ============ ============ ======
+Corner Clock Release 1.1  Release 1.0  Limit
+             (ns)         (ns)         (ns)
+====== ===== ============ ============ ======
+slow   clk   0.179        0.148        0.25
+slow   pclk  0.041        0.041        0.15
+fast   clk   0.098        0.069        0.12
+fast   pclk  0.015        0.015        0.08
+====== ===== ============ ============ ======
+
+The ``clk`` skew grew because the ECO joined the new ``SAT`` clock gate to the
+tree net ``clknet_4_0__f_clk``, whose load rose from 86 to 133 fF. Its slower
+edge reaches the coefficient registers' gated branches below that net up to
+73 ps later, and one of them, ``u_regs.g_coef[11].value[4]``, now holds the
+latest arrival (1.760 ns at slow, against 1.729 ns for the latest register of
+release 1.0). The new registers arrive 1.595 to 1.626 ns at slow, inside the
+range of release 1.0.
 
 For balancing, the chip treats the macro's clock pin as a sink with the mean
 insertion delay of the corner, so that the macro's registers and the chip's
@@ -217,12 +250,14 @@ their release is taken in by synchronizers, so they carry no setup or hold
 budget. ``test_mode`` and ``scan_en`` are static in functional use.
 
 The input capacitances of the clock, reset and test pins at the slow corner
-are given in the table below, for sizing the chip's drivers.
+are given in the table below, for sizing the chip's drivers. They are read
+from the slow timing view of release 1.1 (run release-2); only ``clk``
+differs from release 1.0, whose view gave 93.3 fF.
 
 =============== ================
 Pin             Capacitance (fF)
 =============== ================
-``clk``         93.3
+``clk``         93.9
 ``pclk``        20.0
 ``rst_n``       3.4
 ``presetn``     4.0
@@ -233,22 +268,25 @@ Pin             Capacitance (fF)
 5.2 Slack at the ports
 ----------------------
 
-The worst sign-off slack of each port group in the functional mode is given
-in the table below, setup at the slow corner and hold at the fast
-corner. It is what the ports keep beyond their budgets.
+The worst sign-off slack of each port group of release 1.1 in the functional
+mode is given in the table below, setup at the slow corner and hold at the
+fast corner. It is what the ports keep beyond their budgets. The table is
+printed by ``make port-slack SIGNOFF_DIR=build/signoff/sat`` from the timing
+records of the ECO configuration's sign-off in run release-2. On release 1.0
+the figures differed by at most 0.033 ns (``scan_out`` setup, 3.424 ns).
 
 ====================================== ============ =============
 Ports                                  Setup slow   Hold fast
                                        (ns)         (ns)
 ====================================== ============ =============
-``s_axis_tvalid``, ``s_axis_tdata``    0.942        0.158
-``s_axis_tready``                      2.351        0.290
-``m_axis_tready``                      0.942        0.264
-``m_axis`` outputs                     3.032        0.173
+``s_axis_tvalid``, ``s_axis_tdata``    0.943        0.157
+``s_axis_tready``                      2.350        0.291
+``m_axis_tready``                      0.937        0.265
+``m_axis`` outputs                     3.035        0.172
 APB inputs                             6.930        0.123
 APB outputs                            8.042        0.193
-``scan_in``                            3.209        0.145
-``scan_out``                           3.424        0.313
+``scan_in``                            3.192        0.146
+``scan_out``                           3.391        0.314
 ====================================== ============ =============
 
 5.3 Timing views
@@ -269,8 +307,9 @@ timing of the same corner and the functional mode. The arcs must agree within
 5% of the delay that they span (the port register's clock and the data path),
 plus the delay of the buf_4 driver on the clock pin in sign-off's own paths
 (0.14 ns at the slow corner), plus 50 ps, because the views leave out the OCV
-derates and that driver. In signoff-5 the largest difference was 0.32 ns at
-the slow corner, on ``scan_out[3]``, against 0.36 ns allowed. Arcs that sign-off does not
+derates and that driver. In run release-2 the largest difference on release
+1.1 was 0.326 ns at the slow corner, on ``scan_out[3]``, against 0.362 ns
+allowed. Arcs that sign-off does not
 time from the same clock (``scan_in[0]``, which enters the ``pclk`` domain)
 and APB inputs whose worst path sign-off reports from another port are listed
 in the check's record as not compared.
@@ -319,21 +358,23 @@ enters and leaves scan as follows.
 =======
 
 The four chains run from ``scan_in[n]`` to ``scan_out[n]`` and shift at 25 MHz
-(40 ns) on ``clk`` with ``scan_en`` high. Their lengths in signoff-5
-are given in the table below.
+(40 ns) on ``clk`` with ``scan_en`` high. Their lengths in release 1.1 are
+given in the table below, as ``make scan-shift`` shifted them in run
+release-2. The ECO stitched its 37 new registers into the ``clk`` part of the
+chains; in release 1.0 the chains held 2005, 2005, 2004 and 2004 registers.
 
 ===== ================ ================= ========= ==========================================
 Chain Input            Output            Registers Notes
 ===== ================ ================= ========= ==========================================
-0     ``scan_in[0]``   ``scan_out[0]``   2005      Starts in the APB slave and passes to the
+0     ``scan_in[0]``   ``scan_out[0]``   2014      Starts in the APB slave and passes to the
                                                    core through lockup latch
                                                    ``scan_lockup_0_0``
-1     ``scan_in[1]``   ``scan_out[1]``   2005
-2     ``scan_in[2]``   ``scan_out[2]``   2004
-3     ``scan_in[3]``   ``scan_out[3]``   2004
+1     ``scan_in[1]``   ``scan_out[1]``   2014
+2     ``scan_in[2]``   ``scan_out[2]``   2014
+3     ``scan_in[3]``   ``scan_out[3]``   2013
 ===== ================ ================= ========= ==========================================
 
-A pattern therefore takes 2005 shift cycles, 80.2 us at 25 MHz. The capture
+A pattern therefore takes 2014 shift cycles, 80.6 us at 25 MHz. The capture
 mode runs ``clk`` at the shift rate with ``test_mode`` high and ``scan_en``
 low. In functional use the chip holds ``scan_en`` low and drives every
 ``scan_in`` to a constant, and each ``scan_out`` follows the last register of
@@ -356,7 +397,7 @@ The L                     Metal1 to TopMetal1    Block only. The chip routes not
 ========================= ====================== ==========================================
 
 ``make check-views`` checks the first two rules on the abstract and on the
-GDS, and both passed in signoff-5. The block's notch obstruction starts one
+GDS, and both passed on release 1.1 in run release-2. The block's notch obstruction starts one
 minimum spacing of each layer past the inner edges, so that pins end exactly
 on the edges and no wire or via of the block crosses them.
 
@@ -380,13 +421,15 @@ Pins        Data                                           Exceptions
 The per-pin values are listed in the record of ``make check-views``. A chip
 wire into an input of the block counts the gate area given there, and a wire
 driven by an output counts the block's driver as its diffusion area. The
-block itself passed sign-off's antenna check with no net in fault (signoff-5).
+block itself passed sign-off's antenna check with no net in fault (run
+release-2, both releases).
 
 10. Hand-off package
 ====================
 
-``make handoff`` builds the package in ``build/handoff/`` from the final
-layout. It runs ``make check-views`` and the pin-table comparison first, and
+``make eco-handoff`` builds the package of release 1.1 in
+``build/eco/handoff/`` from the ECO's final layout, and ``make handoff`` the
+package of release 1.0 in ``build/handoff/``. It runs ``make check-views`` and the pin-table comparison first, and
 writes ``MANIFEST.txt`` last, with the sha256 of every file, the git commit and
 whether the working tree was clean. A failed check leaves no manifest. The
 files and the corner each was written at are listed in the table below.
@@ -423,24 +466,30 @@ nearest the mean insertion delay as the delay's reference pin. A flow without
 that library replaces it by ``-clock`` and a ``-reference_pin`` on such a
 register.
 
-The power of the three loads on the layout of signoff-5, standard cells only,
-is given in the table below. The SRAMs add 7.53 mW at full load at the
-typical corner.
+The power of the three loads, standard cells only, is given in the table
+below for both releases (run release-2, ``make power`` on each layout). The
+SRAMs add 7.53 mW at full load at the typical corner.
 
-====== ========= ============ ========= ========== ============
-Corner Idle (mW) Partial (mW) Full (mW) Idle share Partial share
-====== ========= ============ ========= ========== ============
-slow   3.922     28.553       44.150    8.9%       64.7%
-typ    4.943     34.890       53.863    9.2%       64.8%
-fast   6.164     43.371       66.950    9.2%       64.8%
-====== ========= ============ ========= ========== ============
+======= ====== ========= ============ ========= ========== ============
+Release Corner Idle (mW) Partial (mW) Full (mW) Idle share Partial share
+======= ====== ========= ============ ========= ========== ============
+1.1     slow   3.938     28.632       44.270    8.9%       64.7%
+1.1     typ    4.963     34.992       54.015    9.2%       64.8%
+1.1     fast   6.188     43.497       67.140    9.2%       64.8%
+1.0     slow   3.922     28.553       44.150    8.9%       64.7%
+1.0     typ    4.943     34.890       53.863    9.2%       64.8%
+1.0     fast   6.164     43.371       66.950    9.2%       64.8%
+======= ====== ========= ============ ========= ========== ============
 
 The make targets of the package are listed in the table below.
 
 ============================== ===========================================================
 Target                         What it does
 ============================== ===========================================================
-``make handoff``               Builds and checks the package and writes its manifest
+``make eco-handoff``           Builds and checks the package of release 1.1 and writes
+                               its manifest
+``make handoff``               Builds and checks the package of release 1.0 and writes
+                               its manifest
 ``make check-views``           Checks the LEF, GDS and timing views against the final DEF
                                and sign-off, and writes ``check_views.txt``
 ``make check-views-bad``       Runs the check on a LEF with one pin moved and one
@@ -449,6 +498,8 @@ Target                         What it does
                                reported
 ``make pin-table``             Regenerates the pin and supply tables of sections 2 and 3
 ``make integration-figures``   Measures the insertion delay and the IR drop at each corner
+``make port-slack``            Prints the port-slack table of section 5.2 from a sign-off
+                               run's timing records
 ============================== ===========================================================
 
 11. Open items
@@ -456,5 +507,44 @@ Target                         What it does
 
 The abstract declares no SYMMETRY, and the L is given only on the OVERLAP
 layer, so a chip placer that ignores that layer still sees the notch as part
-of the macro. The timing views carry no OCV derate (section 5.3). These are
-left to the chip's flow.
+of the macro; no chip placer was tried on the outline. The timing views carry
+no OCV derate (section 5.3). These are left to the chip's flow.
+
+12. Registers
+=============
+
+The registers that the chip reaches over APB are listed in the table below.
+Their fields and behaviour are specified in the Bude-CHN interface
+specification, section 4.
+
+========= ============ ====== ========== ======== ==========================================
+Address   Name         Access Reset      Release  Description
+========= ============ ====== ========== ======== ==========================================
+0x00      ``CTRL``     RW     0x00000000 1.0      Bit 0 ``ENABLE``
+0x04      ``STATUS``   RO     0x00000000 1.0      Bit 0 ``BUSY``
+0x08      ``MASK``     RW     0x00000000 1.0      Bits 30:0 split mask, bit p-1 for node p
+0x0C      ``SAT``      W1C    0x00000000 1.1      Bits 30:0 clip status, bit p-1 for node p
+0x40+     ``COEF``     RW     0x00000000 1.0      Bits 15:0 coefficient c(L,k), Q1.15
+========= ============ ====== ========== ======== ==========================================
+
+In release 1.0, 0x0C was an undefined address: a read returned zero and a
+write was ignored, both with ``apb_pslverr`` high (interface specification,
+section 4.1).
+
+13. Change log
+==============
+
+The changes of each release that the chip sees are listed in the table below.
+
+======= ================================================================================
+Release Changes
+======= ================================================================================
+1.0     First release.
+1.1     ``SAT`` register at 0x0C: one sticky clip flag per node, cleared by writing
+        ones (interface specification, section 4.4). Built as an ECO on the routed
+        layout of release 1.0: outline, pins, supply straps and the placement of
+        every 1.0 cell are unchanged. The scan chains are nine or ten registers
+        longer (section 7). The abstract gives the L as an OVERLAP polygon
+        (section 1). Port slack, clock insertion, IR drop and power are those of
+        the ECO layout (sections 3 to 5 and 10).
+======= ================================================================================

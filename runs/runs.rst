@@ -32,7 +32,11 @@ signoff-4   d34618b  sign-off PASS  +0.488    0      +0.040   0 tracks  0    873
 signoff-5   722d5a7  sign-off PASS  +0.329    0      +0.055   0 tracks  0    866,176      `2026-12-24-closure.rst`_
 release-1   c8efda4  release PASS   +0.329    0      +0.055   0 tracks  0    866,176      `2026-12-24-release.rst`_
 eco-1       21bdf7f  sign-off PASS  +0.260    0      +0.056   --        0    871,846      `2026-12-24-eco-sat.rst`_
+release-2   46269ef  release PASS   +0.260    0      +0.056   --        0    871,846      `2026-12-24-release-1.1.rst`_
 =========== ======== ============== ========= ====== ======== ========= ==== ============ ==============================
+
+Run release-2 signed off both releases from a clean checkout: the figures of
+its row are those of release 1.1, and release 1.0's are those of release-1.
 
 .. _`2026-12-23-lanes.rst`: 2026-12-23-lanes.rst
 .. _`2026-12-23-place.rst`: 2026-12-23-place.rst
@@ -40,9 +44,10 @@ eco-1       21bdf7f  sign-off PASS  +0.260    0      +0.056   --        0    871
 .. _`2026-12-23-power.rst`: 2026-12-23-power.rst
 .. _`2026-12-24-closure.rst`: 2026-12-24-closure.rst
 .. _`2026-12-24-release.rst`: 2026-12-24-release.rst
+.. _`2026-12-24-eco-sat.rst`: 2026-12-24-eco-sat.rst
+.. _`2026-12-24-release-1.1.rst`: 2026-12-24-release-1.1.rst
 
 The overflow of 13 tracks up to signoff-2 lay on 6 global-route cells at the
 output pins on the south edge of the notch, whose cells above are closed by
 the notch. From commit a247b0c on, those pins reach into the open gcells
 below, and any overflow stops the flow.
-.. _`2026-12-24-eco-sat.rst`: 2026-12-24-eco-sat.rst

@@ -19,62 +19,78 @@ layout is in [runs/bude_chn_route.png](runs/bude_chn_route.png).
 
 ## Status
 
-Release 1.0 is commit `c8efda4`. A clean checkout of it ran
-`make signoff SIGNOFF_FLAGS=--release` and gave `SIGNOFF PASS` with the
-release bars (30 checks passed, nothing open; frozen, rebuilt, levels and
-faults not applicable). The project's own scripts passed after it: scan shift
-through all four chains, the power ratios, the gated-flop share, the clock
-tree limits and the four-state reset check. `make handoff` then built the
-package with a clean tree and passed the view check. That is run release-1 in
-[runs/runs.rst](runs/runs.rst), recorded in
-[runs/2026-12-24-release.rst](runs/2026-12-24-release.rst), and the figures
-below come from it unless a row names another run. Later commits change
-documents only.
+Release 1.1 is commit `46269ef`. It adds the `SAT` register (node clip
+status at 0x0C, interface specification section 4.4) as an ECO on release
+1.0, which stays its base: the RTL, model and testbench changes are patches in
+`eco/` applied to a copy, `flow/eco_*.tcl` patch the routed 1.0 database, and
+the configuration `signoff/bude_chn_sat.toml` holds a `[frozen]` table against
+the 1.0 final DEF and goals on the ECO's size. A clean checkout of the release
+commit ran `make signoff SIGNOFF_FLAGS=--release`, which rebuilt release 1.0
+and the ECO on it, and both configurations gave `SIGNOFF PASS` with the
+release bars (`bude_chn` 30 checks passed, `bude_chn_sat` 31, nothing open).
+The project's own scripts passed on both layouts: scan shift through all four
+chains, the power ratios, the gated-flop share, the clock tree limits and the
+four-state reset check. `make eco-handoff` and `make handoff` then built the
+1.1 and 1.0 packages with a clean tree and passed the view check. That is run
+release-2 in [runs/runs.rst](runs/runs.rst), recorded in
+[runs/2026-12-24-release-1.1.rst](runs/2026-12-24-release-1.1.rst); the
+figures of release 1.1 below come from it. The ECO changed 872 cells in and
+476 out, moved none, and rerouted 2,346 nets.
 
-Release 1.1 adds the `SAT` register (node clip status at 0x0C, interface
-specification section 4.4) as an ECO on the release 1.0 database, which stays
-its base: the RTL, model and testbench changes are patches in `eco/` applied to
-a copy, and `flow/eco_*.tcl` patch the routed 1.0 layout. Its own sign-off
-configuration, `signoff/bude_chn_sat.toml`, holds a `[frozen]` table against
-the 1.0 final DEF and goals on the ECO's size. Run eco-1 (commit `21bdf7f`,
-[runs/2026-12-24-eco-sat.rst](runs/2026-12-24-eco-sat.rst)) gave
-`SIGNOFF PASS bude_chn_sat` with 30 checks passed, and the project's scripts
-passed on the ECO layout. Release 1.1 itself is not made yet: its clean-checkout
-run with the release bars was stopped before it ended. CI on a clean clone of
-commit `dc72baa` passed (`ci: 8 passed, 0 failed`, 6.8 minutes).
+Release 1.0 is commit `c8efda4`, run release-1
+([runs/2026-12-24-release.rst](runs/2026-12-24-release.rst)). Run release-2
+rebuilt its final DEF with the same sha256 (`e13e36a3...`).
+
+Later commits than `46269ef` change documents, the port-slack script and the
+key of the first ECO stage (which left the layout unchanged, see the record,
+section 8). CI on a clean clone of the final commit is recorded in the run
+record, section 9.
 
 The block is flat, so the command's timing is the flat timing of the whole
 design.
 
 Closed:
 - Specification, reference model, RTL at full size (eight lanes), testbench
-  with twelve runs, and the review table. The RTL is frozen at `e8de44c`.
+  with twelve runs, and the review table. The 1.0 RTL is frozen at `e8de44c`;
+  release 1.1 changes it only through `eco/rtl.patch`.
 - Constraints for the functional, scan shift and scan capture modes, with no
   retimed-register entry: every register pairs by name in the RTL check.
 - Floorplan, placement, a clock tree derived in the plan (section 7.5) and
   checked by `make clock-tree`, routing with no global-route overflow, a
   timing ECO stage on the extracted routed layout, fill and GDS.
-- Hand-off: `make handoff` builds the GDS, LEF, Liberty at three corners,
-  netlists, SPEF, SDC of each mode and power reports with a manifest, and
-  checks the views against the final layout and sign-off. The integration
-  datasheet is [doc/integration.rst](doc/integration.rst).
+- Release 1.1 as an ECO on the routed 1.0 database, signed off against the
+  frozen 1.0 layout (ports, pins, pin order, outline, placement, clock tree).
+- Hand-off: `make eco-handoff` (release 1.1) and `make handoff` (release 1.0)
+  build the GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of each
+  mode and power reports with a manifest, and check the views against the
+  final layout and sign-off. The integration datasheet,
+  [doc/integration.rst](doc/integration.rst), gives the figures of release
+  1.1 from run release-2.
 
 Open and unchecked:
-- Release 1.1 is not made: `make signoff SIGNOFF_FLAGS=--release` and
-  `make eco-handoff` have not run on a clean checkout. The ECO's hand-off
-  package was built once from the working tree, the datasheet's figures
-  still come from signoff-5, and the DRC with the kit's extra rules was not
-  run on the ECO's GDS.
-- The ECO's clock skew is 0.179 ns at the slow corner (limit 0.25 ns,
-  release-1 0.148 ns), after its gated branches were balanced by script.
+- The clip and clear of one `SAT` bit in the same cycle is checked only in
+  test mode and for node 1, since a check at the ports cannot steer the two
+  into one cycle in functional mode. The two-cycle delay from a clip to its
+  `SAT` bit is not observable at the ports.
+- The `clk` skew of the ECO layout is 0.179 ns at the slow corner (limit
+  0.25 ns in the plan, section 7.5; release 1.0 0.148 ns) and 0.098 ns at the
+  fast corner (limit 0.12 ns; 0.069 ns). The ECO joined the `SAT` clock gate
+  to the tree net `clknet_4_0__f_clk`, whose load rose from 86 to 133 fF, and
+  the coefficient registers' gated branches below it arrive up to 73 ps later.
+- The worst setup path of release 1.1 runs through the copied read
+  multiplexer of the response registers, `u_regs.word_addr[0]` to
+  `rsp_rdata[13]`: +0.260 ns against +0.329 ns of release 1.0.
+- The abstract gives the L as a polygon on the OVERLAP layer (checked by
+  `make check-views`), and a placer that reads only its SIZE still sees the
+  notch as part of the macro. No chip placer was tried on it.
 - The whole sign-off run leaves out the kit's extra DRC rules
   (`[decks] extra_rules = false`), as sign-off does at a release of over
-  10,000 cells, because they run on one core for about two hours. They are
-  run apart on the same GDS by `make drc-extra`. On the release GDS of release-1 the DRC check with them passed
-  (`Number of DRC errors for maximum rule set: 0`, 9,140 s), as it did on the
-  GDS of signoff-5.
-  Density was not
-  checked.
+  10,000 cells, because they run on one core for over two hours. They are
+  run apart on the same GDS by `make drc-extra` (release 1.0) and
+  `make eco-drc-extra` (release 1.1). On the GDS of release-1 the DRC check
+  with them passed (`Number of DRC errors for maximum rule set: 0`, 9,140 s).
+  On the GDS of release 1.1 the run was started beside run release-2 and has
+  not ended at this commit. Density was not checked on the block's GDS.
 - One of 20 control mutants survives: a lost reset on a register that
   reloads in every cycle of every reset, shown unobservable at the ports in
   [runs/2026-12-24-closure.rst](runs/2026-12-24-closure.rst).
@@ -85,34 +101,33 @@ Open and unchecked:
 - Scan capture is timed but not simulated, and no test patterns are
   generated.
 - The timing views carry no OCV derate, which is left to the chip's flow.
-- The abstract gives the L as a polygon on the OVERLAP layer (checked by
-  `make check-views`), and a placer that reads only its SIZE still sees the
-  notch as part of the macro. No chip placer was tried on it.
 
 ## Targets and results
 
-The targets of the specification are compared with the results in the table
-below.
+The targets of the specification are compared with the results of both
+releases in the table below. Every figure of release 1.1 comes from run
+release-2 and every figure of release 1.0 from run release-1, unless the
+cell names another run or command.
 
-| Target | Limit | Result | Run |
+| Target | Limit | Release 1.1 (release-2) | Release 1.0 (release-1) |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV | 7.27 ns, setup slack >= 0 | +0.329 ns | release-1 |
-| Hold, all modes, slow and fast corners | slack >= 0 with 50 ps | +0.055 ns (shift, fast) | release-1 |
-| Modes | func, shift (and capture) | all timed at three corners | release-1 |
-| Throughput, full tree | <= 4.0 cycles per sample | 3.941 (34.9 MS/s) | release-1, `test=throughput` |
-| Size | <= 60,000 cells (planned 30,000) | 35,965 synthesized | release-1 |
-| Starting utilization of the L | 54% | 53.9% | place-2 |
-| Outline | L, 3:2 box, north-east quarter notched | 2072.64 x 1383.48 um box, die area 2,867,456 um2 | release-1 |
-| Layers | Metal1 to TopMetal1, TopMetal2 free | no shape on TopMetal2, none in the notch | release-1, `make check-views` |
-| Static IR drop | <= 3% per rail | 0.122% (sign-off), 0.184% worst corner (own) | release-1 |
-| Idle power | <= 18% of full load | 9.2% (4.94 of 53.86 mW, typical) | release-1, `make power` |
-| Depth-three tree | <= 70% of full load | 64.8% (34.89 mW) | release-1, `make power` |
-| Flops behind clock gates | >= 90% | 93.4% | release-1, `make gated-flops` |
-| Clock tree | plan section 7.5 | 1.545 ns insertion, 0.144 ns skew, 8 levels | release-1 |
-| DRC, LVS, antennas | clean | 0 markers, pass, pass | release-1 |
-| Coverage | >= 90% lines and branches | 100%, 100% | release-1 |
-| Mutants | >= 85% all, >= 70% control | 100%, 95% | release-1 |
-| Scan | four chains, equal length | 2005, 2005, 2004, 2004 | release-1, `make scan-shift` |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV | 7.27 ns, setup slack >= 0 | +0.260 ns | +0.329 ns |
+| Hold, all modes, slow and fast corners | slack >= 0 with 50 ps | +0.056 ns (shift, fast) | +0.055 ns (shift, fast) |
+| Modes | func, shift (and capture) | all timed at three corners | all timed at three corners |
+| Throughput, full tree | <= 4.0 cycles per sample | 3.941 (34.9 MS/s), `test=throughput` | 3.941, `test=throughput` |
+| Size | <= 60,000 cells (planned 30,000) | 36,199 synthesized (patched copy) | 35,965 synthesized |
+| Starting utilization of the L | 54% | -- (ECO) | 53.9% (place-2) |
+| Outline | L, 3:2 box, north-east quarter notched | unchanged (frozen) | 2072.64 x 1383.48 um box, die area 2,867,456 um2 |
+| Layers | Metal1 to TopMetal1, TopMetal2 free | no shape on TopMetal2, none in the notch, `make check-views` | the same |
+| Static IR drop | <= 3% per rail | 0.122% (sign-off), 0.184% worst corner (own) | 0.122%, 0.184% |
+| Idle power | <= 18% of full load | 9.2% (4.96 of 54.02 mW, typical), `make power` | 9.2% (4.94 of 53.86 mW) |
+| Depth-three tree | <= 70% of full load | 64.8% (34.99 mW), `make power` | 64.8% (34.89 mW) |
+| Flops behind clock gates | >= 90% | 93.4% of 8,055, `make gated-flops` | 93.4% of 8,018 |
+| Clock tree | plan section 7.5 | 1.550 ns insertion, 0.156 ns skew (sign-off); 0.179 ns slow, 0.098 ns fast (`make clock-tree`) | 1.545 ns, 0.144 ns; 0.148 ns, 0.069 ns |
+| DRC, LVS, antennas | clean | 0 markers (main rules), pass, pass | 0 markers, pass, pass |
+| Coverage | >= 90% lines and branches | 100% of 663, 100% of 291 (patched RTL) | 100% of 642, 100% of 281 |
+| Mutants | >= 85% all, >= 70% control | 100%, 95% | 100%, 95% |
+| Scan | four chains, equal length | 2014, 2014, 2014, 2013, `make scan-shift` | 2005, 2005, 2004, 2004 |
 
 ## Documents
 
@@ -142,6 +157,8 @@ judges the design and is not part of this repository. Results go to `build/`.
 | `make signoff` | The whole sign-off run on the routed block, then the project's own scripts (scan shift, power, gated flops, clock tree, four-state reset check); `SIGNOFF_FLAGS=--release` for the release bars |
 | `make handoff` | The hand-off package with its manifest in `build/handoff/`, after the view check |
 | `make drc-extra` | Sign-off's DRC with the kit's extra rules on the same GDS |
+| `make eco-drc-extra` | The same on the ECO's GDS (release 1.1) |
+| `make port-slack` | The datasheet's port-slack table from a sign-off run's timing records (`SIGNOFF_DIR=build/signoff/sat` for release 1.1) |
 | `make power` | Idle, partial-load and full-load power and their ratios |
 | `make clock-tree` | Clock skew and insertion delay at the slow and fast corners |
 | `make floorplan-picture` | The picture above |

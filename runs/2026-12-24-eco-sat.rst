@@ -131,3 +131,6 @@ package was built once from the working tree (``make eco-handoff``, view check
 PASS with 20 checks), not from a clean checkout. The datasheet's figures still
 come from signoff-5. The DRC with the kit's extra rules was not run on the ECO
 GDS.
+
+Run release-2 later made the release run, the hand-off from a clean tree and
+the datasheet update; its record is the one titled "Release 1.1".

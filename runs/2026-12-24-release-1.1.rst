@@ -221,7 +221,8 @@ of the same targets on purpose, and ``eco.mk`` says so.
 9. CI
 =====
 
-CI had not run on the final commit when this record was written.
+``.ci/run`` on a clean clone of commit ``7d6492b``, with an empty home,
+printed ``ci: 8 passed, 0 failed`` and took 414 s (6.9 minutes).
 
 10. Not done
 ============

@@ -16,7 +16,7 @@ ECO_FINAL    := $(ECO_FLOW)/eco_3_finish.def
 ECO_GDS      := $(ECO_FLOW)/$(TOP).gds
 ECO_SIGNOFF  := $(BUILD)/signoff/sat
 
-.PHONY: eco-src eco-bench eco-synth eco-layout eco-gds eco-views eco-signoff eco-checks eco-handoff eco-drc-extra eco-ci
+.PHONY: eco-src eco-bench eco-synth eco-layout eco-gds eco-views eco-signoff eco-checks eco-handoff eco-placer-trial eco-drc-extra eco-ci
 
 # -----------------------------------------------------------------------------
 # Patched sources
@@ -113,6 +113,10 @@ eco-checks: eco-layout
 
 eco-handoff: eco-views
 	$(ECO_MAKE) handoff
+
+# The placer trial of the datasheet on the ECO's abstract
+eco-placer-trial: eco-views
+	$(ECO_MAKE) placer-trial
 
 # The kit's extra DRC rules on the ECO's GDS, from a copy of its configuration,
 # as drc-extra runs them on the 1.0 GDS

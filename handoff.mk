@@ -24,7 +24,7 @@ HANDOFF_SIGNOFF_slow := slow_1p08V_125C
 HANDOFF_SIGNOFF_typ  := typ_1p20V_25C
 HANDOFF_SIGNOFF_fast := fast_1p32V_m40C
 
-.PHONY: handoff check-views check-views-bad pin-table check-pin-table integration-figures port-slack port-slack-bad
+.PHONY: handoff check-views check-views-bad pin-table check-pin-table integration-figures port-slack port-slack-bad placer-trial
 
 # GDS, VIEW_DIR and SIGNOFF_DIR are set further down the Makefile, so the
 # prerequisites below that name them are expanded a second time, once the
@@ -126,6 +126,18 @@ port-slack-bad: scripts/port_slack.py
 	@if python3 scripts/port_slack.py $(PORT_SLACK_BAD) > $(PORT_SLACK_BAD)/check.log 2>&1; then \
 	  echo "port_slack.py read a cut slack line"; exit 1; fi
 	grep 'cannot read the slack line' $(PORT_SLACK_BAD)/check.log
+
+# A trial of OpenROAD's global placer on the abstract's L outline (datasheet,
+# section 1): not a check, its lines are quoted in the datasheet
+TRIAL_DIR := $(HANDOFF_WORK)/placer_trial
+
+placer-trial: $(HANDOFF_DIR)/$(TOP).lef scripts/placer_trial.tcl
+	@rm -rf $(TRIAL_DIR) && mkdir -p $(TRIAL_DIR)
+	TRIAL_LEF=$(HANDOFF_DIR)/$(TOP).lef TRIAL_DIR=$(TRIAL_DIR) TRIAL_RESULT=$(TRIAL_DIR)/result.txt \
+	  $(PIN_CPUS) openroad -no_splash -exit scripts/placer_trial.tcl > $(TRIAL_DIR)/trial.log 2>&1 \
+	  || { tail -20 $(TRIAL_DIR)/trial.log; exit 1; }
+	grep -h -e 'IFP-0103' -e 'GPL-0017' -e 'GPL-0019' -e 'GPL-0301' $(TRIAL_DIR)/trial.log >> $(TRIAL_DIR)/result.txt || true
+	cat $(TRIAL_DIR)/result.txt
 
 # -----------------------------------------------------------------------------
 # Pin tables of the datasheet

@@ -57,6 +57,15 @@ of the L, and by KLayout's LEF reader as one polygon. ``make check-views``
 requires the OVERLAP shapes to equal the die of the final DEF less the notch.
 The abstract declares no SYMMETRY, so each instance is placed in orientation N.
 
+OpenROAD's placer does not use the L. ``make eco-placer-trial`` fixes the
+macro in a die 100 um larger than its bounding box to the east and north and
+asks the global placer to place a 1000.32 x 660.24 um stand-in for the
+switch, which fits only in the notch. The placer counted the whole SIZE,
+2,867,456 um2, as fixed area, where the L is 2,150,592 um2, and refused with a
+utilization of 239.9%. A chip built with OpenROAD must therefore place the
+switch in the notch itself, with a fixed status. The abstract's obstructions
+leave the notch free on every layer (section 8).
+
 2. Pins
 =======
 
@@ -500,6 +509,7 @@ Target                         What it does
 ``make integration-figures``   Measures the insertion delay and the IR drop at each corner
 ``make port-slack``            Prints the port-slack table of section 5.2 from a sign-off
                                run's timing records
+``make eco-placer-trial``      The placer trial of section 1 on the release 1.1 abstract
 ============================== ===========================================================
 
 11. Open items
@@ -507,7 +517,8 @@ Target                         What it does
 
 The abstract declares no SYMMETRY, and the L is given only on the OVERLAP
 layer, so a chip placer that ignores that layer still sees the notch as part
-of the macro; no chip placer was tried on the outline. The timing views carry
+of the macro. OpenROAD's global placer is such a placer (section 1); no
+other placer was tried. The timing views carry
 no OCV derate (section 5.3). These are left to the chip's flow.
 
 12. Registers

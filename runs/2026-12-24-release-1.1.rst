@@ -224,10 +224,30 @@ of the same targets on purpose, and ``eco.mk`` says so.
 ``.ci/run`` on a clean clone of commit ``7d6492b``, with an empty home,
 printed ``ci: 8 passed, 0 failed`` and took 414 s (6.9 minutes).
 
-10. Not done
+10. Placer trial
+================
+
+``make eco-placer-trial``, run in the working build on the ECO's abstract
+(the same file as release-2's), fixed the macro in a die 100 um larger than
+its bounding box to the east and north, and asked OpenROAD's global placer to
+place a 1000.32 x 660.24 um stand-in for the switch, which fits only in the
+notch::
+
+    OVERLAP shapes of the macro      2, 2150592 um2 (the L)
+    SIZE of the macro                2867456 um2
+    Switch not placed: GPL-0301
+    [INFO GPL-0017] Fixed instances area:       2867455.987 um^2
+    [ERROR GPL-0301] Utilization 239.908 % exceeds 100%.
+
+The placer reads the OVERLAP shapes into its database but counts the whole
+SIZE as blocked. On a copy of the abstract without the OVERLAP shapes the
+trial script stops with ``has no OVERLAP shape`` and exit status 1 (run by
+hand).
+
+11. Not done
 ============
 
 Density was not checked by either DRC run. Scan capture is timed but not
 simulated, and no test patterns were generated. The clip and clear of one
-``SAT`` bit in the same cycle is checked only in test mode and for node 1. No
-chip placer was tried on the OVERLAP outline.
+``SAT`` bit in the same cycle is checked only in test mode and for node 1.
+No placer other than OpenROAD's was tried on the OVERLAP outline.

@@ -82,7 +82,11 @@ Open and unchecked:
   `rsp_rdata[13]`: +0.260 ns against +0.329 ns of release 1.0.
 - The abstract gives the L as a polygon on the OVERLAP layer (checked by
   `make check-views`), and a placer that reads only its SIZE still sees the
-  notch as part of the macro. No chip placer was tried on it.
+  notch as part of the macro. OpenROAD's global placer is one: in
+  `make eco-placer-trial` it counted the whole SIZE (2,867,456 um2, against
+  2,150,592 um2 of L) as fixed area and would not place a switch stand-in
+  that fits only in the notch, so the chip must place the switch there by
+  hand. No other placer was tried.
 - The whole sign-off run leaves out the kit's extra DRC rules
   (`[decks] extra_rules = false`), as sign-off does at a release of over
   10,000 cells, because they run on one core for over two hours. They are
@@ -166,6 +170,7 @@ judges the design and is not part of this repository. Results go to `build/`.
 | `make eco-signoff eco-checks` | Sign-off of the ECO configuration and the project's scripts on the ECO layout (also run by `make signoff`) |
 | `make eco-handoff` | The hand-off package from the ECO's final database in `build/eco/handoff/` |
 | `make eco-bench` | The patched testbench in both simulators |
+| `make eco-placer-trial` | A trial of OpenROAD's global placer on the abstract's L outline (not a check) |
 
 `make handoff` writes the GDS, the LEF, the Liberty views at the slow,
 typical and fast corners, the netlist with and without supplies, the SPEF,

@@ -16,7 +16,7 @@ ECO_FINAL    := $(ECO_FLOW)/eco_3_finish.def
 ECO_GDS      := $(ECO_FLOW)/$(TOP).gds
 ECO_SIGNOFF  := $(BUILD)/signoff/sat
 
-.PHONY: eco-src eco-bench eco-synth eco-layout eco-gds eco-views eco-signoff eco-checks eco-handoff eco-placer-trial eco-drc-extra eco-ci
+.PHONY: eco-src eco-bench eco-synth eco-layout eco-gds eco-views eco-signoff eco-checks eco-handoff eco-placer-trial eco-drc-extra eco-density eco-ci
 
 # -----------------------------------------------------------------------------
 # Patched sources
@@ -113,6 +113,15 @@ eco-checks: eco-layout
 
 eco-handoff: eco-views
 	$(ECO_MAKE) handoff
+
+# The kit's density rules on the ECO's GDS, from a copy of its configuration
+# with density = true, which the whole run leaves out. The block carries no
+# fill, so this run fails on the minimum densities (run record of release 1.1).
+eco-density: eco-src $(ECO_GDS)
+	@mkdir -p $(ECO_DIR)/signoff
+	sed 's/^extra_rules = false/extra_rules = false\ndensity = true/' signoff/$(TOP)_sat.toml > $(ECO_DIR)/signoff/$(TOP)_sat_density.toml
+	grep -q '^density = true' $(ECO_DIR)/signoff/$(TOP)_sat_density.toml
+	$(SIGNOFF) run $(ECO_DIR)/signoff/$(TOP)_sat_density.toml --only drc --out $(ECO_DIR)/signoff/drc_density
 
 # The placer trial of the datasheet on the ECO's abstract
 eco-placer-trial: eco-views

@@ -406,7 +406,16 @@ The L                     Metal1 to TopMetal1    Block only. The chip routes not
 ========================= ====================== ==========================================
 
 ``make check-views`` checks the first two rules on the abstract and on the
-GDS, and both passed on release 1.1 in run release-2. The block's notch obstruction starts one
+GDS, and both passed on release 1.1 in run release-2.
+
+The block carries no metal, Activ or GatPoly fill. ``make eco-density`` ran
+sign-off's DRC with the kit's density rules on the release 1.1 GDS, and 15
+rules failed: the global minimum densities of Activ (35%), GatPoly (15%),
+Metal1 to Metal5 (35%) and TopMetal1 and TopMetal2 (25%), and the 25%
+coverage of 800 x 800 um windows for Activ and Metal1 to Metal5. The chip
+must fill the macro's area to these densities, with the kit's fill rules and
+spacing to the macro's shapes, or take a later release of the block with its
+own fill. The block's notch obstruction starts one
 minimum spacing of each layer past the inner edges, so that pins end exactly
 on the edges and no wire or via of the block crosses them.
 
@@ -510,6 +519,8 @@ Target                         What it does
 ``make port-slack``            Prints the port-slack table of section 5.2 from a sign-off
                                run's timing records
 ``make eco-placer-trial``      The placer trial of section 1 on the release 1.1 abstract
+``make eco-density``           Sign-off's DRC with the kit's density rules on the release
+                               1.1 GDS (section 8; fails, the block has no fill)
 ============================== ===========================================================
 
 11. Open items
@@ -519,7 +530,8 @@ The abstract declares no SYMMETRY, and the L is given only on the OVERLAP
 layer, so a chip placer that ignores that layer still sees the notch as part
 of the macro. OpenROAD's global placer is such a placer (section 1); no
 other placer was tried. The timing views carry
-no OCV derate (section 5.3). These are left to the chip's flow.
+no OCV derate (section 5.3). The block has no fill and does not meet the
+kit's minimum densities (section 8). These are left to the chip's flow.
 
 12. Registers
 =============

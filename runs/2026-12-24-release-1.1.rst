@@ -244,10 +244,32 @@ SIZE as blocked. On a copy of the abstract without the OVERLAP shapes the
 trial script stops with ``has no OVERLAP shape`` and exit status 1 (run by
 hand).
 
-11. Not done
+11. Density
+===========
+
+``make eco-density`` (the same configuration copy, run by hand before the
+target was written, in the working build on a GDS whose records equal the
+release GDS apart from the header dates) ran sign-off's DRC with
+``density = true`` in 1,429 s and failed::
+
+    FAIL  drc          3 of 18 items passed, 1429 s
+            fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.'
+            fail rule/AFil.g2: 6 of '5.6. AFil.g2: Min. Activ coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00.'
+            fail rule/GFil.g: 1 of '5.9. GFil.g: Min. global GatPoly density [%]: 15.00.'
+            fail rule/M1.j: 1 of '5.16. M1.j: Min. global Metal1 density [%]: 35.00.'
+            fail rule/M1Fil.h: 8 of '5.18. M1Fil.h: Min. Metal1 and Metal1:filler coverage ratio ...: 25.00'
+            (M2.j to M5.j, M2Fil.h to M5Fil.h with 14 or 15 windows, TM1.c and TM2.c the same way)
+
+The block has no fill of its own, so every minimum density fails; no maximum
+density rule fired. The TopMetal2 rule belongs to the chip, which owns that
+layer. This is a finding of the run, not a check of the release bars, which
+leave density out; it is listed as open in the README and the datasheet.
+
+12. Not done
 ============
 
-Density was not checked by either DRC run. Scan capture is timed but not
+No fill was added to the block, so the density rules fail (section 11).
+Scan capture is timed but not
 simulated, and no test patterns were generated. The clip and clear of one
 ``SAT`` bit in the same cycle is checked only in test mode and for node 1.
 No placer other than OpenROAD's was tried on the OVERLAP outline.

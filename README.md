@@ -94,7 +94,14 @@ Open and unchecked:
   `make eco-drc-extra` (release 1.1). On the GDS of release-1 the DRC check
   with them passed (`Number of DRC errors for maximum rule set: 0`, 9,140 s).
   On the GDS of release 1.1 the run was started beside run release-2 and has
-  not ended at this commit. Density was not checked on the block's GDS.
+  not ended at this commit.
+- The block carries no fill, and its GDS breaks the kit's density rules.
+  `make eco-density` ran sign-off's DRC with `density = true` on the ECO's
+  GDS and failed 15 rules: the global minimum densities of Activ, GatPoly,
+  Metal1 to Metal5, TopMetal1 and TopMetal2, and the 800 x 800 um window
+  coverage of Activ and Metal1 to Metal5 (6 to 15 windows each). The
+  macro's area must be filled before tape-out, by the chip's fill step inside
+  the L or by the block in a later release; neither is done.
 - One of 20 control mutants survives: a lost reset on a register that
   reloads in every cycle of every reset, shown unobservable at the ports in
   [runs/2026-12-24-closure.rst](runs/2026-12-24-closure.rst).
@@ -170,6 +177,7 @@ judges the design and is not part of this repository. Results go to `build/`.
 | `make eco-signoff eco-checks` | Sign-off of the ECO configuration and the project's scripts on the ECO layout (also run by `make signoff`) |
 | `make eco-handoff` | The hand-off package from the ECO's final database in `build/eco/handoff/` |
 | `make eco-bench` | The patched testbench in both simulators |
+| `make eco-density` | Sign-off's DRC with the kit's density rules on the ECO's GDS (fails: the block has no fill) |
 | `make eco-placer-trial` | A trial of OpenROAD's global placer on the abstract's L outline (not a check) |
 
 `make handoff` writes the GDS, the LEF, the Liberty views at the slow,

@@ -34,17 +34,18 @@ four-state reset check. `make eco-handoff` and `make handoff` then built the
 1.1 and 1.0 packages with a clean tree and passed the view check. That is run
 release-2 in [runs/runs.rst](runs/runs.rst), recorded in
 [runs/2026-12-24-release-1.1.rst](runs/2026-12-24-release-1.1.rst); the
-figures of release 1.1 below come from it. The ECO changed 872 cells in and
-476 out, moved none, and rerouted 2,346 nets.
+figures of release 1.1 below come from it. The ECO added 872 cells, removed
+476, moved none, and rerouted 2,346 nets.
 
 Release 1.0 is commit `c8efda4`, run release-1
 ([runs/2026-12-24-release.rst](runs/2026-12-24-release.rst)). Run release-2
 rebuilt its final DEF with the same sha256 (`e13e36a3...`).
 
-Later commits than `46269ef` change documents, the port-slack script and the
-key of the first ECO stage (which left the layout unchanged, see the record,
-section 8). CI on a clean clone of the final commit is recorded in the run
-record, section 9.
+Commits after `46269ef` change documents, add scripts that report without
+changing the layout (port-slack table, placer trial, density run) and key the
+first ECO stage on the fixed 1.0 final DEF, which left the layout unchanged
+(run record, section 8). CI on a clean clone is recorded in the run record,
+section 9.
 
 The block is flat, so the command's timing is the flat timing of the whole
 design.
@@ -57,7 +58,7 @@ Closed:
   retimed-register entry: every register pairs by name in the RTL check.
 - Floorplan, placement, a clock tree derived in the plan (section 7.5) and
   checked by `make clock-tree`, routing with no global-route overflow, a
-  timing ECO stage on the extracted routed layout, fill and GDS.
+  timing ECO stage on the extracted routed layout, filler cells and GDS.
 - Release 1.1 as an ECO on the routed 1.0 database, signed off against the
   frozen 1.0 layout (ports, pins, pin order, outline, placement, clock tree).
 - Hand-off: `make eco-handoff` (release 1.1) and `make handoff` (release 1.0)

@@ -222,7 +222,9 @@ of the same targets on purpose, and ``eco.mk`` says so.
 =====
 
 ``.ci/run`` on a clean clone of commit ``7d6492b``, with an empty home,
-printed ``ci: 8 passed, 0 failed`` and took 414 s (6.9 minutes).
+printed ``ci: 8 passed, 0 failed`` and took 414 s (6.9 minutes). On a clean
+clone of commit ``0fcfb3d``, after the make targets of the placer trial and
+the density run were added, it printed the same in 457 s (7.6 minutes).
 
 10. Placer trial
 ================

@@ -267,7 +267,35 @@ density rule fired. The TopMetal2 rule belongs to the chip, which owns that
 layer. This is a finding of the run, not a check of the release bars, which
 leave density out; it is listed as open in the README and the datasheet.
 
-12. Not done
+12. Repetition on a replaced machine (run release-3)
+====================================================
+
+The machine that ran release-2 was replaced and its build caches were lost.
+Run release-3 repeated release-2 there: a clean checkout of the release
+commit ``46269ef``, with an empty ``build/`` folder, ran
+``make signoff SIGNOFF_FLAGS=--release`` (29 min 8 s, sign-off 1.6d),
+``make eco-handoff`` and ``make handoff``. Both configurations gave the
+verdicts of section 1::
+
+    SIGNOFF PASS bude_chn: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS bude_chn_sat: 31 passed; not applicable: rebuilt, levels, faults
+
+The release 1.0 final DEF had the sha256 ``e13e36a3e778ebf4...`` and the
+ECO's ``281950f49894231e...``, as in release-2, and the 1.1 package's
+manifest named that DEF and the LEF ``23790ef06f0f4d30...``. The project's
+scripts printed the lines of section 5: scan shift of 2,526 bits in 4,540
+cycles through chains of 2,014, 2,014, 2,014 and 2,013, 93.41% of 8,055
+flops gated, ``clk`` skew 0.179 ns at slow and 0.098 ns at fast, typical
+power 4.963, 34.992 and 54.015 mW, and the four-state check's pass line.
+
+The stage ``eco_1_patch`` ran again at each change between ``make signoff``
+and the hand-off runs, as section 8 describes for the release commit. In the
+empty build of commit ``813abad``, which carries the fix of section 8,
+``make eco-drc-extra`` built the 1.0 layout and the ECO and ran the stage
+once; its GDS equals release-3's record for record apart from the dates in
+the library and structure headers (7,425,824 records compared).
+
+13. Not done
 ============
 
 No fill was added to the block, so the density rules fail (section 11).

@@ -33,10 +33,13 @@ signoff-5   722d5a7  sign-off PASS  +0.329    0      +0.055   0 tracks  0    866
 release-1   c8efda4  release PASS   +0.329    0      +0.055   0 tracks  0    866,176      `2026-12-24-release.rst`_
 eco-1       21bdf7f  sign-off PASS  +0.260    0      +0.056   --        0    871,846      `2026-12-24-eco-sat.rst`_
 release-2   46269ef  release PASS   +0.260    0      +0.056   --        0    871,846      `2026-12-24-release-1.1.rst`_
+release-3   46269ef  release PASS   +0.260    0      +0.056   --        0    871,846      `2026-12-24-release-1.1.rst`_
 =========== ======== ============== ========= ====== ======== ========= ==== ============ ==============================
 
-Run release-2 signed off both releases from a clean checkout: the figures of
-its row are those of release 1.1, and release 1.0's are those of release-1.
+Runs release-2 and release-3 signed off both releases from a clean checkout
+of the release commit, release-3 on a replaced machine with empty caches: the
+figures of their rows are those of release 1.1, and release 1.0's are those of
+release-1. Both rebuilt the same final DEFs.
 
 .. _`2026-12-23-lanes.rst`: 2026-12-23-lanes.rst
 .. _`2026-12-23-place.rst`: 2026-12-23-place.rst

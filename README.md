@@ -35,7 +35,9 @@ four-state reset check. `make eco-handoff` and `make handoff` then built the
 release-2 in [runs/runs.rst](runs/runs.rst), recorded in
 [runs/2026-12-24-release-1.1.rst](runs/2026-12-24-release-1.1.rst); the
 figures of release 1.1 below come from it. The ECO added 872 cells, removed
-476, moved none, and rerouted 2,346 nets.
+476, moved none, and rerouted 2,346 nets. Run release-3 repeated release-2 on
+a replaced machine with empty caches: the same verdicts, the same final DEFs
+and the same script results (run record, section 12).
 
 Release 1.0 is commit `c8efda4`, run release-1
 ([runs/2026-12-24-release.rst](runs/2026-12-24-release.rst)). Run release-2

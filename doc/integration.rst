@@ -408,6 +408,12 @@ The L                     Metal1 to TopMetal1    Block only. The chip routes not
 ``make check-views`` checks the first two rules on the abstract and on the
 GDS, and both passed on release 1.1 in run release-2.
 
+Sign-off's DRC with the kit's extra rules found no error on the GDS of
+either release: on release 1.0 by ``make drc-extra`` in run release-1, and on
+release 1.1 by ``make eco-drc-extra`` in an empty build of commit
+``813abad`` (862 rules, 2,853 s; release 1.1 run record, section 7). Density
+is not part of either run.
+
 The block carries no metal, Activ or GatPoly fill. ``make eco-density`` ran
 sign-off's DRC with the kit's density rules on the release 1.1 GDS, and 15
 rules failed: the global minimum densities of Activ (35%), GatPoly (15%),

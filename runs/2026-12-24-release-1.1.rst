@@ -197,9 +197,27 @@ configuration with ``extra_rules = true``, as ``make drc-extra`` does on the
 1.0 GDS.
 
 ``make eco-drc-extra`` was started in the release checkout beside run
-release-2, on core 13, and a second copy in the working build on core 14, on
-a GDS whose records equal the release GDS apart from the header dates. Neither
-had ended when this record was written.
+release-2, on core 13, and a second copy in the working build on core 14.
+Neither had ended when the machine was replaced, and both were lost.
+
+On the replaced machine, ``make eco-drc-extra CPUS=8-14`` ran in an empty
+build of commit ``813abad``, started beside run release-3 (section 12). It
+built release 1.0 and the ECO and ran sign-off 1.6d's DRC with the extra
+rules on the ECO's merged GDS, whose records equal release-3's apart from
+the header dates. The deck ran in six parts side by side, and every part
+printed ``Number of DRC errors for maximum rule set: 0``::
+
+    signoff run build/eco/signoff/bude_chn_sat.toml --only drc --out build/eco/signoff/drc_extra
+    PASS  drc          3 of 3 items passed, 2853 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+    gds/wires  0 shapes of the database are missing from the GDS
+    gds/cells  0 cells differ between the GDS and the database
+    deck       ran 862 KLayout rules
+
+The run read the ECO's final DEF with the sha256 ``281950f49894231e...``.
+Density is left out here as in the 1.0 run; section 11 gives it.
 
 8. Defect found in the run
 ==========================

@@ -92,12 +92,14 @@ Open and unchecked:
   hand. No other placer was tried.
 - The whole sign-off run leaves out the kit's extra DRC rules
   (`[decks] extra_rules = false`), as sign-off does at a release of over
-  10,000 cells, because they run on one core for over two hours. They are
+  10,000 cells; they took over two hours on one core for release 1.0. They are
   run apart on the same GDS by `make drc-extra` (release 1.0) and
   `make eco-drc-extra` (release 1.1). On the GDS of release-1 the DRC check
   with them passed (`Number of DRC errors for maximum rule set: 0`, 9,140 s).
-  On the GDS of release 1.1 the run was started beside run release-2 and has
-  not ended at this commit.
+  On the GDS of release 1.1 it passed as well (0 errors for the maximum rule
+  set in each of the deck's six parts, 862 rules, 2,853 s with sign-off 1.6d;
+  run record, section 7). The extra rules are therefore checked, but outside
+  the release run's verdict.
 - The block carries no fill, and its GDS breaks the kit's density rules.
   `make eco-density` ran sign-off's DRC with `density = true` on the ECO's
   GDS and failed 15 rules: the global minimum densities of Activ, GatPoly,

@@ -243,6 +243,10 @@ of the same targets on purpose, and ``eco.mk`` says so.
 printed ``ci: 8 passed, 0 failed`` and took 414 s (6.9 minutes). On a clean
 clone of commit ``0fcfb3d``, after the make targets of the placer trial and
 the density run were added, it printed the same in 457 s (7.6 minutes).
+On the replaced machine (section 12), a clean clone of commit ``813abad``
+printed the same in 444 s, and a clean clone of commit ``8c1549b``, which
+adds the records of run release-3 and of the extra-rules DRC, in 397 s
+(6.6 minutes).
 
 10. Placer trial
 ================

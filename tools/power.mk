@@ -111,6 +111,22 @@ $(POWER_DIR)/summary.txt: $(POWER_INPUTS)
 
 power: $(POWER_DIR)/summary.txt
 
+# Power by cell group and unit at the typical corner, from the instance
+# reports that the ratios script writes
+POWER_TYP_LIBS := $(POWER_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                  $(POWER_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
+                  $(POWER_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+
+$(POWER_DIR)/breakdown.txt: $(POWER_DIR)/summary.txt scripts/power_breakdown.py
+	python3 scripts/power_breakdown.py $(POWER_NETLIST) $(addprefix --liberty ,$(POWER_TYP_LIBS)) \
+	  --load idle=$(POWER_DIR)/idle.instances --load partial=$(POWER_DIR)/partial.instances \
+	  --load full=$(POWER_DIR)/full.instances --out $@ > $(POWER_DIR)/breakdown.log
+
+.PHONY: power-breakdown
+
+power-breakdown: $(POWER_DIR)/breakdown.txt
+	@cat $<
+
 # -----------------------------------------------------------------------------
 # Checks on bad inputs
 # -----------------------------------------------------------------------------

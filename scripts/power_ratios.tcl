@@ -262,6 +262,11 @@ foreach {load test} $loads {
       continue
     }
     set cells_mw($load,$corner) $figure
+
+    # Power of every instance at the typical corner, for the breakdown
+    if {$corner eq "typ"} {
+      report_power -corner typ -digits 6 -instances [get_cells *] > $power_dir/$load.instances
+    }
   }
 }
 

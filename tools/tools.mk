@@ -29,3 +29,8 @@ SIGNOFF   := $(PIN_CPUS) signoff
 
 # Checks of the project's own read DEF in openroad
 CHECKER   := $(PIN_CPUS) openroad -no_splash -exit
+
+# Release 1.2: the tree may aim at a slower edge at the registers, whose
+# clock-pin power is flat in slew up to 0.33 ns, and at a wider skew, which
+# needs fewer and smaller buffers
+LP_TOOL_VARS := FLOW_CTS_OPTIONS="-max_skew 0.15 -max_slew 0.18"

@@ -176,13 +176,16 @@ SIGNOFF_FLAGS ?=
 # The command's checks, then the project's own: scan shift through every
 # chain, the four-state reset check on the final netlist, the power ratios,
 # the gated-flop share and the clock tree's skew and insertion delay. Release
-# 1.0 comes first, then the ECO of release 1.1 on its database.
+# 1.0 comes first, then the ECO of release 1.1 on its database, then the
+# low-power layout of release 1.2.
 signoff: $(GDS) $(ROUTE_PICTURE) views
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
 	$(MAKE) scan-shift power gated-flops clock-tree
 	$(MAKE) xcheck XCHECK_NETLIST=$(FLOW_DIR)/$(TOP).v
 	$(MAKE) eco-signoff
 	$(MAKE) eco-checks
+	$(MAKE) lp-signoff
+	$(MAKE) lp-checks
 
 # The kit's extra DRC rules, left out of the whole run, on the same GDS from a
 # copy of the configuration. They run on one core for about two hours.
@@ -266,14 +269,15 @@ signoff-ci:
 signoff-early: $(FLOW_DIR)/6_global_place.def
 	$(SIGNOFF) run signoff/$(TOP).toml --early $< --out $(BUILD)/signoff/early
 
-CI_STEPS := signoff-ci place check-floorplan check-floorplan-bad equiv xcheck signoff-early eco-ci
+CI_STEPS := signoff-ci place check-floorplan check-floorplan-bad equiv xcheck signoff-early eco-ci lp-ci
 
 # Make stops at the first failing step, so the count is printed only on success
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # -----------------------------------------------------------------------------
-# Release 1.1
+# Releases 1.1 and 1.2
 # -----------------------------------------------------------------------------
 
 include eco.mk
+include lp.mk

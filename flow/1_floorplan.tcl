@@ -49,8 +49,14 @@ set die_width  [expr {2 * $site_width * round(sqrt($box_area * $aspect_ratio) / 
 set core_rows  [expr {int(round(($die_width / $aspect_ratio - 2 * $margin_y) / $row_height))}]
 set die_height [expr {$core_rows * $row_height + 2 * $margin_y}]
 
-# The frozen outline holds only while the netlist still gives it
+# The frozen outline holds only while the netlist still gives it. A
+# derivative keeps the outline of the release that it follows.
 lassign $frozen_die_size frozen_width frozen_height
+if {!$derive_outline} {
+  set die_width  $frozen_width
+  set die_height $frozen_height
+  set core_rows  [expr {int(round(($die_height - 2 * $margin_y) / $row_height))}]
+}
 if {abs($die_width - $frozen_width) > 0.005 || abs($die_height - $frozen_height) > 0.005} {
   flow_fail "derived outline $die_width x $die_height differs from the frozen $frozen_width x $frozen_height"
 }

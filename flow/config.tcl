@@ -55,6 +55,7 @@ set margin_y         7.56
 # Outline frozen with the RTL (die width and height in um). The floorplan
 # still derives it from the netlist and fails if they differ.
 set frozen_die_size  {2072.64 1383.48}
+set derive_outline   1
 
 # Scan twins counted in the outline, and swapped in before the grid
 array set scan_twin {
@@ -205,6 +206,16 @@ set eco_hold_margin  0.05
 
 # Plain fill only: the decap cells break Metal1 spacing (M1.b)
 set fill_cells           {sg13g2_fill_2 sg13g2_fill_1}
+
+# -----------------------------------------------------------------------------
+# Derivative
+# -----------------------------------------------------------------------------
+
+# A derivative layout of the block sets its own values of the settings above
+# in a file of its own, which every stage of its build reads here
+if {[info exists ::env(FLOW_DERIVATIVE)]} {
+  source $::env(FLOW_DERIVATIVE)
+}
 
 # -----------------------------------------------------------------------------
 # Loading

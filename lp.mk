@@ -1,0 +1,81 @@
+# -----------------------------------------------------------------------------
+# lp.mk  Release 1.2, the low-power layout of release 1.1
+# -----------------------------------------------------------------------------
+
+LP_DIR      := build/lp
+LP_SRC      := $(LP_DIR)/src
+LP_SYNTH    := $(LP_DIR)/synth
+LP_FLOW     := $(LP_DIR)/flow
+LP_NETLIST  := $(LP_SYNTH)/$(TOP).v
+LP_PATCHES  := $(sort $(wildcard lp/*.patch))
+LP_SETTINGS := flow/lp.tcl
+LP_FINAL    := $(LP_FLOW)/11_finish.def
+LP_GDS      := $(LP_FLOW)/$(TOP).gds
+LP_SIGNOFF  := $(BUILD)/signoff/lp
+
+.PHONY: lp-src lp-bench lp-synth lp-layout lp-gds lp-views lp-signoff lp-checks lp-handoff lp-ci
+
+# -----------------------------------------------------------------------------
+# Patched sources
+# -----------------------------------------------------------------------------
+
+# The 1.1 sources with the release 1.2 patches on top
+$(eval $(call content_key,$(LP_DIR)/src.key,$(ECO_DIR)/src.key $(LP_PATCHES)))
+
+$(LP_SRC)/design.json: $(LP_DIR)/src.key $(ECO_SRC)/design.json
+	rm -rf $(LP_SRC) && mkdir -p $(LP_SRC)
+	cp -r $(ECO_SRC)/. $(LP_SRC)/
+	for patch in $(LP_PATCHES); do patch -d $(LP_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+
+lp-src: $(LP_SRC)/design.json
+
+# The locked testbench with its 1.1 patch, on the patched RTL
+lp-bench: lp-src
+	cd $(LP_SRC) && $(MAKE) -f tb/bench.mk bench
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+LP_RTL := $(addprefix $(LP_SRC)/,$(RTL_FILES))
+
+$(LP_NETLIST): $(LP_SRC)/design.json $(SDC_FUNC) $(SDC_COMMON) tools/bude_chn_synth.tcl
+	@mkdir -p $(LP_SYNTH)
+	$(call logged,$(SYNTHESIS) $(LP_SYNTH) $(SDC_FUNC) $(LP_RTL),$(LP_SYNTH)/$(TOP).log)
+
+lp-synth: $(LP_NETLIST)
+
+# -----------------------------------------------------------------------------
+# Layout, views, checks and sign-off
+# -----------------------------------------------------------------------------
+
+# The 1.0 rules run again in the derivative's folders, with its settings
+# file and the tool options of tools.mk among the stages' inputs. As in the
+# ECO's runs, the netlist rule above replaces the 1.0 one, which make reports
+# as an overridden recipe.
+LP_MAKE := FLOW_DERIVATIVE=$(LP_SETTINGS) $(MAKE) $(LP_TOOL_VARS) \
+  BUILD=$(LP_DIR) FLOW_DIR=$(LP_FLOW) SYNTH_DIR=$(LP_SYNTH) \
+  FLOW_SETTINGS="$(FLOW_SETTINGS) $(LP_SETTINGS) tools/tools.mk" SIGNOFF_DIR=$(LP_SIGNOFF)
+
+lp-layout: lp-synth
+	$(LP_MAKE) finish
+
+lp-gds: lp-synth
+	$(LP_MAKE) gds
+
+lp-views: lp-synth
+	$(LP_MAKE) views
+
+lp-signoff: lp-src lp-views
+	$(SIGNOFF) run signoff/$(TOP)_lp.toml $(SIGNOFF_FLAGS) --out $(LP_SIGNOFF)
+
+lp-checks: lp-layout
+	$(LP_MAKE) scan-shift power power-breakdown gated-flops clock-tree
+	$(LP_MAKE) xcheck XCHECK_NETLIST=$(LP_FLOW)/$(TOP).v
+
+lp-handoff: lp-views
+	$(LP_MAKE) handoff
+
+# Function checks of the release 1.2 configuration, for CI
+lp-ci: lp-src
+	$(SIGNOFF) run signoff/$(TOP)_lp.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/lp_ci

@@ -76,6 +76,9 @@ export FLOW_SDC     := $(SDC_FUNC)
 FLOW_SETTINGS := flow/config.tcl flow/checks.tcl
 FINAL_DEF     := $(FLOW_DIR)/11_finish.def
 
+# The DEF whose pins a derivative keeps (pin_source_def of its settings)
+PIN_SOURCE    ?=
+
 # $(call stage,name,inputs): flow/name.tcl writes name.odb and name.def
 define stage
 $(eval $(call content_key,$(FLOW_DIR)/$(1).key,flow/$(1).tcl $(FLOW_SETTINGS) $(2)))
@@ -85,7 +88,7 @@ endef
 
 $(eval $(call stage,1_floorplan,$(NETLIST) $(SDC_FUNC) $(SDC_COMMON)))
 $(eval $(call stage,2_macros,$(FLOW_DIR)/1_floorplan.def))
-$(eval $(call stage,3_pins,$(FLOW_DIR)/2_macros.def))
+$(eval $(call stage,3_pins,$(FLOW_DIR)/2_macros.def $(PIN_SOURCE)))
 $(eval $(call stage,4_scan,$(FLOW_DIR)/3_pins.def))
 $(eval $(call stage,5_grid,$(FLOW_DIR)/4_scan.def))
 $(eval $(call stage,6_global_place,$(FLOW_DIR)/5_grid.def flow/scan_stitch.tcl $(SDC_FUNC) $(SDC_COMMON)))

@@ -55,15 +55,16 @@ lp-synth: $(LP_NETLIST)
 # as an overridden recipe.
 LP_MAKE := FLOW_DERIVATIVE=$(LP_SETTINGS) $(MAKE) $(LP_TOOL_VARS) \
   BUILD=$(LP_DIR) FLOW_DIR=$(LP_FLOW) SYNTH_DIR=$(LP_SYNTH) \
-  FLOW_SETTINGS="$(FLOW_SETTINGS) $(LP_SETTINGS) tools/tools.mk" SIGNOFF_DIR=$(LP_SIGNOFF)
+  FLOW_SETTINGS="$(FLOW_SETTINGS) $(LP_SETTINGS) tools/tools.mk" SIGNOFF_DIR=$(LP_SIGNOFF) \
+  PIN_SOURCE=$(ECO_FINAL)
 
-lp-layout: lp-synth
+lp-layout: lp-synth eco-layout
 	$(LP_MAKE) finish
 
-lp-gds: lp-synth
+lp-gds: lp-synth eco-layout
 	$(LP_MAKE) gds
 
-lp-views: lp-synth
+lp-views: lp-synth eco-layout
 	$(LP_MAKE) views
 
 lp-signoff: lp-src lp-views
@@ -79,3 +80,13 @@ lp-handoff: lp-views
 # Function checks of the release 1.2 configuration, for CI
 lp-ci: lp-src
 	$(SIGNOFF) run signoff/$(TOP)_lp.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/lp_ci
+
+# The kit's extra DRC rules on the 1.2 GDS, from a copy of its configuration,
+# as drc-extra runs them on the 1.0 GDS
+.PHONY: lp-drc-extra
+
+lp-drc-extra: lp-src lp-gds
+	@mkdir -p $(LP_DIR)/signoff
+	sed 's/^extra_rules = false/extra_rules = true/' signoff/$(TOP)_lp.toml > $(LP_DIR)/signoff/$(TOP)_lp.toml
+	grep -q '^extra_rules = true' $(LP_DIR)/signoff/$(TOP)_lp.toml
+	$(SIGNOFF) run $(LP_DIR)/signoff/$(TOP)_lp.toml --only drc --out $(LP_DIR)/signoff/drc_extra

@@ -96,6 +96,9 @@ set pin_length    1.0
 set pin_width     0.3
 set notch_pin_gap 10.0
 
+# DEF of an earlier release whose pins a derivative keeps, else none
+set pin_source_def ""
+
 # Global routing cells of 15 Metal2 pitches, counted from the die origin
 set gcell_size    7.2
 

@@ -11,6 +11,14 @@
 set derive_outline 0
 
 # -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+# The pins are release 1.1's as well. The pin placer spreads the south edge's
+# pins by the netlist, and placed the patched one's up to 240 um away.
+set pin_source_def build/eco/flow/eco_3_finish.def
+
+# -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
 

@@ -133,3 +133,27 @@ H1    serious  The abstract gave the bounding box as SIZE  The abstract carries 
                and no outline, so a chip placer read the   OVERLAP layer, and the view check fails on an
                notch as part of the block.                 abstract without it or with it moved.
 ===== ======== =========================================== ============================================== ==============================
+
+4. Review of release 1.2
+========================
+
+The lane change of release 1.2 (plan section 11.1) was reviewed after its
+patch was drafted and before the release run, against the requirements, the
+specification and the patch. The review worked through the new gate's enable
+against the gate's earlier clock, scan shift and capture through the gate,
+each reset alone and in a job, captures in every step, and the tap that each
+multiply takes. It compared the old and new lane in a formal miter (k-induction
+at depth 4, with the product replaced by its two operands) and in 400,000
+random cycles for each of three capture patterns, with no difference at the
+lane's outputs. The findings are given in the table below.
+
+===== ======== =========================================== ============================================== ==============================
+Case  Severity Failing case                                Fix                                            Covered by
+===== ======== =========================================== ============================================== ==============================
+L1    minor    The lane's comment said a capture loads all Comment corrected: taps 1 to 5 are held, and   Review of the patch
+               six taps into hold registers, while tap 0   tap 0 goes to the tap register.
+               goes straight to the tap register.
+L2    minor    Plan sections 3.3 and 7.5 still described   Section 3.3 points to section 11.1, which      Gate count of the synthesized
+               shifted operand registers and 147 clock     gives the held taps and the 157 gates of       netlist against plan 11.2
+               gates on ``clk``.                           ``clk`` with their sink classes.
+===== ======== =========================================== ============================================== ==============================

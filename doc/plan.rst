@@ -163,7 +163,8 @@ single-cycle path of the lane. A pair accepts a new job every six cycles. The
 lane enables are decoded from the scheduler's issue register one cycle ahead
 of operand capture, and open the lane's clock gates. A lane without a job keeps
 its operand and coefficient registers gated, so its multiplier inputs do not
-move.
+move. Release 1.2 holds the taps for the job instead of shifting them
+(section 11.1).
 
 3.4 Round and saturate
 ----------------------
@@ -505,3 +506,40 @@ branch gets a delay stage after its gate, and a late one moves its gate to an
 earlier clock net. Global and detailed routing run incrementally, followed by
 repair of the new cells alone, antenna repair, fill and the GDS. The
 equivalence of the ECO netlist with the patched RTL is proved by sign-off.
+
+11. Release 1.2: low-power layout
+=================================
+
+Release 1.2 has the function, clock and abstract of release 1.1 and draws
+less power. It is a new layout of the 1.1 sources with one further patch of
+the lane, ``lp/rtl.patch``, applied on top of the 1.1 patches. The stages of
+release 1.0 build it, with the settings of ``flow/lp.tcl``. The outline and
+every signal pin are taken from the final DEF of release 1.1.
+
+11.1 Lanes
+----------
+
+In release 1.1 the six operand and coefficient registers of a lane shift by
+one tap in every step of a job, so 198 flops a lane are clocked in six cycles
+of six. In release 1.2 a capture loads taps 1 to 5 into hold registers behind
+a clock gate of their own, whose enable is the lane's capture, and tap 0 into
+the tap register in front of the multiplier. At step k (1 to 5) the tap
+register loads tap k from the hold registers through a multiplexer that the
+step counter selects. The multiplier therefore sees the same tap in every
+step as before, the multiply path still starts at a register, and the lane's
+outputs are unchanged in every cycle. The flop count stays at 198 a lane
+(165 held, 33 in the tap register). The held flops are clocked once a job,
+and the new path from the hold registers through the multiplexer to the tap
+register has a whole cycle.
+
+11.2 Clock tree
+---------------
+
+The synthesized netlist has 157 clock gates (149 in release 1.1), with 7,524
+flops behind them. Of these gates, 146 drive 6 to 64 flops and 11 drive 65
+to 347. The tree uses the buffers of section 7.5 with the same root, aims at
+a clock-pin slew of 0.18 ns at the slow corner (92.5 ps in release 1.1) and
+at 0.15 ns of skew. The flops' clock-pin power is flat in slew up to 0.33 ns,
+and a slower edge lets smaller leaf buffers drive the eight flops of a
+cluster. Sign-off holds the clock-pin slew at the typical corner to 150 ps,
+and ``make clock-tree`` holds the limits of section 7.5.

@@ -15,6 +15,22 @@ bude_chn,setup_slack_ns,0.3287
 bude_chn,synth_cells,35965
 bude_chn,timed_endpoints,50711
 bude_chn,wire_length_um,3.50196e+06
+bude_chn_lp,bench_cycles_per_sample,3.941
+bude_chn_lp,bench_window_end_ns,75459
+bude_chn_lp,bench_window_start_ns,28000.4
+bude_chn_lp,cell_area_um2,851099
+bude_chn_lp,core_area_um2,2.80853e+06
+bude_chn_lp,die_area_um2,2.86746e+06
+bude_chn_lp,excepted_endpoints,166
+bude_chn_lp,exceptions,18
+bude_chn_lp,hold_slack_ns,0.060608
+bude_chn_lp,max_delays_ns,7.27
+bude_chn_lp,period_ns,7.27
+bude_chn_lp,power_mw,46.1147
+bude_chn_lp,setup_slack_ns,0.473504
+bude_chn_lp,synth_cells,35097
+bude_chn_lp,timed_endpoints,51000
+bude_chn_lp,wire_length_um,3.17221e+06
 bude_chn_sat,bench_cycles_per_sample,3.941
 bude_chn_sat,bench_window_end_ns,75459
 bude_chn_sat,bench_window_start_ns,28000.4

@@ -66,8 +66,11 @@ $(ECO_FLOW)/eco_patch.tcl: $(ECO_NETLIST) $(ECO_BASE)/$(TOP).v flow/eco_cones.py
 
 ECO_ENV := FLOW_BUILD=$(ECO_FLOW) FLOW_ECO_START=$(ECO_BASE) FLOW_NETLIST=$(ECO_NETLIST)
 
+# Keyed on the 1.0 settings alone, which a derivative's make run extends
+ECO_SETTINGS := flow/config.tcl flow/checks.tcl
+
 define eco_stage
-$(eval $(call content_key,$(ECO_FLOW)/$(1).key,flow/$(1).tcl $(FLOW_SETTINGS) $(2)))
+$(eval $(call content_key,$(ECO_FLOW)/$(1).key,flow/$(1).tcl $(ECO_SETTINGS) $(2)))
 $(ECO_FLOW)/$(1).def: $(ECO_FLOW)/$(1).key
 	$$(call logged,$(ECO_ENV) $(LAYOUT) flow/$(1).tcl,$(ECO_FLOW)/$(1).log)
 endef

@@ -90,3 +90,12 @@ lp-drc-extra: lp-src lp-gds
 	sed 's/^extra_rules = false/extra_rules = true/' signoff/$(TOP)_lp.toml > $(LP_DIR)/signoff/$(TOP)_lp.toml
 	grep -q '^extra_rules = true' $(LP_DIR)/signoff/$(TOP)_lp.toml
 	$(SIGNOFF) run $(LP_DIR)/signoff/$(TOP)_lp.toml --only drc --out $(LP_DIR)/signoff/drc_extra
+
+# Picture of the routed 1.2 layout for the run record
+LP_PICTURE := runs/2026-12-24-release-1.2.png
+
+.PHONY: lp-picture
+
+lp-picture: lp-layout
+	$(call logged,FLOW_PICTURE_DEF=$(LP_FINAL) FLOW_PICTURE=$(abspath $(LP_PICTURE)) FLOW_PICTURE_WIDTH=1400 \
+	  $(PICTURE) flow/picture.tcl,$(LP_DIR)/lp_picture.log)

@@ -88,31 +88,31 @@ and used ``sg13g2_buf_8`` for 947 of 1,212 leaf buffers.
 
 The levers that the breakdown points to are given in the table below, with
 the saving estimated from it at each load, in mW at the typical corner, and
-their cost. The layout trials (runs lpv-*) were made on the 1.1 netlist with
+their cost. The layout trials (runs ``lpv-*``) were made on the 1.1 netlist with
 release 1.0's settings and one change each, and judged after the tree by the
 estimate of ``scripts/power_estimate.tcl`` or, where noted, by gate-level
 activity on the finished layout.
 
-=============================== =================== ============================= ===================================
-Lever                           Estimate (idle,     Cost                          Trial
-                                partial, full)
-=============================== =================== ============================= ===================================
-Lane taps held for the job, one 0, -4.0, -6.5       Patch of the lane RTL, one    Taken (release 1.2)
-tap register at the multiplier                      more clock gate a lane, no
-                                                    change to the multiply path
-Tree leaves at a slower edge    -0.3, -0.8, -1.2    About 0.1 ns of insertion,    lpv-c4 (0.25 ns, 0.15 ns skew):
-(0.18 ns at slow) and 0.15 ns                       clock-pin slew kept under     -1.97 mW after the tree; taken at
-of skew                                             the 150 ps of sign-off        0.18 ns
-Placer keeps none of its repair 0, -1.2, -2.0       Repair after placement        lpv-p2: +0.17 mW on the finished
-buffers (7,290 cells)                               buffers anew                  layout; left out
-Sizing down for power after the 0, -0.5, -1.0       Setup slack                   lpv-r1: -0.13 mW, setup -0.008 ns
-tree and on the extracted layout                                                  after the ECO; left out
-Sizes 1 and 2 among the tree    -0.1, -0.3, -0.5    Weak stages on long branches  lpv-c1: +0.18 mW; left out
-buffers
-SRAM enables                    0, --, --           RTL; counts in sign-off only  Not tried: a bank is enabled only
-                                                    (5.47 mW)                     for the accesses that the schedule
-                                                                                  makes
-=============================== =================== ============================= ===================================
+========================= ================ =============================== ===============================
+Lever                     Estimate (idle,  Cost                            Trial
+                          partial, full)
+========================= ================ =============================== ===============================
+Lane taps held for the    0, -4.0, -6.5    Patch of the lane RTL, one more Taken
+job, one tap register at                   clock gate a lane, no change to
+the multiplier                             the multiply path
+Tree leaves at a slower   -0.3, -0.8, -1.2 About 0.1 ns of insertion, and  lpv-c4 (0.25 ns, 0.15 ns skew):
+edge (0.18 ns at slow),                    the clock-pin slew must stay    -1.97 mW after the tree; taken
+0.15 ns of skew                            under sign-off's 150 ps         at 0.18 ns
+Placer keeps none of its  0, -1.2, -2.0    Repair after placement buffers  lpv-p2: +0.17 mW on the
+repair buffers                             the nets anew                   finished layout; left out
+Sizing down for power     0, -0.5, -1.0    Setup slack                     lpv-r1: -0.13 mW, setup -0.008
+after the tree and on the                                                  ns after the ECO; left out
+extracted layout
+Sizes 1 and 2 among the   -0.1, -0.3, -0.5 Weak stages on long branches    lpv-c1: +0.18 mW; left out
+tree buffers
+SRAM enables              --               RTL; counts in sign-off only    Not tried: a bank is enabled
+                                           (5.47 mW)                       only for the scheduled accesses
+========================= ================ =============================== ===============================
 
 The estimate of the lane change counts the hold registers as clocked once a
 job (one cycle in six) and the tap registers in every step, with the leaf

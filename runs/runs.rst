@@ -34,12 +34,22 @@ release-1   c8efda4  release PASS   +0.329    0      +0.055   0 tracks  0    866
 eco-1       21bdf7f  sign-off PASS  +0.260    0      +0.056   --        0    871,846      `2026-12-24-eco-sat.rst`_
 release-2   46269ef  release PASS   +0.260    0      +0.056   --        0    871,846      `2026-12-24-release-1.1.rst`_
 release-3   46269ef  release PASS   +0.260    0      +0.056   --        0    871,846      `2026-12-24-release-1.1.rst`_
+breakdown-1 46269ef  power          --        --     --       --        --   871,846      `2026-12-24-power-breakdown.rst`_
+lp-0        ba65f4d+ power          --        --     --       0 tracks  0    --           `2026-12-24-release-1.2.rst`_
+lp-1        e25d4ae  sign-off FAIL  +0.481    0      +0.065   0 tracks  0    --           `2026-12-24-release-1.2.rst`_
+lp-2        4c2fe3b  sign-off PASS  +0.474    0      +0.061   0 tracks  0    851,099      `2026-12-24-release-1.2.rst`_
+release-4   6ea31bc  release PASS   +0.474    0      +0.061   0 tracks  0    851,099      `2026-12-24-release-1.2.rst`_
 =========== ======== ============== ========= ====== ======== ========= ==== ============ ==============================
 
 Runs release-2 and release-3 signed off both releases from a clean checkout
 of the release commit, release-3 on a replaced machine with empty caches: the
 figures of their rows are those of release 1.1, and release 1.0's are those of
 release-1. Both rebuilt the same final DEFs.
+
+Runs lp-0 to lp-2 and release-4 are of release 1.2, whose layout is new, so
+their rows hold its own figures. A commit marked + is the working tree on top
+of that commit, with the settings that the run record names. Run lp-1 failed
+only the frozen pins (120 pins moved by the pin placer).
 
 .. _`2026-12-23-lanes.rst`: 2026-12-23-lanes.rst
 .. _`2026-12-23-place.rst`: 2026-12-23-place.rst
@@ -49,6 +59,8 @@ release-1. Both rebuilt the same final DEFs.
 .. _`2026-12-24-release.rst`: 2026-12-24-release.rst
 .. _`2026-12-24-eco-sat.rst`: 2026-12-24-eco-sat.rst
 .. _`2026-12-24-release-1.1.rst`: 2026-12-24-release-1.1.rst
+.. _`2026-12-24-power-breakdown.rst`: 2026-12-24-power-breakdown.rst
+.. _`2026-12-24-release-1.2.rst`: 2026-12-24-release-1.2.rst
 
 The overflow of 13 tracks up to signoff-2 lay on 6 global-route cells at the
 output pins on the south edge of the notch, whose cells above are closed by

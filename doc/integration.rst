@@ -14,15 +14,16 @@ test the macro. The ports and their behaviour are specified in the Bude-CHN
 interface specification, and the floorplan is derived in the Bude-CHN design
 plan, section 7.
 
-This datasheet describes release 1.1, which adds the ``SAT`` register as an
-ECO on the routed layout of release 1.0 (section 13). Its figures come from
-run release-2, a clean checkout of the release commit ``46269ef`` that built
-and signed off both layouts: the release 1.0 layout, final DEF sha256
-``e13e36a3...``, and the release 1.1 layout that the ECO made from it, final
-DEF sha256 ``281950f4...``. A figure of release 1.0 is marked as such where it
-stands beside one of 1.1. Every file named below is in the hand-off package
-of section 10, which ``make eco-handoff`` builds for release 1.1 and
-``make handoff`` for release 1.0.
+This datasheet describes release 1.2, a low-power layout with the function,
+outline and pins of release 1.1, which added the ``SAT`` register as an ECO on
+release 1.0 (section 13). Its figures come from run release-4, a clean
+checkout of the release commit ``6ea31bc`` that built and signed off all three
+layouts: release 1.0 (final DEF sha256 ``e13e36a3...``), release 1.1 (the ECO
+on it, ``281950f4...``) and release 1.2 (``c54cfbd7...``). Figures of release
+1.1 come from run release-2 and are marked as such where they stand beside
+one of 1.2. Every file named below is in the hand-off package of section 10,
+which ``make lp-handoff`` builds for release 1.2, ``make eco-handoff`` for
+release 1.1 and ``make handoff`` for release 1.0.
 
 1. Outline
 ==========
@@ -134,8 +135,8 @@ must carry the full array that the overlap of the two straps holds.
 3.3 Static IR drop
 ------------------
 
-The block's own static drop at each corner in release 1.1 is given in the
-table below (run release-2, ``ir_drop.txt`` of the package). It was measured
+The block's own static drop at each corner in release 1.2 is given in the
+table below (run release-4, ``ir_drop.txt`` of the package). It was measured
 by ``scripts/ir_drop.tcl`` on the final DEF and the corner's SPEF, under the
 full-load activity of the power run, with every TopMetal1 strap fed along its
 whole length as the chip's grid would feed it. The drops of the block and of
@@ -146,28 +147,27 @@ last column is what the chip's grid and package may spend.
 Corner Rail Supply (V) Power     Drop (mV) Drop (%) Left to the chip
                        (mW)                         (%)
 ====== ==== ========== ========= ========= ======== ================
-slow   VDD  1.08       51.76     1.986     0.184     2.816
-slow   VSS  1.08       51.76     1.652     0.153     2.847
-typ    VDD  1.20       61.55     2.163     0.180     2.820
-typ    VSS  1.20       61.55     1.755     0.146     2.854
-fast   VDD  1.32       75.25     2.423     0.184     2.816
-fast   VSS  1.32       75.25     1.876     0.142     2.858
+slow   VDD  1.08       40.22     1.308     0.121     2.879
+slow   VSS  1.08       40.22     1.189     0.110     2.890
+typ    VDD  1.20       47.76     1.416     0.118     2.882
+typ    VSS  1.20       47.76     1.259     0.105     2.895
+fast   VDD  1.32       58.71     1.581     0.120     2.880
+fast   VSS  1.32       58.71     1.379     0.104     2.896
 ====== ==== ========== ========= ========= ======== ================
 
-The worst VDD drop lies in the north-west quarter, at (920.9, 1092.4) um
-between the state banks and the window's registers, and the worst VSS drop in
-the south-west quarter, at (599.8, 340.6) um, as in release 1.0, whose VDD
-drops were the same and whose VSS drops were up to 0.018 mV lower. Sign-off's
-own analysis of release 1.1 at the typical supply, with its own activity,
-found 0.122% on VDD and 0.091% on VSS (run release-2).
+The worst VDD drop lies in the south-west quarter at (1195.2, 245.7) um, and
+the worst VSS drop at (759.8, 363.2) um at slow and typical. Release 1.1
+dropped up to 0.184% (run release-2). Sign-off's own analysis of release 1.2
+at the typical supply, with its own activity, found 0.095% (run release-4;
+release 1.1 0.122%).
 
 4. Clocks
 =========
 
 ``clk`` clocks the core and ``pclk`` the APB slave, as the specification's
 section 5 describes. Each drives one clock tree that starts at its pin. The
-insertion delay of release 1.1 from each pin to the register and SRAM clock
-pins is given in the table below (run release-2, ``clock_insertion.txt`` of the
+insertion delay of release 1.2 from each pin to the register and SRAM clock
+pins is given in the table below (run release-4, ``clock_insertion.txt`` of the
 package). It was measured by ``scripts/clock_insertion.tcl`` on the final DEF
 and the corner's SPEF, at nominal delay and with an ideal edge at the pin,
 which is how the timing views count it. The last two columns are the views'
@@ -178,29 +178,34 @@ check).
 Corner Clock Sinks Earliest Mean    Latest  View min  View max
                    (ns)     (ns)    (ns)    (ns)      (ns)
 ====== ===== ===== ======== ======= ======= ========= =========
-slow   clk   7981  1.279    1.395   1.489   1.308     1.517
-slow   pclk  81    0.792    0.830   0.849   0.821     0.879
-typ    clk   7981  0.815    0.896   0.947   0.839     0.972
-typ    pclk  81    0.496    0.520   0.532   0.521     0.558
-fast   clk   7981  0.531    0.608   0.642   0.550     0.661
-fast   pclk  81    0.333    0.350   0.357   0.352     0.376
+slow   clk   7981  1.261    1.382   1.462   1.289     1.490
+slow   pclk  81    0.810    0.849   0.874   0.839     0.903
+typ    clk   7981  0.804    0.890   0.946   0.828     0.970
+typ    pclk  81    0.502    0.529   0.544   0.527     0.570
+fast   clk   7981  0.540    0.601   0.640   0.559     0.659
+fast   pclk  81    0.332    0.352   0.362   0.352     0.382
 ====== ===== ===== ======== ======= ======= ========= =========
 
 The skew between register clock pins, as ``make clock-tree`` measures it with
 sign-off's derates and the buf_4 driver on the pin, is given in the table
 below against the limits of the Bude-CHN design plan, section 7.5.
 
-====== ===== ============ ============ ======
-Corner Clock Release 1.1  Release 1.0  Limit
-             (ns)         (ns)         (ns)
-====== ===== ============ ============ ======
-slow   clk   0.179        0.148        0.25
-slow   pclk  0.041        0.041        0.15
-fast   clk   0.098        0.069        0.12
-fast   pclk  0.015        0.015        0.08
-====== ===== ============ ============ ======
+====== ===== ============ ============ ============ ======
+Corner Clock Release 1.2  Release 1.1  Release 1.0  Limit
+             (ns)         (ns)         (ns)         (ns)
+====== ===== ============ ============ ============ ======
+slow   clk   0.171        0.179        0.148        0.25
+slow   pclk  0.053        0.041        0.041        0.15
+fast   clk   0.087        0.098        0.069        0.12
+fast   pclk  0.023        0.015        0.015        0.08
+====== ===== ============ ============ ============ ======
 
-The ``clk`` skew grew because the ECO joined the new ``SAT`` clock gate to the
+Release 1.2 builds a new tree, aimed at a clock-pin slew of 0.18 ns at the
+slow corner and 0.15 ns of skew, with 178 ``sg13g2_buf_16``, 326
+``sg13g2_buf_8`` and 1,051 ``sg13g2_buf_4``. Sign-off read 95.6 ps of
+clock-pin slew at the typical corner (limit 150 ps).
+
+In release 1.1 the ``clk`` skew grew because the ECO joined the new ``SAT`` clock gate to the
 tree net ``clknet_4_0__f_clk``, whose load rose from 86 to 133 fF. Its slower
 edge reaches the coefficient registers' gated branches below that net up to
 73 ps later, and one of them, ``u_regs.g_coef[11].value[4]``, now holds the
@@ -260,42 +265,44 @@ budget. ``test_mode`` and ``scan_en`` are static in functional use.
 
 The input capacitances of the clock, reset and test pins at the slow corner
 are given in the table below, for sizing the chip's drivers. They are read
-from the slow timing view of release 1.1 (run release-2); only ``clk``
-differs from release 1.0, whose view gave 93.3 fF.
+from the slow timing view of release 1.2 (run release-4). The ``clk`` pin
+drives the new tree's root and rose from 93.9 fF in release 1.1 (93.3 fF in
+release 1.0).
 
 =============== ================
 Pin             Capacitance (fF)
 =============== ================
-``clk``         93.9
-``pclk``        20.0
-``rst_n``       3.4
-``presetn``     4.0
-``test_mode``   5.0
+``clk``         100.8
+``pclk``        18.8
+``rst_n``       3.5
+``presetn``     3.7
+``test_mode``   4.9
 ``scan_en``     4.9
 =============== ================
 
 5.2 Slack at the ports
 ----------------------
 
-The worst sign-off slack of each port group of release 1.1 in the functional
+The worst sign-off slack of each port group of release 1.2 in the functional
 mode is given in the table below, setup at the slow corner and hold at the
 fast corner. It is what the ports keep beyond their budgets. The table is
-printed by ``make port-slack SIGNOFF_DIR=build/signoff/sat`` from the timing
-records of the ECO configuration's sign-off in run release-2. On release 1.0
-the figures differed by at most 0.033 ns (``scan_out`` setup, 3.424 ns).
+printed by ``make port-slack SIGNOFF_DIR=build/signoff/lp`` from the timing
+records of the release 1.2 sign-off in run release-4. Against release 1.1
+(run release-2) the largest changes are the input stream's setup, 0.285 ns
+more, and ``scan_out`` setup, 0.362 ns less.
 
 ====================================== ============ =============
 Ports                                  Setup slow   Hold fast
                                        (ns)         (ns)
 ====================================== ============ =============
-``s_axis_tvalid``, ``s_axis_tdata``    0.943        0.157
-``s_axis_tready``                      2.350        0.291
-``m_axis_tready``                      0.937        0.265
-``m_axis`` outputs                     3.035        0.172
-APB inputs                             6.930        0.123
-APB outputs                            8.042        0.193
-``scan_in``                            3.192        0.146
-``scan_out``                           3.391        0.314
+``s_axis_tvalid``, ``s_axis_tdata``    1.228        0.169
+``s_axis_tready``                      2.459        0.254
+``m_axis_tready``                      1.209        0.216
+``m_axis`` outputs                     2.924        0.192
+APB inputs                             7.341        0.112
+APB outputs                            8.002        0.187
+``scan_in``                            3.342        0.190
+``scan_out``                           3.029        0.391
 ====================================== ============ =============
 
 5.3 Timing views
@@ -316,9 +323,9 @@ timing of the same corner and the functional mode. The arcs must agree within
 5% of the delay that they span (the port register's clock and the data path),
 plus the delay of the buf_4 driver on the clock pin in sign-off's own paths
 (0.14 ns at the slow corner), plus 50 ps, because the views leave out the OCV
-derates and that driver. In run release-2 the largest difference on release
-1.1 was 0.326 ns at the slow corner, on ``scan_out[3]``, against 0.362 ns
-allowed. Arcs that sign-off does not
+derates and that driver. In run release-4 the largest difference on release
+1.2 was 0.319 ns at the slow corner, on ``scan_out[3]``, against 0.372 ns
+allowed (release 1.1: 0.326 ns against 0.362 ns). Arcs that sign-off does not
 time from the same clock (``scan_in[0]``, which enters the ``pclk`` domain)
 and APB inputs whose worst path sign-off reports from another port are listed
 in the check's record as not compared.
@@ -369,8 +376,10 @@ enters and leaves scan as follows.
 The four chains run from ``scan_in[n]`` to ``scan_out[n]`` and shift at 25 MHz
 (40 ns) on ``clk`` with ``scan_en`` high. Their lengths in release 1.1 are
 given in the table below, as ``make scan-shift`` shifted them in run
-release-2. The ECO stitched its 37 new registers into the ``clk`` part of the
-chains; in release 1.0 the chains held 2005, 2005, 2004 and 2004 registers.
+release-4. Release 1.2 has the lengths of release 1.1, but its chains are
+stitched anew by placement, so the order of the registers differs and test
+patterns must be generated for it. In release 1.0 the chains held 2005, 2005,
+2004 and 2004 registers.
 
 ===== ================ ================= ========= ==========================================
 Chain Input            Output            Registers Notes
@@ -446,14 +455,17 @@ The per-pin values are listed in the record of ``make check-views``. A chip
 wire into an input of the block counts the gate area given there, and a wire
 driven by an output counts the block's driver as its diffusion area. The
 block itself passed sign-off's antenna check with no net in fault (run
-release-2, both releases).
+release-2 for releases 1.0 and 1.1, run release-4 for release 1.2). Release
+1.2 has its own wires at the pins, so its partial metal and cut areas differ
+from release 1.1's, and ``scan_in[3]`` carries no ANTENNADIFFAREA.
 
 10. Hand-off package
 ====================
 
-``make eco-handoff`` builds the package of release 1.1 in
-``build/eco/handoff/`` from the ECO's final layout, and ``make handoff`` the
-package of release 1.0 in ``build/handoff/``. It runs ``make check-views`` and the pin-table comparison first, and
+``make lp-handoff`` builds the package of release 1.2 in ``build/lp/handoff/``,
+``make eco-handoff`` the package of release 1.1 in ``build/eco/handoff/``
+from the ECO's final layout, and ``make handoff`` the package of release 1.0
+in ``build/handoff/``. It runs ``make check-views`` and the pin-table comparison first, and
 writes ``MANIFEST.txt`` last, with the sha256 of every file, the git commit and
 whether the working tree was clean. A failed check leaves no manifest. The
 files and the corner each was written at are listed in the table below.
@@ -491,12 +503,16 @@ that library replaces it by ``-clock`` and a ``-reference_pin`` on such a
 register.
 
 The power of the three loads, standard cells only, is given in the table
-below for both releases (run release-2, ``make power`` on each layout). The
-SRAMs add 7.53 mW at full load at the typical corner.
+below for each release (release 1.2 from run release-4, the others from run
+release-2, ``make power`` on each layout). The SRAMs add 7.52 mW at full load
+at the typical corner.
 
 ======= ====== ========= ============ ========= ========== ============
 Release Corner Idle (mW) Partial (mW) Full (mW) Idle share Partial share
 ======= ====== ========= ============ ========= ========== ============
+1.2     slow   3.418     21.619       33.105    10.3%      65.3%
+1.2     typ    4.307     26.329       40.238    10.7%      65.4%
+1.2     fast   5.358     32.747       50.052    10.7%      65.4%
 1.1     slow   3.938     28.632       44.270    8.9%       64.7%
 1.1     typ    4.963     34.992       54.015    9.2%       64.8%
 1.1     fast   6.188     43.497       67.140    9.2%       64.8%
@@ -510,6 +526,8 @@ The make targets of the package are listed in the table below.
 ============================== ===========================================================
 Target                         What it does
 ============================== ===========================================================
+``make lp-handoff``            Builds and checks the package of release 1.2 and writes
+                               its manifest
 ``make eco-handoff``           Builds and checks the package of release 1.1 and writes
                                its manifest
 ``make handoff``               Builds and checks the package of release 1.0 and writes
@@ -576,4 +594,11 @@ Release Changes
         longer (section 7). The abstract gives the L as an OVERLAP polygon
         (section 1). Port slack, clock insertion, IR drop and power are those of
         the ECO layout (sections 3 to 5 and 10).
+1.2     Same function, registers, outline, pins and LEF geometry as release 1.1.
+        A new layout with held lane taps and a new clock tree: 25.5% less
+        standard-cell power at full load (section 10). Changed for the chip:
+        port slack (section 5.2), clock insertion and skew (section 4), the
+        ``clk`` pin capacitance (100.8 fF, section 5.1), the antenna data of the
+        pins (section 9), IR drop (section 3.3) and the order of the registers
+        in the scan chains (section 7).
 ======= ================================================================================

@@ -19,6 +19,28 @@ layout is in [runs/bude_chn_route.png](runs/bude_chn_route.png).
 
 ## Status
 
+Release 1.2 is commit `6ea31bc`. It has the function, clock, outline and pins
+of release 1.1 and draws 25.5% less standard-cell power at full load: 40.24
+against 54.02 mW at the typical corner (`make power`), and 46.11 against
+59.10 mW by sign-off's own measure. A lane now holds its taps for the job
+instead of shifting them, through a patch in `lp/` applied on top of the 1.1
+patches, and the clock tree aims at a slower edge at the registers. It is a
+new layout of the patched sources, built by the stages of release 1.0 with
+the settings of `flow/lp.tcl` and signed off by `signoff/bude_chn_lp.toml`
+against the outline, pins and pin order of release 1.1. The power breakdown
+that chose the changes, the trials and the figures are in
+[runs/2026-12-24-power-breakdown.rst](runs/2026-12-24-power-breakdown.rst)
+and [runs/2026-12-24-release-1.2.rst](runs/2026-12-24-release-1.2.rst). A
+clean checkout of the release commit ran `make signoff SIGNOFF_FLAGS=--release`,
+which rebuilt releases 1.0, 1.1 and 1.2, and all three configurations gave
+`SIGNOFF PASS` with the release bars (`bude_chn_lp` 31 checks passed, nothing
+open). The project's scripts passed on all three layouts, and
+`make lp-handoff` built the 1.2 package and passed the view check. That is run
+release-4 in [runs/runs.rst](runs/runs.rst); the figures of release 1.2 below
+come from it. Commits after `6ea31bc` change records and documents and add
+the picture and extra-DRC targets of release 1.2, which do not change the
+layout.
+
 Release 1.1 is commit `46269ef`. It adds the `SAT` register (node clip
 status at 0x0C, interface specification section 4.4) as an ECO on release
 1.0, which stays its base: the RTL, model and testbench changes are patches in
@@ -43,11 +65,10 @@ Release 1.0 is commit `c8efda4`, run release-1
 ([runs/2026-12-24-release.rst](runs/2026-12-24-release.rst)). Run release-2
 rebuilt its final DEF with the same sha256 (`e13e36a3...`).
 
-Commits after `46269ef` change documents, add scripts that report without
-changing the layout (port-slack table, placer trial, density run) and key the
-first ECO stage on the fixed 1.0 final DEF, which left the layout unchanged
-(run record, section 8). CI on a clean clone is recorded in the run record,
-section 9.
+Commits between `46269ef` and the release 1.2 work change documents, add
+scripts that report without changing the layout (port-slack table, placer
+trial, density run) and key the first ECO stage on the fixed 1.0 final DEF,
+which left the layout unchanged (run record of release 1.1, section 8).
 
 The block is flat, so the command's timing is the flat timing of the whole
 design.
@@ -63,14 +84,29 @@ Closed:
   timing ECO stage on the extracted routed layout, filler cells and GDS.
 - Release 1.1 as an ECO on the routed 1.0 database, signed off against the
   frozen 1.0 layout (ports, pins, pin order, outline, placement, clock tree).
-- Hand-off: `make eco-handoff` (release 1.1) and `make handoff` (release 1.0)
+- Release 1.2 as a new layout of the 1.1 sources with held lane taps,
+  signed off against the outline and pins of release 1.1, with 25.5% less
+  power at full load.
+- Hand-off: `make lp-handoff` (release 1.2), `make eco-handoff` (release 1.1)
+  and `make handoff` (release 1.0)
   build the GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of each
   mode and power reports with a manifest, and check the views against the
   final layout and sign-off. The integration datasheet,
   [doc/integration.rst](doc/integration.rst), gives the figures of release
-  1.1 from run release-2.
+  1.2 from run release-4.
 
 Open and unchecked:
+- Release 1.2's lane patch was reviewed after it was drafted, not before
+  (review table, section 4). Its trial layouts (runs `lpv-*`) used temporary
+  settings that the flow does not keep, so they cannot be rebuilt.
+- Release 1.2 keeps the LEF geometry of release 1.1, but its pins' antenna
+  data and the `clk` pin capacitance (100.8 against 93.9 fF) changed, and its
+  scan chains hold the registers in another order, so the chip must rerun its
+  antenna check and generate its patterns for 1.2. Its idle share rose from
+  9.2% to 10.7% and its depth-three share from 64.8% to 65.4%.
+- The kit's extra DRC rules passed on the 1.2 GDS (`make lp-drc-extra`,
+  0 errors for the maximum rule set in each of six parts, 3,371 s), outside
+  the release run's verdict; density was not checked on it.
 - The clip and clear of one `SAT` bit in the same cycle is checked only in
   test mode and for node 1, since a check at the ports cannot steer the two
   into one cycle in functional mode. The two-cycle delay from a clip to its
@@ -120,30 +156,33 @@ Open and unchecked:
 
 ## Targets and results
 
-The targets of the specification are compared with the results of both
-releases in the table below. Every figure of release 1.1 comes from run
-release-2 and every figure of release 1.0 from run release-1, unless the
-cell names another run or command.
+The targets of the specification are compared with the results of the
+three releases in the table below. Every figure of release 1.2 comes from run
+release-4, of release 1.1 from run release-2 and of release 1.0 from run
+release-1, unless the cell names another run or command. The two power rows
+at the end hold the targets of release 1.2.
 
-| Target | Limit | Release 1.1 (release-2) | Release 1.0 (release-1) |
-|---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV | 7.27 ns, setup slack >= 0 | +0.260 ns | +0.329 ns |
-| Hold, all modes, slow and fast corners | slack >= 0 with 50 ps | +0.056 ns (shift, fast) | +0.055 ns (shift, fast) |
-| Modes | func, shift (and capture) | all timed at three corners | all timed at three corners |
-| Throughput, full tree | <= 4.0 cycles per sample | 3.941 (34.9 MS/s), `test=throughput` | 3.941, `test=throughput` |
-| Size | <= 60,000 cells (planned 30,000) | 36,199 synthesized (patched copy) | 35,965 synthesized |
-| Starting utilization of the L | 54% | -- (ECO) | 53.9% (place-2) |
-| Outline | L, 3:2 box, north-east quarter notched | unchanged (frozen) | 2072.64 x 1383.48 um box, die area 2,867,456 um2 |
-| Layers | Metal1 to TopMetal1, TopMetal2 free | no shape on TopMetal2, none in the notch, `make check-views` | the same |
-| Static IR drop | <= 3% per rail | 0.122% (sign-off), 0.184% worst corner (own) | 0.122%, 0.184% |
-| Idle power | <= 18% of full load | 9.2% (4.96 of 54.02 mW, typical), `make power` | 9.2% (4.94 of 53.86 mW) |
-| Depth-three tree | <= 70% of full load | 64.8% (34.99 mW), `make power` | 64.8% (34.89 mW) |
-| Flops behind clock gates | >= 90% | 93.4% of 8,055, `make gated-flops` | 93.4% of 8,018 |
-| Clock tree | plan section 7.5 | 1.550 ns insertion, 0.156 ns skew (sign-off); 0.179 ns slow, 0.098 ns fast (`make clock-tree`) | 1.545 ns, 0.144 ns; 0.148 ns, 0.069 ns |
-| DRC, LVS, antennas | clean | 0 markers (main rules), pass, pass | 0 markers, pass, pass |
-| Coverage | >= 90% lines and branches | 100% of 663, 100% of 291 (patched RTL) | 100% of 642, 100% of 281 |
-| Mutants | >= 85% all, >= 70% control | 100%, 95% | 100%, 95% |
-| Scan | four chains, equal length | 2014, 2014, 2014, 2013, `make scan-shift` | 2005, 2005, 2004, 2004 |
+| Target | Limit | Release 1.2 (release-4) | Release 1.1 (release-2) | Release 1.0 (release-1) |
+|---|---|---|---|---|
+| Core clock, slow corner 1.08 V 125 C, 5% OCV | 7.27 ns, setup slack >= 0 | +0.474 ns | +0.260 ns | +0.329 ns |
+| Hold, all modes, slow and fast corners | slack >= 0 with 50 ps | +0.061 ns (shift, fast) | +0.056 ns (shift, fast) | +0.055 ns (shift, fast) |
+| Modes | func, shift (and capture) | all timed at three corners | all timed at three corners | all timed at three corners |
+| Throughput, full tree | <= 4.0 cycles per sample | 3.941, `test=throughput` | 3.941 (34.9 MS/s), `test=throughput` | 3.941, `test=throughput` |
+| Size | <= 60,000 cells (planned 30,000) | 35,097 synthesized (patched copy) | 36,199 synthesized (patched copy) | 35,965 synthesized |
+| Starting utilization of the L | 54% | -- (outline of 1.1) | -- (ECO) | 53.9% (place-2) |
+| Outline | L, 3:2 box, north-east quarter notched | unchanged (frozen against 1.1) | unchanged (frozen) | 2072.64 x 1383.48 um box, die area 2,867,456 um2 |
+| Layers | Metal1 to TopMetal1, TopMetal2 free | the same, `make check-views` | no shape on TopMetal2, none in the notch, `make check-views` | the same |
+| Static IR drop | <= 3% per rail | 0.095% (sign-off), 0.121% worst corner (own) | 0.122% (sign-off), 0.184% worst corner (own) | 0.122%, 0.184% |
+| Idle power | <= 18% of full load | 10.7% (4.31 of 40.24 mW) | 9.2% (4.96 of 54.02 mW, typical), `make power` | 9.2% (4.94 of 53.86 mW) |
+| Depth-three tree | <= 70% of full load | 65.4% (26.33 mW) | 64.8% (34.99 mW), `make power` | 64.8% (34.89 mW) |
+| Flops behind clock gates | >= 90% | 93.4% of 8,055 | 93.4% of 8,055, `make gated-flops` | 93.4% of 8,018 |
+| Clock tree | plan section 7.5 | 1.544 ns insertion, 0.171 ns skew (sign-off); 0.171 ns slow, 0.087 ns fast | 1.550 ns insertion, 0.156 ns skew (sign-off); 0.179 ns slow, 0.098 ns fast (`make clock-tree`) | 1.545 ns, 0.144 ns; 0.148 ns, 0.069 ns |
+| DRC, LVS, antennas | clean | 0 markers, pass, pass | 0 markers (main rules), pass, pass | 0 markers, pass, pass |
+| Coverage | >= 90% lines and branches | 100%, 100% (patched RTL) | 100% of 663, 100% of 291 (patched RTL) | 100% of 642, 100% of 281 |
+| Mutants | >= 85% all, >= 70% control | 100%, 95% | 100%, 95% | 100%, 95% |
+| Scan | four chains, equal length | 2014, 2014, 2014, 2013 | 2014, 2014, 2014, 2013, `make scan-shift` | 2005, 2005, 2004, 2004 |
+| Full load, typical, standard cells | release 1.2: <= 48.61 mW (10% below 1.1) | 40.24 mW, `make power` | 54.02 mW | 53.86 mW |
+| Sign-off `power_mw`, workload | release 1.2: <= 53.19 mW (10% below 1.1) | 46.11 mW (lp-2, `--record`) | 59.10 mW (eco-1) | 58.96 mW (signoff-5) |
 
 ## Documents
 

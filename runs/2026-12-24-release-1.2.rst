@@ -250,7 +250,16 @@ the deck's six parts. That GDS equals the one of run release-4 record by
 record apart from the header dates (7,092,605 records). Density was not
 checked on release 1.2; the block still carries no fill.
 
-11. Not done
+11. CI
+======
+
+CI adds the function checks of the release 1.2 configuration
+(``make lp-ci``: lock, design, testbench, coverage and mutants on the patched
+RTL). On clean clones with an empty home, ``.ci/run`` ended with
+``ci: 9 passed, 0 failed`` on ``6ea31bc`` in 757 s, beside run release-4, and
+on ``9a0eeae`` in 599 s.
+
+12. Not done
 ============
 
 - The held taps were reviewed after their patch was drafted, not before.

@@ -99,3 +99,12 @@ LP_PICTURE := runs/2026-12-24-release-1.2.png
 lp-picture: lp-layout
 	$(call logged,FLOW_PICTURE_DEF=$(LP_FINAL) FLOW_PICTURE=$(abspath $(LP_PICTURE)) FLOW_PICTURE_WIDTH=1400 \
 	  $(PICTURE) flow/picture.tcl,$(LP_DIR)/lp_picture.log)
+
+# Every line of the 1.2 abstract that differs from the 1.1 abstract, by pin,
+# kept in the run record
+LP_LEF_DIFF := runs/2026-12-24-release-1.2-lef.txt
+
+.PHONY: lp-lef-diff
+
+lp-lef-diff: eco-views lp-views
+	python3 scripts/lef_diff.py $(ECO_FLOW)/views/$(TOP).lef $(LP_FLOW)/views/$(TOP).lef $(LP_LEF_DIFF)

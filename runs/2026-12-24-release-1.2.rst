@@ -230,15 +230,34 @@ unknown).
 
 ``make lp-handoff`` built the 1.2 package, and the view check passed (20
 checks). The LEF of release 1.2 equals that of release 1.1 in every line but
-the antenna data of the pins: 1,635 lines differ, each an
-``ANTENNAPARTIALMETALAREA``, ``ANTENNAPARTIALMETALSIDEAREA``,
-``ANTENNAPARTIALCUTAREA``, ``ANTENNAMAXAREACAR`` or ``ANTENNAMAXSIDEAREACAR``
-of the block's own wires at a pin, and ``scan_in[3]`` has no
-``ANTENNADIFFAREA`` (its net in release 1.1 carried a repair diode). Size,
-pins, obstructions and the OVERLAP polygon are unchanged. The chip sees new
-antenna figures at those pins and must run its antenna check with them; the
-largest ``ANTENNAMAXAREACAR`` fell from 912.6 to 153.4. The ``clk`` pin's
-capacitance in the slow view rose from 93.9 to 100.8 fF.
+the antenna data of 160 pins. ``make lp-lef-diff`` lists each of the 1,635
+lines that differ, by pin, in `2026-12-24-release-1.2-lef.txt`_ (written from
+the LEFs of run release-4). By keyword they are given in the table below.
+
+================================ ===== ==========================================
+Keyword                          Lines What changed
+================================ ===== ==========================================
+``ANTENNAPARTIALMETALAREA``      510   The block's own wire at the pin, new routes
+``ANTENNAPARTIALMETALSIDEAREA``  510   The same
+``ANTENNAPARTIALCUTAREA``        70    The same, vias
+``ANTENNAMAXAREACAR``            160   Ratios of that wire; largest 912.6 in
+                                       release 1.1, 153.4 in release 1.2
+``ANTENNAMAXSIDEAREACAR``        160   The same
+``ANTENNAMAXCUTCAR``             82    The same, vias
+``ANTENNAGATEAREA``              82    Same values (0.1092 to 1.4508 um2), stated
+                                       on the layer where the new wire meets the
+                                       pin
+``ANTENNADIFFAREA``              61    Same values (0.7086 um2) on other layers;
+                                       ``scan_in[3]`` lost the 2.0154 um2 of a
+                                       repair diode that its 1.1 net carried
+================================ ===== ==========================================
+
+Size, pins, obstructions and the OVERLAP polygon are unchanged, and the gate
+and diffusion areas that a chip wire counts are unchanged in value. The chip
+still sees new antenna figures at those pins, since the partial areas and
+ratios of the block's wires changed and some are stated on another layer, so
+it must run its antenna check with the 1.2 LEF. The ``clk`` pin's capacitance
+in the slow view rose from 93.9 to 100.8 fF.
 
 10. Extra DRC rules
 ===================
@@ -276,3 +295,4 @@ on ``9a0eeae`` in 599 s.
   9.2% to 10.7%, both within their limits.
 
 .. _`2026-12-24-power-breakdown.rst`: 2026-12-24-power-breakdown.rst
+.. _`2026-12-24-release-1.2-lef.txt`: 2026-12-24-release-1.2-lef.txt

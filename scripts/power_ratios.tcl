@@ -324,6 +324,19 @@ foreach {corner cells sram} $corners {
 }
 puts $handle [format "%-6s %10s %10s %10s %10.1f %10.1f" limit "" "" "" $idle_limit_pct $partial_limit_pct]
 puts $handle ""
+
+# A release with a power target holds its full load at the typical corner
+if {[info exists ::env(POWER_FULL_LIMIT_MW)]} {
+  set full_limit_mw $::env(POWER_FULL_LIMIT_MW)
+  if {![info exists cells_mw(full,typ)]} {
+    fail "full load: no figure at typ"
+  } else {
+    puts $handle [format "Full load at typ: %.3f mW, limit %.2f mW" $cells_mw(full,typ) $full_limit_mw]
+    if {$cells_mw(full,typ) > $full_limit_mw} {
+      fail [format "full load at typ: %.3f mW, limit %.2f mW" $cells_mw(full,typ) $full_limit_mw]
+    }
+  }
+}
 if {$gated_pct ne ""} {
   puts $handle [format "Flops behind clock gates: %.2f%% of %d, limit %.1f%%" $gated_pct $flops $gated_limit_pct]
 }

@@ -103,8 +103,12 @@ gated-flops: $(POWER_DIR)/gated_flops.txt
 
 POWER_INPUTS := $(POWER_SAIFS) $(POWER_DIR)/gated_flops.txt $(POWER_SPEF) $(POWER_SDC) scripts/power_ratios.tcl
 
+# Limit on the full load at typical, for a release that has one
+POWER_FULL_LIMIT ?=
+POWER_LIMIT_ENV  := $(if $(POWER_FULL_LIMIT),POWER_FULL_LIMIT_MW=$(POWER_FULL_LIMIT))
+
 $(POWER_DIR)/summary.txt: $(POWER_INPUTS)
-	POWER_DIR=$(POWER_DIR) POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) POWER_SDC=$(POWER_SDC) \
+	$(POWER_LIMIT_ENV) POWER_DIR=$(POWER_DIR) POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) POWER_SDC=$(POWER_SDC) \
 	  $(POWER_TOOL) scripts/power_ratios.tcl > $(POWER_DIR)/power.log 2>&1 \
 	  || { tail -20 $(POWER_DIR)/power.log; rm -f $@; exit 1; }
 	@cat $@
@@ -144,8 +148,9 @@ gated-flops-bad: $(POWER_NETLIST)
 	  echo "gated-flops passed a netlist without lane clock gates"; exit 1; fi
 	grep '^FAIL gated flops' $(POWER_BAD)/gated_flops.log
 
-# An idle limit of 1% must fail the ratios, and an idle run in which only the
-# clock ports toggle must fail as unreadable
+# An idle limit of 1% must fail the ratios, an idle run in which only the
+# clock ports toggle must fail as unreadable, and a full-load limit of 1 mW
+# must fail
 power-bad: $(POWER_INPUTS)
 	@mkdir -p $(POWER_BAD)/limit $(POWER_BAD)/silent
 	sed 's/^set idle_limit_pct .*/set idle_limit_pct       1.0/' scripts/power_ratios.tcl > $(POWER_BAD)/power_ratios_limit.tcl
@@ -161,3 +166,7 @@ power-bad: $(POWER_INPUTS)
 	  $(POWER_TOOL) scripts/power_ratios.tcl > $(POWER_BAD)/silent.log 2>&1; then \
 	  echo "power passed an idle run with no activity"; exit 1; fi
 	grep '^FAIL idle' $(POWER_BAD)/silent.log
+	@if POWER_FULL_LIMIT_MW=1.0 POWER_DIR=$(POWER_BAD)/limit POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) POWER_SDC=$(POWER_SDC) \
+	  $(POWER_TOOL) scripts/power_ratios.tcl > $(POWER_BAD)/full.log 2>&1; then \
+	  echo "power passed a full-load limit of 1 mW"; exit 1; fi
+	grep '^FAIL full load' $(POWER_BAD)/full.log

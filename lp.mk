@@ -52,11 +52,12 @@ lp-synth: $(LP_NETLIST)
 # The 1.0 rules run again in the derivative's folders, with its settings
 # file and the tool options of tools.mk among the stages' inputs. As in the
 # ECO's runs, the netlist rule above replaces the 1.0 one, which make reports
-# as an overridden recipe.
+# as an overridden recipe. The full load is held to 48.61 mW at the typical
+# corner, 10% below the 54.015 mW of release 1.1 (run release-2).
 LP_MAKE := FLOW_DERIVATIVE=$(LP_SETTINGS) $(MAKE) $(LP_TOOL_VARS) \
   BUILD=$(LP_DIR) FLOW_DIR=$(LP_FLOW) SYNTH_DIR=$(LP_SYNTH) \
   FLOW_SETTINGS="$(FLOW_SETTINGS) $(LP_SETTINGS) tools/tools.mk" SIGNOFF_DIR=$(LP_SIGNOFF) \
-  PIN_SOURCE=$(ECO_FINAL)
+  PIN_SOURCE=$(ECO_FINAL) POWER_FULL_LIMIT=48.61
 
 lp-layout: lp-synth eco-layout
 	$(LP_MAKE) finish

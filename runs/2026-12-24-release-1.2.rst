@@ -225,6 +225,14 @@ registers), the power ratios, the gated-flop share, the clock tree limits and
 the four-state reset check (850 samples of the control outputs, none
 unknown).
 
+After run release-4, ``make power`` gained the full-load target of release
+1.2: ``lp.mk`` passes ``POWER_FULL_LIMIT=48.61``, and the power script fails
+above it. On the layout of lp-2, equal to release-4's, it printed
+``Full load at typ: 40.238 mW, limit 48.61 mW`` and passed, and
+``make power-bad`` saw it fail at a limit of 1 mW
+(``FAIL full load at typ: 40.238 mW, limit 1.00 mW``). The release commit
+itself does not hold this check.
+
 9. Abstract and hand-off
 ========================
 

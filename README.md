@@ -104,6 +104,9 @@ Open and unchecked:
   scan chains hold the registers in another order, so the chip must rerun its
   antenna check and generate its patterns for 1.2. Its idle share rose from
   9.2% to 10.7% and its depth-three share from 64.8% to 65.4%.
+- `make power` holds release 1.2's full load to its 48.61 mW target only
+  from commit `f15e617` on, after the release run; on the release layout it
+  passed at 40.238 mW (run record of release 1.2, section 8).
 - The kit's extra DRC rules passed on the 1.2 GDS (`make lp-drc-extra`,
   0 errors for the maximum rule set in each of six parts, 3,371 s), outside
   the release run's verdict; density was not checked on it.

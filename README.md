@@ -37,9 +37,9 @@ which rebuilt releases 1.0, 1.1 and 1.2, and all three configurations gave
 open). The project's scripts passed on all three layouts, and
 `make lp-handoff` built the 1.2 package and passed the view check. That is run
 release-4 in [runs/runs.rst](runs/runs.rst); the figures of release 1.2 below
-come from it. Commits after `6ea31bc` change records and documents and add
-the picture and extra-DRC targets of release 1.2, which do not change the
-layout.
+come from it. Commits after `6ea31bc` change records and documents, add
+report targets of release 1.2 (picture, extra DRC rules, LEF comparison) and
+add the full-load power check; none of them changes a layout.
 
 Release 1.1 is commit `46269ef`. It adds the `SAT` register (node clip
 status at 0x0C, interface specification section 4.4) as an ECO on release

@@ -2,8 +2,14 @@
 # bude_chn_func.sdc  Functional mode constraints
 # -----------------------------------------------------------------------------
 
-set core_period 7.27
+# The core period of releases 1.0 to 1.2, 7.27 ns (137.5 MHz). A speed
+# grade's own SDC sets core_period first and then sources this file.
+if {![info exists core_period]} { set core_period 7.27 }
 set apb_period  20.0
+
+# The scan ports keep a quarter of the 137.5 MHz period in every grade, as
+# their budgets in the specification stand in ns
+set scan_port_delay [expr {0.25 * 7.27}]
 
 # -----------------------------------------------------------------------------
 # Clocks
@@ -11,7 +17,9 @@ set apb_period  20.0
 
 # Core clock
 create_clock -name clk -period $core_period [get_ports clk]
-set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks clk]
+# Setup uncertainty is 3% of the period, and never less than the 0.218 ns
+# that the specification sets for the core clock
+set_clock_uncertainty -setup [expr {max(0.218, 0.03 * $core_period)}] [get_clocks clk]
 set_clock_uncertainty -hold  0.050                        [get_clocks clk]
 
 # APB clock
@@ -69,9 +77,9 @@ set_output_delay {*}$apb_edge -min 0.0  [get_ports {apb_prdata[*] apb_pready apb
 # -----------------------------------------------------------------------------
 
 # The chains are idle in this mode but stay timed, so no endpoint is left open
-set_input_delay  {*}$core_edge -max [expr {0.25 * $core_period}] [get_ports scan_in[*]]
+set_input_delay  {*}$core_edge -max $scan_port_delay [get_ports scan_in[*]]
 set_input_delay  {*}$core_edge -min 0.0                          [get_ports scan_in[*]]
-set_output_delay {*}$core_edge -max [expr {0.25 * $core_period}] [get_ports scan_out[*]]
+set_output_delay {*}$core_edge -max $scan_port_delay [get_ports scan_out[*]]
 set_output_delay {*}$core_edge -min 0.0                          [get_ports scan_out[*]]
 
 # -----------------------------------------------------------------------------

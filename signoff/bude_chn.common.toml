@@ -1,19 +1,9 @@
 # -----------------------------------------------------------------------------
-# bude_chn.common.toml  Modes, ports, macros and crossings of every release
+# bude_chn.common.toml  Ports, macros and crossings of every release
 # -----------------------------------------------------------------------------
 
-# Timing modes
-[[mode]]
-name = "func"
-sdc  = ["constraints/bude_chn_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/bude_chn_shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc  = ["constraints/bude_chn_capture.sdc"]
+# The timing modes are each release's own: signoff/bude_chn.modes.toml for
+# releases 1.0 to 1.2 at 137.5 MHz, and the grade's configuration for 1.3
 
 # Capture clock, at the shift clock's rate and uncertainty
 [[timing.clock]]

@@ -2,7 +2,7 @@
 # bude_chn.toml  Sign-off configuration of the flat block
 # -----------------------------------------------------------------------------
 
-include = ["signoff/bude_chn.limits.toml", "signoff/bude_chn.common.toml"]
+include = ["signoff/bude_chn.limits.toml", "signoff/bude_chn.common.toml", "signoff/bude_chn.modes.toml"]
 design  = "design.json"
 
 [files]

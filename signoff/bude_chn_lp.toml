@@ -2,7 +2,7 @@
 # bude_chn_lp.toml  Sign-off of release 1.2, the low-power layout
 # -----------------------------------------------------------------------------
 
-include = ["signoff/bude_chn.limits.toml", "signoff/bude_chn.common.toml"]
+include = ["signoff/bude_chn.limits.toml", "signoff/bude_chn.common.toml", "signoff/bude_chn.modes.toml"]
 design  = "lp/design.json"
 
 [files]

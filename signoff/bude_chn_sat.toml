@@ -2,7 +2,7 @@
 # bude_chn_sat.toml  Sign-off of release 1.1, the SAT ECO on release 1.0
 # -----------------------------------------------------------------------------
 
-include = ["signoff/bude_chn.limits.toml", "signoff/bude_chn.common.toml", "signoff/bude_chn_sat.frozen.toml"]
+include = ["signoff/bude_chn.limits.toml", "signoff/bude_chn.common.toml", "signoff/bude_chn.modes.toml", "signoff/bude_chn_sat.frozen.toml"]
 design  = "eco/design.json"
 
 [files]

@@ -34,3 +34,6 @@ CHECKER   := $(PIN_CPUS) openroad -no_splash -exit
 # clock-pin power is flat in slew up to 0.33 ns, and at a wider skew, which
 # needs fewer and smaller buffers
 LP_TOOL_VARS := FLOW_CTS_OPTIONS="-max_skew 0.15 -max_slew 0.18"
+
+# Release 1.3: tree options of the 160 MHz grade
+F160_TOOL_VARS := FLOW_CTS_OPTIONS="-max_skew 0.15 -max_slew 0.18"

@@ -20,6 +20,9 @@ export FLOW_HOME ?= /opt/orfs/flow
 SDC_FUNC   := constraints/$(TOP)_func.sdc
 SDC_SHIFT  := constraints/$(TOP)_shift.sdc
 SDC_COMMON := constraints/$(TOP)_common.sdc
+
+# SDC files that a derivative's functional SDC sources, as inputs of its stages
+SDC_EXTRA  ?=
 NETLIST    := $(SYNTH_DIR)/$(TOP).v
 
 include tools/tools.mk
@@ -86,16 +89,16 @@ $(FLOW_DIR)/$(1).def: $(FLOW_DIR)/$(1).key
 	$$(call logged,$(LAYOUT) flow/$(1).tcl,$(FLOW_DIR)/$(1).log)
 endef
 
-$(eval $(call stage,1_floorplan,$(NETLIST) $(SDC_FUNC) $(SDC_COMMON)))
+$(eval $(call stage,1_floorplan,$(NETLIST) $(SDC_FUNC) $(SDC_COMMON) $(SDC_EXTRA)))
 $(eval $(call stage,2_macros,$(FLOW_DIR)/1_floorplan.def))
 $(eval $(call stage,3_pins,$(FLOW_DIR)/2_macros.def $(PIN_SOURCE)))
 $(eval $(call stage,4_scan,$(FLOW_DIR)/3_pins.def))
 $(eval $(call stage,5_grid,$(FLOW_DIR)/4_scan.def))
-$(eval $(call stage,6_global_place,$(FLOW_DIR)/5_grid.def flow/scan_stitch.tcl $(SDC_FUNC) $(SDC_COMMON)))
-$(eval $(call stage,7_detail_place,$(FLOW_DIR)/6_global_place.def $(SDC_FUNC) $(SDC_COMMON)))
-$(eval $(call stage,8_cts,$(FLOW_DIR)/7_detail_place.def $(SDC_FUNC) $(SDC_COMMON) tools/tools.mk))
-$(eval $(call stage,9_route,$(FLOW_DIR)/8_cts.def $(SDC_FUNC) $(SDC_COMMON)))
-$(eval $(call stage,10_eco,$(FLOW_DIR)/9_route.def $(SDC_FUNC) $(SDC_COMMON)))
+$(eval $(call stage,6_global_place,$(FLOW_DIR)/5_grid.def flow/scan_stitch.tcl $(SDC_FUNC) $(SDC_COMMON) $(SDC_EXTRA)))
+$(eval $(call stage,7_detail_place,$(FLOW_DIR)/6_global_place.def $(SDC_FUNC) $(SDC_COMMON) $(SDC_EXTRA)))
+$(eval $(call stage,8_cts,$(FLOW_DIR)/7_detail_place.def $(SDC_FUNC) $(SDC_COMMON) $(SDC_EXTRA) tools/tools.mk))
+$(eval $(call stage,9_route,$(FLOW_DIR)/8_cts.def $(SDC_FUNC) $(SDC_COMMON) $(SDC_EXTRA)))
+$(eval $(call stage,10_eco,$(FLOW_DIR)/9_route.def $(SDC_FUNC) $(SDC_COMMON) $(SDC_EXTRA)))
 $(eval $(call stage,11_finish,$(FLOW_DIR)/10_eco.def))
 
 floorplan: $(FLOW_DIR)/5_grid.def
@@ -131,7 +134,7 @@ gds: $(GDS)
 
 VIEW_DIR     := $(FLOW_DIR)/views
 VIEW_CORNERS := slow typ fast
-VIEW_INPUTS  := flow/views.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(SDC_COMMON) $(FINAL_DEF)
+VIEW_INPUTS  := flow/views.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(SDC_COMMON) $(SDC_EXTRA) $(FINAL_DEF)
 
 $(eval $(call content_key,$(VIEW_DIR)/views.key,$(VIEW_INPUTS)))
 
@@ -210,9 +213,15 @@ CLOCK_CORNERS   := slow fast
 CLOCK_SPEF_BASE ?= $(FLOW_DIR)/10_eco
 CLOCK_RESULTS := $(foreach corner,$(CLOCK_CORNERS),$(FLOW_DIR)/reports/clock_tree_$(corner).txt)
 
+# Window of the SRAMs' scheduled clock advance by corner ("least most" in
+# ns), for a release that schedules them; empty where they are balanced
+CLOCK_SRAM_ADVANCE_slow ?=
+CLOCK_SRAM_ADVANCE_fast ?=
+
 # Skew and insertion delay of clk and pclk, one corner a session
 $(FLOW_DIR)/reports/clock_tree_%.txt: $(FINAL_DEF) scripts/clock_tree.tcl $(SDC_FUNC)
 	$(call logged,CLOCK_CORNER=$* CLOCK_RESULT=$@ CLOCK_DEF=$(FINAL_DEF) CLOCK_SDC=$(SDC_FUNC) \
+	  CLOCK_SRAM_ADVANCE="$(CLOCK_SRAM_ADVANCE_$*)" \
 	  CLOCK_SPEF=$(CLOCK_SPEF_BASE)_$*.spef $(CHECKER) scripts/clock_tree.tcl,$(FLOW_DIR)/clock_tree_$*.log)
 	@grep -E '^(clk|pclk) ' $(FLOW_DIR)/clock_tree_$*.log
 
@@ -279,8 +288,9 @@ ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # -----------------------------------------------------------------------------
-# Releases 1.1 and 1.2
+# Releases 1.1, 1.2 and 1.3
 # -----------------------------------------------------------------------------
 
 include eco.mk
 include lp.mk
+include f160.mk

@@ -49,6 +49,49 @@ foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -buf_list $cts_buffers -root_buf $cts_root_buffer {*}$cts_tool_options
 
+# -----------------------------------------------------------------------------
+# Clock schedule of the SRAMs
+# -----------------------------------------------------------------------------
+
+# Each SRAM's clock pin moves up the tree by the given number of buffer
+# levels, from the net of its leaf buffer to that buffer's input net. A
+# buffer that is left without a load goes with its net.
+proc advance_macro_clocks {levels} {
+  set block [ord::get_db_block]
+  set moves 0
+  set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+  foreach inst $macros {
+    set pin [$inst findITerm A_CLK]
+    for {set level 0} {$level < $levels} {incr level} {
+      set net [$pin getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || $driver eq ""} { flow_fail "no driver on the clock net of [$inst getName]" }
+      set buffer [$driver getInst]
+      if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+        flow_fail "the clock of [$inst getName] comes from [$buffer getName], not from a tree buffer"
+      }
+      set input [[$buffer findITerm A] getNet]
+      if {[llength [$input getBTerms]]} {
+        flow_fail "the clock of [$inst getName] reaches the clock port after $level levels"
+      }
+      set from [$net getName]
+      $pin disconnect
+      $pin connect $input
+      if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+      }
+      incr moves
+      puts [format "macro clock schedule: %s from %s to %s" [$inst getName] $from [$input getName]]
+    }
+  }
+  puts "macro clock schedule: $moves moves of $levels levels"
+}
+
+if {$macro_clock_advance > 0} {
+  advance_macro_clocks $macro_clock_advance
+}
+
 # Port delays count from the mean clock arrival, which the tree now sets
 set ::clock_tree_built 1
 read_constraints $sdc_file
@@ -59,6 +102,9 @@ report_clock_skew -setup -digits 3 > $build_dir/reports/cts_tree.rpt
 report_clock_latency -digits 3 >> $build_dir/reports/cts_tree.rpt
 puts [exec cat $build_dir/reports/cts_tree.rpt]
 report_corner_slack $build_dir/reports/cts_before_repair.rpt
+
+# The tree before timing repair, for studies of what the repair has to mend
+write_db $build_dir/8_1_tree.odb
 
 # -----------------------------------------------------------------------------
 # Timing repair

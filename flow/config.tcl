@@ -153,6 +153,12 @@ set cts_cluster_size     8
 set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer      sg13g2_buf_16
 
+# Clock schedule of the SRAMs: the number of tree levels by which each
+# SRAM's clock pin is moved up towards the root once the tree is built, so
+# that its read starts before the edge of the registers that capture it.
+# None in releases 1.0 to 1.2.
+set macro_clock_advance  0
+
 # Tree options that only the layout tool knows, from the tool layer
 set cts_tool_options     [expr {[info exists ::env(FLOW_CTS_OPTIONS)] ? $::env(FLOW_CTS_OPTIONS) : ""}]
 

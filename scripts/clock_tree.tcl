@@ -22,6 +22,17 @@ array set latency_limit {
   pclk,fast 0.50
 }
 
+# A release whose SRAMs take their clock ahead of the registers (plan
+# section 7.5, release 1.3) gives the window of that advance at this corner
+# in CLOCK_SRAM_ADVANCE, as "least most" in ns: the SRAMs then leave the
+# skew figure, and each SRAM's arrival must lie that far before the mean
+# arrival at the registers. Without it the SRAMs count as registers.
+set sram_advance [expr {[info exists ::env(CLOCK_SRAM_ADVANCE)] ? $::env(CLOCK_SRAM_ADVANCE) : ""}]
+if {$sram_advance ne "" && [llength $sram_advance] != 2} {
+  puts "FAIL clock tree: CLOCK_SRAM_ADVANCE is \"$sram_advance\", not two figures"
+  exit 1
+}
+
 array set corner_name {slow slow_1p08V_125C fast fast_1p32V_m40C}
 array set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
 
@@ -62,8 +73,14 @@ puts $output [format "%-5s %-6s %6s %9s %9s %9s %9s %9s" clock corner sinks min_
 
 foreach clock {clk pclk} {
   set pins {}
+  set srams {}
   foreach pin [all_registers -clock_pins] {
-    if {$clock in [lmap arriving [get_property $pin clocks] { get_full_name $arriving }]} { lappend pins $pin }
+    if {$clock ni [lmap arriving [get_property $pin clocks] { get_full_name $arriving }]} continue
+    if {$sram_advance ne "" && [string match RM_IHPSG13_* [get_property [get_property $pin instance] ref_name]]} {
+      lappend srams $pin
+    } else {
+      lappend pins $pin
+    }
   }
   if {![llength $pins]} {
     puts "FAIL clock $clock reaches no register"
@@ -94,11 +111,30 @@ foreach clock {clk pclk} {
   puts $output [format "%-5s %-6s %6d %9.3f %9.3f %9.3f %9.3f %9s" $clock $corner [llength $arrivals] $earliest $mean $latest $skew $status]
   puts [format "%s %s: %d sinks, insertion %.3f to %.3f ns (mean %.3f), skew %.3f ns (limit %.2f), latest %s, earliest %s" \
     $clock $corner [llength $arrivals] $earliest $latest $mean $skew $skew_limit($clock,$corner) $last_pin $first_pin]
+
+  # The SRAMs' scheduled advance on the registers' mean arrival
+  foreach pin $srams {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      puts "FAIL clock $clock has no arrival at [get_full_name $pin]"
+      exit 1
+    }
+    set advance [expr {$mean - $arrival}]
+    lassign $sram_advance least most
+    set status pass
+    if {$advance < $least || $advance > $most} {
+      set status fail
+      incr failed
+    }
+    puts $output [format "%-5s %-6s %6s %9.3f %9s %9s %9.3f %9s  %s" sram $corner 1 $arrival - - $advance $status [get_full_name $pin]]
+    puts [format "%s %s: SRAM %s at %.3f ns, %.3f ns before the registers' mean (window %.2f to %.2f)" \
+      $clock $corner [get_full_name $pin] $arrival $advance $least $most]
+  }
 }
 close $output
 
 if {$failed} {
-  puts "FAIL clock tree: $failed clocks over their skew or insertion limit at $corner"
+  puts "FAIL clock tree: $failed clocks or SRAMs over their skew, insertion or advance limits at $corner"
   exit 1
 }
 puts "PASS clock tree at $corner"

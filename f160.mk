@@ -46,6 +46,10 @@ f160-synth: $(F160_NETLIST)
 # Layout, views, checks and sign-off
 # -----------------------------------------------------------------------------
 
+# Windows of the SRAMs' clock advance on the registers' mean arrival, in ns
+F160_SRAM_ADVANCE_slow := 0.05 0.35
+F160_SRAM_ADVANCE_fast := 0.02 0.20
+
 # The 1.0 rules run again in the grade's folders with its settings file, its
 # SDC (which sources the functional SDC of release 1.2 after setting the
 # period) and the tool options of tools.mk among the stages' inputs. The
@@ -65,9 +69,6 @@ F160_MAKE := FLOW_DERIVATIVE=$(F160_SETTINGS) $(MAKE) $(F160_TOOL_VARS) \
   CLOCK_SRAM_ADVANCE_slow="$(F160_SRAM_ADVANCE_slow)" CLOCK_SRAM_ADVANCE_fast="$(F160_SRAM_ADVANCE_fast)" \
   HANDOFF_MODES="f160_func func shift capture"
 
-# Windows of the SRAMs' clock advance on the registers' mean arrival, in ns
-F160_SRAM_ADVANCE_slow := 0.05 0.35
-F160_SRAM_ADVANCE_fast := 0.02 0.20
 
 f160-place: f160-synth lp-layout
 	$(F160_MAKE) $(F160_FLOW)/7_detail_place.def

@@ -76,7 +76,7 @@ foreach clock {clk pclk} {
   set srams {}
   foreach pin [all_registers -clock_pins] {
     if {$clock ni [lmap arriving [get_property $pin clocks] { get_full_name $arriving }]} continue
-    if {$sram_advance ne "" && [string match RM_IHPSG13_* [get_property [get_property $pin instance] ref_name]]} {
+    if {$sram_advance ne "" && [string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
       lappend srams $pin
     } else {
       lappend pins $pin

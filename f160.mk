@@ -31,16 +31,29 @@ $(F160_SRC)/design.json: $(F160_DIR)/src.key $(LP_SRC)/design.json
 f160-src: $(F160_SRC)/design.json
 
 # -----------------------------------------------------------------------------
-# Synthesis, for the 6.25 ns clock
+# Netlist
 # -----------------------------------------------------------------------------
 
+# Without RTL of its own the grade lays out the netlist of release 1.2,
+# synthesized for 7.27 ns. A netlist synthesized for 6.25 ns (runs f160-1
+# and f160-2) met the clock after the tree's repair by no more than the 1.2
+# netlist did, and drew 1.0 mW more at full load and 0.9 mW more by
+# sign-off: its logic was larger where the repair of the 1.2 netlist added
+# buffers only on the paths that needed them. A patch of the grade's own
+# is synthesized for 6.25 ns.
 F160_RTL := $(addprefix $(F160_SRC)/,$(RTL_FILES))
 
+ifeq ($(F160_PATCHES),)
+$(F160_NETLIST): $(LP_NETLIST)
+	@mkdir -p $(F160_SYNTH)
+	cp $< $@
+else
 $(F160_NETLIST): $(F160_SRC)/design.json $(F160_SDC) $(SDC_FUNC) $(SDC_COMMON) tools/bude_chn_synth.tcl
 	@mkdir -p $(F160_SYNTH)
 	$(call logged,$(SYNTHESIS) $(F160_SYNTH) $(F160_SDC) $(F160_RTL),$(F160_SYNTH)/$(TOP).log)
+endif
 
-f160-synth: $(F160_NETLIST)
+f160-synth: lp-synth $(F160_NETLIST)
 
 # -----------------------------------------------------------------------------
 # Layout, views, checks and sign-off

@@ -125,3 +125,27 @@ f160-clock-tree-bad: f160-layout
 	  echo "clock-tree passed SRAMs outside their advance window"; exit 1; fi
 	grep '^FAIL clock tree: .* advance limits' $(F160_FLOW)/clock_sram_bad.log
 	grep -c 'before the registers. mean (window 0.50 to 0.60)' $(F160_FLOW)/clock_sram_bad.log
+
+# The kit's extra DRC rules on the 1.3 GDS, from a copy of its configuration,
+# as drc-extra runs them on the 1.0 GDS
+.PHONY: f160-drc-extra f160-picture f160-lef-diff
+
+f160-drc-extra: f160-src f160-gds
+	@mkdir -p $(F160_DIR)/signoff
+	sed 's/^extra_rules = false/extra_rules = true/' signoff/$(TOP)_f160.toml > $(F160_DIR)/signoff/$(TOP)_f160.toml
+	grep -q '^extra_rules = true' $(F160_DIR)/signoff/$(TOP)_f160.toml
+	$(SIGNOFF) run $(F160_DIR)/signoff/$(TOP)_f160.toml --only drc --out $(F160_DIR)/signoff/drc_extra
+
+# Picture of the routed 1.3 layout for the run record
+F160_PICTURE := runs/2026-12-25-release-1.3.png
+
+f160-picture: f160-layout
+	$(call logged,FLOW_PICTURE_DEF=$(F160_FINAL) FLOW_PICTURE=$(abspath $(F160_PICTURE)) FLOW_PICTURE_WIDTH=1400 \
+	  $(PICTURE) flow/picture.tcl,$(F160_DIR)/f160_picture.log)
+
+# Every line of the 1.3 abstract that differs from the 1.2 abstract, by pin,
+# kept in the run record
+F160_LEF_DIFF := runs/2026-12-25-release-1.3-lef.txt
+
+f160-lef-diff: lp-views f160-views
+	python3 scripts/lef_diff.py $(LP_FLOW)/views/$(TOP).lef $(F160_FLOW)/views/$(TOP).lef $(F160_LEF_DIFF)

@@ -543,3 +543,108 @@ at 0.15 ns of skew. The flops' clock-pin power is flat in slew up to 0.33 ns,
 and a slower edge lets smaller leaf buffers drive the eight flops of a
 cluster. Sign-off holds the clock-pin slew at the typical corner to 150 ps,
 and ``make clock-tree`` holds the limits of section 7.5.
+
+12. Release 1.3: 160 MHz grade
+==============================
+
+Release 1.3 has the function, outline and pins of release 1.2 and runs the
+core clock at 6.25 ns (160 MHz) instead of 7.27 ns, so one beam carries
+about 40.6 MS/s. ``pclk``, the scan shift clock and the port budgets stay as
+they are in ns. It is a new layout of the netlist of release 1.2, built by
+the stages of release 1.0 with the settings of ``flow/f160.tcl``, which take
+those of release 1.2 and add the clock schedule of section 12.3. The outline
+and every signal pin are taken from the final DEF of release 1.2. The
+functional SDC of the grade, ``constraints/bude_chn_f160_func.sdc``, sets the
+period and sources the functional SDC of release 1.2. Its setup uncertainty
+stays at the specification's 0.218 ns, more than 3% of 6.25 ns (0.1875 ns).
+
+12.1 Timing study
+-----------------
+
+The netlist of release 1.2 was laid out at 6.25 ns with the settings of
+release 1.2 through placement and the clock tree before any change, and its
+setup endpoints were sorted into classes by ``scripts/slack_classes.py``.
+The table, the paths and the SRAM budget are in the run record of release
+1.3, section 2. Before timing repair, on the built tree, only two classes
+missed: the scheduler's load addresses (55 endpoints within 0.3 ns, worst
+-0.418 ns, a chain of 23 cells with weak gates on long wires) and one output
+data register of the leaf router (-0.579 ns, its read multiplexer). The
+multiply, round-and-saturate and tap window classes kept 0.02 to 0.22 ns,
+and the flow's repair met all of these. The class that bounds the grade is
+the SRAM read, whose margin the repair cannot raise (section 12.2).
+
+12.2 SRAM read budget
+---------------------
+
+An SRAM read starts at the macro's clock pin and ends at a scan flop of the
+bank's read data register. The budget at the slow corner, with the 5% OCV
+derate, is given in the table below for the balanced tree of release 1.2's
+settings (run f160-0, before repair).
+
+======================================= ===============
+Item                                    ns
+======================================= ===============
+Period                                  6.250
+Access, clock pin to read data          5.44 to 5.53
+Wire and buffer to the register         0.00 to 0.15
+Register setup, uncertainty, less the   0.62 to 0.68
+pessimism removed
+Capture clock after the macro's clock   +0.01 to +0.08
+Margin                                  +0.11 to +0.16
+======================================= ===============
+
+The access alone is 87% of the period, and the scan flop's setup (0.38 ns
+through its scan multiplexer) and the uncertainty leave 0.05 to 0.19 ns for
+the wire and the skew. No sizing reaches the access, and the capture
+register already stands beside the macro's pins. A register ahead of the
+read data would add a cycle of latency through the scheduler and both
+ping-pong banks. The margin is instead taken from the clock.
+
+12.3 Clock schedule of the SRAMs
+--------------------------------
+
+This section amends section 7.5 for release 1.3. Once the tree is built,
+each SRAM's clock pin moves from the net of its leaf buffer to that
+buffer's input net, one level nearer the root, and the leaf buffer goes with
+its net where nothing else hangs on it (``macro_clock_advance``, 0 in
+releases 1.0 to 1.2). Timing repair runs after the move. The SRAM then
+clocks one leaf stage, about 0.15 to 0.2 ns at the slow corner, before the
+registers that capture its read data. Its write paths give up the same
+time: on the balanced tree they had 0.52 ns and more before repair (run
+f160-0), against an input setup that the macro's Liberty gives as negative
+for the data and address pins.
+
+``make clock-tree`` then holds the skew limits of section 7.5 for the
+registers alone, and holds each SRAM's clock arrival in a window before the
+registers' mean arrival, given in the table below. The lower bound keeps
+the advance out of the spread of a balanced tree; the upper bound leaves the
+write paths at least 0.17 ns before repair. At the fast corner a stage takes
+about half the time.
+
+======= ================== ===================
+Corner  Advance window     Expected
+        (ns)               (ns)
+======= ================== ===================
+slow    0.05 to 0.35       0.15 to 0.25
+fast    0.02 to 0.20       0.07 to 0.12
+======= ================== ===================
+
+Hold into the SRAMs gains the advance. Hold from the read data to its
+register had 1.73 ns at the fast corner on the balanced tree (run f160-0),
+so the advance does not put it at risk.
+
+12.4 Clock tree aim and netlist
+-------------------------------
+
+The tree keeps the aim of release 1.2, a clock-pin slew of 0.18 ns at the
+slow corner and 0.15 ns of skew. A skew bound of 0.10 ns (runs f160-t2 and
+f160-3) made the tree 0.08 to 0.13 ns longer, left the setup after repair 0.035 ns
+lower on the tree and drew 0.63 mW more at full load. The binding class is
+the SRAM read, which the schedule serves, and a tighter bound spends power
+on every branch.
+
+The grade lays out the netlist of release 1.2, synthesized for 7.27 ns.
+Synthesis for 6.25 ns (runs f160-1 and f160-2) gave a netlist that met the
+clock after the tree's repair by no more, and drew 1.04 mW more at full
+load: its logic was larger everywhere, where the repair of the 1.2 netlist
+added buffers only on the paths that needed them.

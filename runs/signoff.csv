@@ -15,6 +15,22 @@ bude_chn,setup_slack_ns,0.3287
 bude_chn,synth_cells,35965
 bude_chn,timed_endpoints,50711
 bude_chn,wire_length_um,3.50196e+06
+bude_chn_f160,bench_cycles_per_sample,3.941
+bude_chn_f160,bench_window_end_ns,64921.9
+bude_chn_f160,bench_window_start_ns,24121.9
+bude_chn_f160,cell_area_um2,861185
+bude_chn_f160,core_area_um2,2.80853e+06
+bude_chn_f160,die_area_um2,2.86746e+06
+bude_chn_f160,excepted_endpoints,166
+bude_chn_f160,exceptions,18
+bude_chn_f160,hold_slack_ns,0.043988
+bude_chn_f160,max_delays_ns,6.25
+bude_chn_f160,period_ns,6.25
+bude_chn_f160,power_mw,54.0596
+bude_chn_f160,setup_slack_ns,0.264454
+bude_chn_f160,synth_cells,35097
+bude_chn_f160,timed_endpoints,51000
+bude_chn_f160,wire_length_um,3.24693e+06
 bude_chn_lp,bench_cycles_per_sample,3.941
 bude_chn_lp,bench_window_end_ns,75459
 bude_chn_lp,bench_window_start_ns,28000.4

@@ -39,6 +39,13 @@ lp-0        ba65f4d+ power          --        --     --       0 tracks  0    -- 
 lp-1        e25d4ae  sign-off FAIL  +0.481    0      +0.065   0 tracks  0    --           `2026-12-24-release-1.2.rst`_
 lp-2        4c2fe3b  sign-off PASS  +0.474    0      +0.061   0 tracks  0    851,099      `2026-12-24-release-1.2.rst`_
 release-4   6ea31bc  release PASS   +0.474    0      +0.061   0 tracks  0    851,099      `2026-12-24-release-1.2.rst`_
+f160-0      9399cf8+ sign-off part  +0.165    0      +0.051   0 tracks  --   --           `2026-12-25-release-1.3.rst`_
+f160-1      314cba0+ ECO stage      +0.104    0      +0.089   0 tracks  --   --           `2026-12-25-release-1.3.rst`_
+f160-t1     d224acf+ clock tree     +0.247    0      +0.098   --        --   --           `2026-12-25-release-1.3.rst`_
+f160-t2     d224acf+ clock tree     +0.212    0      +0.097   --        --   --           `2026-12-25-release-1.3.rst`_
+f160-2      d224acf  sign-off       +0.138    0      +0.042   0 tracks  0    852,280      `2026-12-25-release-1.3.rst`_
+f160-3      917560c+ power          +0.105    0      +0.099   0 tracks  --   --           `2026-12-25-release-1.3.rst`_
+f160-4      5d3c9cd  sign-off PASS  +0.264    0      +0.044   0 tracks  0    861,185      `2026-12-25-release-1.3.rst`_
 =========== ======== ============== ========= ====== ======== ========= ==== ============ ==============================
 
 Runs release-2 and release-3 signed off both releases from a clean checkout
@@ -51,6 +58,13 @@ their rows hold its own figures. A commit marked + is the working tree on top
 of that commit, with the settings that the run record names. Run lp-1 failed
 only the frozen pins (120 pins moved by the pin placer).
 
+Runs f160-0 to f160-4 are of release 1.3 at 6.25 ns. Runs f160-1, f160-t1,
+f160-t2 and f160-3 give the flow's own slack (the ECO stage's extraction,
+or placement parasitics at the tree), not sign-off's. Run f160-0 ran sign-off's
+slack, clocks, electrical, sdc, power and goals checks alone. Run f160-2
+passed every check but the record, and failed ``make clock-tree`` on the
+register skew (0.304 ns against 0.25 ns).
+
 .. _`2026-12-23-lanes.rst`: 2026-12-23-lanes.rst
 .. _`2026-12-23-place.rst`: 2026-12-23-place.rst
 .. _`2026-12-23-route.rst`: 2026-12-23-route.rst
@@ -61,6 +75,7 @@ only the frozen pins (120 pins moved by the pin placer).
 .. _`2026-12-24-release-1.1.rst`: 2026-12-24-release-1.1.rst
 .. _`2026-12-24-power-breakdown.rst`: 2026-12-24-power-breakdown.rst
 .. _`2026-12-24-release-1.2.rst`: 2026-12-24-release-1.2.rst
+.. _`2026-12-25-release-1.3.rst`: 2026-12-25-release-1.3.rst
 
 The overflow of 13 tracks up to signoff-2 lay on 6 global-route cells at the
 output pins on the south edge of the notch, whose cells above are closed by

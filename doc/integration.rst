@@ -25,6 +25,12 @@ one of 1.2. Every file named below is in the hand-off package of section 10,
 which ``make lp-handoff`` builds for release 1.2, ``make eco-handoff`` for
 release 1.1 and ``make handoff`` for release 1.0.
 
+Release 1.3 is a speed grade of release 1.2: the same function, registers,
+outline, pins and LEF geometry, with ``clk`` at 160 MHz (6.25 ns). The chip
+chooses the grade per product, and both stay buildable. What differs for the
+chip is given in section 14, which ``make f160-handoff`` serves with its own
+package; sections 1 to 13 describe release 1.2.
+
 1. Outline
 ==========
 
@@ -601,4 +607,127 @@ Release Changes
         ``clk`` pin capacitance (100.8 fF, section 5.1), the antenna data of the
         pins (section 9), IR drop (section 3.3) and the order of the registers
         in the scan chains (section 7).
+1.3     Speed grade of release 1.2 at 160 MHz (6.25 ns): same function, registers,
+        outline, pins and LEF geometry. Changed for the chip (section 14): the
+        ``clk`` period and the SDC, clock insertion and the SRAMs' scheduled
+        clock, port slack, power at 160 MHz, the ``clk`` pin capacitance
+        (113.8 fF), the antenna data of the pins and the order of the registers
+        in the scan chains.
 ======= ================================================================================
+
+14. Speed grade: release 1.3 at 160 MHz
+=======================================
+
+Release 1.3 runs ``clk`` at 6.25 ns and carries one beam at about 40.6 MS/s
+(3.941 cycles a sample, run f160-4). It is a new layout of the netlist of
+release 1.2 in the same abstract. Its figures below come from run f160-4
+(commit ``5d3c9cd``), whose final DEF has the sha256 ``e5c0741a...``, and
+``make f160-handoff`` builds its package in ``build/f160/handoff/``.
+
+14.1 Clocks and constraints
+---------------------------
+
+``clk`` has a period of 6.25 ns with a setup uncertainty of 0.218 ns, the
+specification's figure. ``pclk`` (20 ns), the scan shift and capture clock
+(40 ns) and the port budgets of section 5.1 in ns are those of release 1.2,
+so the macro keeps 0.95 ns less of each ``clk`` period for its own paths
+from the stream inputs and to the stream outputs. The resets' assertion is
+bounded to one core period, now 6.25 ns. The package holds
+``sdc/bude_chn_f160_func.sdc``, which sets the period and sources
+``sdc/bude_chn_func.sdc``; the shift, capture and common SDC files are
+unchanged.
+
+The insertion delay from each pin, as section 4 measures it, is given in the
+table below (``clock_insertion.txt`` of the package). The ``clk`` range
+includes the six SRAMs, which take their clock one tree level ahead of the
+registers so that their reads have time within the shorter period (design
+plan, section 12.3). Measured by ``make clock-tree`` at the slow corner, the
+registers' skew is 0.183 ns (limit 0.25 ns) and the SRAMs come 0.16 to
+0.21 ns before the registers' mean; at the fast corner 0.092 ns (limit
+0.12 ns) and 0.09 to 0.11 ns.
+
+====== ===== ===== ======== ======= =======
+Corner Clock Sinks Earliest Mean    Latest
+                   (ns)     (ns)    (ns)
+====== ===== ===== ======== ======= =======
+slow   clk   7981  1.165    1.381   1.487
+slow   pclk  81    0.811    0.870   0.885
+typ    clk   7981  0.733    0.890   0.950
+typ    pclk  81    0.506    0.547   0.557
+fast   clk   7981  0.489    0.604   0.647
+fast   pclk  81    0.339    0.369   0.376
+====== ===== ===== ======== ======= =======
+
+The chip balances the macro's clock pin to the mean insertion delay, as for
+release 1.2. Sign-off read 94.3 ps of clock-pin slew at the typical corner.
+
+14.2 Pin capacitance
+--------------------
+
+The input capacitances at the slow corner, from the slow timing view of
+release 1.3, are given in the table below. The root buffer of the new tree
+drives a larger first level, so the ``clk`` pin rose from 100.8 fF.
+
+=============== ================
+Pin             Capacitance (fF)
+=============== ================
+``clk``         113.8
+``pclk``        20.2
+``rst_n``       3.7
+``presetn``     3.5
+``test_mode``   6.2
+``scan_en``     4.9
+=============== ================
+
+14.3 Port slack
+---------------
+
+The worst sign-off slack of each port group in the functional mode is given
+in the table below, as in section 5.2.
+
+====================================== ============ =============
+Ports                                  Setup slow   Hold fast
+                                       (ns)         (ns)
+====================================== ============ =============
+``s_axis_tvalid``, ``s_axis_tdata``    0.419        0.157
+``s_axis_tready``                      1.239        0.312
+``m_axis_tready``                      0.471        0.210
+``m_axis`` outputs                     1.946        0.186
+APB inputs                             7.426        0.113
+APB outputs                            7.300        0.176
+``scan_in``                            2.305        0.171
+``scan_out``                           2.207        0.312
+====================================== ============ =============
+
+The macro's worst setup slack is +0.264 ns, on an SRAM read, and its worst
+hold slack +0.044 ns, from ``scan_in[0]`` in scan shift at the fast corner.
+
+14.4 Power and IR drop
+----------------------
+
+The power of the three loads at 6.25 ns, standard cells only, is given in
+the table below (``power/*.rpt`` of the package). The SRAMs add 8.74 mW at
+full load at the typical corner. Sign-off's own measure of the workload is
+54.06 mW, with 9.13 mW in the clock network; the energy per sample is 0.75%
+above that of release 1.2.
+
+====== ========= ============ ========= ========== ============
+Corner Idle (mW) Partial (mW) Full (mW) Idle share Partial share
+====== ========= ============ ========= ========== ============
+slow   4.063     25.483       38.977    10.4%      65.4%
+typ    5.130     31.075       47.432    10.8%      65.5%
+fast   6.381     38.652       59.003    10.8%      65.5%
+====== ========= ============ ========= ========== ============
+
+The block's own static drop is at most 0.152% (VDD, slow corner, 47.26 mW
+of the full load), against 3% (``ir_drop.txt`` of the package).
+
+14.5 Antenna data and scan
+--------------------------
+
+The LEF's geometry, pins and obstructions equal those of release 1.2. The
+antenna data of 159 pins differ (1,599 lines, listed in the run record of
+release 1.3), so the chip reruns its antenna check with the 1.3 LEF. The
+scan chains keep their lengths (2,014, 2,014, 2,014 and 2,013 registers)
+but hold the registers in the new layout's order, so the chip generates its
+test patterns for 1.3.

@@ -149,3 +149,14 @@ F160_LEF_DIFF := runs/2026-12-25-release-1.3-lef.txt
 
 f160-lef-diff: lp-views f160-views
 	python3 scripts/lef_diff.py $(LP_FLOW)/views/$(TOP).lef $(F160_FLOW)/views/$(TOP).lef $(F160_LEF_DIFF)
+
+# The slack-class script must stop on a line that it cannot read: here a
+# file whose second endpoint has lost its slack
+.PHONY: slack-classes-bad
+
+slack-classes-bad: scripts/slack_classes.py
+	@mkdir -p $(F160_DIR)/slack_bad
+	printf 'slack\tendpoint\tstartpoint\tlaunch_clock\tcapture_clock\tdata_arrival\n0.1\ta/D\tb/Q\t1.0\t1.0\t5.0\n\tc/D\td/Q\t1.0\t1.0\t5.0\n' > $(F160_DIR)/slack_bad/endpoints.tsv
+	@if python3 scripts/slack_classes.py $(F160_DIR)/slack_bad/endpoints.tsv $(F160_DIR)/slack_bad/classes.txt > $(F160_DIR)/slack_bad/check.log 2>&1; then \
+	  echo "slack_classes.py read a line without a slack"; exit 1; fi
+	grep 'FAIL slack classes: line 3 has no slack' $(F160_DIR)/slack_bad/check.log

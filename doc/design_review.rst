@@ -157,3 +157,13 @@ L2    minor    Plan sections 3.3 and 7.5 still described   Section 3.3 points to
                shifted operand registers and 147 clock     gives the held taps and the 157 gates of       netlist against plan 11.2
                gates on ``clk``.                           ``clk`` with their sink classes.
 ===== ======== =========================================== ============================================== ==============================
+
+5. Release 1.3
+==============
+
+Release 1.3 runs the RTL of release 1.2 unchanged at 6.25 ns (plan section
+12), so it has no RTL patch and no RTL review. Its timing study found no
+class that needed a change of latency or a new register, and it adds no
+multicycle or false path. The clock schedule of the SRAMs is a layout change,
+checked by ``make clock-tree`` against the windows of plan section 12.3 and
+by sign-off's timing at every corner.

@@ -365,6 +365,39 @@ Run f160-4 gave::
 Its final DEF equals, byte for byte, that of the trial run in which the
 1.2 netlist was first laid out with the schedule.
 
+Run release-5 is a clean clone of the release commit ``b422ae8`` with an
+empty ``build/`` folder and an empty home, which ran
+``make signoff SIGNOFF_FLAGS=--release`` (3,494 s, beside the CI run and the
+extra DRC rules) and then ``make f160-handoff`` (21 s). It rebuilt releases
+1.0, 1.1, 1.2 and 1.3 and signed off all four with the release bars. The
+last lines of each were::
+
+    SIGNOFF PASS bude_chn: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS bude_chn_sat: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS bude_chn_lp: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  frozen       4 of 4 items passed, 211 s
+    PASS  mutants      2 of 2 items passed, 710 s
+            note: survivor 105 (control): .../f160/src/rtl/chn_sched.sv:716: u_sched.hl_back2 is never reset
+    PASS  drc          3 of 3 items passed, 799 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bude_chn_f160: 31 passed; not applicable: rebuilt, levels, faults
+
+The project's scripts passed on all four layouts: scan shift through the
+four chains, the power figures and ratios (release 1.3 47.432 mW at full
+load against 49.16 mW), the gated flops, the clock tree with the SRAM
+windows, and the four-state reset check. The final DEFs came out with the
+sha256s ``e13e36a3...`` (1.0), ``281950f4...`` (1.1), ``c54cfbd7...`` (1.2)
+and ``e5c0741a...`` (1.3). The sign-off figures of release 1.3 equal those
+of run f160-4 (104 figures, the RTL simulation's run time aside), and so do
+its power summary and clock insertion. The 1.3 package's view check passed
+(20 checks), and its manifest names ``b422ae8`` with a clean tree. The
+survivor is the control mutant of the earlier releases, unobservable at the
+ports.
+
+CI on a clean clone of ``b422ae8`` with an empty home (``.ci/run``) gave
+``ci: 10 passed, 0 failed`` in 684 s, beside the release run.
+
 11. Open
 ========
 

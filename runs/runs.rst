@@ -46,6 +46,7 @@ f160-t2     d224acf+ clock tree     +0.212    0      +0.097   --        --   -- 
 f160-2      d224acf  sign-off       +0.138    0      +0.042   0 tracks  0    852,280      `2026-12-25-release-1.3.rst`_
 f160-3      917560c+ power          +0.105    0      +0.099   0 tracks  --   --           `2026-12-25-release-1.3.rst`_
 f160-4      5d3c9cd  sign-off PASS  +0.264    0      +0.044   0 tracks  0    861,185      `2026-12-25-release-1.3.rst`_
+release-5   b422ae8  release PASS   +0.264    0      +0.044   0 tracks  0    861,185      `2026-12-25-release-1.3.rst`_
 =========== ======== ============== ========= ====== ======== ========= ==== ============ ==============================
 
 Runs release-2 and release-3 signed off both releases from a clean checkout
@@ -58,7 +59,9 @@ their rows hold its own figures. A commit marked + is the working tree on top
 of that commit, with the settings that the run record names. Run lp-1 failed
 only the frozen pins (120 pins moved by the pin placer).
 
-Runs f160-0 to f160-4 are of release 1.3 at 6.25 ns. Runs f160-1, f160-t1,
+Runs f160-0 to f160-4 and release-5 are of release 1.3 at 6.25 ns; run
+release-5 signed off all four releases from a clean checkout of the release
+commit. Runs f160-1, f160-t1,
 f160-t2 and f160-3 give the flow's own slack (the ECO stage's extraction,
 or placement parasitics at the tree), not sign-off's. Run f160-0 ran sign-off's
 slack, clocks, electrical, sdc, power and goals checks alone. Run f160-2

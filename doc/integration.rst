@@ -621,8 +621,10 @@ Release Changes
 Release 1.3 runs ``clk`` at 6.25 ns and carries one beam at about 40.6 MS/s
 (3.941 cycles a sample, run f160-4). It is a new layout of the netlist of
 release 1.2 in the same abstract. Its figures below come from run f160-4
-(commit ``5d3c9cd``), whose final DEF has the sha256 ``e5c0741a...``, and
-``make f160-handoff`` builds its package in ``build/f160/handoff/``.
+(commit ``5d3c9cd``), whose final DEF has the sha256 ``e5c0741a...``. Run
+release-5, a clean checkout of the release commit ``b422ae8``, rebuilt the
+same final DEF, signed it off with the release bars and gave the same
+figures. ``make f160-handoff`` builds the package in ``build/f160/handoff/``.
 
 14.1 Clocks and constraints
 ---------------------------

@@ -123,6 +123,24 @@ u_state_bank0   5.455   0.118  0.633    +0.075 +0.119    +0.249     +0.735
 u_state_bank1   5.462   0.127  0.632    +0.081 +0.111    +0.237     +0.917
 =============== ======= ====== ======== ====== ========= ========== ==========
 
+The worst write path of each SRAM on the balanced tree of run f160-0,
+before repair, is given in the table below, in ns. "Path" runs from the
+launching register's clock pin through its clock-to-output and the logic to
+the macro's pin; "Macro end" is the macro's input setup and the uncertainty,
+less the pessimism removed, which is negative where the Liberty's setup is.
+
+=============== ======== ======= ======= ========== ======
+SRAM            Launch   Path    Macro   Macro end  Slack
+                clock            clock
+=============== ======== ======= ======= ========== ======
+u_level_bank0   1.652    5.916   1.559   -0.286     +0.527
+u_level_bank1   1.652    6.001   1.597   -0.322     +0.516
+u_level_bank2   1.604    4.735   1.591   -0.228     +1.730
+u_level_bank3   1.604    5.027   1.603   -0.260     +1.482
+u_state_bank0   1.588    5.891   1.538   -0.425     +0.735
+u_state_bank1   1.588    5.741   1.530   -0.466     +0.917
+=============== ======== ======= ======= ========== ======
+
 The access, 5.44 to 5.49 ns, is the SRAMs' clock-to-output of about 5.2 ns
 with the 5% derate, and takes 87% of the period. The read data register is
 a scan flop whose setup through its scan multiplexer is about 0.38 ns, and
@@ -400,6 +418,10 @@ CI on a clean clone of ``b422ae8`` with an empty home (``.ci/run``) gave
 
 11. Open
 ========
+
+- The study runs (f160-0 and the classes of section 2) were made before the
+  first change, but their table, budget and planned fixes were written into
+  this record only after the changes had been tried, not before.
 
 - The SRAM read keeps the least margin, +0.264 ns; the SRAMs' access takes
   87% of the period, and a faster grade would need a register between the

@@ -8,7 +8,8 @@ over APB, and sends each subband sample out on AXI4-Stream with a 6-bit tag.
 Eight multiply-accumulate lanes are shared across the tree's nodes, and six
 SRAMs hold the samples between levels and the filter histories. The block is
 hardened flat as `bude_chn` on IHP SG13G2 at 137.5 MHz, in an L-shaped outline
-with its north-east quarter left to the subband switch.
+with its north-east quarter left to the subband switch, and release 1.3 is a
+160 MHz speed grade of it in the same abstract.
 
 ![Floorplan by unit](doc/bude_chn_floorplan.png)
 
@@ -18,6 +19,32 @@ gate without one is inferred from the registers it connects to. The routed
 layout is in [runs/bude_chn_route.png](runs/bude_chn_route.png).
 
 ## Status
+
+Release 1.3 is commit `b422ae8`, a speed grade of release 1.2 with the core
+clock at 160 MHz (6.25 ns) instead of 137.5 MHz, so that one beam carries
+about 40.6 MS/s instead of 34.9. It has the function, registers, outline,
+pins and LEF geometry of release 1.2 and lays out the 1.2 netlist anew with
+the settings of `flow/f160.tcl` and the functional SDC
+`constraints/bude_chn_f160_func.sdc`; `signoff/bude_chn_f160.toml` signs it
+off against the outline, pins and pin order of release 1.2. A study of the
+1.2 netlist at 6.25 ns sorted the paths by class: the SRAM reads bound the
+grade, as the SRAMs' access takes 87% of the period, so each SRAM now takes
+its clock one tree level ahead of the registers (plan section 12.3). No RTL
+changed. Run f160-4 signed it off (`SIGNOFF PASS`, 30 checks passed) with
+setup +0.264 ns, hold +0.044 ns, `power_mw` 54.06 mW against 56.34 mW,
+47.43 mW at full load against 49.16 mW (`make power`) and 3.941 cycles a
+sample against 3.98. The study, the trials and the figures are in
+[runs/2026-12-25-release-1.3.rst](runs/2026-12-25-release-1.3.rst); the
+figures of release 1.3 below come from run f160-4. A clean checkout of the
+release commit ran `make signoff SIGNOFF_FLAGS=--release`, which rebuilt
+releases 1.0, 1.1, 1.2 and 1.3, and all four configurations gave
+`SIGNOFF PASS` with the release bars (`bude_chn_f160` 31 checks passed,
+nothing open). The project's scripts passed on all four layouts, and
+`make f160-handoff` built the 1.3 package and passed the view check. That is
+run release-5 in [runs/runs.rst](runs/runs.rst): it rebuilt the final DEFs of
+releases 1.0 to 1.2 with their sha256s and gave release 1.3's figures of run
+f160-4 again. Commits after `b422ae8` change records and documents and add
+the check target `make slack-classes-bad`; none of them changes a layout.
 
 Release 1.2 is commit `6ea31bc`. It has the function, clock, outline and pins
 of release 1.1 and draws 25.5% less standard-cell power at full load: 40.24
@@ -39,7 +66,9 @@ open). The project's scripts passed on all three layouts, and
 release-4 in [runs/runs.rst](runs/runs.rst); the figures of release 1.2 below
 come from it. Commits after `6ea31bc` change records and documents, add
 report targets of release 1.2 (picture, extra DRC rules, LEF comparison) and
-add the full-load power check; none of them changes a layout.
+add the full-load power check; none of them changes a layout. The release 1.3
+work then changed SDC, flow and sign-off files that release 1.2 shares,
+without changing its layout (the same final DEF in run release-5).
 
 Release 1.1 is commit `46269ef`. It adds the `SAT` register (node clip
 status at 0x0C, interface specification section 4.4) as an ECO on release
@@ -87,7 +116,10 @@ Closed:
 - Release 1.2 as a new layout of the 1.1 sources with held lane taps,
   signed off against the outline and pins of release 1.1, with 25.5% less
   power at full load.
-- Hand-off: `make lp-handoff` (release 1.2), `make eco-handoff` (release 1.1)
+- Release 1.3 at 160 MHz as a new layout of the 1.2 netlist with the SRAMs'
+  clock scheduled ahead, signed off against the outline and pins of release
+  1.2, within its power and throughput targets.
+- Hand-off: `make f160-handoff` (release 1.3), `make lp-handoff` (release 1.2), `make eco-handoff` (release 1.1)
   and `make handoff` (release 1.0)
   build the GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of each
   mode and power reports with a manifest, and check the views against the
@@ -96,6 +128,18 @@ Closed:
   1.2 from run release-4.
 
 Open and unchecked:
+- Release 1.3's SRAM reads keep the least setup margin, +0.264 ns at the
+  slow corner; a faster grade would need a register after the read data and
+  a cycle more of latency. Its throughput margin is 1% of its target (3.941
+  against 3.98 cycles a sample).
+- For release 1.3 the chip must rerun its antenna check (1,599 antenna lines
+  of 159 pins differ from release 1.2), generate its patterns (new scan
+  order) and take the `clk` pin capacitance of 113.8 fF. The extra DRC rules
+  of the kit (`make f160-drc-extra`) have no result on its GDS yet. Density
+  was not checked on it.
+- `make clock-tree` holds the skew limits of plan section 7.5 for the
+  registers alone in release 1.3, and the SRAMs to an advance window (plan
+  section 12.3); sign-off's own `clock_skew_ns` (0.183 ns) counts them all.
 - Release 1.2's lane patch was reviewed after it was drafted, not before
   (review table, section 4). Its trial layouts (runs `lpv-*`) used temporary
   settings that the flow does not keep, so they cannot be rebuilt.
@@ -160,32 +204,33 @@ Open and unchecked:
 ## Targets and results
 
 The targets of the specification are compared with the results of the
-three releases in the table below. Every figure of release 1.2 comes from run
-release-4, of release 1.1 from run release-2 and of release 1.0 from run
-release-1, unless the cell names another run or command. The two power rows
-at the end hold the targets of release 1.2.
+four releases in the table below. Every figure of release 1.3 comes from run
+f160-4, of release 1.2 from run release-4, of release 1.1 from run release-2
+and of release 1.0 from run release-1, unless the cell names another run or
+command. Release 1.3's targets are its own where the limit names them; the
+two power rows at the end hold the targets of releases 1.2 and 1.3.
 
-| Target | Limit | Release 1.2 (release-4) | Release 1.1 (release-2) | Release 1.0 (release-1) |
-|---|---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV | 7.27 ns, setup slack >= 0 | +0.474 ns | +0.260 ns | +0.329 ns |
-| Hold, all modes, slow and fast corners | slack >= 0 with 50 ps | +0.061 ns (shift, fast) | +0.056 ns (shift, fast) | +0.055 ns (shift, fast) |
-| Modes | func, shift (and capture) | all timed at three corners | all timed at three corners | all timed at three corners |
-| Throughput, full tree | <= 4.0 cycles per sample | 3.941, `test=throughput` | 3.941 (34.9 MS/s), `test=throughput` | 3.941, `test=throughput` |
-| Size | <= 60,000 cells (planned 30,000) | 35,097 synthesized (patched copy) | 36,199 synthesized (patched copy) | 35,965 synthesized |
-| Starting utilization of the L | 54% | -- (outline of 1.1) | -- (ECO) | 53.9% (place-2) |
-| Outline | L, 3:2 box, north-east quarter notched | unchanged (frozen against 1.1) | unchanged (frozen) | 2072.64 x 1383.48 um box, die area 2,867,456 um2 |
-| Layers | Metal1 to TopMetal1, TopMetal2 free | the same, `make check-views` | no shape on TopMetal2, none in the notch, `make check-views` | the same |
-| Static IR drop | <= 3% per rail | 0.095% (sign-off), 0.121% worst corner (own) | 0.122% (sign-off), 0.184% worst corner (own) | 0.122%, 0.184% |
-| Idle power | <= 18% of full load | 10.7% (4.31 of 40.24 mW) | 9.2% (4.96 of 54.02 mW, typical), `make power` | 9.2% (4.94 of 53.86 mW) |
-| Depth-three tree | <= 70% of full load | 65.4% (26.33 mW) | 64.8% (34.99 mW), `make power` | 64.8% (34.89 mW) |
-| Flops behind clock gates | >= 90% | 93.4% of 8,055 | 93.4% of 8,055, `make gated-flops` | 93.4% of 8,018 |
-| Clock tree | plan section 7.5 | 1.544 ns insertion, 0.171 ns skew (sign-off); 0.171 ns slow, 0.087 ns fast | 1.550 ns insertion, 0.156 ns skew (sign-off); 0.179 ns slow, 0.098 ns fast (`make clock-tree`) | 1.545 ns, 0.144 ns; 0.148 ns, 0.069 ns |
-| DRC, LVS, antennas | clean | 0 markers, pass, pass | 0 markers (main rules), pass, pass | 0 markers, pass, pass |
-| Coverage | >= 90% lines and branches | 100%, 100% (patched RTL) | 100% of 663, 100% of 291 (patched RTL) | 100% of 642, 100% of 281 |
-| Mutants | >= 85% all, >= 70% control | 100%, 95% | 100%, 95% | 100%, 95% |
-| Scan | four chains, equal length | 2014, 2014, 2014, 2013 | 2014, 2014, 2014, 2013, `make scan-shift` | 2005, 2005, 2004, 2004 |
-| Full load, typical, standard cells | release 1.2: <= 48.61 mW (10% below 1.1) | 40.24 mW, `make power` | 54.02 mW | 53.86 mW |
-| Sign-off `power_mw`, workload | release 1.2: <= 53.19 mW (10% below 1.1) | 46.11 mW (lp-2, `--record`) | 59.10 mW (eco-1) | 58.96 mW (signoff-5) |
+| Target | Limit | Release 1.3 (f160-4) | Release 1.2 (release-4) | Release 1.1 (release-2) | Release 1.0 (release-1) |
+|---|---|---|---|---|---|
+| Core clock, slow corner 1.08 V 125 C, 5% OCV | 7.27 ns (1.3: 6.25 ns), setup slack >= 0 | +0.264 ns at 6.25 ns | +0.474 ns | +0.260 ns | +0.329 ns |
+| Hold, all modes, slow and fast corners | slack >= 0 with 50 ps | +0.044 ns (shift, fast) | +0.061 ns (shift, fast) | +0.056 ns (shift, fast) | +0.055 ns (shift, fast) |
+| Modes | func, shift (and capture) | all timed at three corners | all timed at three corners | all timed at three corners | all timed at three corners |
+| Throughput, full tree | <= 4.0 cycles per sample (1.3: <= 3.98) | 3.941 (40.6 MS/s), `test=throughput` | 3.941, `test=throughput` | 3.941 (34.9 MS/s), `test=throughput` | 3.941, `test=throughput` |
+| Size | <= 60,000 cells (planned 30,000) | 35,097 synthesized (the 1.2 netlist) | 35,097 synthesized (patched copy) | 36,199 synthesized (patched copy) | 35,965 synthesized |
+| Starting utilization of the L | 54% | -- (outline of 1.2) | -- (outline of 1.1) | -- (ECO) | 53.9% (place-2) |
+| Outline | L, 3:2 box, north-east quarter notched | unchanged (frozen against 1.2) | unchanged (frozen against 1.1) | unchanged (frozen) | 2072.64 x 1383.48 um box, die area 2,867,456 um2 |
+| Layers | Metal1 to TopMetal1, TopMetal2 free | the same, `make check-views` | the same, `make check-views` | no shape on TopMetal2, none in the notch, `make check-views` | the same |
+| Static IR drop | <= 3% per rail | 0.116% (sign-off), 0.152% worst corner (own) | 0.095% (sign-off), 0.121% worst corner (own) | 0.122% (sign-off), 0.184% worst corner (own) | 0.122%, 0.184% |
+| Idle power | <= 18% of full load | 10.8% (5.13 of 47.43 mW) | 10.7% (4.31 of 40.24 mW) | 9.2% (4.96 of 54.02 mW, typical), `make power` | 9.2% (4.94 of 53.86 mW) |
+| Depth-three tree | <= 70% of full load | 65.5% (31.08 mW) | 65.4% (26.33 mW) | 64.8% (34.99 mW), `make power` | 64.8% (34.89 mW) |
+| Flops behind clock gates | >= 90% | 93.4% of 8,055 | 93.4% of 8,055 | 93.4% of 8,055, `make gated-flops` | 93.4% of 8,018 |
+| Clock tree | plan section 7.5 | 1.568 ns insertion, 0.183 ns skew (sign-off); registers 0.183 ns slow, 0.092 ns fast, SRAMs 0.16 to 0.21 ns ahead at slow | 1.544 ns insertion, 0.171 ns skew (sign-off); 0.171 ns slow, 0.087 ns fast | 1.550 ns insertion, 0.156 ns skew (sign-off); 0.179 ns slow, 0.098 ns fast (`make clock-tree`) | 1.545 ns, 0.144 ns; 0.148 ns, 0.069 ns |
+| DRC, LVS, antennas | clean | 0 markers, pass, pass | 0 markers, pass, pass | 0 markers (main rules), pass, pass | 0 markers, pass, pass |
+| Coverage | >= 90% lines and branches | 100% of 670, 100% of 293 (1.2 RTL) | 100%, 100% (patched RTL) | 100% of 663, 100% of 291 (patched RTL) | 100% of 642, 100% of 281 |
+| Mutants | >= 85% all, >= 70% control | 100%, 95% | 100%, 95% | 100%, 95% | 100%, 95% |
+| Scan | four chains, equal length | 2014, 2014, 2014, 2013 | 2014, 2014, 2014, 2013 | 2014, 2014, 2014, 2013, `make scan-shift` | 2005, 2005, 2004, 2004 |
+| Full load, typical, standard cells | release 1.2: <= 48.61 mW (10% below 1.1); 1.3: <= 49.16 mW at 160 MHz | 47.43 mW at 160 MHz, `make power` | 40.24 mW, `make power` | 54.02 mW | 53.86 mW |
+| Sign-off `power_mw`, workload | release 1.2: <= 53.19 mW (10% below 1.1); 1.3: <= 56.34 mW | 54.06 mW (f160-4, `--record`) | 46.11 mW (lp-2, `--record`) | 59.10 mW (eco-1) | 58.96 mW (signoff-5) |
 
 ## Documents
 
@@ -206,13 +251,13 @@ judges the design and is not part of this repository. Results go to `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's function checks, the flow through placement with its checks, the floorplan check, equivalence, the four-state reset check, the early sign-off run and the ECO configuration's function checks |
+| `make ci` | The test command: sign-off's function checks, the flow through placement with its checks, the floorplan check, equivalence, the four-state reset check, the early sign-off run, the function checks of the 1.1 and 1.2 configurations, and the lock and design checks of the 1.3 configuration |
 | `make bench` | All testbench runs in both simulators |
 | `make synth` | Synthesis at the slow corner |
 | `make place` | Floorplan, macros, pins, scan, power grid, global and detailed placement |
 | `make finish gds` | Clock tree, routing, ECO, fill, final DEF and netlist, merged GDS |
 | `make views` | Hand-off LEF, timing views at three corners and SDC |
-| `make signoff` | The whole sign-off run on the routed block, then the project's own scripts (scan shift, power, gated flops, clock tree, four-state reset check); `SIGNOFF_FLAGS=--release` for the release bars |
+| `make signoff` | The whole sign-off run on releases 1.0, 1.1, 1.2 and 1.3 in turn, each followed by the project's own scripts (scan shift, power, gated flops, clock tree, four-state reset check); `SIGNOFF_FLAGS=--release` for the release bars |
 | `make handoff` | The hand-off package with its manifest in `build/handoff/`, after the view check |
 | `make drc-extra` | Sign-off's DRC with the kit's extra rules on the same GDS |
 | `make eco-drc-extra` | The same on the ECO's GDS (release 1.1) |
@@ -226,6 +271,13 @@ judges the design and is not part of this repository. Results go to `build/`.
 | `make eco-bench` | The patched testbench in both simulators |
 | `make eco-density` | Sign-off's DRC with the kit's density rules on the ECO's GDS (fails: the block has no fill) |
 | `make eco-placer-trial` | A trial of OpenROAD's global placer on the abstract's L outline (not a check) |
+| `make f160-layout` | Release 1.3: the 1.2 netlist laid out at 6.25 ns with `flow/f160.tcl` |
+| `make f160-signoff f160-checks` | Sign-off of the 1.3 configuration and the project's scripts on its layout (also run by `make signoff`) |
+| `make f160-handoff` | The 1.3 hand-off package in `build/f160/handoff/`, with its SDC at 6.25 ns |
+| `make f160-drc-extra` | Sign-off's DRC with the kit's extra rules on the 1.3 GDS |
+| `make f160-clock-tree-bad` | Runs the clock tree check with an SRAM advance window that no SRAM meets, and requires it to fail |
+| `make f160-lef-diff` | Lists every line of the 1.3 abstract that differs from release 1.2's |
+| `make slack-classes-bad` | Requires the slack-class script of the 1.3 study to stop on a line without a slack |
 
 `make handoff` writes the GDS, the LEF, the Liberty views at the slow,
 typical and fast corners, the netlist with and without supplies, the SPEF,

@@ -416,6 +416,12 @@ ports.
 CI on a clean clone of ``b422ae8`` with an empty home (``.ci/run``) gave
 ``ci: 10 passed, 0 failed`` in 684 s, beside the release run.
 
+Beside the release run, ``make f160-drc-extra`` ran sign-off's DRC with the
+kit's extra rules on the 1.3 GDS of run f160-4, which equals release-5's
+record for record apart from the dates: ``PASS drc 3 of 3 items passed``,
+862 rules, ``Number of DRC errors for maximum rule set: 0``, in 7,868 s.
+Density was not checked.
+
 11. Open
 ========
 
@@ -430,5 +436,6 @@ CI on a clean clone of ``b422ae8`` with an empty home (``.ci/run``) gave
   3.98 cycles a sample).
 - The chip must rerun its antenna check, generate its patterns for 1.3 and
   take the ``clk`` pin capacitance of 113.8 fF.
-- Density was not checked, and the block still carries no fill.
+- Density was not checked on the 1.3 GDS, and the block still carries no
+  fill. The extra DRC rules passed outside the release run's verdict.
 - The items of release 1.2 that stay open stay open for 1.3 (README).

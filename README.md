@@ -134,8 +134,9 @@ Open and unchecked:
   against 3.98 cycles a sample).
 - For release 1.3 the chip must rerun its antenna check (1,599 antenna lines
   of 159 pins differ from release 1.2), generate its patterns (new scan
-  order) and take the `clk` pin capacitance of 113.8 fF. The extra DRC rules
-  of the kit (`make f160-drc-extra`) have no result on its GDS yet. Density
+  order) and take the `clk` pin capacitance of 113.8 fF. The kit's extra DRC
+  rules passed on its GDS (`make f160-drc-extra`, 862 rules, 0 errors for
+  the maximum rule set, 7,868 s), outside the release run's verdict. Density
   was not checked on it.
 - `make clock-tree` holds the skew limits of plan section 7.5 for the
   registers alone in release 1.3, and the SRAMs to an advance window (plan

@@ -132,8 +132,10 @@ is 4.0.
 
 ``s_axis_tready`` is high only while the block is enabled (``STATUS.BUSY`` set
 and ``CTRL.ENABLE`` set) and its input buffer has room. It is low during and
-after a core reset until the block is enabled, and low from the cycle after
-``CTRL.ENABLE`` is cleared. A sample is accepted in each cycle in which
+after a core reset until the block is enabled. After a disabling write
+performed in ``clk`` cycle D, it can still be high in cycle D+1, and it is low
+from cycle D+2. A sample accepted in cycle D+1 is discarded with the other
+input samples (section 4.2). A sample is accepted in each cycle in which
 ``s_axis_tvalid`` and ``s_axis_tready`` are both high. The input holds one
 block and 96 samples of the next, plus an 8-sample buffer. When these are full,
 ``s_axis_tready`` goes low, so back-pressure on ``m_axis`` reaches ``s_axis``
@@ -162,7 +164,7 @@ below.
 Address   Name         Access Reset      Description
 ========= ============ ====== ========== ==========================================
 0x00      ``CTRL``     RW     0x00000000 Bit 0 ``ENABLE``
-0x04      ``STATUS``   RO     0x00000000 Bit 0 ``BUSY``
+0x04      ``STATUS``   RO     0x00000000 Bit 0 ``BUSY``, bit 1 ``HOLD``
 0x08      ``MASK``     RW     0x00000000 Bits 30:0 split mask, bit p-1 for node p
 0x0C      ``SAT``      W1C    0x00000000 Bits 30:0 clip status, bit p-1 for node p
 0x40+     ``COEF``     RW     0x00000000 Bits 15:0 coefficient c(L,k), Q1.15
@@ -267,6 +269,54 @@ began and no bit that was clear when ``apb_pready`` rose. ``SAT`` holds one bit
 for each node, not a count. A node that clips again after a read, while its
 bit is still set, is merged into that bit, and a write of the value read then
 clears it too.
+
+4.5 Hold status
+---------------
+
+``STATUS`` bit 1, ``HOLD``, tells software that the digitizer was held off since
+the block was last enabled. ``HOLD`` was added in release 1.5; in earlier
+releases bit 1 of ``STATUS`` is reserved and reads as zero. It is read only: a
+write of ``STATUS`` is ignored and ends with ``apb_pslverr`` high, as in
+section 4.1.
+
+In the text below, cycle W is the ``clk`` cycle in which the core performs the
+enabling write, the write of ``CTRL`` with ENABLE = 1 while ENABLE = 0 and busy
+= 0 (section 4.1). ``CTRL.ENABLE`` and ``STATUS.BUSY`` are set from cycle W+1.
+``s_axis_tready`` is low in cycles W+1 and W+2 and high in cycle W+3, when the
+input buffer, emptied by the enabling write, has room.
+
+``HOLD`` is set by a *hold cycle*: a ``clk`` cycle in which all of the
+following are true:
+
+- ``CTRL.ENABLE`` is set;
+- ``s_axis_tready`` has been high in at least one earlier cycle since the last
+  enabling write, that is in a cycle from W+3 on;
+- ``s_axis_tvalid`` is high;
+- ``s_axis_tready`` is low.
+
+A sample that is already waiting at the enabling write, with
+``s_axis_tvalid`` high in cycles W+1 and W+2, is therefore not a hold: it is
+accepted in cycle W+3 if ``s_axis_tvalid`` is still high then. The cycle in
+which a disabling write is performed still has ``CTRL.ENABLE`` set and can be a
+hold cycle; the cycles after it cannot, since ``CTRL.ENABLE`` is then clear.
+
+The set is registered in two stages, so that the input ports reach a register
+first. After a hold cycle t, ``HOLD`` is set from cycle t+2.
+
+``HOLD`` stays set until the next enabling write or a core reset. The enabling
+write clears it at the edge that sets ``CTRL.ENABLE``, so that ``HOLD`` is clear
+from cycle W+1. ``CTRL.ENABLE`` is clear in cycle W, and in cycle W-1 too, since
+the core performs two accesses at least three ``clk`` cycles apart, so no hold
+cycle comes so close before an enabling write that its set would meet the
+clear. A core reset clears it as it clears the other registers
+(section 5.1). A disabling write, a refused write of ``CTRL``, every other
+write, every read and ``presetn`` leave it unchanged.
+
+A read of ``STATUS`` returns ``HOLD`` as it stood in one ``clk`` cycle between
+the start of its access phase and ``apb_pready``, as for ``SAT`` in section 4.4.
+A read whose access phase begins after cycle t+2 of a hold cycle t that
+follows the last enabling write and the last core reset returns ``HOLD`` set. A read that ends before
+the first hold cycle since the last enabling write returns it clear.
 
 5. Resets
 =========

@@ -648,3 +648,205 @@ Synthesis for 6.25 ns (runs f160-1 and f160-2) gave a netlist that met the
 clock after the tree's repair by no more, and drew 1.04 mW more at full
 load: its logic was larger everywhere, where the repair of the 1.2 netlist
 added buffers only on the paths that needed them.
+
+13. Release 1.4: spare cells
+============================
+
+Release 1.4 has the function, clock, outline and pins of release 1.3 and
+carries groups of spare cells in its base layers, so that a later change can
+be made on the metal and via masks alone. It is a new layout of the netlist of
+release 1.3, built by the same stages with the settings of
+``flow/spare.tcl``, which take those of release 1.3 and add the groups. A new
+layout was chosen over adding the groups to the free sites of the routed 1.3
+layout, because the placer then keeps the logic clear of the fixed groups,
+and the tree builder, the repair and the router treat the spares as they
+treat every other cell. The 1.3 layout had the free sites, but its routing
+would have been cut open at every group.
+
+13.1 Group content
+------------------
+
+A group holds the cells that a small change of the register file, a stream
+interface or a control path needs, given in the table below. The registers
+are the design's own scan flop with reset, and the clock gate is the one with
+a test enable that every gated branch uses.
+
+========= ==================== ====== =========================================
+Kind      Cell                 Count  Use
+========= ==================== ====== =========================================
+flop      ``sg13g2_sdfrbpq_1`` 2      State and pipeline registers
+icg       ``sg13g2_slgcp_1``   1      Clock gate of new registers
+nand2     ``sg13g2_nand2_1``   2      Decodes and enables
+nor2      ``sg13g2_nor2_1``    2      Decodes, set and clear terms
+and2      ``sg13g2_and2_1``    1      Qualifiers
+or2       ``sg13g2_or2_1``     1      Merging into an existing input
+aoi21     ``sg13g2_a21oi_1``   1      Set-or-hold terms
+oai21     ``sg13g2_o21ai_1``   1      Clear-and-hold terms
+xor2      ``sg13g2_xor2_1``    1      Compares and parity
+mux2      ``sg13g2_mux2_1``    1      Selects and enables
+inv       ``sg13g2_inv_1``     2      Polarity
+buf       ``sg13g2_buf_8``     1      Long wires and loads
+tielo     ``sg13g2_tielo``     5      Inputs held low
+tiehi     ``sg13g2_tiehi``     1      Resets held inactive
+========= ==================== ====== =========================================
+
+Each group lies in two abutting rows, 46.56 x 7.56 um: the flops and the
+clock gate in the lower row, and the gates with the tie cells in the upper
+one. Its cells are named ``spare_gNN_KIND_I``.
+
+13.2 Grid and extra groups
+--------------------------
+
+The groups stand on a staggered grid: rows of centres 155 um apart, and
+every other row shifted by 155 um, so that every point of the plane lies
+within 155 um (Manhattan) of a centre, and within 182 um of the far corner
+of a group. A centre past the core's edge or in the notch is taken back to
+the outline if it lies within 77.5 um of it, and dropped otherwise. Each
+group takes the free place in the rows nearest its centre, clear of the
+macros and their halos. Four extra groups stand where changes are most
+likely: at the register file, at the APB pins, at the input stream pins and
+at the output stream pins. Where the macros pushed grid groups aside,
+fill-in groups are added at the cell of the first placement that lies
+farthest from every group, until none lies more than 183 um from a group's
+far corner. The 17 um left to the bar of 200 um are for the cells' moves in
+the timing-driven placement.
+
+The groups are fixed after the scan chains are stitched on the first global
+placement, so no spare joins a chain and the chains are those of release
+1.3. The timing-driven placement then places the logic around them.
+
+13.3 Ties, clocks and tools
+---------------------------
+
+Reset pins are tied high, and every other data, scan and enable input low,
+through the group's own tie cells, each of which drives at most eight pins
+as the Liberty fanout limit asks. A flop with its clock pin tied has no
+clock in timing, and a clock gate with a tied enable stops the clock there
+as well, so a group's clock gate takes the core clock, its two flops hang on
+its output, and its enable comes from the second flop. That flop's data input
+is tied low, so the gate closes at the first edge and the flops never toggle.
+The gate's clock pin is one more sink of the tree. At the ECO, the gate and
+its flops already stand on the tree: the gate's enable and the flops' inputs
+are rewired.
+
+The gates and tie cells are marked dont_touch, and so are the tie nets, so
+that repair neither sizes, buffers nor removes them. The flops and the clock
+gate are left free, because the tree builder connects the gate's clock pin
+and stops on a dont_touch cell. They have no timing path that repair would
+act on. The spares need no entry in the sign-off configuration.
+
+13.4 Checks and cost
+--------------------
+
+``scripts/spare_check.py`` measures the spares on the final layout: their area
+against the standard-cell area of release 1.3 (bar 1% to 3%), the distance of
+every register to an unused spare flop, and of every standard cell to a
+group with an unused cell of each gate kind, as the far corner of those
+cells (bar 200 um each). A spare counts as unused while its inputs are on
+tie nets or on its group's own clock structure. ``make spare-check-bad``
+shows it failing on a layout whose south-west groups were moved away, and on
+one where a spare flop took a design net. The measured figures and the cost
+against release 1.3 in area, leakage, timing and power are in the run record
+of release 1.4.
+
+14. Release 1.5: hold status as a metal-only ECO
+================================================
+
+Release 1.5 adds ``STATUS.HOLD`` of the interface specification (section 4.5)
+to release 1.4 on the metal and via masks alone: the new logic is made of the
+spare cells of section 13, and every cell of release 1.4 keeps its master and
+place. It runs at the 6.25 ns of release 1.3. The RTL, model and testbench
+changes are patches in ``metal/`` that the build applies to a copy of the 1.2
+sources, on top of ``lp/rtl.patch`` and the 1.1 patches.
+
+14.1 Logic
+----------
+
+The register file gains two inputs, ``in_valid`` from ``s_axis_tvalid`` and
+``in_ready`` from ``s_axis_tready`` (the register of the input unit that
+drives the port), and three registers behind one new clock gate:
+
+=========================== ================================== ==============
+Register                    Next state                         Reset
+=========================== ================================== ==============
+``u_regs.hold_armed``       not enable_set and (hold_armed or  ``rst_n``, to 0
+                            in_ready)
+``u_regs.hold_seen``        hold_cycle                         ``rst_n``, to 0
+``u_regs.hold``             not enable_set and (hold or        ``rst_n``, to 0
+                            hold_seen)
+=========================== ================================== ==============
+
+Here ``enable_set`` is the existing enabling write of ``CTRL``, and
+``hold_cycle`` is ``cfg_enable`` and ``hold_armed`` and ``in_valid`` and not
+``in_ready``. ``hold_armed`` is set from the cycle after the first cycle with
+``s_axis_tready`` high since the last enabling write, so a sample that waits
+before ``s_axis_tready`` first rises is no hold. ``hold_seen`` is the first
+register stage of the set and ``hold`` the second. The enabling write clears
+``hold_armed`` and ``hold`` at the edge that sets ``cfg_enable``.
+
+The clock gate opens for ``enable_set``, for ``hold_seen``, during reset as the
+register file's other gates do, and while ``cfg_enable`` is set unless
+``hold_armed`` and ``in_ready`` are both set. In the last case no register of
+the three can change, so the gate stays closed while the block is enabled and
+the input keeps up, and while it is disabled. Its test enable is ``scan_en``,
+as for every other gate.
+
+In the read multiplexer, ``STATUS`` returns ``hold`` in bit 1. The response
+register ``rsp_rdata[1]`` is the only existing register whose next state
+changes. ``rsp_err`` does not change: a write of ``STATUS`` stays ignored with
+``apb_pslverr`` high.
+
+14.2 Gates and spares
+---------------------
+
+At gate level the change is the next-state logic above, the gate's enable and
+one OR in front of ``rsp_rdata[1]``, each taken from existing nets of release
+1.4. ``cfg_enable`` and its D input give ``enable_set`` as D and not
+``cfg_enable``, so the gate's enable for ``enable_set`` or (``cfg_enable`` and
+not (``hold_armed`` and ``in_ready``)) is one 2-to-1 mux selected by
+``cfg_enable``. The OR takes ``hold`` and not ``write`` and the STATUS decode,
+because the response register applies ``write`` last. The decode is shared
+with ``BUSY`` in the netlist, so the nets of ``word_addr`` and ``write`` are
+used as they are. The change needs three scan flops with reset, one clock
+gate, and about 15 two-input gates, a mux and inverters.
+
+The three flops and their gate take the two spare groups at the input ports,
+so that the gate drives three loads on a short wire and the ports reach a
+register first. ``hold`` travels to the register file as plain data, where
+the read OR and its decode take the spares nearest ``rsp_rdata[1]``. The ECO
+stage maps each function onto the nearest free spare of its kind and writes
+the mapping out.
+
+The clock gate takes its clock from a net of the ``clk`` tree one level above
+the leaves near it, so that its gate delay takes the place of a leaf buffer
+and its three flops arrive within the skew limits of section 7.5. The three
+flops join the scan chain that passes the input ports, between two ``clk``
+registers: the chain's data wire from the register before them moves to the
+first new flop, the flops follow each other, and the last drives the scan
+input of the register after them. That chain grows by three registers to
+2,017, and the chains no longer lie within one register of each other as in
+section 10.3. Spreading the flops over three chains would take two scan wires
+across the core for one register each.
+
+14.3 Timing
+-----------
+
+The first stage runs from the ``s_axis_tvalid`` port buffer through two gates
+to ``hold_seen`` beside it. With the port's 3.6 ns input delay in 6.25 ns it
+has about 1.5 ns of slack before wires. The input port paths of release 1.3
+keep 0.419 ns, and the new gate adds one pin and a few um of wire to the
+buffer's net, which the ECO cannot resize. ``hold_armed`` and ``hold_seen`` take
+``s_axis_tready`` from the input unit's register, and ``cfg_enable`` and its D
+input come from the register file, up to 0.5 mm away, as do the gate's
+enable and the clear. That wire is buffered by the spare strong buffers where
+the slack asks for it. The second stage and the path of ``hold`` to the read
+OR each start at a register and have most of the period.
+
+14.4 Masks
+----------
+
+Only the changed nets are routed. Every other net is held as it is in release
+1.4, so that its wires and vias stay. The new and changed nets are routed on
+Metal2 to Metal4 with Via1 to Via3. Metal5, TopMetal1 and TopVia1, the layers
+of the power grid, are held. A spare input taken off its tie keeps its cell,
+and the tie net is routed again without it.

@@ -94,7 +94,7 @@ $(eval $(call stage,2_macros,$(FLOW_DIR)/1_floorplan.def))
 $(eval $(call stage,3_pins,$(FLOW_DIR)/2_macros.def $(PIN_SOURCE)))
 $(eval $(call stage,4_scan,$(FLOW_DIR)/3_pins.def))
 $(eval $(call stage,5_grid,$(FLOW_DIR)/4_scan.def))
-$(eval $(call stage,6_global_place,$(FLOW_DIR)/5_grid.def flow/scan_stitch.tcl $(SDC_FUNC) $(SDC_COMMON) $(SDC_EXTRA)))
+$(eval $(call stage,6_global_place,$(FLOW_DIR)/5_grid.def flow/scan_stitch.tcl flow/spares.tcl $(SDC_FUNC) $(SDC_COMMON) $(SDC_EXTRA)))
 $(eval $(call stage,7_detail_place,$(FLOW_DIR)/6_global_place.def $(SDC_FUNC) $(SDC_COMMON) $(SDC_EXTRA)))
 $(eval $(call stage,8_cts,$(FLOW_DIR)/7_detail_place.def $(SDC_FUNC) $(SDC_COMMON) $(SDC_EXTRA) tools/tools.mk))
 $(eval $(call stage,9_route,$(FLOW_DIR)/8_cts.def $(SDC_FUNC) $(SDC_COMMON) $(SDC_EXTRA)))
@@ -296,3 +296,6 @@ ci: $(CI_STEPS)
 include eco.mk
 include lp.mk
 include f160.mk
+include spare.mk
+include spare_check.mk
+include metal.mk

@@ -64,6 +64,12 @@ global_placement -density $place_density
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# Spare groups of a release that has them, fixed after the chains are made so
+# that no spare joins a chain
+if {[info exists spare_content]} {
+  source [file join [file dirname [info script]] spares.tcl]
+}
+
 # -----------------------------------------------------------------------------
 # Timing-driven placement
 # -----------------------------------------------------------------------------

@@ -772,7 +772,7 @@ Register                    Next state                         Reset
 ``u_regs.hold_armed``       not enable_set and (hold_armed or  ``rst_n``, to 0
                             in_ready)
 ``u_regs.hold_seen``        hold_cycle                         ``rst_n``, to 0
-``u_regs.hold``             not enable_set and (hold or        ``rst_n``, to 0
+``u_regs.hold_flag``        not enable_set and (hold_flag or   ``rst_n``, to 0
                             hold_seen)
 =========================== ================================== ==============
 
@@ -781,8 +781,8 @@ Here ``enable_set`` is the existing enabling write of ``CTRL``, and
 ``in_ready``. ``hold_armed`` is set from the cycle after the first cycle with
 ``s_axis_tready`` high since the last enabling write, so a sample that waits
 before ``s_axis_tready`` first rises is no hold. ``hold_seen`` is the first
-register stage of the set and ``hold`` the second. The enabling write clears
-``hold_armed`` and ``hold`` at the edge that sets ``cfg_enable``.
+register stage of the set and ``hold_flag`` the second. The enabling write
+clears ``hold_armed`` and ``hold_flag`` at the edge that sets ``cfg_enable``.
 
 The clock gate opens for ``enable_set``, for ``hold_seen``, during reset as the
 register file's other gates do, and while ``cfg_enable`` is set unless
@@ -791,7 +791,7 @@ the three can change, so the gate stays closed while the block is enabled and
 the input keeps up, and while it is disabled. Its test enable is ``scan_en``,
 as for every other gate.
 
-In the read multiplexer, ``STATUS`` returns ``hold`` in bit 1. The response
+In the read multiplexer, ``STATUS`` returns ``hold_flag`` in bit 1. The response
 register ``rsp_rdata[1]`` is the only existing register whose next state
 changes. ``rsp_err`` does not change: a write of ``STATUS`` stays ignored with
 ``apb_pslverr`` high.
@@ -804,7 +804,7 @@ one OR in front of ``rsp_rdata[1]``, each taken from existing nets of release
 1.4. ``cfg_enable`` and its D input give ``enable_set`` as D and not
 ``cfg_enable``, so the gate's enable for ``enable_set`` or (``cfg_enable`` and
 not (``hold_armed`` and ``in_ready``)) is one 2-to-1 mux selected by
-``cfg_enable``. The OR takes ``hold`` and not ``write`` and the STATUS decode,
+``cfg_enable``. The OR takes ``hold_flag`` and not ``write`` and the STATUS decode,
 because the response register applies ``write`` last. The decode is shared
 with ``BUSY`` in the netlist, so the nets of ``word_addr`` and ``write`` are
 used as they are. The change needs three scan flops with reset, one clock
@@ -812,21 +812,22 @@ gate, and about 15 two-input gates, a mux and inverters.
 
 The three flops and their gate take the two spare groups at the input ports,
 so that the gate drives three loads on a short wire and the ports reach a
-register first. ``hold`` travels to the register file as plain data, where
-the read OR and its decode take the spares nearest ``rsp_rdata[1]``. The ECO
-stage maps each function onto the nearest free spare of its kind and writes
-the mapping out.
+register first. ``hold_flag`` travels to the register file as plain data,
+where the read OR and its decode take the spares nearest ``rsp_rdata[1]``. The
+ECO stage maps each function onto the nearest free spare of its kind and
+writes the mapping out.
 
-The clock gate takes its clock from a net of the ``clk`` tree one level above
-the leaves near it, so that its gate delay takes the place of a leaf buffer
-and its three flops arrive within the skew limits of section 7.5. The three
-flops join the scan chain that passes the input ports, between two ``clk``
-registers: the chain's data wire from the register before them moves to the
-first new flop, the flops follow each other, and the last drives the scan
-input of the register after them. That chain grows by three registers to
-2,017, and the chains no longer lie within one register of each other as in
-section 10.3. Spreading the flops over three chains would take two scan wires
-across the core for one register each.
+The clock gate is the group's own, which the tree builder of release 1.4
+already hangs on the ``clk`` tree beside the registers near it, so its flops
+arrive within the skew limits of section 7.5 without a change to the tree.
+The third flop, from the neighbouring group, moves its clock pin to that
+gate's output. The three flops join the scan chain that passes the input
+ports, between two ``clk`` registers: the chain's data wire from the register
+before them moves to the first new flop, the flops follow each other, and the
+last drives the scan input of the register after them. That chain grows by
+three registers to 2,017, and the chains no longer lie within one register of
+each other as in section 10.3. Spreading the flops over three chains would
+take two scan wires across the core for one register each.
 
 14.3 Timing
 -----------
@@ -839,7 +840,7 @@ buffer's net, which the ECO cannot resize. ``hold_armed`` and ``hold_seen`` take
 ``s_axis_tready`` from the input unit's register, and ``cfg_enable`` and its D
 input come from the register file, up to 0.5 mm away, as do the gate's
 enable and the clear. That wire is buffered by the spare strong buffers where
-the slack asks for it. The second stage and the path of ``hold`` to the read
+the slack asks for it. The second stage and the path of ``hold_flag`` to the read
 OR each start at a register and have most of the period.
 
 14.4 Masks

@@ -48,3 +48,59 @@ metal-synth: $(METAL_NETLIST)
 # Function checks of the release 1.5 configuration, for CI
 metal-ci: metal-src
 	$(SIGNOFF) run signoff/$(TOP)_metal.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/metal_ci
+
+# -----------------------------------------------------------------------------
+# ECO on the released 1.4 layout
+# -----------------------------------------------------------------------------
+
+# The ECO starts only from the final DEF of the release run of release 1.4
+METAL_START    := $(SPARE_FINAL)
+METAL_BASE_SUM := metal/spare_release.sha256
+METAL_PATCH    := $(METAL_FLOW)/metal_1_patch.def
+METAL_ROUTED   := $(METAL_FLOW)/metal_2_route.def
+METAL_FINAL    := $(METAL_FLOW)/metal_3_final.def
+METAL_GDS      := $(METAL_FLOW)/$(TOP).gds
+METAL_LAYERS   := Metal2 Metal4
+
+.PHONY: metal-patch metal-layout metal-gds metal-check-start
+
+metal-check-start: spare-layout
+	sha256sum -c $(METAL_BASE_SUM)
+
+$(eval $(call content_key,$(METAL_FLOW)/patch.key,$(METAL_START) $(METAL_BASE_SUM) flow/metal_1_patch.tcl metal/hold_change.tcl $(FLOW_SETTINGS)))
+
+$(METAL_PATCH): $(METAL_FLOW)/patch.key
+	sha256sum -c $(METAL_BASE_SUM)
+	$(call logged,FLOW_BUILD=$(METAL_FLOW) METAL_START=$(METAL_START) METAL_CHANGE=metal/hold_change.tcl \
+	  METAL_CHAINS=$(SPARE_FLOW)/scan_chains.txt $(LAYOUT) flow/metal_1_patch.tcl,$(METAL_FLOW)/metal_1_patch.log)
+
+$(eval $(call content_key,$(METAL_FLOW)/route.key,$(METAL_PATCH) flow/metal_route.tcl flow/metal_splice.py $(FLOW_SETTINGS)))
+
+# Only the changed nets are routed, on Metal2 to Metal4, with every other
+# net held as special wiring, and their routes go back into the patched DEF
+$(METAL_FINAL): $(METAL_FLOW)/route.key
+	$(call logged,FLOW_BUILD=$(METAL_FLOW) METAL_ROUTE_DEF=$(METAL_PATCH) METAL_ROUTE_NETS=$(METAL_FLOW)/metal_nets.txt \
+	  METAL_ROUTE_LAYERS="$(METAL_LAYERS)" METAL_ROUTE_OUT=$(METAL_ROUTED) METAL_ROUTE_THREADS=8 \
+	  $(LAYOUT) flow/metal_route.tcl,$(METAL_FLOW)/metal_2_route.log)
+	$(call logged,python3 flow/metal_splice.py $(METAL_PATCH) $(METAL_ROUTED) $(METAL_FLOW)/metal_nets.txt $@,$(METAL_FLOW)/metal_3_splice.log)
+
+metal-patch: $(METAL_PATCH)
+
+metal-layout: $(METAL_FINAL)
+
+$(eval $(call content_key,$(METAL_FLOW)/gds.key,flow/gds_merge.py $(METAL_FINAL)))
+
+$(METAL_GDS): $(METAL_FLOW)/gds.key
+	$(call logged,$(GDS_MERGE) flow/gds_merge.py $(METAL_FINAL) $@,$(METAL_FLOW)/gds.log)
+
+metal-gds: $(METAL_GDS)
+
+# Database, netlist, extraction and timing of the ECO
+METAL_ENV := FLOW_BUILD=$(METAL_FLOW) METAL_BASE_FLOW=$(SPARE_FLOW) FLOW_SDC=$(F160_SDC) FLOW_DERIVATIVE=$(SPARE_SETTINGS)
+
+$(eval $(call content_key,$(METAL_FLOW)/finish.key,$(METAL_FINAL) flow/metal_4_finish.tcl $(F160_SDC) $(SDC_FUNC) $(SDC_COMMON) $(FLOW_SETTINGS)))
+
+$(METAL_FLOW)/metal_4_finish.odb: $(METAL_FLOW)/finish.key
+	$(call logged,$(METAL_ENV) $(LAYOUT) flow/metal_4_finish.tcl,$(METAL_FLOW)/metal_4_finish.log)
+
+metal-finish: $(METAL_FLOW)/metal_4_finish.odb

@@ -1,0 +1,384 @@
+# -----------------------------------------------------------------------------
+# metal_1_patch.tcl  Maps a gate-level change onto spare cells
+# -----------------------------------------------------------------------------
+
+foreach name {FLOW_NETLIST FLOW_SDC} {
+  if {![info exists ::env($name)]} { set ::env($name) "" }
+}
+source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+
+foreach name {METAL_START METAL_CHANGE METAL_CHAINS} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} { flow_fail "$name is not set" }
+}
+
+read_libraries
+read_def $::env(METAL_START)
+
+set block [ord::get_db_block]
+file mkdir $build_dir/reports
+
+# -----------------------------------------------------------------------------
+# Spare inventory
+# -----------------------------------------------------------------------------
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc is_tie_net {net} {
+  set driver [driver_of $net]
+  expr {$driver ne "" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}
+}
+
+# Kind, group and place of every spare, and whether it is still unused: its
+# inputs on tie nets or on its group's own clock gate and enable
+set spares [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_g(\d+)_([a-z0-9]+)_(\d+)$} [$inst getName] -> group kind index]} continue
+  if {[string match tie* $kind]} continue
+  set unused 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$net eq "NULL"} { set unused 0; continue }
+    if {[is_tie_net $net]} continue
+    if {[$net getName] eq "spare_g${group}_clock" || [$net getName] eq "spare_g${group}_enable"} continue
+    if {$kind eq "icg" && $pin eq "CLK"} continue
+    set unused 0
+  }
+  lassign [$inst getLocation] x y
+  dict set spares [$inst getName] [dict create group $group kind $kind index $index x [dbu $x] y [dbu $y] unused $unused]
+}
+puts "Spares: [dict size $spares], unused [llength [lsearch -all [lmap {name spare} $spares { dict get $spare unused }] 1]]"
+
+# -----------------------------------------------------------------------------
+# Change
+# -----------------------------------------------------------------------------
+
+set anchors   [dict create]
+set aliases   [dict create]
+set new_nets  [dict create]
+set changed   [dict create]
+set gates     [dict create]
+set mapping   {}
+set registers [dict create]
+
+# Pins of each kind in the change, as a stand-in kind takes them
+array set stand_in {
+  nor2  {aoi21 {A {A1 A2} B B1 Y Y}}
+  nand2 {oai21 {A A1 B B1 Y Y}}
+}
+set stand_in_penalty 60.0
+
+proc touch {net} {
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set ::changed [$net getName] $net }
+}
+
+proc net_named {name} {
+  if {[dict exists $::aliases $name]} { return [dict get $::aliases $name] }
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    if {[$::block findInst $name] ne "NULL" && ![string match u_regs.hold_* $name]} { flow_fail "$name names a cell" }
+    set net [odb::dbNet_create $::block $name]
+    dict set ::new_nets $name $net
+  } elseif {![dict exists $::new_nets $name]} {
+    flow_fail "$name is an existing net; name it through 'existing'"
+  }
+  return $net
+}
+
+proc connect_pin {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { flow_fail "[$inst getName] has no pin $pin" }
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    touch $old
+    $iterm disconnect
+  }
+  $net setDoNotTouch 0
+  $iterm connect $net
+  touch $net
+}
+
+proc anchor {name x y} {
+  dict set ::anchors $name [list $x $y]
+}
+
+proc existing {name inst_name pin} {
+  set inst [$::block findInst $inst_name]
+  if {$inst eq "NULL"} { flow_fail "no cell $inst_name" }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { flow_fail "no net on $inst_name $pin" }
+  dict set ::aliases $name [$iterm getNet]
+}
+
+# Nearest unused spare of the kinds, a stand-in kind counting the penalty
+proc nearest_spare {kinds x y {group ""}} {
+  set best ""
+  dict for {name spare} $::spares {
+    if {![dict get $spare unused]} continue
+    set rank [lsearch $kinds [dict get $spare kind]]
+    if {$rank < 0} continue
+    set distance [expr {abs([dict get $spare x] - $x) + abs([dict get $spare y] - $y)}]
+    set cost [expr {$distance + ($rank > 0 ? $::stand_in_penalty : 0.0)}]
+    if {$group ne "" && [dict get $spare group] ne $group} { set cost [expr {$cost + $::stand_in_penalty}] }
+    if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $name $distance] }
+  }
+  if {$best eq ""} { flow_fail "no unused spare of kind $kinds" }
+  return [lrange $best 1 2]
+}
+
+# Inputs of a used spare leave their ties
+proc take_spare {name} {
+  dict set ::spares $name unused 0
+  set inst [$::block findInst $name]
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [is_tie_net $net]} {
+      touch $net
+      $net setDoNotTouch 0
+      $iterm disconnect
+    }
+  }
+  return $inst
+}
+
+proc record {function kind name distance} {
+  set spare [dict get $::spares $name]
+  lappend ::mapping [list $function $kind $name [dict get $spare x] [dict get $spare y] $distance]
+}
+
+proc function {name kind anchor pins} {
+  lassign [dict get $::anchors $anchor] x y
+  set kinds [list $kind]
+  if {[info exists ::stand_in($kind)]} { lappend kinds [lindex $::stand_in($kind) 0] }
+  lassign [nearest_spare $kinds $x $y] spare distance
+  set used_kind [dict get $::spares $spare kind]
+  set inst [take_spare $spare]
+  set pin_map {}
+  if {$used_kind ne $kind} { set pin_map [lindex $::stand_in($kind) 1] }
+  foreach {pin net_name} $pins {
+    set targets [expr {[dict exists $pin_map $pin] ? [dict get $pin_map $pin] : [list $pin]}]
+    foreach target $targets { connect_pin $inst $target [net_named $net_name] }
+  }
+  record $name $used_kind $spare $distance
+}
+
+proc clock_gate {name anchor pins} {
+  lassign [dict get $::anchors $anchor] x y
+  lassign [nearest_spare icg $x $y] spare distance
+  set inst [take_spare $spare]
+  set enable [[$inst findITerm GATE] getNet]
+  foreach {pin net_name} $pins { connect_pin $inst $pin [net_named $net_name] }
+  dict set ::gates $name [list $inst [dict get $::spares $spare group]]
+  record $name icg $spare $distance
+}
+
+# A flop of the gate's own group first. The last flop of a group whose gate
+# stays unused keeps that gate closed, so it is not taken.
+proc register {name gate pins} {
+  lassign [dict get $::gates $gate] gate_inst group
+  lassign [$gate_inst getLocation] gx gy
+  set held {}
+  dict for {spare_name spare} $::spares {
+    if {[dict get $spare kind] ne "icg" || ![dict get $spare unused]} continue
+    set last [format "spare_g%s_flop_1" [dict get $spare group]]
+    if {[dict exists $::spares $last] && [dict get $::spares $last unused]} {
+      dict set ::spares $last unused 0
+      lappend held $last
+    }
+  }
+  lassign [nearest_spare flop [dbu $gx] [dbu $gy] $group] spare distance
+  foreach last $held { dict set ::spares $last unused 1 }
+  set inst [take_spare $spare]
+  connect_pin $inst CLK [[$gate_inst findITerm GCLK] getNet]
+  connect_pin $inst Q [net_named $name]
+  foreach {pin net_name} $pins { connect_pin $inst $pin [net_named $net_name] }
+  dict set ::registers $name $inst
+  record $name flop $spare $distance
+}
+
+proc move {inst_name pin net_name} {
+  set inst [$::block findInst $inst_name]
+  if {$inst eq "NULL"} { flow_fail "no cell $inst_name" }
+  connect_pin $inst $pin [net_named $net_name]
+}
+
+# -----------------------------------------------------------------------------
+# Scan chain
+# -----------------------------------------------------------------------------
+
+# Clock source of a register: the port, through buffers and gates
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    set driver [driver_of $net]
+    if {$driver eq ""} { return "" }
+    set cell [$driver getInst]
+    switch -glob [[$cell getMaster] getName] {
+      sg13g2_*lgcp_* { set net [[$cell findITerm CLK] getNet] }
+      sg13g2_buf_*   -
+      sg13g2_inv_*   { set net [[$cell findITerm A] getNet] }
+      default        { return "" }
+    }
+  }
+  return ""
+}
+
+# The new flops go between two registers of the core clock that follow each
+# other in a chain, the nearest to the anchor whose link is a plain wire
+proc scan_insert {anchor names} {
+  lassign [dict get $::anchors $anchor] x y
+  set handle [open $::env(METAL_CHAINS)]
+  set ::chain_lines [split [string trimright [read $handle] "\n"] "\n"]
+  close $handle
+  set best ""
+  foreach line $::chain_lines {
+    set members [lrange $line 5 end]
+    for {set index 0} {$index < [llength $members] - 1} {incr index} {
+      set before [$::block findInst [lindex $members $index]]
+      set after  [$::block findInst [lindex $members [expr {$index + 1}]]]
+      if {$before eq "NULL" || $after eq "NULL"} { flow_fail "chain record names a missing register" }
+      set link [[$after findITerm SCD] getNet]
+      if {$link ne [[$before findITerm Q] getNet]} continue
+      lassign [$after getLocation] ax ay
+      set distance [expr {abs([dbu $ax] - $x) + abs([dbu $ay] - $y)}]
+      if {$best ne "" && $distance >= [lindex $best 0]} continue
+      if {[clock_root $before] ne "clk" || [clock_root $after] ne "clk"} continue
+      set best [list $distance [lindex $line 1] $index $before $after]
+    }
+  }
+  if {$best eq ""} { flow_fail "no chain link near $anchor" }
+  lassign $best distance chain index before after
+  set link [[$after findITerm SCD] getNet]
+  foreach name $names {
+    set inst [dict get $::registers $name]
+    connect_pin $inst SCD $link
+    set link [[$inst findITerm Q] getNet]
+  }
+  connect_pin $after SCD $link
+
+  # Chain record with the new flops after the register before them
+  set lines {}
+  foreach line $::chain_lines {
+    if {[lindex $line 1] == $chain} {
+      set members [lrange $line 5 end]
+      set members [linsert $members [expr {$index + 1}] {*}[lmap name $names { [dict get $::registers $name] getName }]]
+      set line [lreplace $line 4 end [llength $members] {*}$members]
+    }
+    lappend lines $line
+  }
+  set handle [open $::build_dir/scan_chains.txt w]
+  puts $handle [join $lines "\n"]
+  close $handle
+  puts [format "Scan: chain %s gains %d flops after %s, before %s (%.1f um from %s)" $chain [llength $names] \
+    [$before getName] [$after getName] $distance $anchor]
+}
+
+# -----------------------------------------------------------------------------
+# Apply
+# -----------------------------------------------------------------------------
+
+source $::env(METAL_CHANGE)
+
+# Nets left without a pin go, and so do tie nets left without a load, whose
+# tie cell then stands unconnected as the unused spares' outputs do. Every new
+# net needs a driver and a load.
+foreach name [dict keys $changed] {
+  set net [dict get $changed $name]
+  if {[llength [$net getITerms]] == 1 && [is_tie_net $net] && ![llength [$net getBTerms]]} {
+    [lindex [$net getITerms] 0] disconnect
+  }
+  if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    dict unset changed $name
+    odb::dbNet_destroy $net
+  }
+}
+dict for {name net} $new_nets {
+  if {[driver_of $net] eq ""} { flow_fail "new net $name has no driver" }
+  if {[llength [$net getITerms]] < 2} { flow_fail "new net $name has no load" }
+}
+
+# Liberty's fanout limit on the changed nets
+set max_fanout 8
+dict for {name net} $changed {
+  set loads 0
+  foreach iterm [$net getITerms] { if {![$iterm isOutputSignal]} { incr loads } }
+  if {$loads > $max_fanout} { flow_fail "$name would drive $loads pins" }
+}
+
+# Held wires on Metal1 and Metal2 over a pin of a used spare leave the
+# router no access to it: their nets are routed again too
+set pin_boxes {}
+foreach entry $mapping {
+  set inst [$block findInst [lindex $entry 2]]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+    set box [$iterm getBBox]
+    lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set shape [odb::dbShape]
+set blockers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $changed [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin $wire
+  set hit 0
+  while {!$hit && [$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set layers {}
+      foreach via_box [[expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}] getBoxes] {
+        lappend layers [[$via_box getTechLayer] getName]
+      }
+      if {"Metal1" ni $layers && "Metal2" ni $layers} continue
+    } elseif {[[$shape getTechLayer] getName] ni {Metal1 Metal2}} {
+      continue
+    }
+    set box [$shape getBox]
+    foreach pin $pin_boxes {
+      lassign $pin x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} { set hit 1; break }
+    }
+  }
+  if {$hit} {
+    dict set changed [$net getName] $net
+    incr blockers
+  }
+}
+puts "Nets over the used spares' pins, routed again: $blockers"
+
+# Changed nets lose their wires, for the router
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+
+# -----------------------------------------------------------------------------
+# Records
+# -----------------------------------------------------------------------------
+
+set report [open $build_dir/reports/metal_mapping.txt w]
+puts $report [format "%-16s %-6s %-20s %9s %9s %9s" function kind spare x_um y_um distance]
+foreach entry $mapping {
+  puts $report [format "%-16s %-6s %-20s %9.2f %9.2f %9.1f" {*}$entry]
+}
+close $report
+puts [exec cat $build_dir/reports/metal_mapping.txt]
+
+set handle [open $build_dir/metal_nets.txt w]
+foreach name [lsort [dict keys $changed]] { puts $handle $name }
+close $handle
+puts "Changed nets: [dict size $changed], of which new: [dict size $new_nets]"
+
+write_def $build_dir/metal_1_patch.def

@@ -687,10 +687,9 @@ mux2      ``sg13g2_mux2_1``    1      Selects and enables
 inv       ``sg13g2_inv_1``     2      Polarity
 buf       ``sg13g2_buf_8``     1      Long wires and loads
 tielo     ``sg13g2_tielo``     5      Inputs held low
-tiehi     ``sg13g2_tiehi``     1      Resets held inactive
 ========= ==================== ====== =========================================
 
-Each group lies in two abutting rows, 46.56 x 7.56 um: the flops and the
+Each group lies in two abutting rows, 44.64 x 7.56 um: the flops and the
 clock gate in the lower row, and the gates with the tie cells in the upper
 one. Its cells are named ``spare_gNN_KIND_I``.
 
@@ -699,7 +698,7 @@ one. Its cells are named ``spare_gNN_KIND_I``.
 
 The groups stand on a staggered grid: rows of centres 155 um apart, and
 every other row shifted by 155 um, so that every point of the plane lies
-within 155 um (Manhattan) of a centre, and within 182 um of the far corner
+within 155 um (Manhattan) of a centre, and within 181 um of the far corner
 of a group. A centre past the core's edge or in the notch is taken back to
 the outline if it lies within 77.5 um of it, and dropped otherwise. Each
 group takes the free place in the rows nearest its centre, clear of the
@@ -718,13 +717,14 @@ placement, so no spare joins a chain and the chains are those of release
 13.3 Ties, clocks and tools
 ---------------------------
 
-Reset pins are tied high, and every other data, scan and enable input low,
-through the group's own tie cells, each of which drives at most eight pins
-as the Liberty fanout limit asks. A flop with its clock pin tied has no
-clock in timing, and a clock gate with a tied enable stops the clock there
-as well, so a group's clock gate takes the core clock, its two flops hang on
-its output, and its enable comes from the second flop. That flop's data input
-is tied low, so the gate closes at the first edge and the flops never toggle.
+Every data, scan, enable and reset input is tied low through the group's
+own tie cells, each of which drives at most eight pins as the Liberty fanout
+limit asks, so the flops are held in reset and their outputs are defined in
+every simulation. A flop with its clock pin tied has no clock in timing, and
+a clock gate with a tied enable stops the clock there as well, so a group's
+clock gate takes the core clock, its two flops hang on its output, and its
+enable comes from the second flop. That flop is held at 0, so the gate stays
+closed and the flops never toggle.
 The gate's clock pin is one more sink of the tree. At the ECO, the gate and
 its flops already stand on the tree: the gate's enable and the flops' inputs
 are rewired.

@@ -32,7 +32,7 @@ set spare_content {
 }
 
 # Grid of groups: rows of centres 155 um apart, alternate rows shifted by
-# 155 um, so that any point lies within 155 um of a centre, and within 182 um
+# 155 um, so that any point lies within 155 um of a centre, and within 181 um
 # of the far corner of a group, before the groups move out of the macros' way
 set spare_radius     155.0
 set spare_search     150.0
@@ -40,7 +40,7 @@ set spare_gap        2.0
 set spare_tie_fanout 8
 
 # Fill-in groups go where the macros pushed the grid's groups aside, that is
-# where a cell of the first placement lies farther than the grid's 182 um
+# where a cell of the first placement lies farther than the grid's 181 um
 # from the far corner of every group. The 17 um left to 200 um are for the
 # cells' later moves.
 set spare_fill_distance 183.0

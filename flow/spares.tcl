@@ -27,8 +27,8 @@ foreach entry $spare_content {
   }
 }
 
-# Reset pins are tied high, clock pins and the clock gate's enable are left
-# to the clock, every other input is tied low. A tie cell drives at most the Liberty fanout limit of
+# Clock pins and the clock gate's enable are left to the clock, every other
+# input is tied low, the flops' resets too. A tie cell drives at most the Liberty fanout limit of
 # pins.
 proc tied_inputs {master_name} {
   set inputs {}
@@ -42,14 +42,13 @@ proc tied_inputs {master_name} {
 set low_pins 0
 foreach entry $spare_content {
   lassign $entry kind master count
-  set low [lsearch -all -inline -not -regexp [tied_inputs $master] {^(RESET_B|CLK|GATE)$}]
+  set low [lsearch -all -inline -not -regexp [tied_inputs $master] {^(CLK|GATE)$}]
   incr low_pins [expr {[llength $low] * $count}]
 }
 set low_ties [expr {($low_pins + $spare_tie_fanout - 1) / $spare_tie_fanout}]
 for {set index 0} {$index < $low_ties} {incr index} {
   lset group_rows 1 [concat [lindex $group_rows 1] [list [list tielo_$index sg13g2_tielo]]]
 }
-lset group_rows 1 [concat [lindex $group_rows 1] [list [list tiehi_0 sg13g2_tiehi]]]
 
 set group_width 0.0
 foreach row $group_rows {
@@ -255,19 +254,17 @@ while {1} {
     }
   }
 
-  # Ties: reset pins high, every other input low
-  set high [odb::dbNet_create $block ${group}_high]
+  # Ties
   set low_nets {}
   for {set index 0} {$index < $low_ties} {incr index} {
     set net [odb::dbNet_create $block ${group}_low_$index]
     [[$block findInst ${group}_tielo_$index] findITerm L_LO] connect $net
     lappend low_nets $net
   }
-  [[$block findInst ${group}_tiehi_0] findITerm L_HI] connect $high
   # The group's clock gate takes the core clock, and its flops hang on its
   # output. A tied enable would stop the clock in timing and leave the flops
-  # unclocked, so the gate is enabled by the last flop, whose data input is
-  # tied low: the gate closes at the first edge and the flops never toggle.
+  # unclocked, so the gate is enabled by the last flop, which is held in
+  # reset: the gate stays closed and the flops never toggle.
   set gate    [$block findInst ${group}_icg_0]
   set gated   [odb::dbNet_create $block ${group}_clock]
   set enable  [odb::dbNet_create $block ${group}_enable]
@@ -284,8 +281,6 @@ while {1} {
       if {[[$inst findITerm $name] getNet] ne "NULL"} continue
       if {$name eq "CLK"} {
         [$inst findITerm $name] connect $gated
-      } elseif {$name eq "RESET_B"} {
-        [$inst findITerm $name] connect $high
       } else {
         [$inst findITerm $name] connect [lindex $low_nets [expr {$pin / $spare_tie_fanout}]]
         incr pin
@@ -298,7 +293,7 @@ while {1} {
   foreach inst $cells {
     if {[[$inst getMaster] getName] ni [list $flop_master $icg_master]} { $inst setDoNotTouch 1 }
   }
-  foreach net [concat $low_nets [list $high]] { $net setDoNotTouch 1 }
+  foreach net $low_nets { $net setDoNotTouch 1 }
   lappend keepouts [list [expr {$x0 - $spare_gap}] $y0 [expr {$x0 + $group_width + $spare_gap}] [expr {$y0 + $group_height}]]
   incr number
 }

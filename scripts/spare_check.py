@@ -319,9 +319,8 @@ def find_spares(components):
         spares[name] = (group, kind)
         groups.setdefault(group, {}).setdefault(kind, []).append(name)
     for group, kinds in groups.items():
-        for tie in TIE_KINDS:
-            if tie not in kinds:
-                raise InputError(f"spare group {group} has no {tie} cell")
+        if "tielo" not in kinds:
+            raise InputError(f"spare group {group} has no tielo cell")
     return spares, groups
 
 

@@ -76,3 +76,27 @@ spare-handoff: spare-views
 
 spare-ci: spare-src
 	$(SIGNOFF) run signoff/$(TOP)_spare.toml --only lock,design --out $(BUILD)/signoff/spare_ci
+
+# The kit's extra DRC rules on the 1.4 GDS, from a copy of its configuration,
+# as drc-extra runs them on the 1.0 GDS
+.PHONY: spare-drc-extra spare-picture spare-lef-diff
+
+spare-drc-extra: spare-src spare-gds
+	@mkdir -p $(SPARE_DIR)/signoff
+	sed 's/^extra_rules = false/extra_rules = true/' signoff/$(TOP)_spare.toml > $(SPARE_DIR)/signoff/$(TOP)_spare.toml
+	grep -q '^extra_rules = true' $(SPARE_DIR)/signoff/$(TOP)_spare.toml
+	$(SIGNOFF) run $(SPARE_DIR)/signoff/$(TOP)_spare.toml --only drc --out $(SPARE_DIR)/signoff/drc_extra
+
+# Picture of the routed 1.4 layout for the run record
+SPARE_PICTURE := runs/2026-12-25-release-1.4.png
+
+spare-picture: spare-layout
+	$(call logged,FLOW_PICTURE_DEF=$(SPARE_FINAL) FLOW_PICTURE=$(abspath $(SPARE_PICTURE)) FLOW_PICTURE_WIDTH=1400 \
+	  $(PICTURE) flow/picture.tcl,$(SPARE_DIR)/spare_picture.log)
+
+# Every line of the 1.4 abstract that differs from the 1.3 abstract, by pin,
+# kept in the run record
+SPARE_LEF_DIFF := runs/2026-12-25-release-1.4-lef.txt
+
+spare-lef-diff: f160-views spare-views
+	python3 scripts/lef_diff.py $(F160_FLOW)/views/$(TOP).lef $(SPARE_FLOW)/views/$(TOP).lef $(SPARE_LEF_DIFF)

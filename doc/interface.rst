@@ -312,10 +312,16 @@ clear. A core reset clears it as it clears the other registers
 (section 5.1). A disabling write, a refused write of ``CTRL``, every other
 write, every read and ``presetn`` leave it unchanged.
 
+The input buffer holds the source off for short spells even at the rated
+sample rate of section 2.5, when a block's processing and the output stream
+fall behind for a while, so ``HOLD`` set tells of a held-off sample, not of a
+lost one. No sample is lost while ``s_axis_tvalid`` stays high.
+
 A read of ``STATUS`` returns ``HOLD`` as it stood in one ``clk`` cycle between
 the start of its access phase and ``apb_pready``, as for ``SAT`` in section 4.4.
-A read whose access phase begins after cycle t+2 of a hold cycle t that
-follows the last enabling write and the last core reset returns ``HOLD`` set. A read that ends before
+A read whose access phase begins in cycle t+2 or later, after a hold cycle t
+that follows the last enabling write and the last core reset, returns
+``HOLD`` set. A read that ends before
 the first hold cycle since the last enabling write returns it clear.
 
 5. Resets

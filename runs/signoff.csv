@@ -63,3 +63,19 @@ bude_chn_sat,setup_slack_ns,0.259916
 bude_chn_sat,synth_cells,36199
 bude_chn_sat,timed_endpoints,50976
 bude_chn_sat,wire_length_um,3.58691e+06
+bude_chn_spare,bench_cycles_per_sample,3.941
+bude_chn_spare,bench_window_end_ns,64921.9
+bude_chn_spare,bench_window_start_ns,24121.9
+bude_chn_spare,cell_area_um2,886068
+bude_chn_spare,core_area_um2,2.80853e+06
+bude_chn_spare,die_area_um2,2.86746e+06
+bude_chn_spare,excepted_endpoints,166
+bude_chn_spare,exceptions,18
+bude_chn_spare,hold_slack_ns,0.048064
+bude_chn_spare,max_delays_ns,6.25
+bude_chn_spare,period_ns,6.25
+bude_chn_spare,power_mw,54.86
+bude_chn_spare,setup_slack_ns,0.312311
+bude_chn_spare,synth_cells,35097
+bude_chn_spare,timed_endpoints,51189
+bude_chn_spare,wire_length_um,3.30008e+06

@@ -84,12 +84,27 @@ proc clock_source {net} {
 # Count
 # -----------------------------------------------------------------------------
 
+# Unused spare flops, whose data input is tied, are counted apart
+proc unused_spare {cell} {
+  if {![string match spare_* [get_full_name $cell]]} { return 0 }
+  set data [get_pins -of_objects $cell -filter "lib_pin_name == D"]
+  foreach driver [get_pins -of_objects [get_nets -of_objects $data] -filter "direction == output"] {
+    if {[string match sg13g2_tielo [get_property [get_cells -of_objects $driver] ref_name]]} { return 1 }
+  }
+  return 0
+}
+
 set flops  0
 set gated  0
+set spares 0
 array set ungated_by {}
 foreach clock_pin [all_registers -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $clock_pin]
   if {![string match sg13g2_* [get_property $cell ref_name]]} {
+    continue
+  }
+  if {[unused_spare $cell]} {
+    incr spares
     continue
   }
   incr flops
@@ -117,6 +132,7 @@ set handle [open $result w]
 puts $handle [format "%-16s %s" netlist $netlist]
 puts $handle [format "%-16s %d" flops $flops]
 puts $handle [format "%-16s %d" gated $gated]
+puts $handle [format "%-16s %d" unused_spares $spares]
 puts $handle [format "%-16s %.2f" gated_pct $gated_pct]
 puts $handle [format "%-16s %.1f" limit_pct $limit_pct]
 puts $handle [format "%-16s %s" verdict $verdict]
@@ -130,4 +146,4 @@ if {$verdict ne "PASS"} {
   puts [format "FAIL gated flops: %.2f%% of %d flops behind clock gates, limit %.1f%%" $gated_pct $flops $limit_pct]
   exit 1
 }
-puts [format "PASS gated flops: %.2f%% of %d flops behind clock gates" $gated_pct $flops]
+puts [format "PASS gated flops: %.2f%% of %d flops behind clock gates, %d unused spare flops apart" $gated_pct $flops $spares]

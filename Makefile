@@ -302,3 +302,4 @@ include f160.mk
 include spare.mk
 include spare_check.mk
 include metal.mk
+include gds_masks.mk

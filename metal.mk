@@ -10,7 +10,7 @@ METAL_PATCHES  := $(sort $(wildcard metal/*.patch))
 METAL_NETLIST  := $(METAL_SYNTH)/$(TOP).v
 METAL_SIGNOFF  := $(BUILD)/signoff/metal
 
-.PHONY: metal-src metal-bench metal-synth metal-ci
+.PHONY: metal-src metal-bench metal-synth metal-ci metal-views metal-signoff metal-checks metal-handoff metal-masks metal-masks-bad
 
 # -----------------------------------------------------------------------------
 # Patched sources
@@ -104,3 +104,51 @@ $(METAL_FLOW)/metal_4_finish.odb: $(METAL_FLOW)/finish.key
 	$(call logged,$(METAL_ENV) $(LAYOUT) flow/metal_4_finish.tcl,$(METAL_FLOW)/metal_4_finish.log)
 
 metal-finish: $(METAL_FLOW)/metal_4_finish.odb
+
+# -----------------------------------------------------------------------------
+# Views, checks and sign-off of release 1.5
+# -----------------------------------------------------------------------------
+
+# The 1.0 rules run again with the ECO's folders, final DEF and extraction,
+# and with the grade's constraints, power figures and SRAM windows. Make
+# reports the rules above for the ECO's GDS as overridden recipes.
+METAL_MAKE := FLOW_VIEW_STAGE=metal_4_finish FLOW_VIEW_SPEF=metal_4_finish FLOW_DERIVATIVE=$(SPARE_SETTINGS) \
+  $(MAKE) BUILD=$(METAL_DIR) FLOW_DIR=$(METAL_FLOW) FINAL_DEF=$(METAL_FINAL) GDS=$(METAL_GDS) \
+  SDC_FUNC=$(F160_SDC) SDC_EXTRA=$(SDC_FUNC) SIGNOFF_DIR=$(METAL_SIGNOFF) \
+  FLOW_SETTINGS="$(FLOW_SETTINGS) $(LP_SETTINGS) $(F160_SETTINGS) $(SPARE_SETTINGS) tools/tools.mk" \
+  CLOCK_SPEF_BASE=$(METAL_FLOW)/metal_4_finish POWER_LAYOUT=$(METAL_FINAL) POWER_SPEF=$(METAL_FLOW)/metal_4_finish.spef \
+  HANDOFF_SPEF=$(METAL_FLOW)/metal_4_finish.spef HANDOFF_SPEF_slow=$(METAL_FLOW)/metal_4_finish_slow.spef \
+  HANDOFF_SPEF_fast=$(METAL_FLOW)/metal_4_finish_fast.spef \
+  POWER_PERIOD=6.25 POWER_SDC=$(F160_SDC) POWER_FULL_LIMIT=49.16 \
+  CLOCK_SRAM_ADVANCE_slow="$(F160_SRAM_ADVANCE_slow)" CLOCK_SRAM_ADVANCE_fast="$(F160_SRAM_ADVANCE_fast)" \
+  HANDOFF_MODES="f160_func func shift capture"
+
+metal-views: metal-finish $(METAL_GDS)
+	$(METAL_MAKE) views
+
+metal-signoff: metal-src metal-synth metal-views
+	$(SIGNOFF) run signoff/$(TOP)_metal.toml $(SIGNOFF_FLAGS) --out $(METAL_SIGNOFF)
+
+metal-checks: metal-finish
+	$(METAL_MAKE) scan-shift power power-breakdown gated-flops clock-tree
+	$(METAL_MAKE) xcheck XCHECK_NETLIST=$(METAL_FLOW)/$(TOP).v
+	$(MAKE) spare-check SPARE_CHECK_DEF=$(METAL_FINAL) SPARE_CHECK_REPORT=$(METAL_FLOW)/reports/spare_check.txt
+
+metal-handoff: metal-views
+	$(METAL_MAKE) handoff
+	$(MAKE) metal-masks
+
+# The masks that the ECO changed, from a layer-by-layer comparison of the
+# released 1.4 GDS and the 1.5 GDS. Metal1 and the power grid's layers are
+# held. The comparison starts only from the released 1.4 layout.
+GDS_MASKS_OLD    := $(SPARE_GDS)
+GDS_MASKS_NEW    := $(METAL_GDS)
+GDS_MASKS_REPORT := $(METAL_FLOW)/reports/gds_masks.txt
+GDS_MASKS_HOLD   := Metal1,TopVia1,TopMetal1,TopVia2,TopMetal2
+
+metal-masks: metal-gds
+	sha256sum -c $(METAL_BASE_SUM)
+	$(MAKE) gds-masks
+
+metal-masks-bad: metal-gds
+	$(MAKE) gds-masks-bad

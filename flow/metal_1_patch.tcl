@@ -57,8 +57,87 @@ foreach inst [$block getInsts] {
 puts "Spares: [dict size $spares], unused [llength [lsearch -all [lmap {name spare} $spares { dict get $spare unused }] 1]]"
 
 # -----------------------------------------------------------------------------
+# Wiring of the start
+# -----------------------------------------------------------------------------
+
+# Highest routing layer of each net's wires, and the other nets whose Metal1
+# or Metal2 wires lie over a spare's pin: a used spare's pin is reached only
+# once those nets are routed again
+proc shape_layers {shape} {
+  if {![$shape isVia]} { return [list [$shape getTechLayer]] }
+  set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+  set layers {}
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {[$layer getType] eq "ROUTING"} { lappend layers $layer }
+  }
+  return $layers
+}
+
+# A wire within a spacing of a pin shuts a via out of it
+set grid_size  20000
+set pin_margin 200
+set pin_grid [dict create]
+dict for {name spare} $spares {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    set entry [list $name [expr {[$box xMin] - $pin_margin}] [expr {[$box yMin] - $pin_margin}] \
+      [expr {[$box xMax] + $pin_margin}] [expr {[$box yMax] + $pin_margin}]]
+    for {set gx [expr {[$box xMin] / $grid_size}]} {$gx <= [$box xMax] / $grid_size} {incr gx} {
+      for {set gy [expr {[$box yMin] / $grid_size}]} {$gy <= [$box yMax] / $grid_size} {incr gy} {
+        dict lappend pin_grid "$gx $gy" $entry
+      }
+    }
+  }
+}
+
+set net_level   [dict create]
+set pin_covers  [dict create]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set level 0
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    set low 0
+    foreach layer [shape_layers $shape] {
+      set level [expr {max($level, [$layer getRoutingLevel])}]
+      if {[$layer getRoutingLevel] <= 2} { set low 1 }
+    }
+    if {!$low} continue
+    set box [$shape getBox]
+    set entries {}
+    for {set gx [expr {[$box xMin] / $grid_size}]} {$gx <= [$box xMax] / $grid_size} {incr gx} {
+      for {set gy [expr {[$box yMin] / $grid_size}]} {$gy <= [$box yMax] / $grid_size} {incr gy} {
+        if {[dict exists $pin_grid "$gx $gy"]} { lappend entries {*}[dict get $pin_grid "$gx $gy"] }
+      }
+    }
+    foreach entry $entries {
+      lassign $entry spare_name x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        if {$spare_name ni [lmap iterm [$net getITerms] { [$iterm getInst] getName }]} {
+          dict set pin_covers $spare_name [$net getName] $net
+        }
+      }
+    }
+  }
+  dict set net_level [$net getName] $level
+}
+
+proc net_level {net} {
+  expr {[dict exists $::net_level [$net getName]] ? [dict get $::net_level [$net getName]] : 0}
+}
+
+# -----------------------------------------------------------------------------
 # Change
 # -----------------------------------------------------------------------------
+
+# Liberty's fanout limit
+set max_fanout 8
 
 set anchors   [dict create]
 set aliases   [dict create]
@@ -74,6 +153,10 @@ array set stand_in {
   nand2 {oai21 {A A1 B B1 Y Y}}
 }
 set stand_in_penalty 60.0
+
+# Each net over a gate's pins, which would be routed again, counts as this
+# much distance. Flops and clock gates stay beside each other.
+set cover_penalty 0.0
 
 proc touch {net} {
   if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set ::changed [$net getName] $net }
@@ -109,23 +192,149 @@ proc anchor {name x y} {
   dict set ::anchors $name [list $x $y]
 }
 
-proc existing {name inst_name pin} {
+# A net by a pin on it, the cell's master checked against a pattern
+proc existing {name inst_name pin {master_pattern *}} {
   set inst [$::block findInst $inst_name]
   if {$inst eq "NULL"} { flow_fail "no cell $inst_name" }
+  if {![string match $master_pattern [[$inst getMaster] getName]]} {
+    flow_fail "$inst_name is a [[$inst getMaster] getName], not $master_pattern"
+  }
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { flow_fail "no net on $inst_name $pin" }
   dict set ::aliases $name [$iterm getNet]
 }
 
-# Nearest unused spare of the kinds, a stand-in kind counting the penalty
+# An input port's net after its port buffer
+proc existing_port {name port} {
+  set bterm [$::block findBTerm $port]
+  if {$bterm eq "NULL"} { flow_fail "no port $port" }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
+  }
+  dict set ::aliases $name $net
+}
+
+# A net that carries a pin's signal, or its inverse for parity 1, through the
+# buffers and inverters that repair put after it, the nearest to the anchor.
+# Repair inserts inverter pairs, so a net's name does not tell its polarity.
+proc existing_from {name anchor inst_name pin parity} {
+  lassign [dict get $::anchors $anchor] x y
+  set inst [$::block findInst $inst_name]
+  if {$inst eq "NULL"} { flow_fail "no cell $inst_name" }
+  set queue [list [list [[$inst findITerm $pin] getNet] 0]]
+  set best ""
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net inversions
+    if {$inversions % 2 == $parity} {
+      set driver [[driver_of $net] getInst]
+      lassign [$driver getLocation] dx dy
+      set distance [expr {abs([dbu $dx] - $x) + abs([dbu $dy] - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        lappend queue [list [[$load findITerm X] getNet] $inversions]
+      } elseif {[string match sg13g2_inv_* $master]} {
+        lappend queue [list [[$load findITerm Y] getNet] [expr {$inversions + 1}]]
+      }
+    }
+  }
+  if {$best eq ""} { flow_fail "no net carries $inst_name $pin with parity $parity" }
+  dict set ::aliases $name [lindex $best 1]
+  puts [format "%s: %s, %.1f um from %s" $name [[lindex $best 1] getName] [lindex $best 0] $anchor]
+}
+
+# Source of a net through buffers and inverters, with the inversions counted
+proc net_root {net} {
+  set inversions 0
+  while {1} {
+    if {[llength [$net getBTerms]]} { return [list [[lindex [$net getBTerms] 0] getName] $inversions] }
+    set driver [driver_of $net]
+    if {$driver eq ""} { return [list "" $inversions] }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      set net [[$cell findITerm A] getNet]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      set net [[$cell findITerm A] getNet]
+      incr inversions
+    } else {
+      return [list [$cell getName] $inversions]
+    }
+  }
+}
+
+# The net on the given pin of registers nearest the anchor that comes from
+# the root, a port or the source of a given cell's pin, with the same
+# polarity and room for the extra loads, other than the nets already named
+proc existing_near {name anchor pin root extra} {
+  lassign [dict get $::anchors $anchor] x y
+  # A root given as a cell and pin is the source of that pin's net
+  set parity 0
+  if {[llength $root] == 2} {
+    set inst [$::block findInst [lindex $root 0]]
+    if {$inst eq "NULL"} { flow_fail "no cell [lindex $root 0]" }
+    lassign [net_root [[$inst findITerm [lindex $root 1]] getNet]] root parity
+  }
+  set best ""
+  set seen [dict create]
+  foreach inst [$::block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net in [dict values $::aliases]} continue
+    lassign [$inst getLocation] ix iy
+    set distance [expr {abs([dbu $ix] - $x) + abs([dbu $iy] - $y)}]
+    if {$best ne "" && $distance >= [lindex $best 0]} continue
+    if {![dict exists $seen [$net getName]]} {
+      set loads 0
+      foreach load [$net getITerms] { if {![$load isOutputSignal]} { incr loads } }
+      lassign [net_root $net] source inversions
+      dict set seen [$net getName] [expr {$source eq $root && ($inversions - $parity) % 2 == 0 && $loads + $extra <= $::max_fanout}]
+    }
+    if {[dict get $seen [$net getName]]} { set best [list $distance $net] }
+  }
+  if {$best eq ""} { flow_fail "no net from $root on a $pin pin has room for $extra loads" }
+  dict set ::aliases $name [lindex $best 1]
+  puts [format "%s: %s, %.1f um from %s" $name [[lindex $best 1] getName] [lindex $best 0] $anchor]
+}
+
+# Layers above this one keep their wires: no net routed on them may change
+set hold_level 99
+
+proc hold_above {layer_name} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  if {$layer eq "NULL"} { flow_fail "no layer $layer_name" }
+  set ::hold_level [$layer getRoutingLevel]
+}
+
+# A spare whose pins lie under wires of a net that reaches a held layer
+proc spare_held {name} {
+  if {![dict exists $::pin_covers $name]} { return 0 }
+  dict for {net_name net} [dict get $::pin_covers $name] {
+    if {[net_level $net] > $::hold_level} { return 1 }
+  }
+  return 0
+}
+
+# Nearest unused spare of the kinds, a stand-in kind and the nets over its
+# pins counting their penalties
 proc nearest_spare {kinds x y {group ""}} {
   set best ""
   dict for {name spare} $::spares {
-    if {![dict get $spare unused]} continue
+    if {![dict get $spare unused] || [spare_held $name]} continue
     set rank [lsearch $kinds [dict get $spare kind]]
     if {$rank < 0} continue
     set distance [expr {abs([dict get $spare x] - $x) + abs([dict get $spare y] - $y)}]
-    set cost [expr {$distance + ($rank > 0 ? $::stand_in_penalty : 0.0)}]
+    set covers [expr {[dict exists $::pin_covers $name] && [dict get $spare kind] ni {flop icg} ? [dict size [dict get $::pin_covers $name]] : 0}]
+    set cost [expr {$distance + ($rank > 0 ? $::stand_in_penalty : 0.0) + $covers * $::cover_penalty}]
     if {$group ne "" && [dict get $spare group] ne $group} { set cost [expr {$cost + $::stand_in_penalty}] }
     if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $name $distance] }
   }
@@ -205,6 +414,38 @@ proc register {name gate pins} {
   record $name flop $spare $distance
 }
 
+# A gate whose function a spare took over: its inputs leave their nets for
+# the nearest tie net with room, and its output for none
+proc retire {inst_name} {
+  set inst [$::block findInst $inst_name]
+  if {$inst eq "NULL"} { flow_fail "no cell $inst_name" }
+  lassign [$inst getLocation] x y
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm isOutputSignal]} continue
+    lappend inputs [[$iterm getMTerm] getName]
+  }
+  set best ""
+  foreach net [$::block getNets] {
+    if {![string match spare_g*_low_* [$net getName]] || ![is_tie_net $net]} continue
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {$loads + [llength $inputs] > $::max_fanout} continue
+    set driver [[driver_of $net] getInst]
+    lassign [$driver getLocation] tx ty
+    set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
+  }
+  if {$best eq ""} { flow_fail "no tie net has room for the inputs of $inst_name" }
+  foreach pin $inputs { connect_pin $inst $pin [lindex $best 1] }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      touch [$iterm getNet]
+      $iterm disconnect
+    }
+  }
+  puts [format "Retired %s: inputs on %s, %.1f um away" $inst_name [[lindex $best 1] getName] [dbu [lindex $best 0]]]
+}
+
 proc move {inst_name pin net_name} {
   set inst [$::block findInst $inst_name]
   if {$inst eq "NULL"} { flow_fail "no cell $inst_name" }
@@ -248,7 +489,7 @@ proc scan_insert {anchor names} {
       set after  [$::block findInst [lindex $members [expr {$index + 1}]]]
       if {$before eq "NULL" || $after eq "NULL"} { flow_fail "chain record names a missing register" }
       set link [[$after findITerm SCD] getNet]
-      if {$link ne [[$before findITerm Q] getNet]} continue
+      if {$link ne [[$before findITerm Q] getNet] || [net_level $link] > $::hold_level} continue
       lassign [$after getLocation] ax ay
       set distance [expr {abs([dbu $ax] - $x) + abs([dbu $ay] - $y)}]
       if {$best ne "" && $distance >= [lindex $best 0]} continue
@@ -289,12 +530,12 @@ proc scan_insert {anchor names} {
 
 source $::env(METAL_CHANGE)
 
-# Nets left without a pin go, and so do tie nets left without a load, whose
-# tie cell then stands unconnected as the unused spares' outputs do. Every new
+# Nets left without a pin go, and so do nets left without a load, whose
+# driver then stands unconnected as the unused spares' outputs do. Every new
 # net needs a driver and a load.
 foreach name [dict keys $changed] {
   set net [dict get $changed $name]
-  if {[llength [$net getITerms]] == 1 && [is_tie_net $net] && ![llength [$net getBTerms]]} {
+  if {[llength [$net getITerms]] == 1 && [[lindex [$net getITerms] 0] isOutputSignal] && ![llength [$net getBTerms]]} {
     [lindex [$net getITerms] 0] disconnect
   }
   if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
@@ -308,7 +549,6 @@ dict for {name net} $new_nets {
 }
 
 # Liberty's fanout limit on the changed nets
-set max_fanout 8
 dict for {name net} $changed {
   set loads 0
   foreach iterm [$net getITerms] { if {![$iterm isOutputSignal]} { incr loads } }
@@ -317,46 +557,22 @@ dict for {name net} $changed {
 
 # Held wires on Metal1 and Metal2 over a pin of a used spare leave the
 # router no access to it: their nets are routed again too
-set pin_boxes {}
-foreach entry $mapping {
-  set inst [$block findInst [lindex $entry 2]]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
-    set box [$iterm getBBox]
-    lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-set shape [odb::dbShape]
 set blockers 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [dict exists $changed [$net getName]]} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  set iterator [odb::dbWireShapeItr]
-  $iterator begin $wire
-  set hit 0
-  while {!$hit && [$iterator next $shape]} {
-    if {[$shape isVia]} {
-      set layers {}
-      foreach via_box [[expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}] getBoxes] {
-        lappend layers [[$via_box getTechLayer] getName]
-      }
-      if {"Metal1" ni $layers && "Metal2" ni $layers} continue
-    } elseif {[[$shape getTechLayer] getName] ni {Metal1 Metal2}} {
-      continue
-    }
-    set box [$shape getBox]
-    foreach pin $pin_boxes {
-      lassign $pin x0 y0 x1 y1
-      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} { set hit 1; break }
-    }
-  }
-  if {$hit} {
-    dict set changed [$net getName] $net
+foreach entry $mapping {
+  set name [lindex $entry 2]
+  if {![dict exists $pin_covers $name]} continue
+  dict for {net_name net} [dict get $pin_covers $name] {
+    if {[dict exists $changed $net_name]} continue
+    dict set changed $net_name $net
     incr blockers
   }
 }
 puts "Nets over the used spares' pins, routed again: $blockers"
+
+# Every net routed again keeps off the held layers
+dict for {name net} $changed {
+  if {[net_level $net] > $hold_level} { flow_fail "$name has wires above the held layer" }
+}
 
 # Changed nets lose their wires, for the router
 dict for {name net} $changed {

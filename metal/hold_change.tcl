@@ -5,22 +5,26 @@
 # Places where the spares are sought, in um
 anchor input  40  162
 anchor source 823 223
-anchor regs   430 66
+anchor regs   359 57
 
 # Existing nets, by a pin on them
-existing cfg_q       {u_regs.cfg_enable$_DFFE_PP0P_}        Q
-existing cfg_d       {u_regs.cfg_enable$_DFFE_PP0P_}        D
-existing in_ready    {u_axis_in.s_axis_tready$_DFF_PP0_}    Q
-existing in_valid    {input14124}                           X
-existing core_reset  {u_axis_in.ring_wr_word\[1\]$_DFFE_PP0P_} RESET_B
-existing flop_scan   {u_axis_in.g_skid\[7\].value\[29\]$_DFF_P_} SCE
-existing gate_scan   {u_axis_in.g_skid\[3\].value\[22\]$_DFF_P_} SCE
-existing write_n     {_29834_}                              Y
-existing status_low  {_29844_}                              X
-existing status_high {_27891_}                              Y
-existing rdata_1     {u_regs.rsp_rdata\[1\]$_DFF_P_}        D
+existing      cfg_q       {u_regs.cfg_enable$_DFFE_PP0P_}     Q
+existing      cfg_d       {u_regs.cfg_enable$_DFFE_PP0P_}     D
+existing      in_ready    {u_axis_in.s_axis_tready$_DFF_PP0_} Q
+existing_port in_valid    s_axis_tvalid
+existing_from write_n     regs {u_regs.write$_DFF_P_}         Q   1
+existing      status_low  {_29844_}                           X   sg13g2_and2_*
+existing      status_high {_27891_}                           Y   sg13g2_nor2_*
+existing      read_term_a {_51700_}                           A   sg13g2_nor2_*
+existing      read_term_b {_51700_}                           B   sg13g2_nor2_*
 
-# Enabling write and the configuration, buffered at the register file
+# Reset and scan enable nets near the new flops, with room for their pins
+existing_near core_reset input RESET_B {{u_regs.cfg_enable$_DFFE_PP0P_} RESET_B} 3
+existing_near flop_scan  input SCE     scan_en 3
+existing_near gate_scan  input SCE     scan_en 1
+
+# Enabling write and the configuration, buffered for the wire to the input
+# ports
 function cfg_n         inv  source {A cfg_q Y cfg_n}
 function enable_set    and2 source {A cfg_d B cfg_n X enable_set}
 function cfg_far       buf  source {A cfg_q X cfg_far}
@@ -48,12 +52,15 @@ register u_regs.hold_seen  hold_gate {D hold_cycle RESET_B core_reset SCE flop_s
 register u_regs.hold_flag  hold_gate {D flag_next  RESET_B core_reset SCE flop_scan}
 function flag_far      buf  input  {A u_regs.hold_flag X flag_far}
 
-# STATUS bit 1 into the response register, after its write mask
+# STATUS bit 1 into the response register, after its write mask: the last
+# gate of bit 1's read path, a NOR of two terms, is taken over by an OAI with
+# the new term
 function status_n      nand2 regs  {A status_low B status_high Y status_n}
 function flag_read_n   nand2 regs  {A flag_far B write_n Y flag_read_n}
-function flag_read     nor2 regs   {A status_n B flag_read_n Y flag_read}
-function rdata_1_next  or2  regs   {A rdata_1 B flag_read X rdata_1_next}
+function read_flag_n   or2   regs  {A status_n B flag_read_n X read_flag_n}
+function rdata_1_next  oai21 regs  {A1 read_term_a A2 read_term_b B1 read_flag_n Y rdata_1_next}
 move {u_regs.rsp_rdata\[1\]$_DFF_P_} D rdata_1_next
+retire {_51700_}
 
 # The three flops join the chain that passes the input ports
 scan_insert input {u_regs.hold_armed u_regs.hold_seen u_regs.hold_flag}

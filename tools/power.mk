@@ -58,9 +58,13 @@ POWER_SAIFS   := $(addprefix $(POWER_DIR)/,$(addsuffix .saif,$(POWER_TESTS)))
 # The routed netlist and its parasitics come from the finish stage
 $(POWER_NETLIST) $(POWER_SPEF): $(POWER_LAYOUT) ;
 
-$(POWER_DIR)/files.f: $(POWER_NETLIST) tb/$(TOP)_tb.sv
+# The locked testbench, or a release's patched copy with its case folder
+POWER_BENCH   ?= tb/$(TOP)_tb.sv
+POWER_DEFINES ?=
+
+$(POWER_DIR)/files.f: $(POWER_NETLIST) $(POWER_BENCH)
 	@mkdir -p $(@D)
-	printf "%s\n" $(POWER_MODELS) $(POWER_NETLIST) tb/$(TOP)_tb.sv > $@
+	printf "%s\n" $(POWER_DEFINES) $(POWER_MODELS) $(POWER_NETLIST) $(POWER_BENCH) > $@
 
 # Whole run: must pass, and gives the measurement window
 $(POWER_DIR)/%.log: $(POWER_DIR)/files.f

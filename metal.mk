@@ -120,6 +120,7 @@ METAL_MAKE := FLOW_VIEW_STAGE=metal_4_finish FLOW_VIEW_SPEF=metal_4_finish FLOW_
   HANDOFF_SPEF=$(METAL_FLOW)/metal_4_finish.spef HANDOFF_SPEF_slow=$(METAL_FLOW)/metal_4_finish_slow.spef \
   HANDOFF_SPEF_fast=$(METAL_FLOW)/metal_4_finish_fast.spef \
   POWER_PERIOD=6.25 POWER_SDC=$(F160_SDC) POWER_FULL_LIMIT=49.16 \
+  POWER_BENCH=$(METAL_SRC)/tb/$(TOP)_tb.sv POWER_DEFINES="'+define+CASES_DIR=\\\"$(METAL_SRC)/tests/cases/\\\"'" \
   CLOCK_SRAM_ADVANCE_slow="$(F160_SRAM_ADVANCE_slow)" CLOCK_SRAM_ADVANCE_fast="$(F160_SRAM_ADVANCE_fast)" \
   HANDOFF_MODES="f160_func func shift capture"
 
@@ -129,7 +130,7 @@ metal-views: metal-finish $(METAL_GDS)
 metal-signoff: metal-src metal-synth metal-views
 	$(SIGNOFF) run signoff/$(TOP)_metal.toml $(SIGNOFF_FLAGS) --out $(METAL_SIGNOFF)
 
-metal-checks: metal-finish
+metal-checks: metal-src metal-finish
 	$(METAL_MAKE) scan-shift power power-breakdown gated-flops clock-tree
 	$(METAL_MAKE) xcheck XCHECK_NETLIST=$(METAL_FLOW)/$(TOP).v
 	$(MAKE) spare-check SPARE_CHECK_DEF=$(METAL_FINAL) SPARE_CHECK_REPORT=$(METAL_FLOW)/reports/spare_check.txt
@@ -152,3 +153,13 @@ metal-masks: metal-gds
 
 metal-masks-bad: metal-gds
 	$(MAKE) gds-masks-bad
+
+# Picture of the routed 1.5 layout with the ECO's nets marked, for the run
+# record
+METAL_PICTURE := runs/2026-12-25-release-1.5.png
+
+.PHONY: metal-picture
+
+metal-picture: metal-layout
+	$(call logged,FLOW_PICTURE_DEF=$(METAL_FINAL) FLOW_PICTURE=$(abspath $(METAL_PICTURE)) FLOW_PICTURE_WIDTH=1400 \
+	  FLOW_PICTURE_NETS=$(METAL_FLOW)/metal_nets.txt $(PICTURE) flow/picture.tcl,$(METAL_DIR)/metal_picture.log)

@@ -156,7 +156,10 @@ set stand_in_penalty 60.0
 
 # Each net over a gate's pins, which would be routed again, counts as this
 # much distance. Flops and clock gates stay beside each other.
-set cover_penalty 0.0
+set cover_penalty 15.0
+
+# Taking the last gate of a class from a group counts as this much distance
+set last_penalty 150.0
 
 proc touch {net} {
   if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set ::changed [$net getName] $net }
@@ -324,8 +327,28 @@ proc spare_held {name} {
   return 0
 }
 
-# Nearest unused spare of the kinds, a stand-in kind and the nets over its
-# pins counting their penalties
+# Gate kinds that stand for each other in a complete group
+array set gate_class {
+  nand2 nand2  nor2 nor2  and2 and_or  or2 and_or  aoi21 ao  oai21 ao
+  xor2 xor2  mux2 mux2  inv inv  buf buf  flop flop  icg icg
+}
+
+# True if the spare is the last unused one of its class in its group, which
+# would leave the group without a complete set for the next change
+proc last_of_class {name} {
+  set spare [dict get $::spares $name]
+  set class $::gate_class([dict get $spare kind])
+  if {$class in {flop icg buf}} { return 0 }
+  dict for {other entry} $::spares {
+    if {$other eq $name || ![dict get $entry unused]} continue
+    if {[dict get $entry group] ne [dict get $spare group]} continue
+    if {$::gate_class([dict get $entry kind]) eq $class} { return 0 }
+  }
+  return 1
+}
+
+# Nearest unused spare of the kinds, a stand-in kind, the nets over its pins
+# and the last of a class in a group counting their penalties
 proc nearest_spare {kinds x y {group ""}} {
   set best ""
   dict for {name spare} $::spares {
@@ -334,7 +357,8 @@ proc nearest_spare {kinds x y {group ""}} {
     if {$rank < 0} continue
     set distance [expr {abs([dict get $spare x] - $x) + abs([dict get $spare y] - $y)}]
     set covers [expr {[dict exists $::pin_covers $name] && [dict get $spare kind] ni {flop icg} ? [dict size [dict get $::pin_covers $name]] : 0}]
-    set cost [expr {$distance + ($rank > 0 ? $::stand_in_penalty : 0.0) + $covers * $::cover_penalty}]
+    set last [expr {[last_of_class $name] ? $::last_penalty : 0.0}]
+    set cost [expr {$distance + ($rank > 0 ? $::stand_in_penalty : 0.0) + $covers * $::cover_penalty + $last}]
     if {$group ne "" && [dict get $spare group] ne $group} { set cost [expr {$cost + $::stand_in_penalty}] }
     if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $name $distance] }
   }
@@ -415,7 +439,7 @@ proc register {name gate pins} {
 }
 
 # A gate whose function a spare took over: its inputs leave their nets for
-# the nearest tie net with room, and its output for none
+# the nearest tie net with room, and its output keeps its net with no load
 proc retire {inst_name} {
   set inst [$::block findInst $inst_name]
   if {$inst eq "NULL"} { flow_fail "no cell $inst_name" }
@@ -437,12 +461,6 @@ proc retire {inst_name} {
   }
   if {$best eq ""} { flow_fail "no tie net has room for the inputs of $inst_name" }
   foreach pin $inputs { connect_pin $inst $pin [lindex $best 1] }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      touch [$iterm getNet]
-      $iterm disconnect
-    }
-  }
   puts [format "Retired %s: inputs on %s, %.1f um away" $inst_name [[lindex $best 1] getName] [dbu [lindex $best 0]]]
 }
 
@@ -513,7 +531,7 @@ proc scan_insert {anchor names} {
     if {[lindex $line 1] == $chain} {
       set members [lrange $line 5 end]
       set members [linsert $members [expr {$index + 1}] {*}[lmap name $names { [dict get $::registers $name] getName }]]
-      set line [lreplace $line 4 end [llength $members] {*}$members]
+      set line "chain $chain [lindex $line 2] [lindex $line 3] [llength $members] [list {*}$members]"
     }
     lappend lines $line
   }
@@ -530,14 +548,11 @@ proc scan_insert {anchor names} {
 
 source $::env(METAL_CHANGE)
 
-# Nets left without a pin go, and so do nets left without a load, whose
-# driver then stands unconnected as the unused spares' outputs do. Every new
-# net needs a driver and a load.
+# Nets left without a pin go. A net left with its driver alone stays, with no
+# wire, so that the driver keeps its connection. Every new net needs a driver
+# and a load.
 foreach name [dict keys $changed] {
   set net [dict get $changed $name]
-  if {[llength [$net getITerms]] == 1 && [[lindex [$net getITerms] 0] isOutputSignal] && ![llength [$net getBTerms]]} {
-    [lindex [$net getITerms] 0] disconnect
-  }
   if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
     dict unset changed $name
     odb::dbNet_destroy $net

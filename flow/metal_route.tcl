@@ -335,6 +335,7 @@ set past_pin 0
 set near_rule 0
 dict for {name net} $changed {
   set wire [$net getWire]
+  if {$wire eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
   if {$wire eq "NULL"} { flow_fail "net $name was left unrouted" }
   array unset pins
   foreach iterm [$net getITerms] {

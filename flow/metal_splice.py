@@ -151,10 +151,10 @@ def splice(patched_path, scratch_path, nets_path, out_path):
         head, _, tail = split_statement(patched[first:last], patched_path, first)
         scratch_first, scratch_last = scratch_nets[name]
         scratch_head, routing, _ = split_statement(scratch[scratch_first:scratch_last], scratch_path, scratch_first)
-        if not routing:
-            raise SpliceError(f"net {name} is unrouted in {scratch_path}")
         if connections(head) != connections(scratch_head):
             raise SpliceError(f"net {name} connects other pins in {scratch_path}")
+        if not routing and len(connections(head)) > 1:
+            raise SpliceError(f"net {name} is unrouted in {scratch_path}")
 
         # A via that the scratch DEF defines must be in the patched DEF alike
         for word in " ".join(routing).split():

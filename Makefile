@@ -26,6 +26,7 @@ SDC_EXTRA  ?=
 NETLIST    := $(SYNTH_DIR)/$(TOP).v
 
 include tools/tools.mk
+include tools/metal_route.mk
 include tools/equiv.mk
 include tools/xcheck.mk
 include tools/scan.mk

@@ -74,7 +74,7 @@ $(METAL_PATCH): $(METAL_FLOW)/patch.key
 	$(call logged,FLOW_BUILD=$(METAL_FLOW) METAL_START=$(METAL_START) METAL_CHANGE=metal/hold_change.tcl \
 	  METAL_CHAINS=$(SPARE_FLOW)/scan_chains.txt $(LAYOUT) flow/metal_1_patch.tcl,$(METAL_FLOW)/metal_1_patch.log)
 
-$(eval $(call content_key,$(METAL_FLOW)/route.key,$(METAL_PATCH) flow/metal_route.tcl flow/metal_splice.py $(FLOW_SETTINGS)))
+$(eval $(call content_key,$(METAL_FLOW)/route.key,$(METAL_PATCH) flow/metal_route.tcl flow/metal_splice.py tools/metal_route.mk $(FLOW_SETTINGS)))
 
 # Only the changed nets are routed, on Metal2 to Metal4, with every other
 # net held as special wiring, and their routes go back into the patched DEF

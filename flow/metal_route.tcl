@@ -261,14 +261,15 @@ set start [clock milliseconds]
 global_route -verbose
 puts [format "Global route: %.1f s" [expr {([clock milliseconds] - $start) / 1000.0}]]
 
-# No cell may be added, so antennas are mended with metal alone
+# No cell may be added, so antennas are mended with metal alone, through
+# the router options of the tool layer
+set route_options [expr {[info exists ::env(FLOW_ECO_ROUTE_OPTIONS)] ? $::env(FLOW_ECO_ROUTE_OPTIONS) : ""}]
 set start [clock milliseconds]
 detailed_route \
   -output_drc           $drc_report \
   -bottom_routing_layer $bottom_layer \
   -top_routing_layer    $top_layer \
-  -bridge_antennas \
-  -no_timing \
+  {*}$route_options \
   -verbose 1
 puts [format "Detailed route: %.1f s" [expr {([clock milliseconds] - $start) / 1000.0}]]
 

@@ -77,7 +77,10 @@ def main():
     vias = sum(1 for cell in merged.each_cell() if cell.name.startswith("VIA_"))
     if not vias:
         sys.exit("GDS-FAIL the DEF gave no vias")
-    merged.write(gds_file)
+    # No dates in the header, so that the same layout gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(gds_file, options)
     print(f"wrote {gds_file}: {merged.cells()} cells, {vias} via cells")
 
 

@@ -163,3 +163,22 @@ METAL_PICTURE := runs/2026-12-25-release-1.5.png
 metal-picture: metal-layout
 	$(call logged,FLOW_PICTURE_DEF=$(METAL_FINAL) FLOW_PICTURE=$(abspath $(METAL_PICTURE)) FLOW_PICTURE_WIDTH=1400 \
 	  FLOW_PICTURE_NETS=$(METAL_FLOW)/metal_nets.txt $(PICTURE) flow/picture.tcl,$(METAL_DIR)/metal_picture.log)
+
+# Every line of the 1.5 abstract that differs from the 1.4 abstract, by pin,
+# kept in the run record
+METAL_LEF_DIFF := runs/2026-12-25-release-1.5-lef.txt
+
+.PHONY: metal-lef-diff
+
+metal-lef-diff: spare-views metal-views
+	python3 scripts/lef_diff.py $(SPARE_FLOW)/views/$(TOP).lef $(METAL_FLOW)/views/$(TOP).lef $(METAL_LEF_DIFF)
+
+# The kit's extra DRC rules on the 1.5 GDS, from a copy of its configuration,
+# as drc-extra runs them on the 1.0 GDS
+.PHONY: metal-drc-extra
+
+metal-drc-extra: metal-src metal-gds
+	@mkdir -p $(METAL_DIR)/signoff
+	sed 's/^extra_rules = false/extra_rules = true/' signoff/$(TOP)_metal.toml > $(METAL_DIR)/signoff/$(TOP)_metal.toml
+	grep -q '^extra_rules = true' $(METAL_DIR)/signoff/$(TOP)_metal.toml
+	$(SIGNOFF) run $(METAL_DIR)/signoff/$(TOP)_metal.toml --only drc --out $(METAL_DIR)/signoff/drc_extra

@@ -47,6 +47,22 @@ bude_chn_lp,setup_slack_ns,0.473504
 bude_chn_lp,synth_cells,35097
 bude_chn_lp,timed_endpoints,51000
 bude_chn_lp,wire_length_um,3.17221e+06
+bude_chn_metal,bench_cycles_per_sample,3.941
+bude_chn_metal,bench_window_end_ns,64921.9
+bude_chn_metal,bench_window_start_ns,24121.9
+bude_chn_metal,cell_area_um2,886068
+bude_chn_metal,core_area_um2,2.80853e+06
+bude_chn_metal,die_area_um2,2.86746e+06
+bude_chn_metal,excepted_endpoints,166
+bude_chn_metal,exceptions,18
+bude_chn_metal,hold_slack_ns,0.047755
+bude_chn_metal,max_delays_ns,6.25
+bude_chn_metal,period_ns,6.25
+bude_chn_metal,power_mw,54.7544
+bude_chn_metal,setup_slack_ns,0.257688
+bude_chn_metal,synth_cells,35069
+bude_chn_metal,timed_endpoints,51210
+bude_chn_metal,wire_length_um,3.30506e+06
 bude_chn_sat,bench_cycles_per_sample,3.941
 bude_chn_sat,bench_window_end_ns,75459
 bude_chn_sat,bench_window_start_ns,28000.4

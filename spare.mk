@@ -91,7 +91,7 @@ spare-drc-extra: spare-src spare-gds
 SPARE_PICTURE := runs/2026-12-25-release-1.4.png
 
 spare-picture: spare-layout
-	$(call logged,FLOW_PICTURE_DEF=$(SPARE_FINAL) FLOW_PICTURE=$(abspath $(SPARE_PICTURE)) FLOW_PICTURE_WIDTH=1400 \
+	$(call logged,FLOW_PICTURE_DEF=$(SPARE_FINAL) FLOW_PICTURE=$(abspath $(SPARE_PICTURE)) FLOW_PICTURE_WIDTH=1400 FLOW_PICTURE_CELLS='spare_g*' \
 	  $(PICTURE) flow/picture.tcl,$(SPARE_DIR)/spare_picture.log)
 
 # Every line of the 1.4 abstract that differs from the 1.3 abstract, by pin,

@@ -167,3 +167,51 @@ class that needed a change of latency or a new register, and it adds no
 multicycle or false path. The clock schedule of the SRAMs is a layout change,
 checked by ``make clock-tree`` against the windows of plan section 12.3 and
 by sign-off's timing at every corner.
+
+6. Review of release 1.5
+========================
+
+The change that adds ``HOLD`` (interface specification section 4.5, plan
+section 14) was reviewed before its RTL patch was written, against the
+requirements, the specification and the plan only. The review worked through
+back-pressure in the middle of a block with ``m_axis_tready`` low, a sample
+waiting at the enabling write, the disabling write and the cycles after it,
+enabling again, a read in the cycle that the bit sets, each reset alone and
+both, scan shift and capture, and the new clock gate. It ran the planned
+registers in a copy of the 1.2 sources against a cycle model of section 4.5,
+in 40 random enable and disable rounds, and found the logic of plan 14.1
+correct. The findings are given in the table below.
+
+===== ======== =========================================== ============================================== ==============================
+Case  Severity Failing case                                Fix                                            Covered by
+===== ======== =========================================== ============================================== ==============================
+R1    serious  One clock gate drove flops in two spare     All three flops and their gate take the spare  ``make clock-tree`` on the 1.5
+               groups 0.4 to 0.7 mm apart with no buffer,  groups at the input ports; ``hold_flag`` goes  layout, sign-off ``clocks``
+               and a size-1 gate's edge there exceeds the  to the register file as data (plan 14.2).      and ``electrical``
+               150 ps clock-pin slew limit.
+R2    serious  The plan named spares that did not exist:   Plan section 13 gives the spare content, grid  ``make spare-check`` on 1.4
+               no section gave their content or places.    and checks before the 1.4 layout.              and 1.5
+R3    minor    The gate opened in every cycle of the idle  The gate opens while ``cfg_enable`` is set     Testbench mutant without the
+               run, since the block stays enabled there.   only unless ``hold_armed`` and ``in_ready``     term; idle power of 1.5
+                                                           are both set (plan 14.1).
+R4    minor    The OR in front of ``rsp_rdata[1]`` was not Its input is ``hold_flag`` and not ``write``   Testbench write of ``STATUS``;
+               masked by ``write``, so a write of          and the STATUS decode, from the decode's two   sign-off ``equiv`` on the
+               ``STATUS`` returned 0x2.                    halves in the netlist (plan 14.2).             1.5 layout
+R5    minor    The read rule of section 4.5 left out the   "And the last core reset" added.               ``test=resets``
+               core reset.
+R6    minor    Section 3.1 said ``s_axis_tready`` is low   Section 3.1 gives cycles D+1 and D+2.          Testbench disable-edge check
+               from the cycle after a disabling write; it                                                 in test mode
+               can be high in cycle D+1.
+R7    minor    Three new flops in one chain break the      Kept in one chain: a spread would take two     Scan shift of the 1.5 netlist
+               chains' balance of plan 10.3.               scan wires across the core. Plan 14.2 and the  with the new lengths
+                                                           datasheet give 2,017.
+R8    minor    No timing budget for the new paths.         Plan section 14.3.                             Sign-off ``slack``
+===== ======== =========================================== ============================================== ==============================
+
+The testbench patch was written from the specification by a different author
+than the RTL patch, before the RTL patch existed. It failed every run on the
+unpatched RTL, and 14 hand mutants of the ``HOLD`` logic, each run outside the
+repository, all failed it. Two of its cycle-exact checks in test mode first
+read section 4.2's "in the next cycle" as cycle D+1. The bench was corrected
+to the cycles of section 3.1 after the RTL had run, and the record of release
+1.5 says so.

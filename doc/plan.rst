@@ -848,6 +848,19 @@ OR each start at a register and have most of the period.
 
 Only the changed nets are routed. Every other net is held as it is in release
 1.4, so that its wires and vias stay. The new and changed nets are routed on
-Metal2 to Metal4 with Via1 to Via3. Metal5, TopMetal1 and TopVia1, the layers
-of the power grid, are held. A spare input taken off its tie keeps its cell,
-and the tie net is routed again without it.
+Metal2 to Metal4 with Via1 to Via3. A changed net that had wires on Metal5
+loses them, so Metal5 and Via4 change as well; holding them would take
+spares away from the input ports (run record of release 1.5). TopVia1 and
+TopMetal1, the power grid's layers, are held. A spare input taken off its tie
+keeps its cell, and the tie net is routed again without it. A net whose
+Metal1 or Metal2 wire lies over a used spare's pin is routed again too, so
+that the router can reach the pin.
+
+14.5 The next base
+------------------
+
+The ECO of release 1.5 shows what the next base with spares would need. Its
+groups would keep routing blockages on Metal1 and Metal2 over the spares'
+pins, so that an ECO reaches them without routing neighbours again (15 such
+nets in release 1.5). The groups at the input ports would hold four NOR2s
+instead of two, since a change at a stream's handshake is built of NOR terms.

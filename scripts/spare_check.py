@@ -2,11 +2,7 @@
 # -----------------------------------------------------------------------------
 # spare_check.py  Spare cell area, leakage and reach on a layout
 # -----------------------------------------------------------------------------
-#
-# Usage: spare_check.py --def LAYOUT --reference DEF --lef LEF [--lef LEF ...]
-#                       --liberty LIB --report OUT [--limit UM]
-#                       [--area-min PERCENT] [--area-max PERCENT]
-#
+
 # A spare counts as unused when its inputs sit on nets that tie cells drive
 # and its outputs reach no pin outside its group's clock gate and flops.
 # Exit status 1 on a failed bar, 2 on an input that cannot be read.

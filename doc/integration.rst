@@ -574,7 +574,7 @@ specification, section 4.
 Address   Name         Access Reset      Release  Description
 ========= ============ ====== ========== ======== ==========================================
 0x00      ``CTRL``     RW     0x00000000 1.0      Bit 0 ``ENABLE``
-0x04      ``STATUS``   RO     0x00000000 1.0      Bit 0 ``BUSY``
+0x04      ``STATUS``   RO     0x00000000 1.0      Bit 0 ``BUSY``; bit 1 ``HOLD`` from 1.5
 0x08      ``MASK``     RW     0x00000000 1.0      Bits 30:0 split mask, bit p-1 for node p
 0x0C      ``SAT``      W1C    0x00000000 1.1      Bits 30:0 clip status, bit p-1 for node p
 0x40+     ``COEF``     RW     0x00000000 1.0      Bits 15:0 coefficient c(L,k), Q1.15
@@ -582,7 +582,8 @@ Address   Name         Access Reset      Release  Description
 
 In release 1.0, 0x0C was an undefined address: a read returned zero and a
 write was ignored, both with ``apb_pslverr`` high (interface specification,
-section 4.1).
+section 4.1). Before release 1.5, bit 1 of ``STATUS`` is reserved and reads
+as zero.
 
 13. Change log
 ==============
@@ -613,6 +614,16 @@ Release Changes
         clock, port slack, power at 160 MHz, the ``clk`` pin capacitance
         (113.8 fF), the antenna data of the pins and the order of the registers
         in the scan chains.
+1.4     Release 1.3 with 63 groups of spare cells in the base layers (section 15):
+        same function, registers, outline, pins and LEF geometry. Changed for
+        the chip: the ``clk`` pin capacitance (129.0 fF), clock insertion, port
+        slack, power, the antenna data of the pins and the placement of the
+        registers in the scan chains.
+1.5     ``HOLD`` in bit 1 of ``STATUS`` (interface specification, section 4.5),
+        made on spare cells of release 1.4 by a change of metal and via masks
+        alone (section 16). The abstract equals that of release 1.4. Changed
+        for the chip: chain 0 is 2,017 registers long, and the eight masks
+        listed in section 16.
 ======= ================================================================================
 
 14. Speed grade: release 1.3 at 160 MHz
@@ -733,3 +744,100 @@ release 1.3), so the chip reruns its antenna check with the 1.3 LEF. The
 scan chains keep their lengths (2,014, 2,014, 2,014 and 2,013 registers)
 but hold the registers in the new layout's order, so the chip generates its
 test patterns for 1.3.
+
+15. Spare cells: release 1.4
+============================
+
+Release 1.4 is release 1.3 with 63 groups of spare cells in its base layers,
+so that a later change can be made on the metal and via masks alone (design
+plan, section 13). A group holds two scan flops with reset, a clock gate,
+two each of NAND2, NOR2 and inverters, one each of AND2, OR2, AOI21, OAI21,
+XOR2, MUX2 and an 8x buffer, and five tie-low cells, 1,323 cells and
+20,575 um2 in all (2.39% of the cell area of release 1.3). Every register
+lies within 153 um of an unused spare flop and every cell within 171 um of a
+complete group. The spares' inputs are tied low and their flops held in
+reset. Each group's clock gate hangs on the ``clk`` tree and stays closed.
+Its figures come from run spare-3 (commit ``7e2791c``), whose final DEF has
+the sha256 ``7e48d666...``. Run release-6, a clean checkout of the same
+commit, rebuilt that DEF, signed it off with the release bars and gave the
+same figures. ``make spare-handoff`` builds the package in
+``build/spare/handoff/``.
+
+The function, registers, ``clk`` period of 6.25 ns, constraints, outline,
+pins and LEF geometry are those of release 1.3. What the chip takes anew is
+given in the table below.
+
+======================== ================================================
+Item                     Release 1.4
+======================== ================================================
+``clk`` pin capacitance  129.0 fF at the slow corner (1.3: 113.8 fF)
+Antenna data             156 pins, 1,567 lines differ from release 1.3
+Scan chains              2,014, 2,014, 2,014 and 2,013 registers, the
+                         chains of release 1.3 in a new placement
+Clock tree               register skew 0.167 ns (slow), 0.085 ns (fast);
+                         SRAMs 0.21 to 0.30 ns ahead (slow)
+Setup and hold slack     +0.312 ns (slow), +0.048 ns (shift, fast)
+Sign-off ``power_mw``    54.86 mW, with 9.85 mW in the clock network
+Full load, typical       48.324 mW (``make power``), idle 11.7%,
+                         depth three 65.8%
+======================== ================================================
+
+The worst sign-off slack of each port group in the functional mode is given
+in the table below, as in section 5.2.
+
+====================================== ============ =============
+Ports                                  Setup slow   Hold fast
+                                       (ns)         (ns)
+====================================== ============ =============
+``s_axis_tvalid``, ``s_axis_tdata``    0.423        0.135
+``s_axis_tready``                      1.450        0.259
+``m_axis_tready``                      0.312        0.256
+``m_axis`` outputs                     1.919        0.174
+APB inputs                             7.534        0.109
+APB outputs                            6.869        0.191
+``scan_in``                            2.295        0.145
+``scan_out``                           1.549        0.335
+====================================== ============ =============
+
+16. Metal revision: release 1.5
+===============================
+
+Release 1.5 adds ``HOLD`` in bit 1 of ``STATUS`` (interface specification,
+section 4.5) to release 1.4 on spare cells, by a change of metal and via
+masks alone: every cell of release 1.4 keeps its master and place, and the
+base layers are those of release 1.4. Its figures come from run metal-4
+(commit ``834c438``); the release commit is ``2de0258``.
+``make metal-handoff`` builds the package in ``build/metal/handoff/`` and
+writes the mask comparison beside it, to
+``build/metal/flow/reports/gds_masks.txt``.
+
+The masks that changed against release 1.4, from a layer-by-layer comparison
+of the two GDS files (``make metal-masks``), are given in the table below.
+
+============================ ==================================================
+Masks                        Release 1.5 against release 1.4
+============================ ==================================================
+Changed                      Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4,
+                             Metal5
+Unchanged                    every base layer, Metal1, TopVia1, TopMetal1,
+                             TopVia2, TopMetal2
+============================ ==================================================
+
+The abstract (LEF) equals that of release 1.4, line for line, so the chip's
+antenna check and keep-outs stand. ``HOLD`` is held in three new registers
+behind their own clock gate, on the ``clk`` tree, reset by ``rst_n``. They
+join scan chain 0 between ``u_axis_in.ring_wr_word[2]`` and
+``u_axis_in.ring_wr_word[3]``, so the chains are 2,017, 2,014, 2,014 and 2,013
+registers long and the chip generates its test patterns for 1.5. The other
+figures the chip sees are given in the table below.
+
+======================== ================================================
+Item                     Release 1.5
+======================== ================================================
+``clk`` pin capacitance  129.0 fF at the slow corner, as release 1.4
+Clock tree               register skew 0.193 ns (slow), 0.085 ns (fast)
+Setup and hold slack     +0.258 ns (slow), +0.048 ns (shift, fast)
+Sign-off ``power_mw``    54.75 mW, with 9.84 mW in the clock network
+Full load, typical       48.334 mW (``make power``), idle 11.7%,
+                         depth three 65.8%
+======================== ================================================

@@ -47,6 +47,15 @@ f160-2      d224acf  sign-off       +0.138    0      +0.042   0 tracks  0    852
 f160-3      917560c+ power          +0.105    0      +0.099   0 tracks  --   --           `2026-12-25-release-1.3.rst`_
 f160-4      5d3c9cd  sign-off PASS  +0.264    0      +0.044   0 tracks  0    861,185      `2026-12-25-release-1.3.rst`_
 release-5   b422ae8  release PASS   +0.264    0      +0.044   0 tracks  0    861,185      `2026-12-25-release-1.3.rst`_
+spare-b     8ce734c+ ECO stage      +0.094    0      +0.104   0 tracks  0    --           `2026-12-25-release-1.4.rst`_
+spare-2     8ce734c  sign-off       +0.104    0      +0.055   0 tracks  0    --           `2026-12-25-release-1.4.rst`_
+spare-3     7e2791c  sign-off PASS  +0.312    0      +0.048   0 tracks  0    886,068      `2026-12-25-release-1.4.rst`_
+release-6   7e2791c  release PASS   +0.312    0      +0.048   0 tracks  0    886,068      `2026-12-25-release-1.4.rst`_
+metal-1     0199341  sign-off part  +0.104    0      +0.056   --        0    --           `2026-12-25-release-1.5.rst`_
+metal-2     b1d3e4f+ ECO stage      -0.114    -0.114 +0.052   --        0    --           `2026-12-25-release-1.5.rst`_
+metal-3     b1d3e4f+ ECO stage      -0.002    -0.002 +0.052   --        0    --           `2026-12-25-release-1.5.rst`_
+metal-4     834c438  sign-off PASS  +0.258    0      +0.048   --        0    886,068      `2026-12-25-release-1.5.rst`_
+release-7   2de0258  release PASS   +0.258    0      +0.048   --        0    886,068      `2026-12-25-release-1.5.rst`_
 =========== ======== ============== ========= ====== ======== ========= ==== ============ ==============================
 
 Runs release-2 and release-3 signed off both releases from a clean checkout
@@ -58,6 +67,15 @@ Runs lp-0 to lp-2 and release-4 are of release 1.2, whose layout is new, so
 their rows hold its own figures. A commit marked + is the working tree on top
 of that commit, with the settings that the run record names. Run lp-1 failed
 only the frozen pins (120 pins moved by the pin placer).
+
+Runs spare-b to spare-3 and release-6 are of release 1.4, and runs metal-1 to
+metal-4 and release-7 of release 1.5; run release-7 signed off all six
+releases from a clean checkout of the 1.5 release commit. Runs spare-b, spare-2 and metal-1 to metal-3 give
+the flow's own slack, from the ECO or finish stage's extraction; run metal-1
+also ran sign-off's frozen and equivalence checks alone. Run metal-2 failed
+equivalence, and its successor in the working tree gave the slack shown.
+Runs metal-1 to metal-4 route only the ECO's nets, so they have no global
+route of their own.
 
 Runs f160-0 to f160-4 and release-5 are of release 1.3 at 6.25 ns; run
 release-5 signed off all four releases from a clean checkout of the release
@@ -79,6 +97,8 @@ register skew (0.304 ns against 0.25 ns).
 .. _`2026-12-24-power-breakdown.rst`: 2026-12-24-power-breakdown.rst
 .. _`2026-12-24-release-1.2.rst`: 2026-12-24-release-1.2.rst
 .. _`2026-12-25-release-1.3.rst`: 2026-12-25-release-1.3.rst
+.. _`2026-12-25-release-1.4.rst`: 2026-12-25-release-1.4.rst
+.. _`2026-12-25-release-1.5.rst`: 2026-12-25-release-1.5.rst
 
 The overflow of 13 tracks up to signoff-2 lay on 6 global-route cells at the
 output pins on the south edge of the notch, whose cells above are closed by

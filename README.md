@@ -9,7 +9,9 @@ Eight multiply-accumulate lanes are shared across the tree's nodes, and six
 SRAMs hold the samples between levels and the filter histories. The block is
 hardened flat as `bude_chn` on IHP SG13G2 at 137.5 MHz, in an L-shaped outline
 with its north-east quarter left to the subband switch, and release 1.3 is a
-160 MHz speed grade of it in the same abstract.
+160 MHz speed grade of it in the same abstract. Release 1.4 adds spare cells
+to the 1.3 grade, and release 1.5 adds a status bit on them by a change of
+metal and via masks alone.
 
 ![Floorplan by unit](doc/bude_chn_floorplan.png)
 
@@ -19,6 +21,67 @@ gate without one is inferred from the registers it connects to. The routed
 layout is in [runs/bude_chn_route.png](runs/bude_chn_route.png).
 
 ## Status
+
+Release 1.5 is commit `2de0258`: release 1.4 with `STATUS.HOLD`
+(interface specification, section 4.5), which tells software that the
+digitizer was held off since the block was last enabled, made on spare cells
+of release 1.4 by a change of metal and via masks alone. Every cell of
+release 1.4 keeps its master and place, and the base layers are unchanged.
+The RTL, testbench and design description changes are patches in `metal/`,
+reviewed before the RTL patch was written (design review, section 6). The
+gate-level change in `metal/hold_change.tcl` is mapped onto the nearest
+unused spares by `flow/metal_1_patch.tcl`, only the 70 changed nets are
+routed, around every other net held as it was, and the routes are spliced
+into the patched DEF; the stage starts only from the final DEF of release
+1.4's release run. `signoff/bude_chn_metal.toml` signs it off against that
+DEF with ports, pins, pin order, outline and base layers kept and TopVia1
+and TopMetal1 held. The masks that changed, from a layer-by-layer comparison
+of the two GDS files (`make metal-masks`), are Via1, Metal2, Via2, Metal3,
+Via3, Metal4, Via4 and Metal5; the abstract equals that of release 1.4. Run
+metal-4 signed it off (`SIGNOFF PASS`, 30 checks passed) with setup
++0.258 ns, hold +0.048 ns and `power_mw` 54.75 mW, no cell added, removed,
+moved or resized, and 70 nets routed again. Those exceed the first
+estimate's goal of 66; the goal was raised to 82 after attempt 4, with the
+cause in [runs/2026-12-25-release-1.5.rst](runs/2026-12-25-release-1.5.rst),
+which holds the attempts, the mapping and the figures. A clean checkout of the release commit ran
+`make signoff SIGNOFF_FLAGS=--release`, which rebuilt releases 1.0 to 1.4
+and made the ECO on the rebuilt 1.4 DEF, and all six configurations gave
+`SIGNOFF PASS` with the release bars (`bude_chn_metal` 31 checks passed,
+nothing open). The project's scripts passed on all six layouts, the mask
+comparison among them, and `make spare-handoff` and `make metal-handoff`
+built both packages and passed their view checks. That is run release-7 in
+[runs/runs.rst](runs/runs.rst): it rebuilt every final DEF with its sha256,
+1.4's `7e48d666...` included, and gave release 1.5's figures of run metal-4
+again. Commits after `2de0258` change records, documents and pictures, the
+picture option of release 1.4 and a comment of the spare check; none of them
+changes a layout.
+
+Release 1.4 is commit `7e2791c`: release 1.3 with 63 groups of spare cells
+in its base layers (design plan, section 13), laid out anew from the 1.3
+netlist with the settings of `flow/spare.tcl` and signed off by
+`signoff/bude_chn_spare.toml` against the outline, pins and pin order of
+release 1.3. A group holds two scan flops with reset, a clock gate, twelve
+gates and its tie cells; the groups stand on a staggered grid of 155 um, with
+extra groups at the register file, the APB pins and both streams, and
+fill-in groups where the macros pushed the grid aside. The spares take 2.39%
+of release 1.3's cell area, every register lies within 153 um of an unused
+spare flop and every cell within 171 um of a complete group
+(`make spare-check`, which `make spare-check-bad` shows failing). Run
+spare-3 signed it off (`SIGNOFF PASS`, 30 checks passed) with setup
++0.312 ns, hold +0.048 ns, `power_mw` 54.86 mW against 56.34 mW, 48.32 mW at
+full load against 49.16 mW and 3.941 cycles a sample; the spares cost
+0.80 mW, through their clock gates on the tree. The plan's runs, the cost
+and the figures are in
+[runs/2026-12-25-release-1.4.rst](runs/2026-12-25-release-1.4.rst). A
+clean checkout of the release commit ran
+`make signoff SIGNOFF_FLAGS=--release`, which rebuilt releases 1.0 to 1.4,
+and all five configurations gave `SIGNOFF PASS` with the release bars
+(`bude_chn_spare` 31 checks passed, nothing open). The project's scripts
+passed on all five layouts, and `make spare-handoff` built the 1.4 package
+and passed the view check. That is run release-6 in
+[runs/runs.rst](runs/runs.rst): it rebuilt the final DEFs of releases 1.0 to
+1.3 with their sha256s, gave release 1.4's final DEF the sha256
+`7e48d666...` and its figures of run spare-3 again.
 
 Release 1.3 is commit `b422ae8`, a speed grade of release 1.2 with the core
 clock at 160 MHz (6.25 ns) instead of 137.5 MHz, so that one beam carries
@@ -103,6 +166,11 @@ The block is flat, so the command's timing is the flat timing of the whole
 design.
 
 Closed:
+- Release 1.4: spare cells in the base layers of the 160 MHz grade, within
+  1% to 3% of its cell area and 200 um of every register and cell, signed
+  off against the outline and pins of release 1.3.
+- Release 1.5: `STATUS.HOLD` on the spares of release 1.4 by metal and via
+  masks alone, with no cell added, removed, moved or resized.
 - Specification, reference model, RTL at full size (eight lanes), testbench
   with twelve runs, and the review table. The 1.0 RTL is frozen at `e8de44c`;
   release 1.1 changes it only through `eco/rtl.patch`.
@@ -119,15 +187,38 @@ Closed:
 - Release 1.3 at 160 MHz as a new layout of the 1.2 netlist with the SRAMs'
   clock scheduled ahead, signed off against the outline and pins of release
   1.2, within its power and throughput targets.
-- Hand-off: `make f160-handoff` (release 1.3), `make lp-handoff` (release 1.2), `make eco-handoff` (release 1.1)
+- Hand-off: `make metal-handoff` (release 1.5), `make spare-handoff`
+  (release 1.4), `make f160-handoff` (release 1.3), `make lp-handoff` (release 1.2), `make eco-handoff` (release 1.1)
   and `make handoff` (release 1.0)
   build the GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of each
   mode and power reports with a manifest, and check the views against the
   final layout and sign-off. The integration datasheet,
   [doc/integration.rst](doc/integration.rst), gives the figures of release
-  1.2 from run release-4.
+  1.2 from run release-4, and its sections 14 to 16 those of releases 1.3 to
+  1.5.
 
 Open and unchecked:
+- Release 1.5 routed 70 nets again against the first estimate's goal of 66:
+  the estimate left out the nets whose wires lie over a used spare's pins,
+  and the goal was raised to 82 after attempt 4. Metal5 and Via4 change with
+  it; holding them was tried and cost the read path's margin and the new
+  flops' locality (run record of release 1.5).
+- The next base would keep routing blockages over the spares' pins, and more
+  NOR2s at the input ports; release 1.4 has neither.
+- The kit's extra DRC rules passed on the 1.4 GDS (0 errors for the maximum
+  rule set, 7,100 s; run record of release 1.4) and on the 1.5 GDS of
+  release-7 (0 errors, 6,483 s; run record of release 1.5), outside the
+  release runs' verdicts.
+- Density was not checked on the 1.4 and 1.5 GDS, and neither carries fill.
+- For releases 1.4 and 1.5 the chip must rerun its antenna check (1,567
+  antenna lines of 156 pins differ from release 1.3; 1.5 equals 1.4), take
+  the `clk` pin capacitance of 129.0 fF, and generate its patterns (new
+  placement; chain 0 of 1.5 is 2,017 registers long). The group clock gates
+  of the spares cost 0.72 mW of clock power.
+- `HOLD`'s two-cycle set delay is checked only in test mode, where the APB
+  logic runs on `clk`. The testbench's follower source waits for
+  `s_axis_tready` before raising `s_axis_tvalid`, which a stream master may
+  not rely on, and a disabling write cut by `presetn` is not exercised.
 - Release 1.3's SRAM reads keep the least setup margin, +0.264 ns at the
   slow corner; a faster grade would need a register after the read data and
   a cycle more of latency. Its throughput margin is 1% of its target (3.941
@@ -205,33 +296,34 @@ Open and unchecked:
 ## Targets and results
 
 The targets of the specification are compared with the results of the
-four releases in the table below. Every figure of release 1.3 comes from run
+six releases in the table below. Every figure of release 1.5 comes from run
+metal-4, of release 1.4 from run spare-3, of release 1.3 from run
 f160-4, of release 1.2 from run release-4, of release 1.1 from run release-2
 and of release 1.0 from run release-1, unless the cell names another run or
 command. Release 1.3's targets are its own where the limit names them; the
 two power rows at the end hold the targets of releases 1.2 and 1.3.
 
-| Target | Limit | Release 1.3 (f160-4) | Release 1.2 (release-4) | Release 1.1 (release-2) | Release 1.0 (release-1) |
-|---|---|---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV | 7.27 ns (1.3: 6.25 ns), setup slack >= 0 | +0.264 ns at 6.25 ns | +0.474 ns | +0.260 ns | +0.329 ns |
-| Hold, all modes, slow and fast corners | slack >= 0 with 50 ps | +0.044 ns (shift, fast) | +0.061 ns (shift, fast) | +0.056 ns (shift, fast) | +0.055 ns (shift, fast) |
-| Modes | func, shift (and capture) | all timed at three corners | all timed at three corners | all timed at three corners | all timed at three corners |
-| Throughput, full tree | <= 4.0 cycles per sample (1.3: <= 3.98) | 3.941 (40.6 MS/s), `test=throughput` | 3.941, `test=throughput` | 3.941 (34.9 MS/s), `test=throughput` | 3.941, `test=throughput` |
-| Size | <= 60,000 cells (planned 30,000) | 35,097 synthesized (the 1.2 netlist) | 35,097 synthesized (patched copy) | 36,199 synthesized (patched copy) | 35,965 synthesized |
-| Starting utilization of the L | 54% | -- (outline of 1.2) | -- (outline of 1.1) | -- (ECO) | 53.9% (place-2) |
-| Outline | L, 3:2 box, north-east quarter notched | unchanged (frozen against 1.2) | unchanged (frozen against 1.1) | unchanged (frozen) | 2072.64 x 1383.48 um box, die area 2,867,456 um2 |
-| Layers | Metal1 to TopMetal1, TopMetal2 free | the same, `make check-views` | the same, `make check-views` | no shape on TopMetal2, none in the notch, `make check-views` | the same |
-| Static IR drop | <= 3% per rail | 0.116% (sign-off), 0.152% worst corner (own) | 0.095% (sign-off), 0.121% worst corner (own) | 0.122% (sign-off), 0.184% worst corner (own) | 0.122%, 0.184% |
-| Idle power | <= 18% of full load | 10.8% (5.13 of 47.43 mW) | 10.7% (4.31 of 40.24 mW) | 9.2% (4.96 of 54.02 mW, typical), `make power` | 9.2% (4.94 of 53.86 mW) |
-| Depth-three tree | <= 70% of full load | 65.5% (31.08 mW) | 65.4% (26.33 mW) | 64.8% (34.99 mW), `make power` | 64.8% (34.89 mW) |
-| Flops behind clock gates | >= 90% | 93.4% of 8,055 | 93.4% of 8,055 | 93.4% of 8,055, `make gated-flops` | 93.4% of 8,018 |
-| Clock tree | plan section 7.5 | 1.568 ns insertion, 0.183 ns skew (sign-off); registers 0.183 ns slow, 0.092 ns fast, SRAMs 0.16 to 0.21 ns ahead at slow | 1.544 ns insertion, 0.171 ns skew (sign-off); 0.171 ns slow, 0.087 ns fast | 1.550 ns insertion, 0.156 ns skew (sign-off); 0.179 ns slow, 0.098 ns fast (`make clock-tree`) | 1.545 ns, 0.144 ns; 0.148 ns, 0.069 ns |
-| DRC, LVS, antennas | clean | 0 markers, pass, pass | 0 markers, pass, pass | 0 markers (main rules), pass, pass | 0 markers, pass, pass |
-| Coverage | >= 90% lines and branches | 100% of 670, 100% of 293 (1.2 RTL) | 100%, 100% (patched RTL) | 100% of 663, 100% of 291 (patched RTL) | 100% of 642, 100% of 281 |
-| Mutants | >= 85% all, >= 70% control | 100%, 95% | 100%, 95% | 100%, 95% | 100%, 95% |
-| Scan | four chains, equal length | 2014, 2014, 2014, 2013 | 2014, 2014, 2014, 2013 | 2014, 2014, 2014, 2013, `make scan-shift` | 2005, 2005, 2004, 2004 |
-| Full load, typical, standard cells | release 1.2: <= 48.61 mW (10% below 1.1); 1.3: <= 49.16 mW at 160 MHz | 47.43 mW at 160 MHz, `make power` | 40.24 mW, `make power` | 54.02 mW | 53.86 mW |
-| Sign-off `power_mw`, workload | release 1.2: <= 53.19 mW (10% below 1.1); 1.3: <= 56.34 mW | 54.06 mW (f160-4, `--record`) | 46.11 mW (lp-2, `--record`) | 59.10 mW (eco-1) | 58.96 mW (signoff-5) |
+| Target | Limit | Release 1.5 (metal-4) | Release 1.4 (spare-3) | Release 1.3 (f160-4) | Release 1.2 (release-4) | Release 1.1 (release-2) | Release 1.0 (release-1) |
+|---|---|---|---|---|---|---|---|
+| Core clock, slow corner 1.08 V 125 C, 5% OCV | 7.27 ns (1.3: 6.25 ns), setup slack >= 0 | +0.258 ns at 6.25 ns | +0.312 ns at 6.25 ns | +0.264 ns at 6.25 ns | +0.474 ns | +0.260 ns | +0.329 ns |
+| Hold, all modes, slow and fast corners | slack >= 0 with 50 ps | +0.048 ns (shift, fast) | +0.048 ns (shift, fast) | +0.044 ns (shift, fast) | +0.061 ns (shift, fast) | +0.056 ns (shift, fast) | +0.055 ns (shift, fast) |
+| Modes | func, shift (and capture) | all timed at three corners | all timed at three corners | all timed at three corners | all timed at three corners | all timed at three corners | all timed at three corners |
+| Throughput, full tree | <= 4.0 cycles per sample (1.3: <= 3.98) | 3.941, `test=throughput` | 3.941, `test=throughput` | 3.941 (40.6 MS/s), `test=throughput` | 3.941, `test=throughput` | 3.941 (34.9 MS/s), `test=throughput` | 3.941, `test=throughput` |
+| Size | <= 60,000 cells (planned 30,000) | 35,069 synthesized (patched copy) | 35,097 synthesized (the 1.2 netlist) | 35,097 synthesized (the 1.2 netlist) | 35,097 synthesized (patched copy) | 36,199 synthesized (patched copy) | 35,965 synthesized |
+| Starting utilization of the L | 54% | -- (ECO) | -- (outline of 1.3) | -- (outline of 1.2) | -- (outline of 1.1) | -- (ECO) | 53.9% (place-2) |
+| Outline | L, 3:2 box, north-east quarter notched | unchanged (frozen against 1.4) | unchanged (frozen against 1.3) | unchanged (frozen against 1.2) | unchanged (frozen against 1.1) | unchanged (frozen) | 2072.64 x 1383.48 um box, die area 2,867,456 um2 |
+| Layers | Metal1 to TopMetal1, TopMetal2 free | the same; base layers, Metal1, TopVia1 and TopMetal1 unchanged (`make metal-masks`) | the same, `make check-views` | the same, `make check-views` | the same, `make check-views` | no shape on TopMetal2, none in the notch, `make check-views` | the same |
+| Static IR drop | <= 3% per rail | 0.114% (sign-off) | 0.114% (sign-off) | 0.116% (sign-off), 0.152% worst corner (own) | 0.095% (sign-off), 0.121% worst corner (own) | 0.122% (sign-off), 0.184% worst corner (own) | 0.122%, 0.184% |
+| Idle power | <= 18% of full load | 11.7% (5.65 of 48.33 mW) | 11.7% (5.65 of 48.32 mW) | 10.8% (5.13 of 47.43 mW) | 10.7% (4.31 of 40.24 mW) | 9.2% (4.96 of 54.02 mW, typical), `make power` | 9.2% (4.94 of 53.86 mW) |
+| Depth-three tree | <= 70% of full load | 65.8% (31.83 mW) | 65.8% (31.82 mW) | 65.5% (31.08 mW) | 65.4% (26.33 mW) | 64.8% (34.99 mW), `make power` | 64.8% (34.89 mW) |
+| Flops behind clock gates | >= 90% | 93.4% of 8,058, 123 spares apart | 93.4% of 8,055, 126 spares apart | 93.4% of 8,055 | 93.4% of 8,055 | 93.4% of 8,055, `make gated-flops` | 93.4% of 8,018 |
+| Clock tree | plan section 7.5 | registers 0.193 ns slow, 0.085 ns fast, SRAMs 0.21 to 0.30 ns ahead at slow | 0.166 ns skew (sign-off); registers 0.167 ns slow, 0.085 ns fast, SRAMs 0.21 to 0.30 ns ahead at slow | 1.568 ns insertion, 0.183 ns skew (sign-off); registers 0.183 ns slow, 0.092 ns fast, SRAMs 0.16 to 0.21 ns ahead at slow | 1.544 ns insertion, 0.171 ns skew (sign-off); 0.171 ns slow, 0.087 ns fast | 1.550 ns insertion, 0.156 ns skew (sign-off); 0.179 ns slow, 0.098 ns fast (`make clock-tree`) | 1.545 ns, 0.144 ns; 0.148 ns, 0.069 ns |
+| DRC, LVS, antennas | clean | 0 markers, pass, pass | 0 markers, pass, pass | 0 markers, pass, pass | 0 markers, pass, pass | 0 markers (main rules), pass, pass | 0 markers, pass, pass |
+| Coverage | >= 90% lines and branches | 100%, 100% (patched RTL) | 100%, 100% (1.2 RTL) | 100% of 670, 100% of 293 (1.2 RTL) | 100%, 100% (patched RTL) | 100% of 663, 100% of 291 (patched RTL) | 100% of 642, 100% of 281 |
+| Mutants | >= 85% all, >= 70% control | 100%, 95% | 100%, 95% | 100%, 95% | 100%, 95% | 100%, 95% | 100%, 95% |
+| Scan | four chains, equal length | 2017, 2014, 2014, 2013 | 2014, 2014, 2014, 2013 | 2014, 2014, 2014, 2013 | 2014, 2014, 2014, 2013 | 2014, 2014, 2014, 2013, `make scan-shift` | 2005, 2005, 2004, 2004 |
+| Full load, typical, standard cells | release 1.2: <= 48.61 mW (10% below 1.1); 1.3: <= 49.16 mW at 160 MHz | 48.33 mW at 160 MHz, `make power` | 48.32 mW at 160 MHz, `make power` | 47.43 mW at 160 MHz, `make power` | 40.24 mW, `make power` | 54.02 mW | 53.86 mW |
+| Sign-off `power_mw`, workload | release 1.2: <= 53.19 mW (10% below 1.1); 1.3: <= 56.34 mW | 54.75 mW (metal-4, `--record`) | 54.86 mW (spare-3, `--record`) | 54.06 mW (f160-4, `--record`) | 46.11 mW (lp-2, `--record`) | 59.10 mW (eco-1) | 58.96 mW (signoff-5) |
 
 ## Documents
 
@@ -252,13 +344,13 @@ judges the design and is not part of this repository. Results go to `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's function checks, the flow through placement with its checks, the floorplan check, equivalence, the four-state reset check, the early sign-off run, the function checks of the 1.1 and 1.2 configurations, and the lock and design checks of the 1.3 configuration |
+| `make ci` | The test command: sign-off's function checks, the flow through placement with its checks, the floorplan check, equivalence, the four-state reset check, the early sign-off run, the function checks of the 1.1, 1.2 and 1.5 configurations, and the lock and design checks of the 1.3 and 1.4 configurations |
 | `make bench` | All testbench runs in both simulators |
 | `make synth` | Synthesis at the slow corner |
 | `make place` | Floorplan, macros, pins, scan, power grid, global and detailed placement |
 | `make finish gds` | Clock tree, routing, ECO, fill, final DEF and netlist, merged GDS |
 | `make views` | Hand-off LEF, timing views at three corners and SDC |
-| `make signoff` | The whole sign-off run on releases 1.0, 1.1, 1.2 and 1.3 in turn, each followed by the project's own scripts (scan shift, power, gated flops, clock tree, four-state reset check); `SIGNOFF_FLAGS=--release` for the release bars |
+| `make signoff` | The whole sign-off run on releases 1.0 to 1.5 in turn, each followed by the project's own scripts (scan shift, power, gated flops, clock tree, four-state reset check); `SIGNOFF_FLAGS=--release` for the release bars |
 | `make handoff` | The hand-off package with its manifest in `build/handoff/`, after the view check |
 | `make drc-extra` | Sign-off's DRC with the kit's extra rules on the same GDS |
 | `make eco-drc-extra` | The same on the ECO's GDS (release 1.1) |
@@ -279,6 +371,16 @@ judges the design and is not part of this repository. Results go to `build/`.
 | `make f160-clock-tree-bad` | Runs the clock tree check with an SRAM advance window that no SRAM meets, and requires it to fail |
 | `make f160-lef-diff` | Lists every line of the 1.3 abstract that differs from release 1.2's |
 | `make slack-classes-bad` | Requires the slack-class script of the 1.3 study to stop on a line without a slack |
+| `make spare-layout` | Release 1.4: the 1.3 netlist laid out with the spare groups of `flow/spare.tcl` |
+| `make spare-signoff spare-checks` | Sign-off of the 1.4 configuration and the project's scripts on its layout, the spare check among them (also run by `make signoff`) |
+| `make spare-check spare-check-bad` | Spare area and distances on a layout, and the check seen failing on a layout without south-west spares and on one with a spare flop used |
+| `make spare-handoff` | The 1.4 hand-off package in `build/spare/handoff/` |
+| `make spare-drc-extra` | Sign-off's DRC with the kit's extra rules on the 1.4 GDS |
+| `make metal-layout` | Release 1.5: the HOLD change mapped onto spares of the released 1.4 layout, only the changed nets routed |
+| `make metal-signoff metal-checks` | Sign-off of the 1.5 configuration and the project's scripts on its layout (also run by `make signoff`) |
+| `make metal-masks metal-masks-bad` | The masks that 1.5 changed, from a layer-by-layer comparison of the 1.4 and 1.5 GDS, and the comparison seen failing on a GDS with one cell moved |
+| `make metal-handoff` | The 1.5 hand-off package in `build/metal/handoff/`, with the mask comparison |
+| `make metal-bench` | The 1.5 testbench in both simulators |
 
 `make handoff` writes the GDS, the LEF, the Liberty views at the slow,
 typical and fast corners, the netlist with and without supplies, the SPEF,

@@ -91,20 +91,20 @@ from the start. The tie-high cell went with it.
 
 The cost of the spares is given in the table below, against run f160-4.
 
-=============================== ============ ============ ============
-Figure                          1.3 (f160-4) 1.4 (spare-3) Change
-=============================== ============ ============ ============
-Cells, macros included          45,384       47,009       +1,625
-Cell area, macros aside (um2)   861,185      886,068      +24,883
-Spare cells (um2)               -            20,575       +20,575
-Leakage of the spares, typ      -            0.27 uW      +0.27 uW
-Setup slack, sign-off           +0.264 ns    +0.312 ns    +0.048 ns
-Hold slack, sign-off            +0.044 ns    +0.048 ns    +0.004 ns
-Sign-off ``power_mw``           54.06 mW     54.86 mW     +0.80 mW
-``clock_power_mw``              9.13 mW      9.85 mW      +0.72 mW
-Full load, typical              47.432 mW    48.324 mW    +0.892 mW
-Idle, typical                   5.130 mW     5.652 mW     +0.522 mW
-=============================== ============ ============ ============
+=============================== ============= ============= ============
+Figure                          1.3 (f160-4)  1.4 (spare-3) Change
+=============================== ============= ============= ============
+Cells, macros included          45,384        47,009        +1,625
+Cell area, macros aside (um2)   861,185       886,068       +24,883
+Spare cells (um2)               -             20,575        +20,575
+Leakage of the spares, typ      -             0.27 uW       +0.27 uW
+Setup slack, sign-off           +0.264 ns     +0.312 ns     +0.048 ns
+Hold slack, sign-off            +0.044 ns     +0.048 ns     +0.004 ns
+Sign-off ``power_mw``           54.06 mW      54.86 mW      +0.80 mW
+``clock_power_mw``              9.13 mW       9.85 mW       +0.72 mW
+Full load, typical              47.432 mW     48.324 mW     +0.892 mW
+Idle, typical                   5.130 mW      5.652 mW      +0.522 mW
+=============================== ============= ============= ============
 
 The spares' own leakage is negligible. The power rose through the clock: the
 63 group clock gates are sinks of the tree, each with its latch clocked in

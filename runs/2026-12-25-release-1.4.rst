@@ -204,6 +204,10 @@ cores. Density was not checked.
 9. Open
 =======
 
+- The grid was judged at placement by the distances and the placement's
+  worst slack alone. The slack by class and the three power loads were
+  measured only on the routed layouts (spare-2 and spare-3), not at
+  placement.
 - Spares can only be reached where no other net's wires lie over their pins.
   The 1.5 ECO had to route 15 neighbouring nets again for that (record of
   release 1.5). The next base would keep routing blockages on Metal1 and

@@ -864,3 +864,204 @@ groups would keep routing blockages on Metal1 and Metal2 over the spares'
 pins, so that an ECO reaches them without routing neighbours again (15 such
 nets in release 1.5). The groups at the input ports would hold four NOR2s
 instead of two, since a change at a stream's handshake is built of NOR terms.
+
+15. Release 2.0: rectangular outline
+====================================
+
+Release 2.0 carries the function and clocks of release 1.5 in a rectangle,
+with the subband switch against the east edge instead of in a notch. It is a
+new abstract. The RTL is the 1.2 sources with the 1.1, 1.2 and 1.5 patches,
+synthesized anew, so ``STATUS.HOLD`` is ordinary logic. The netlist is
+synthesized for 7.27 ns, as section 12.4 found best, and laid out at 6.25 ns
+with the constraints of release 1.3. No RTL change is planned. The settings
+are in ``flow/rect.tcl``, and the floorplan, macro and pin stages are the
+rectangle's own (``flow/rect_floorplan.tcl``, ``flow/rect_macros.tcl`` and
+``flow/rect_pins.tcl``). The later stages are shared with releases 1.0 to 1.5
+and read the outline from the setting ``outline_shape`` (``L`` by default).
+
+15.1 Outline
+------------
+
+The die area is the standard-cell area of the synthesized netlist with scan
+flops plus the macro area, divided by the starting utilization of 70%, as in
+section 7.1. The spares are not counted. The floorplan stage derives the
+figures in the table below from the netlist, rounding the width down to
+whole sites and the height down to whole rows.
+
+=============================== ========================================
+Item                            Value
+=============================== ========================================
+Standard cells with scan flops  769,313 um2
+Macros (six SRAMs)              384,315 um2
+Area at 70%                     1,648,040 um2
+Die                             1572.00 x 1047.06 um, 1,645,978 um2
+Core (10.08 um and 7.56 um      1551.84 x 1031.94 um
+margins)
+Starting utilization            70.1%
+Saved against the L             504,614 um2 (23.5% of 2,150,592 um2)
+Saved against the L's box       1,221,478 um2 (42.6% of 2,867,456 um2)
+=============================== ========================================
+
+The aspect ratio is 1.5. The state bank is 784.48 um wide and the level
+group with its halos 853.3 um, so neither group can stand beside the other
+in a core narrower than 1,650 um. They are stacked diagonally instead, and
+the height must leave a band for the window and the lanes between them. At
+1.5 the band is 357 um high. At 2:1 (1816 x 908 um) it would be 218 um, and
+the input stream would cross 1.8 mm to the router. At 1:1 (1284 x 1284 um)
+it would be 593 um, but the state banks' pins would move 236 um further
+from the level banks' channel, a distance that every window read and
+write-back crosses.
+
+15.2 Macros and regions
+-----------------------
+
+The macros follow the data flow from the west edge to the east edge.
+
+* State banks 0 and 1 are stacked in the north-west corner, flush with the
+  core's north and west edges, pins facing south towards the window. The
+  60 um channel between them holds the read data registers of bank 0, as in
+  section 7.2. Flush edges leave no sliver of rows outside the banks.
+* The four level banks form the 2 x 2 group of section 7.2 in the south-east
+  corner, flush with the south and east core edges. The lower row is
+  mirrored, so all pins face the 120 um channel that holds the bank
+  registers.
+* The window, scheduler, round and saturate and the lanes lie in the band
+  between the two groups and in the open south-west and north-east parts.
+  The timing-driven placement places them; no region holds them.
+* The input unit's registers lie in a region on the west edge below the
+  state banks, half the core high, centred on the input pins. The input ring
+  writes go from there to pair A across the band.
+* The leaf router's registers lie in a region against the east edge above
+  the level group, twice as high as deep and centred on the output pins.
+
+Macros keep a halo of 10 um, and the halos carry no rows. Both groups sit
+in corners, so every macro pin faces the core and no channel between a macro
+and an edge is needed. The regions are removed before the clock tree, as in
+section 7.5.
+
+15.3 Pins
+---------
+
+The pins by edge are given in the table below. Each stream's pins spread
+over at most 30% of the die height, centred on the free part of their edge.
+The pin placer orders each bus and places the pins on tracks at least two
+tracks apart.
+
+======== ===== ============================================== ==========================
+Edge     Pins  Ports                                          Span
+======== ===== ============================================== ==========================
+West     34    ``s_axis_tdata[31:0]``, ``s_axis_tvalid``,     y 213 to 527 um, below the
+               ``s_axis_tready``                              state banks
+East     41    ``m_axis_tdata[31:0]``, ``m_axis_tuser[5:0]``, y 555 to 869 um, above the
+               ``m_axis_tvalid``, ``m_axis_tlast``,           level group
+               ``m_axis_tready``
+South    91    APB (77), ``clk``, ``pclk``, ``rst_n``,        x 10 to 698 um, west of the
+               ``presetn``, ``test_mode``, ``scan_en``,       level group
+               ``scan_in[3:0]``, ``scan_out[3:0]``
+North    0
+======== ===== ============================================== ==========================
+
+The port budgets stay those of release 1.3: 3.6 ns at the input stream,
+2.9 ns at the output stream and 10 ns at APB. The input and output paths
+each end or start at a register within the unit regions above, less than
+150 um from their pins, so each keeps about 2.4 ns for the port buffer, the
+wire and the setup.
+
+15.4 Power grid
+---------------
+
+The grid of section 7.4 is kept. The TopMetal1 straps run north to south at
+75 um, 21 of them over the die, and remain the block's supply pins. Metal4
+straps under each TopMetal1 strap pick up the rails, Metal5 straps cross
+them every 30.24 um, and the macros' Metal4 supply pins are met by Metal5
+straps every 20 um. The current per strap rises with the density by about
+30%, against a drop of 0.122% in release 1.5, so the static drop is expected
+below 0.3% of the 3% limit.
+
+15.5 Clock tree
+---------------
+
+The tree keeps the aim of release 1.3 (0.18 ns clock-pin slew at the slow
+corner, 0.15 ns skew), the buffers of section 7.5 and the SRAM schedule of
+section 12.3, with each SRAM one tree level ahead. The first pin placement
+puts ``clk`` at x 698 um on the south edge. The farthest sink, in the
+north-east corner, lies 1.9 mm from it (Manhattan), against 2.3 mm in the
+L, so the insertion delay is expected at or below release 1.5's 1.63 to
+1.82 ns at the slow corner. The limits of section 7.5 and the advance windows of
+section 12.3 hold unchanged.
+
+The binding path stays the SRAM read. The access takes 5.44 to 5.53 ns with
+the derate, and the capturing register's setup and the uncertainty another
+0.62 to 0.68 ns. Each wrapper's capture register sits in the channel in front
+of the pins, as in the L, so the read keeps the 0.15 to 0.25 ns of the advance
+and no more.
+
+15.6 Scan
+---------
+
+The four chains are stitched by placement after the first global placement,
+in stripes, as in section 10.3. ``HOLD`` adds three registers to the
+netlist, so the chains hold 8,058 scan flops and the lockup latch, in four
+chains that differ by at most one register. No spare joins a chain.
+
+15.7 Routing demand
+-------------------
+
+The tap window broadcasts its pre-added operand pairs to all eight lanes.
+The wire length of a placement grows with the square root of its area, so
+the rectangle's wires are about 0.88 times the L's, on 0.77 times its
+tracks. The L used about a quarter of its global routing capacity, so about
+29% is expected on average, and more in the band of the lanes. After the
+repair and the tree the rows hold about 75% of their area, the spares
+included, so the placement runs at a target density of 0.80. The layout is
+judged at global routing by its overflow and congestion map before any
+detailed routing.
+
+15.8 Spares
+-----------
+
+The groups of section 13 stand on the same staggered grid of 155 um, about
+44 grid groups, with the four extra groups found by query (the register
+file's registers, the APB pins, the input pins and the output pins) and
+fill-in groups as before. The two groups at the input ports (input stream
+and APB) hold four NOR2 gates instead of two. The spares are expected at
+about 2.1% of the standard-cell area, within the bars of 1% to 3%.
+
+The pins of unused spares are kept clear, as section 14.5 asks. Each tie net
+is held out of routing (a special net without wiring) from its creation,
+and a routing obstruction on Metal1 and Metal2 covers each pin on a tie net
+and each unconnected output pin, grown by one routing track on every side.
+Pins on the group's clock and enable nets are left open, so the tree and the
+enable route to them. After the timing ECO the obstructions are removed and
+only the tie nets are routed, with every other net held as it is
+(``flow/metal_route.tcl``). An ECO then finds every unused spare pin free of
+other nets on Metal1 and Metal2. The spare check measures this on the
+routed layout, with the tie nets and the group's clock and enable nets
+exempt.
+
+The group's clock gate stays on the ``clk`` tree. It cost 0.72 mW of clock
+power in release 1.4, 1.3% of the power goal. Without it, an ECO that uses a
+spare flop would connect a clock pin to a leaf net of the tree, which moves
+that branch's skew by the flop's pin and wire and cannot be timed before the
+ECO. With it, the flop's clock is part of the balanced tree from the start.
+
+15.9 Judging the layout
+-----------------------
+
+The layout is judged at placement and at global route before it is routed
+in detail. The figures and the bars are given in the table below.
+
+============================================ ================================
+Figure                                       Bar
+============================================ ================================
+Global route overflow                        0
+Worst setup slack after global route         better than -0.31 ns (5% of
+                                             6.25 ns)
+Worst setup slack by class at placement      read by ``scripts/slack_classes``
+and after the tree
+Clock tree, registers                        section 7.5
+SRAM advance                                 section 12.3
+============================================ ================================
+
+Sign-off takes the targets of release 1.5 and a goal on ``die_area_um2`` of
+at most 1,645,979 um2, written before the first routed run.

@@ -215,3 +215,45 @@ repository, all failed it. Two of its cycle-exact checks in test mode first
 read section 4.2's "in the next cycle" as cycle D+1. The bench was corrected
 to the cycles of section 3.1 after the RTL had run, and the record of release
 1.5 says so.
+
+7. Review of release 2.0
+========================
+
+Plan section 15 was reviewed against the requirements and the plan while
+the new stage scripts ran their first trial (run rect-0), and its findings
+were applied before the first run that was judged (rect-1). The review
+recomputed
+the outline, the rows left beside the macro halos, the pin counts and
+pitches on each edge, the tracks across the lane band and the state bank
+channel, the port budgets, the clock pin's distance to the farthest sink
+against the SRAM read margins of section 12.3, the IR drop with the grid of
+section 7.4, and the spare groups' count, area, tie fanout and pin
+obstructions, replaying the obstruction geometry of the lower spare row in
+both row orientations. The findings are given in the table below.
+
+===== ======== =========================================== ============================================== ==============================
+Case  Severity Failing case                                Fix                                            Covered by
+===== ======== =========================================== ============================================== ==============================
+V1    minor    The clock gate's SCE pin lies within a      A covered pin's own shape stays obstructed;    ``make rect-spare-check`` with
+               track of its GATE pin, so cutting GATE's    only the margins of open pins are cut from     pin access on the 2.0 layout,
+               margin out of the obstructions left 0.157   the covered margins (plan 15.8).               and its bad layout with a wire
+               of SCE's 0.165 um2 open on Metal1 and                                                      over a spare pin
+               Metal2 in every group.
+V2    minor    Rows after the halos hold 1,143,787 um2.    Plan 15.7 gives 77% and bars the placed        ``place_density.rpt`` of each
+               With 12% growth for repair and the tree     density per quarter after repair at 85%.       placement run
+               and the spares, the rows end at 77%, not
+               the 75% from which the placement density
+               was set.
+V3    minor    The pin spans of plan 15.3 were the         Plan 15.3 gives the placed spans and the       Port slack of the 2.0
+               constraint windows, not the placed pins,    regions' extents, and the 150 um claim is      sign-off (datasheet)
+               and the claim that every port register      dropped; the port budgets are judged by
+               lies within 150 um of its pin was not       sign-off's port timing.
+               checked (up to 457 um in the router's
+               region).
+===== ======== =========================================== ============================================== ==============================
+
+The review also found three figures of the plan off by a little: the level
+group is 853.44 um wide, the L's drawn area is 2,150,592 um2 where section
+7.1 gives the 2,150,585 um2 of its derivation, and with Metal1 to Metal4
+blocked over the SRAMs the rectangle has 0.71 of the L's tracks, not 0.77.
+Section 15 was corrected.

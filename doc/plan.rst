@@ -898,12 +898,13 @@ Die                             1572.00 x 1047.06 um, 1,645,978 um2
 Core (10.08 um and 7.56 um      1551.84 x 1031.94 um
 margins)
 Starting utilization            70.1%
-Saved against the L             504,614 um2 (23.5% of 2,150,592 um2)
+Saved against the L             504,614 um2 (23.5% of the L's drawn
+                                2,150,592 um2)
 Saved against the L's box       1,221,478 um2 (42.6% of 2,867,456 um2)
 =============================== ========================================
 
 The aspect ratio is 1.5. The state bank is 784.48 um wide and the level
-group with its halos 853.3 um, so neither group can stand beside the other
+group 853.44 um, so neither group can stand beside the other
 in a core narrower than 1,650 um. They are stacked diagonally instead, and
 the height must leave a band for the window and the lanes between them. At
 1.5 the band is 357 um high. At 2:1 (1816 x 908 um) it would be 218 um, and
@@ -942,17 +943,17 @@ section 7.5.
 15.3 Pins
 ---------
 
-The pins by edge are given in the table below. Each stream's pins spread
-over at most 30% of the die height, centred on the free part of their edge.
-The pin placer orders each bus and places the pins on tracks at least two
-tracks apart.
+The pins by edge are given in the table below. Each stream's pins may
+spread over 30% of the die height, centred on the free part of their edge,
+and the pin placer orders each bus and places the pins at least two tracks
+apart. The spans are those of the first pin placement.
 
 ======== ===== ============================================== ==========================
 Edge     Pins  Ports                                          Span
 ======== ===== ============================================== ==========================
-West     34    ``s_axis_tdata[31:0]``, ``s_axis_tvalid``,     y 213 to 527 um, below the
+West     34    ``s_axis_tdata[31:0]``, ``s_axis_tvalid``,     y 213 to 241 um, below the
                ``s_axis_tready``                              state banks
-East     41    ``m_axis_tdata[31:0]``, ``m_axis_tuser[5:0]``, y 555 to 869 um, above the
+East     41    ``m_axis_tdata[31:0]``, ``m_axis_tuser[5:0]``, y 600 to 864 um, above the
                ``m_axis_tvalid``, ``m_axis_tlast``,           level group
                ``m_axis_tready``
 South    91    APB (77), ``clk``, ``pclk``, ``rst_n``,        x 10 to 698 um, west of the
@@ -962,10 +963,11 @@ North    0
 ======== ===== ============================================== ==========================
 
 The port budgets stay those of release 1.3: 3.6 ns at the input stream,
-2.9 ns at the output stream and 10 ns at APB. The input and output paths
-each end or start at a register within the unit regions above, less than
-150 um from their pins, so each keeps about 2.4 ns for the port buffer, the
-wire and the setup.
+2.9 ns at the output stream and 10 ns at APB. The input paths end at
+registers of the input unit's region (83 x 516 um beside the pins) and keep
+2.43 ns for the port buffer, the wire and the setup. The output paths start
+at registers of the router's region (290 x 579 um) and keep 3.13 ns.
+Sign-off's port timing judges both.
 
 15.4 Power grid
 ---------------
@@ -1009,13 +1011,15 @@ chains that differ by at most one register. No spare joins a chain.
 
 The tap window broadcasts its pre-added operand pairs to all eight lanes.
 The wire length of a placement grows with the square root of its area, so
-the rectangle's wires are about 0.88 times the L's, on 0.77 times its
-tracks. The L used about a quarter of its global routing capacity, so about
-29% is expected on average, and more in the band of the lanes. After the
-repair and the tree the rows hold about 75% of their area, the spares
-included, so the placement runs at a target density of 0.80. The layout is
-judged at global routing by its overflow and congestion map before any
-detailed routing.
+the rectangle's wires are about 0.88 times the L's, on 0.71 times its
+tracks once Metal1 to Metal4 over the SRAMs are left out. The L used about a
+quarter of its global routing capacity, so about 31% is expected on
+average, and more in the band of the lanes. The rows beside the halos hold
+1,143,787 um2, of which the netlist fills 67%. Repair and the tree added 12%
+to the cells in release 1.3, so with the spares the rows end near 77%, and
+the placement runs at a target density of 0.80. The placed density of each
+quarter after repair is held to 85% at most. The layout is judged at global
+routing by its overflow and congestion map before any detailed routing.
 
 15.8 Spares
 -----------
@@ -1032,7 +1036,9 @@ is held out of routing (a special net without wiring) from its creation,
 and a routing obstruction on Metal1 and Metal2 covers each pin on a tie net
 and each unconnected output pin, grown by one routing track on every side.
 Pins on the group's clock and enable nets are left open, so the tree and the
-enable route to them. After the timing ECO the obstructions are removed and
+enable route to them, and their one-track margins are cut out of the
+covered margins. A covered pin's own shape stays covered, since the clock
+gate's SCE lies within a track of its GATE. After the timing ECO the obstructions are removed and
 only the tie nets are routed, with every other net held as it is
 (``flow/metal_route.tcl``). An ECO then finds every unused spare pin free of
 other nets on Metal1 and Metal2. The spare check measures this on the
@@ -1054,6 +1060,7 @@ in detail. The figures and the bars are given in the table below.
 ============================================ ================================
 Figure                                       Bar
 ============================================ ================================
+Placed density of each quarter after repair  at most 85%
 Global route overflow                        0
 Worst setup slack after global route         better than -0.31 ns (5% of
                                              6.25 ns)

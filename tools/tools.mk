@@ -37,3 +37,8 @@ LP_TOOL_VARS := FLOW_CTS_OPTIONS="-max_skew 0.15 -max_slew 0.18"
 
 # Release 1.3: tree options of the 160 MHz grade
 F160_TOOL_VARS := FLOW_CTS_OPTIONS="-max_skew 0.15 -max_slew 0.18"
+
+# Release 2.0: the spares' tie nets are held unrouted until the last stage,
+# so laypnr's extraction keeps its result despite their opens before then
+export FLOW_EXTRACT_OPTIONS :=
+RECT_TOOL_VARS := FLOW_EXTRACT_OPTIONS="-allow_connection_faults"

@@ -83,11 +83,14 @@ FINAL_DEF     := $(FLOW_DIR)/11_finish.def
 # The DEF whose pins a derivative keeps (pin_source_def of its settings)
 PIN_SOURCE    ?=
 
-# $(call stage,name,inputs): flow/name.tcl writes name.odb and name.def
+# $(call stage,name,inputs): flow/name.tcl writes name.odb and name.def. A
+# derivative may give a stage a script of its own in STAGE_SCRIPT_name.
+stage_script = $(or $(STAGE_SCRIPT_$(1)),flow/$(1).tcl)
+
 define stage
-$(eval $(call content_key,$(FLOW_DIR)/$(1).key,flow/$(1).tcl $(FLOW_SETTINGS) $(2)))
+$(eval $(call content_key,$(FLOW_DIR)/$(1).key,$(call stage_script,$(1)) $(FLOW_SETTINGS) $(2)))
 $(FLOW_DIR)/$(1).def: $(FLOW_DIR)/$(1).key
-	$$(call logged,$(LAYOUT) flow/$(1).tcl,$(FLOW_DIR)/$(1).log)
+	$$(call logged,$(LAYOUT) $(call stage_script,$(1)),$(FLOW_DIR)/$(1).log)
 endef
 
 $(eval $(call stage,1_floorplan,$(NETLIST) $(SDC_FUNC) $(SDC_COMMON) $(SDC_EXTRA)))
@@ -308,3 +311,4 @@ include spare.mk
 include spare_check.mk
 include metal.mk
 include gds_masks.mk
+include rect.mk

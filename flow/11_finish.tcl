@@ -9,6 +9,41 @@ source $build_dir/outline.tcl
 load_corner_stage 10_eco
 
 # -----------------------------------------------------------------------------
+# Spare pins
+# -----------------------------------------------------------------------------
+
+# The keep-outs over the spares' pins come off, and the tie nets return to
+# routing, which a later stage does with every other net held
+if {[info exists spare_pin_keepout] && $spare_pin_keepout} {
+  set block [ord::get_db_block]
+  set handle [open $build_dir/spare_keepouts.txt]
+  set listed [dict create]
+  foreach line [split [string trim [read $handle]] "\n"] { dict incr listed $line }
+  close $handle
+  set removed 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set key "[[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    if {![dict exists $listed $key]} continue
+    odb::dbObstruction_destroy $obstruction
+    incr removed
+  }
+  set expected 0
+  dict for {key count} $listed { incr expected $count }
+  if {$removed != $expected} { flow_fail "$removed of $expected spare pin keep-outs found" }
+
+  set handle [open $build_dir/spare_tie_nets.txt]
+  set ties [split [string trim [read $handle]] "\n"]
+  close $handle
+  foreach name $ties {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || ![$net isSpecial] || [$net getWire] ne "NULL"} { flow_fail "tie net $name is not held unrouted" }
+    $net clearSpecial
+  }
+  puts "Spare pin keep-outs removed: $removed, tie nets to route: [llength $ties]"
+}
+
+# -----------------------------------------------------------------------------
 # Fill
 # -----------------------------------------------------------------------------
 

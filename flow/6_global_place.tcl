@@ -44,17 +44,55 @@ proc unit_region {name members box} {
     [expr {[lindex $box 2] - [lindex $box 0]}] [expr {[lindex $box 3] - [lindex $box 1]}]]
 }
 
-# Leaf router and its buffer under the corner of the notch, twice as wide as
-# deep, so that both rows of output pins are near
-set members [unit_members u_router.*]
-set depth [expr {sqrt([members_area $members] / $region_density / 2.0)}]
-unit_region router $members [list [expr {$notch_x - $depth}] [expr {$notch_y - $depth}] [expr {$notch_x + $depth}] $notch_y]
+if {$outline_shape eq "rect"} {
 
-# Input unit in a strip along the west edge, beside the input stream pins
-set members [unit_members u_axis_in.*]
-set height [expr {$notch_y - 2 * $margin_y}]
-set width  [expr {$margin_x + [members_area $members] / $region_density / $height}]
-unit_region input $members [list 0 $margin_y $width [expr {$notch_y - $margin_y}]]
+  # Centre height of the pins of a port pattern, in um
+  proc pin_centre_y {pattern} {
+    set low 1e9
+    set high -1e9
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {![string match $pattern [$bterm getName]]} continue
+      foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        set low  [expr {min($low, [dbu [$box yMin]])}]
+        set high [expr {max($high, [dbu [$box yMax]])}]
+      }
+    }
+    if {$low > $high} { flow_fail "no pin matches $pattern" }
+    expr {($low + $high) / 2.0}
+  }
+
+  # Leaf router against the east edge, twice as high as deep, centred on the
+  # output pins
+  set members [unit_members u_router.*]
+  set depth  [expr {sqrt([members_area $members] / $region_density / 2.0)}]
+  set centre [pin_centre_y m_axis_*]
+  unit_region router $members [list [expr {$die_width - $margin_x - $depth}] [expr {$centre - $depth}] \
+    [expr {$die_width - $margin_x}] [expr {$centre + $depth}]]
+
+  # Input unit in a strip along the west edge, half the core high, centred on
+  # the input pins as far as the core allows
+  set members [unit_members u_axis_in.*]
+  set height [expr {($die_height - 2 * $margin_y) / 2.0}]
+  set bottom [expr {min(max($margin_y, [pin_centre_y s_axis_*] - $height / 2.0), $die_height - $margin_y - $height)}]
+  set width  [expr {$margin_x + [members_area $members] / $region_density / $height}]
+  unit_region input $members [list 0 $bottom $width [expr {$bottom + $height}]]
+
+} else {
+
+  # Leaf router and its buffer under the corner of the notch, twice as wide as
+  # deep, so that both rows of output pins are near
+  set members [unit_members u_router.*]
+  set depth [expr {sqrt([members_area $members] / $region_density / 2.0)}]
+  unit_region router $members [list [expr {$notch_x - $depth}] [expr {$notch_y - $depth}] [expr {$notch_x + $depth}] $notch_y]
+
+  # Input unit in a strip along the west edge, beside the input stream pins
+  set members [unit_members u_axis_in.*]
+  set height [expr {$notch_y - 2 * $margin_y}]
+  set width  [expr {$margin_x + [members_area $members] / $region_density / $height}]
+  unit_region input $members [list 0 $margin_y $width [expr {$notch_y - $margin_y}]]
+
+}
 
 # -----------------------------------------------------------------------------
 # First placement for the chains

@@ -55,6 +55,15 @@ set quarters [dict create \
   south-west [list 0 0 $notch_x $notch_y] \
   north-west [list 0 $notch_y $notch_x $die_height] \
   south-east [list $notch_x 0 $die_width $notch_y]]
+if {$outline_shape eq "rect"} {
+  set half_x [expr {$die_width / 2.0}]
+  set half_y [expr {$die_height / 2.0}]
+  set quarters [dict create \
+    south-west [list 0 0 $half_x $half_y] \
+    north-west [list 0 $half_y $half_x $die_height] \
+    south-east [list $half_x 0 $die_width $half_y] \
+    north-east [list $half_x $half_y $die_width $die_height]]
+}
 
 set density [open $build_dir/reports/place_density.rpt w]
 puts $density [format "%-12s %14s %14s %8s" quarter "cells um2" "rows um2" density]

@@ -45,6 +45,10 @@ set thread_count 8
 # Floorplan
 # -----------------------------------------------------------------------------
 
+# An L with its north-east quarter notched out for the switch (L), or a
+# rectangle with the switch against its east edge (rect)
+set outline_shape    L
+
 set site_name        CoreSite
 set utilization      0.54
 set utilization_tol  0.01
@@ -204,6 +208,10 @@ set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP
 set kit_tech_lef     $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 array set corner_capacitance {slow 1.12 fast 0.88}
 
+# Extraction options of the tool layer, for a layout whose spare tie nets
+# stay unrouted until its last stage
+set extraction_options [expr {[info exists ::env(FLOW_EXTRACT_OPTIONS)] ? $::env(FLOW_EXTRACT_OPTIONS) : ""}]
+
 # The ECO repairs up to these slacks on the extracted layout, which leave
 # room for the difference from sign-off's own extraction
 set eco_setup_margin 0.1
@@ -285,7 +293,7 @@ proc extract_corners {base} {
   }
   close $handle
   define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $::extraction_rules
+  extract_parasitics -ext_model_file $::extraction_rules {*}$::extraction_options
   write_spef $base.spef
   foreach corner {slow fast} {
     set source [open $base.spef]

@@ -18,13 +18,16 @@ proc master_width {name} {
 
 # Each group holds two rows of cells: the registers and the clock gate, then
 # the gates with their tie cells
-set group_rows [list {} {}]
-foreach entry $spare_content {
-  lassign $entry kind master count
-  set row [expr {$kind in {flop icg} ? 0 : 1}]
-  for {set index 0} {$index < $count} {incr index} {
-    lset group_rows $row [concat [lindex $group_rows $row] [list [list ${kind}_$index $master]]]
+proc row_cells {content} {
+  set rows [list {} {}]
+  foreach entry $content {
+    lassign $entry kind master count
+    set row [expr {$kind in {flop icg} ? 0 : 1}]
+    for {set index 0} {$index < $count} {incr index} {
+      lset rows $row [concat [lindex $rows $row] [list [list ${kind}_$index $master]]]
+    }
   }
+  return $rows
 }
 
 # Clock pins and the clock gate's enable are left to the clock, every other
@@ -39,25 +42,52 @@ proc tied_inputs {master_name} {
   return $inputs
 }
 
-set low_pins 0
-foreach entry $spare_content {
-  lassign $entry kind master count
-  set low [lsearch -all -inline -not -regexp [tied_inputs $master] {^(CLK|GATE)$}]
-  incr low_pins [expr {[llength $low] * $count}]
-}
-set low_ties [expr {($low_pins + $spare_tie_fanout - 1) / $spare_tie_fanout}]
-for {set index 0} {$index < $low_ties} {incr index} {
-  lset group_rows 1 [concat [lindex $group_rows 1] [list [list tielo_$index sg13g2_tielo]]]
+proc low_tie_count {content} {
+  set low_pins 0
+  foreach entry $content {
+    lassign $entry kind master count
+    set low [lsearch -all -inline -not -regexp [tied_inputs $master] {^(CLK|GATE)$}]
+    incr low_pins [expr {[llength $low] * $count}]
+  }
+  expr {($low_pins + $::spare_tie_fanout - 1) / $::spare_tie_fanout}
 }
 
-set group_width 0.0
-foreach row $group_rows {
-  set width 0.0
-  foreach cell $row { set width [expr {$width + [master_width [lindex $cell 1]]}] }
-  set group_width [expr {max($group_width, $width)}]
+proc group_cells {content} {
+  set rows [row_cells $content]
+  for {set index 0} {$index < [low_tie_count $content]} {incr index} {
+    lset rows 1 [concat [lindex $rows 1] [list [list tielo_$index sg13g2_tielo]]]
+  }
+  return $rows
 }
+set low_ties  [low_tie_count $spare_content]
+set group_rows [group_cells $spare_content]
+
+proc rows_width {rows} {
+  set widest 0.0
+  foreach row $rows {
+    set width 0.0
+    foreach cell $row { set width [expr {$width + [master_width [lindex $cell 1]]}] }
+    set widest [expr {max($widest, $width)}]
+  }
+  return $widest
+}
+set group_width [rows_width $group_rows]
 set group_height [expr {2 * $row_height}]
 puts [format "Spare group: %.2f x %.2f um, %d low ties" $group_width $group_height $low_ties]
+
+# Groups that hold more cells of some kinds than the rest
+if {![info exists spare_extra_content]} { set spare_extra_content {} }
+proc merged_content {extra} {
+  set content {}
+  foreach entry $::spare_content {
+    lassign $entry kind master count
+    foreach more $extra {
+      if {[lindex $more 0] eq $kind} { incr count [lindex $more 2] }
+    }
+    lappend content [list $kind $master $count]
+  }
+  return $content
+}
 
 # -----------------------------------------------------------------------------
 # Free room
@@ -170,7 +200,124 @@ for {set y $core_y0} {$y < $core_y1 + $reach} {set y [expr {$y + $spare_radius}]
   incr row_index
 }
 set grid_groups [llength $centres]
-foreach {label centre} $spare_extra { lappend centres $centre }
+
+# An extra group's centre is given in um, or as the middle of the cells or
+# pins that a name pattern matches
+proc query_centre {query} {
+  lassign $query kind pattern
+  if {[string is double -strict $kind]} { return $query }
+  set points {}
+  if {$kind eq "cells"} {
+    foreach inst [$::block getInsts] {
+      if {![string match $pattern [$inst getName]]} continue
+      set box [$inst getBBox]
+      lappend points [list [expr {([dbu [$box xMin]] + [dbu [$box xMax]]) / 2}] [expr {([dbu [$box yMin]] + [dbu [$box yMax]]) / 2}]]
+    }
+  } elseif {$kind eq "pins"} {
+    foreach bterm [$::block getBTerms] {
+      if {![string match $pattern [$bterm getName]]} continue
+      foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        lappend points [list [expr {([dbu [$box xMin]] + [dbu [$box xMax]]) / 2}] [expr {([dbu [$box yMin]] + [dbu [$box yMax]]) / 2}]]
+      }
+    }
+  } else {
+    flow_fail "spare centre $query is neither um nor a cells or pins query"
+  }
+  if {![llength $points]} { flow_fail "spare centre $query matches nothing" }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
+  }
+  list [expr {round($sum_x / [llength $points])}] [expr {round($sum_y / [llength $points])}]
+}
+foreach {label centre} $spare_extra { lappend centres [query_centre $centre] }
+
+# -----------------------------------------------------------------------------
+# Pin keep-outs
+# -----------------------------------------------------------------------------
+
+# Parts of box {x1 y1 x2 y2} that no box of the list covers
+proc uncovered {box rects} {
+  set left [list $box]
+  foreach rect $rects {
+    lassign $rect a1 b1 a2 b2
+    set next {}
+    foreach piece $left {
+      lassign $piece x1 y1 x2 y2
+      if {$a1 >= $x2 || $a2 <= $x1 || $b1 >= $y2 || $b2 <= $y1} {
+        lappend next $piece
+        continue
+      }
+      if {$x1 < $a1} { lappend next [list $x1 $y1 $a1 $y2] }
+      if {$a2 < $x2} { lappend next [list $a2 $y1 $x2 $y2] }
+      set u1 [expr {max($x1, $a1)}]
+      set u2 [expr {min($x2, $a2)}]
+      if {$y1 < $b1} { lappend next [list $u1 $y1 $u2 $b1] }
+      if {$b2 < $y2} { lappend next [list $u1 $b2 $u2 $y2] }
+    }
+    set left $next
+  }
+  return $left
+}
+
+# Pin shapes of an instance terminal, grown by a number of routing tracks,
+# in dbu
+proc pin_boxes {iterm tracks} {
+  set grow_x [expr {$tracks * [um $::track_pitch_x]}]
+  set grow_y [expr {$tracks * [um $::track_pitch_y]}]
+  set boxes {}
+  foreach geometry [$iterm getGeometries] {
+    lassign $geometry layer rect
+    lappend boxes [list [expr {[$rect xMin] - $grow_x}] [expr {[$rect yMin] - $grow_y}] \
+      [expr {[$rect xMax] + $grow_x}] [expr {[$rect yMax] + $grow_y}]]
+  }
+  return $boxes
+}
+
+# Every pin of the group on a tie net or on no net is covered on Metal1 and
+# Metal2, one track beyond its edges, so that no other net is routed there.
+# The tie nets are held out of routing until the obstructions go after the
+# timing ECO. Pins on the group's clock and enable nets stay open, since the
+# tree and the enable are routed with the rest. Their margins are cut out of
+# the covered margins, but a covered pin's own shape stays covered even
+# where an open pin's margin reaches over it (the clock gate's SCE lies
+# within a track of its GATE).
+proc keep_pins_clear {cells tie_nets open_nets} {
+  set covered {}
+  set shapes {}
+  set open {}
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      if {[$iterm getNet] in $open_nets} {
+        set open [concat $open [pin_boxes $iterm 1]]
+      } else {
+        set covered [concat $covered [pin_boxes $iterm 1]]
+        set shapes  [concat $shapes [pin_boxes $iterm 0]]
+      }
+    }
+  }
+  foreach net $tie_nets { $net setSpecial }
+  set pieces $shapes
+  foreach box $covered { set pieces [concat $pieces [uncovered $box $open]] }
+  foreach piece $pieces {
+    foreach layer_name {Metal1 Metal2} {
+      odb::dbObstruction_create $::block [[ord::get_db_tech] findLayer $layer_name] {*}$piece
+      puts $::keepout_record "$layer_name $piece"
+    }
+  }
+  set count [expr {2 * [llength $pieces]}]
+  return $count
+}
+
+set pin_keepouts [expr {[info exists spare_pin_keepout] && $spare_pin_keepout}]
+if {$pin_keepouts} {
+  set keepout_record [open $build_dir/spare_keepouts.txt w]
+  set tie_record     [open $build_dir/spare_tie_nets.txt w]
+}
 
 # -----------------------------------------------------------------------------
 # Groups
@@ -229,6 +376,11 @@ while {1} {
     if {$worst <= $spare_fill_distance} break
     set kind fill_in
   }
+  set content $spare_content
+  if {[dict exists $spare_extra_content $kind]} { set content [merged_content [dict get $spare_extra_content $kind]] }
+  set low_ties     [low_tie_count $content]
+  set group_rows   [group_cells $content]
+  set group_width  [rows_width $group_rows]
   set spot [nearest_spot $cx $cy]
   if {$spot eq ""} { flow_fail "no room for a spare group near ($cx, $cy)" }
   lassign $spot distance x0 y0
@@ -294,8 +446,16 @@ while {1} {
     if {[[$inst getMaster] getName] ni [list $flop_master $icg_master]} { $inst setDoNotTouch 1 }
   }
   foreach net $low_nets { $net setDoNotTouch 1 }
+  if {$pin_keepouts} {
+    keep_pins_clear $cells $low_nets [list $gated $enable $core_clock]
+    foreach net $low_nets { puts $tie_record [$net getName] }
+  }
   lappend keepouts [list [expr {$x0 - $spare_gap}] $y0 [expr {$x0 + $group_width + $spare_gap}] [expr {$y0 + $group_height}]]
   incr number
 }
 close $plan
+if {$pin_keepouts} {
+  close $keepout_record
+  close $tie_record
+}
 puts [format "Spare groups: %d (%d on the grid, %d fill-in), %.0f um2" $number $grid_groups [expr {$number - [llength $centres]}] $area]

@@ -43,7 +43,11 @@ write_timing_model -library_name bude_chn_$corner $view_dir/bude_chn_$corner.lib
 # Abstract and constraints, once
 # -----------------------------------------------------------------------------
 
-if {$corner eq "slow"} {
+# A rectangle's abstract is the tool's own, obstructed over the whole die
+if {$corner eq "slow" && $outline_shape eq "rect"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/bude_chn.lef
+  write_sdc $view_dir/bude_chn.sdc
+} elseif {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/bude_chn.lef.box
   write_sdc $view_dir/bude_chn.sdc
 

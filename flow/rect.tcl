@@ -1,0 +1,63 @@
+# -----------------------------------------------------------------------------
+# rect.tcl  Settings of release 2.0, the rectangular derivative
+# -----------------------------------------------------------------------------
+
+# The settings of release 1.4 stand, and those below are the rectangle's own
+source [file join [file dirname [info script]] spare.tcl]
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# A rectangle with no notch: the subband switch abuts the east edge
+set outline_shape   rect
+set utilization     0.70
+set aspect_ratio    1.5
+set derive_outline  1
+set pin_source_def  ""
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+set state_channel   60.0
+set level_channel   120.0
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+# Share of each edge that its stream pins may spread over, centred on the
+# unit behind them
+set stream_pin_span 0.3
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+# The netlist fills 67% of the rows beside the halos, and repair, the tree
+# and the spares bring them near 77%
+set place_density   0.80
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# Extra groups by query, at the middle of a unit's registers or of a port
+# pattern's pins
+set spare_extra {
+  register_file  {cells u_regs.*}
+  apb_pins       {pins apb_*}
+  input_stream   {pins s_axis_*}
+  output_stream  {pins m_axis_*}
+}
+
+# A change at a stream's handshake or a register write is built of NOR terms
+set spare_extra_content {
+  apb_pins       {{nor2 sg13g2_nor2_1 2}}
+  input_stream   {{nor2 sg13g2_nor2_1 2}}
+}
+
+# Unused spare pins are kept clear of other nets on Metal1 and Metal2, one
+# track wide around each pin, until the tie nets are routed last
+set spare_pin_keepout 1

@@ -14,9 +14,15 @@ SPARE_CHECK_VIEWS = \
   --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
   --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
-SPARE_CHECK = python3 scripts/spare_check.py $(SPARE_CHECK_VIEWS) --reference $(SPARE_CHECK_REFERENCE)
+# Extra options, such as $(SPARE_CHECK_ACCESS) or --reference-without-spares
+SPARE_CHECK_OPTIONS ?=
 
-.PHONY: spare-check spare-check-bad
+SPARE_CHECK = python3 scripts/spare_check.py $(SPARE_CHECK_VIEWS) --reference $(SPARE_CHECK_REFERENCE) $(SPARE_CHECK_OPTIONS)
+
+# Pin access of the unused spares
+SPARE_CHECK_ACCESS = --pin-access --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+.PHONY: spare-check spare-check-bad spare-access-bad
 
 # Runs on the layouts as they stand and builds neither
 spare-check:
@@ -79,3 +85,53 @@ spare-check-bad:
 	test $$status -eq 1 || { cat $(SPARE_BAD_USED).log; echo "spare-check did not fail with spare flop $$flop used"; exit 1; }; \
 	grep '^FAIL spare registers' $(SPARE_BAD_USED).log || { echo "spare-check passed the registers with spare flop $$flop used"; exit 1; }; \
 	grep "^ *$$flop *D on $(SPARE_BAD_NET)$$" $(SPARE_BAD_USED).txt || { echo "the report does not list $$flop as used"; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Bad layouts for the pin access
+# -----------------------------------------------------------------------------
+
+# Release 1.4, routed without keep-outs over its spares' pins
+SPARE_ACCESS_OPEN_DEF       := build/spare/flow/11_finish.def
+SPARE_ACCESS_OPEN_REFERENCE := build/f160/flow/11_finish.def
+
+SPARE_BAD_OPEN  := $(SPARE_CHECK_BAD_DIR)/access_open
+SPARE_BAD_WIRE  := $(SPARE_CHECK_BAD_DIR)/access_wire
+
+# Adds one Metal2 segment of the net to the routing in NETS
+SPARE_ADD_WIRE = \
+  /^UNITS DISTANCE MICRONS/ { units = $$4 } \
+  /^NETS / { inside = 1 } \
+  /^END NETS/ { inside = 0 } \
+  inside && /^ *- / { current = $$2 } \
+  { print } \
+  inside && current == net && $$1 == "+" && $$2 == "ROUTED" && !added { \
+    printf "      NEW Metal2 ( %d %d ) ( * %d )\n", int(x * units / 5 + 0.5) * 5, int((low - 1) * units + 0.5), int((high + 1) * units + 0.5); \
+    added = 1 \
+  } \
+  END { if (!added) { print "net " net " has no routing to add to" > "/dev/stderr"; exit 1 } }
+
+# The layout of release 1.4 must fail the pin access.
+# One wire over a pin: the first checked pin of the layout under check that
+# no other net reaches takes a Metal2 segment of a design net across its
+# port, and the check must name that pin and net.
+spare-access-bad:
+	@mkdir -p $(SPARE_CHECK_BAD_DIR)
+	python3 scripts/spare_check.py $(SPARE_CHECK_VIEWS) $(SPARE_CHECK_ACCESS) --reference $(SPARE_ACCESS_OPEN_REFERENCE) \
+	  --def $(SPARE_ACCESS_OPEN_DEF) --report $(SPARE_BAD_OPEN).txt > $(SPARE_BAD_OPEN).log 2>&1; \
+	  test $$? -eq 1 || { cat $(SPARE_BAD_OPEN).log; echo "spare-check did not fail the pin access of release 1.4"; exit 1; }
+	grep '^FAIL spare pin access' $(SPARE_BAD_OPEN).log
+
+	$(SPARE_CHECK) $(SPARE_CHECK_ACCESS) --def $(SPARE_CHECK_DEF) --report $(SPARE_BAD_WIRE)_start.txt > $(SPARE_BAD_WIRE)_start.log 2>&1; \
+	  test $$? -le 1 || { cat $(SPARE_BAD_WIRE)_start.log; exit 1; }
+	grep '^[A-Z]* spare pin access' $(SPARE_BAD_WIRE)_start.log
+	@set -e; \
+	pin=$$(awk '/^Pins checked$$/ { inside = 1 } inside && $$1 ~ /^spare_g/ && $$8 == 0 { print $$1, $$2, $$4, $$5, $$6, $$7; exit }' $(SPARE_BAD_WIRE)_start.txt); \
+	test -n "$$pin" || { echo "no checked pin is clear"; exit 1; }; \
+	set -- $$pin; \
+	echo "spare $$1 pin $$2, box $$3 $$4 $$5 $$6 um, crossed by $(SPARE_BAD_NET) on Metal2"; \
+	awk -v net=$(SPARE_BAD_NET) -v x=$$(awk -v low=$$3 -v high=$$5 'BEGIN { print (low + high) / 2 }') -v low=$$4 -v high=$$6 \
+	  '$(SPARE_ADD_WIRE)' $(SPARE_CHECK_DEF) > $(SPARE_BAD_WIRE).def; \
+	if $(SPARE_CHECK) $(SPARE_CHECK_ACCESS) --def $(SPARE_BAD_WIRE).def --report $(SPARE_BAD_WIRE).txt > $(SPARE_BAD_WIRE).log 2>&1; then status=0; else status=$$?; fi; \
+	test $$status -eq 1 || { cat $(SPARE_BAD_WIRE).log; echo "spare-check did not fail with a wire over $$1 $$2"; exit 1; }; \
+	grep '^FAIL spare pin access' $(SPARE_BAD_WIRE).log; \
+	grep -E "^ *$$1 +$$2 +$(SPARE_BAD_NET) +Metal2 +wire " $(SPARE_BAD_WIRE).txt || { echo "the report does not list $(SPARE_BAD_NET) over $$1 $$2"; exit 1; }

@@ -189,7 +189,8 @@ SIGNOFF_FLAGS ?=
 # 1.0 comes first, then the ECO of release 1.1 on its database, then the
 # low-power layout of release 1.2, then its 160 MHz grade, release 1.3, then
 # that grade with spare cells, release 1.4, then the metal-only ECO on it,
-# release 1.5, with the masks that it changed.
+# release 1.5, with the masks that it changed, then release 1.5 in a
+# rectangle, release 2.0.
 signoff: $(GDS) $(ROUTE_PICTURE) views
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
 	$(MAKE) scan-shift power gated-flops clock-tree
@@ -205,6 +206,8 @@ signoff: $(GDS) $(ROUTE_PICTURE) views
 	$(MAKE) metal-signoff
 	$(MAKE) metal-checks
 	$(MAKE) metal-masks metal-masks-bad
+	$(MAKE) rect-signoff
+	$(MAKE) rect-checks
 
 # The kit's extra DRC rules, left out of the whole run, on the same GDS from a
 # copy of the configuration. They run on one core for about two hours.
@@ -294,14 +297,14 @@ signoff-ci:
 signoff-early: $(FLOW_DIR)/6_global_place.def
 	$(SIGNOFF) run signoff/$(TOP).toml --early $< --out $(BUILD)/signoff/early
 
-CI_STEPS := signoff-ci place check-floorplan check-floorplan-bad equiv xcheck signoff-early eco-ci lp-ci f160-ci spare-ci metal-ci
+CI_STEPS := signoff-ci place check-floorplan check-floorplan-bad equiv xcheck signoff-early eco-ci lp-ci f160-ci spare-ci metal-ci rect-ci
 
 # Make stops at the first failing step, so the count is printed only on success
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # -----------------------------------------------------------------------------
-# Releases 1.1, 1.2 and 1.3
+# Releases 1.1 to 2.0
 # -----------------------------------------------------------------------------
 
 include eco.mk

@@ -155,6 +155,19 @@ rect-signoff: rect-src rect-views
 rect-checks: rect-src rect-layout
 	$(RECT_VIEW_MAKE) scan-shift power power-breakdown gated-flops clock-tree
 	$(RECT_VIEW_MAKE) xcheck XCHECK_NETLIST=$(RECT_FLOW)/$(TOP).v
+	$(MAKE) rect-spare-check rect-check-floorplan
+
+# The spare bars on the routed layout, the area against its own cells without
+# the spares, and the pin access, seen failing on release 1.4's layout and on
+# one with a wire added over a spare pin
+.PHONY: rect-spare-check
+
+RECT_SPARE_CHECK := SPARE_CHECK_DEF=$(RECT_FINAL) SPARE_CHECK_REFERENCE=$(RECT_FINAL) \
+  SPARE_CHECK_REPORT=$(RECT_FLOW)/reports/spare_check.txt \
+  SPARE_CHECK_OPTIONS='$$(SPARE_CHECK_ACCESS) --reference-without-spares'
+
+rect-spare-check: rect-layout
+	$(MAKE) spare-check spare-access-bad $(RECT_SPARE_CHECK)
 
 rect-handoff: rect-views
 	$(RECT_VIEW_MAKE) handoff
@@ -187,3 +200,16 @@ rect-drc-extra: rect-src rect-gds
 
 rect-check-floorplan: rect-synth
 	$(RECT_MAKE) check-floorplan check-floorplan-bad CHECK_PLACED=$(RECT_FLOW)/6_global_place.def
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+# The configuration against the lock, the design description against the
+# sources, the flow through global placement with its floorplan and scan
+# check, and sign-off's early checks on the placed DEF. The function checks of
+# the 1.5 RTL are metal-ci's.
+rect-ci: rect-src
+	$(SIGNOFF) run signoff/$(TOP)_rect.toml --only lock,design --out $(BUILD)/signoff/rect_ci
+	$(MAKE) rect-check-floorplan
+	$(SIGNOFF) run signoff/$(TOP)_rect.toml --early $(RECT_FLOW)/6_global_place.def --out $(BUILD)/signoff/rect_early

@@ -59,5 +59,8 @@ set spare_extra_content {
 }
 
 # Unused spare pins are kept clear of other nets on Metal1 and Metal2, one
-# track wide around each pin, until the tie nets are routed last
+# track wide around each pin, until the tie nets are routed last. A pin on the
+# group's clock or enable net keeps a pocket this wide for its via, which
+# holds the via's pads and their spacing to the obstruction around.
 set spare_pin_keepout 1
+set spare_pocket      0.36

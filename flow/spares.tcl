@@ -263,11 +263,11 @@ proc uncovered {box rects} {
   return $left
 }
 
-# Pin shapes of an instance terminal, grown by a number of routing tracks,
-# in dbu
-proc pin_boxes {iterm tracks} {
-  set grow_x [expr {$tracks * [um $::track_pitch_x]}]
-  set grow_y [expr {$tracks * [um $::track_pitch_y]}]
+# Pin shapes of an instance terminal grown by the given margins in um, as
+# boxes in dbu
+proc pin_boxes {iterm grow_x grow_y} {
+  set grow_x [um $grow_x]
+  set grow_y [um $grow_y]
   set boxes {}
   foreach geometry [$iterm getGeometries] {
     lassign $geometry layer rect
@@ -277,40 +277,39 @@ proc pin_boxes {iterm tracks} {
   return $boxes
 }
 
-# Every pin of the group on a tie net or on no net is covered on Metal1 and
-# Metal2, one track beyond its edges, so that no other net is routed there.
-# The tie nets are held out of routing until the obstructions go after the
-# timing ECO. Pins on the group's clock and enable nets stay open, since the
-# tree and the enable are routed with the rest. Their margins are cut out of
-# the covered margins, but a covered pin's own shape stays covered even
-# where an open pin's margin reaches over it (the clock gate's SCE lies
-# within a track of its GATE).
+# Every pin of the group is kept clear on Metal1 and Metal2 to one track
+# beyond its edges, so that no other net is routed there. Pins on a tie net
+# or on no net are covered whole, and their tie nets are held out of routing
+# until the obstructions go after the timing ECO. Pins on the group's clock
+# and enable nets are routed with the rest, so each keeps a pocket of
+# spare_pocket around it, closed by the obstruction around it: only a net
+# with a pin inside reaches it. A covered pin's own shape stays covered even
+# inside a pocket (the clock gate's SCE lies within a track of its GATE).
 proc keep_pins_clear {cells tie_nets open_nets} {
-  set covered {}
+  set margins {}
   set shapes {}
-  set open {}
+  set pockets {}
   foreach inst $cells {
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} continue
+      set margins [concat $margins [pin_boxes $iterm $::track_pitch_x $::track_pitch_y]]
       if {[$iterm getNet] in $open_nets} {
-        set open [concat $open [pin_boxes $iterm 1]]
+        set pockets [concat $pockets [pin_boxes $iterm $::spare_pocket $::spare_pocket]]
       } else {
-        set covered [concat $covered [pin_boxes $iterm 1]]
-        set shapes  [concat $shapes [pin_boxes $iterm 0]]
+        set shapes [concat $shapes [pin_boxes $iterm 0 0]]
       }
     }
   }
   foreach net $tie_nets { $net setSpecial }
   set pieces $shapes
-  foreach box $covered { set pieces [concat $pieces [uncovered $box $open]] }
+  foreach box $margins { set pieces [concat $pieces [uncovered $box $pockets]] }
   foreach piece $pieces {
     foreach layer_name {Metal1 Metal2} {
       odb::dbObstruction_create $::block [[ord::get_db_tech] findLayer $layer_name] {*}$piece
       puts $::keepout_record "$layer_name $piece"
     }
   }
-  set count [expr {2 * [llength $pieces]}]
-  return $count
+  expr {2 * [llength $pieces]}
 }
 
 set pin_keepouts [expr {[info exists spare_pin_keepout] && $spare_pin_keepout}]

@@ -120,7 +120,7 @@ rect-slack-classes:
 	for stage in 7_detail_place 8_1_tree; do \
 	  FLOW_BUILD=$(RECT_FLOW) FLOW_DERIVATIVE=$(RECT_SETTINGS) FLOW_NETLIST=$(RECT_NETLIST) FLOW_SDC=$(F160_SDC) \
 	    SLACK_STAGE=$(RECT_FLOW)/$$stage.odb SLACK_RESULT=$(RECT_SLACK)/$$stage.tsv SLACK_LIMIT_NS=0.3 \
-	    $(CHECKER) scripts/slack_classes.tcl > $(RECT_SLACK)/$$stage.log 2>&1 || { tail -20 $(RECT_SLACK)/$$stage.log; exit 1; }; \
+	    $(LAYOUT) scripts/slack_classes.tcl > $(RECT_SLACK)/$$stage.log 2>&1 || { tail -20 $(RECT_SLACK)/$$stage.log; exit 1; }; \
 	  python3 scripts/slack_classes.py $(RECT_SLACK)/$$stage.tsv $(RECT_SLACK)/$$stage.txt || exit 1; \
 	done
 
@@ -131,17 +131,11 @@ rect-slack-classes:
 # The 1.0 rules run again with the rectangle's folders, final DEF and
 # extraction, and with the constraints, power figures and SRAM windows of
 # release 1.3
-RECT_VIEW_MAKE := FLOW_VIEW_STAGE=12_finish FLOW_VIEW_SPEF=12_finish FLOW_DERIVATIVE=$(RECT_SETTINGS) \
-  $(MAKE) BUILD=$(RECT_DIR) FLOW_DIR=$(RECT_FLOW) FINAL_DEF=$(RECT_FINAL) GDS=$(RECT_GDS) \
-  SDC_FUNC=$(F160_SDC) SDC_EXTRA=$(SDC_FUNC) SIGNOFF_DIR=$(RECT_SIGNOFF) \
-  FLOW_SETTINGS="$(FLOW_SETTINGS) $(LP_SETTINGS) $(F160_SETTINGS) $(SPARE_SETTINGS) $(RECT_SETTINGS) tools/tools.mk" \
-  CLOCK_SPEF_BASE=$(RECT_FLOW)/12_finish POWER_LAYOUT=$(RECT_FINAL) POWER_SPEF=$(RECT_FLOW)/12_finish.spef \
+RECT_VIEW_MAKE := FLOW_VIEW_STAGE=12_finish FLOW_VIEW_SPEF=12_finish $(RECT_MAKE) \
+  FINAL_DEF=$(RECT_FINAL) GDS=$(RECT_GDS) CLOCK_SPEF_BASE=$(RECT_FLOW)/12_finish \
+  POWER_LAYOUT=$(RECT_FINAL) POWER_SPEF=$(RECT_FLOW)/12_finish.spef \
   HANDOFF_SPEF=$(RECT_FLOW)/12_finish.spef HANDOFF_SPEF_slow=$(RECT_FLOW)/12_finish_slow.spef \
-  HANDOFF_SPEF_fast=$(RECT_FLOW)/12_finish_fast.spef \
-  POWER_PERIOD=6.25 POWER_SDC=$(F160_SDC) POWER_FULL_LIMIT=49.16 \
-  POWER_BENCH=$(RECT_SRC)/tb/$(TOP)_tb.sv POWER_DEFINES="'+define+CASES_DIR=\\\"$(RECT_SRC)/tests/cases/\\\"'" \
-  CLOCK_SRAM_ADVANCE_slow="$(F160_SRAM_ADVANCE_slow)" CLOCK_SRAM_ADVANCE_fast="$(F160_SRAM_ADVANCE_fast)" \
-  HANDOFF_MODES="f160_func func shift capture"
+  HANDOFF_SPEF_fast=$(RECT_FLOW)/12_finish_fast.spef
 
 rect-gds: rect-layout
 	$(RECT_VIEW_MAKE) gds

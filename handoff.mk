@@ -12,8 +12,12 @@ HANDOFF_SPEF_fast ?= $(FLOW_DIR)/10_eco_fast.spef
 HANDOFF_DIR  := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 
-# Notch of the L in um, from the frozen outline
-HANDOFF_NOTCH := 1036.32 691.74 2072.64 1383.48
+# Outline of the abstract, L or rect, and the notch of the L in um, from the
+# frozen outline
+HANDOFF_OUTLINE ?= L
+HANDOFF_NOTCH   ?= 1036.32 691.74 2072.64 1383.48
+
+HANDOFF_SHAPE := --outline $(HANDOFF_OUTLINE) $(if $(filter L,$(HANDOFF_OUTLINE)),--notch $(HANDOFF_NOTCH))
 
 HANDOFF_LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 HANDOFF_MODES     := func shift capture
@@ -143,18 +147,19 @@ placer-trial: $(HANDOFF_DIR)/$(TOP).lef scripts/placer_trial.tcl
 # Pin tables of the datasheet
 # -----------------------------------------------------------------------------
 
-PIN_TABLES := doc/integration_pins.rst doc/integration_supply.rst
+# Signal pins first, supply straps second
+PIN_TABLES ?= doc/integration_pins.rst doc/integration_supply.rst
 
-# $(call pin_table,folder)
-pin_table = $(PIN_CPUS) $(PYTHON_EXE) scripts/pin_table.py $(FINAL_DEF) $(1)/integration_pins.rst $(1)/integration_supply.rst --notch $(HANDOFF_NOTCH)
+# $(call pin_table,prefix)
+pin_table = $(PIN_CPUS) $(PYTHON_EXE) scripts/pin_table.py $(FINAL_DEF) $(addprefix $(1),$(PIN_TABLES)) $(HANDOFF_SHAPE)
 
 pin-table: $$(FINAL_DEF) scripts/pin_table.py scripts/def_layout.py
-	$(call pin_table,doc)
+	$(call pin_table,)
 
 # The committed tables must be those of the layout handed off
 check-pin-table: $$(FINAL_DEF) scripts/pin_table.py scripts/def_layout.py
-	@mkdir -p $(HANDOFF_WORK)/doc
-	$(call pin_table,$(HANDOFF_WORK)/doc)
+	@mkdir -p $(sort $(dir $(addprefix $(HANDOFF_WORK)/,$(PIN_TABLES))))
+	$(call pin_table,$(HANDOFF_WORK)/)
 	@for table in $(PIN_TABLES); do \
 	  cmp -s $$table $(HANDOFF_WORK)/$$table || { echo "FAIL pin tables: $$table differs from $(FINAL_DEF); run make pin-table"; exit 1; }; \
 	done
@@ -167,9 +172,9 @@ check-pin-table: $$(FINAL_DEF) scripts/pin_table.py scripts/def_layout.py
 CHECK_VIEWS_INPUTS := $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_VIEWS) $$(FINAL_DEF) \
                       scripts/check_views.py scripts/def_layout.py
 
-# $(call check_views,lef,record)
+# $(call check_views,lef,record[,gds])
 check_views = $(PIN_CPUS) $(PYTHON_EXE) scripts/check_views.py --lef $(1) --def $(FINAL_DEF) \
-  --gds $(HANDOFF_DIR)/$(TOP).gds --layer-map $(HANDOFF_LAYER_MAP) --notch $(HANDOFF_NOTCH) \
+  --gds $(or $(3),$(HANDOFF_DIR)/$(TOP).gds) --layer-map $(HANDOFF_LAYER_MAP) $(HANDOFF_SHAPE) \
   $(foreach corner,$(HANDOFF_CORNERS),--view $(corner) $(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_SIGNOFF_$(corner))) \
   --timing $(SIGNOFF_DIR)/timing --signoff-report $(SIGNOFF_DIR)/report.json --record $(2)
 
@@ -179,9 +184,15 @@ check-views: $(CHECK_VIEWS_INPUTS)
 	$(call check_views,$(HANDOFF_DIR)/$(TOP).lef,$(HANDOFF_RECORD))
 
 # The check must fail on a copy of the LEF with m_axis_tdata[0] moved half a
-# track north and the first Metal4 obstruction removed, on a copy without the
-# OVERLAP outline and on one with the outline moved a site east
+# track north and the first Metal4 obstruction removed. The L must also fail
+# without the OVERLAP outline and with the outline moved a site east, the
+# rectangle with SIZE a site wider, with an OVERLAP outline a site narrower
+# than the die, and on a GDS with a Metal1 shape a site west of the die.
 VIEWS_BAD := $(HANDOFF_WORK)/bad
+
+# Metal1 shape on GDS layer 8/0, a site west of the die
+STRAY_SHAPE := import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+  layout.top_cell().shapes(layout.layer(8, 0)).insert(db.DBox(-0.48, 10.0, 0.0, 10.2)); layout.write(sys.argv[2])
 
 check-views-bad: $(CHECK_VIEWS_INPUTS)
 	@mkdir -p $(VIEWS_BAD)
@@ -196,6 +207,25 @@ check-views-bad: $(CHECK_VIEWS_INPUTS)
 	  echo "check-views passed a LEF with a moved pin and an open gap"; exit 1; fi
 	grep '^FAIL pins/shapes: 1 pins differ: m_axis_tdata\[0\] Metal3 .* in the LEF' $(VIEWS_BAD)/check.log
 	grep '^FAIL cover/lef: Metal4 leaves' $(VIEWS_BAD)/check.log
+ifeq ($(HANDOFF_OUTLINE),rect)
+	perl -pe 's/^(\s+SIZE\s+)(\S+)/sprintf("%s%.3f", $$1, $$2 + 0.48)/e' $(HANDOFF_DIR)/$(TOP).lef > $(VIEWS_BAD)/wide_size.lef
+	perl -pe '($$width, $$height) = ($$1, $$2) if /^\s+SIZE\s+(\S+) BY (\S+)/;' \
+	  -e '$$_ .= sprintf("    LAYER OVERLAP ;\n     RECT 0.000 0.000 %.3f %.3f ;\n", $$width - 0.48, $$height) if /^  OBS$$/' \
+	  $(HANDOFF_DIR)/$(TOP).lef > $(VIEWS_BAD)/narrow_outline.lef
+	@[ $$(diff $(HANDOFF_DIR)/$(TOP).lef $(VIEWS_BAD)/wide_size.lef | grep -c '^<') -eq 1 ] || { echo "SIZE not widened as intended"; exit 1; }
+	@[ $$(diff $(HANDOFF_DIR)/$(TOP).lef $(VIEWS_BAD)/narrow_outline.lef | grep -c '^>') -eq 2 ] || { echo "OVERLAP outline not added as intended"; exit 1; }
+	@for copy in wide_size narrow_outline; do \
+	  if $(call check_views,$(VIEWS_BAD)/$$copy.lef,$(VIEWS_BAD)/$$copy.txt) > $(VIEWS_BAD)/$$copy.log 2>&1; then \
+	    echo "check-views passed $(VIEWS_BAD)/$$copy.lef"; exit 1; fi; \
+	done
+	grep '^FAIL lef/size: SIZE ' $(VIEWS_BAD)/wide_size.log
+	grep '^FAIL outline/lef: SIZE, without an OVERLAP shape, differs from the die' $(VIEWS_BAD)/wide_size.log
+	grep '^FAIL outline/lef: OVERLAP differs from the die' $(VIEWS_BAD)/narrow_outline.log
+	$(PIN_CPUS) $(PYTHON_EXE) -c '$(STRAY_SHAPE)' $(HANDOFF_DIR)/$(TOP).gds $(VIEWS_BAD)/stray_shape.gds
+	@if $(call check_views,$(HANDOFF_DIR)/$(TOP).lef,$(VIEWS_BAD)/stray_shape.txt,$(VIEWS_BAD)/stray_shape.gds) > $(VIEWS_BAD)/stray_shape.log 2>&1; then \
+	  echo "check-views passed $(VIEWS_BAD)/stray_shape.gds"; exit 1; fi
+	grep '^FAIL die/gds: shapes outside the die .* Metal1 8/0 1 shapes within (-0.48 10 0 10.2)' $(VIEWS_BAD)/stray_shape.log
+else
 	perl -ne 'print unless /^\s+LAYER OVERLAP ;/ .. /^\s+POLYGON/' $(HANDOFF_DIR)/$(TOP).lef > $(VIEWS_BAD)/no_outline.lef
 	perl -pe 's/(-?[\d.]+) (-?[\d.]+)/sprintf("%.3f %s", $$1 + 0.48, $$2)/ge if /^\s+POLYGON/' $(HANDOFF_DIR)/$(TOP).lef > $(VIEWS_BAD)/moved_outline.lef
 	@[ $$(diff $(HANDOFF_DIR)/$(TOP).lef $(VIEWS_BAD)/no_outline.lef | grep -c '^<') -eq 2 ] || { echo "OVERLAP outline not removed as intended"; exit 1; }
@@ -206,6 +236,7 @@ check-views-bad: $(CHECK_VIEWS_INPUTS)
 	done
 	grep '^FAIL outline/lef: no OVERLAP shape' $(VIEWS_BAD)/no_outline.log
 	grep '^FAIL outline/lef: OVERLAP differs from the L' $(VIEWS_BAD)/moved_outline.log
+endif
 
 # -----------------------------------------------------------------------------
 # Package

@@ -135,7 +135,8 @@ RECT_VIEW_MAKE := FLOW_VIEW_STAGE=12_finish FLOW_VIEW_SPEF=12_finish $(RECT_MAKE
   FINAL_DEF=$(RECT_FINAL) GDS=$(RECT_GDS) CLOCK_SPEF_BASE=$(RECT_FLOW)/12_finish \
   POWER_LAYOUT=$(RECT_FINAL) POWER_SPEF=$(RECT_FLOW)/12_finish.spef \
   HANDOFF_SPEF=$(RECT_FLOW)/12_finish.spef HANDOFF_SPEF_slow=$(RECT_FLOW)/12_finish_slow.spef \
-  HANDOFF_SPEF_fast=$(RECT_FLOW)/12_finish_fast.spef
+  HANDOFF_SPEF_fast=$(RECT_FLOW)/12_finish_fast.spef HANDOFF_OUTLINE=rect \
+  PIN_TABLES="doc/integration_pins_2.0.rst doc/integration_supply_2.0.rst"
 
 rect-gds: rect-layout
 	$(RECT_VIEW_MAKE) gds
@@ -165,6 +166,12 @@ rect-spare-check: rect-layout
 
 rect-handoff: rect-views
 	$(RECT_VIEW_MAKE) handoff
+
+# The datasheet's pin and supply tables of the rectangle
+.PHONY: rect-pin-table
+
+rect-pin-table: rect-layout
+	$(RECT_VIEW_MAKE) pin-table
 
 # Picture of the routed 2.0 layout, spares marked, for the run record and the
 # README

@@ -22,7 +22,7 @@ import klayout.db as db
 # Pin shapes are written on a 5 nm grid
 SHAPE_TOLERANCE_UM = 0.0005
 
-# Layers that must cover the L, and those that belong to the chip
+# Layers that must cover the block, and those that belong to the chip
 BLOCK_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 CHIP_LAYERS = ["TopVia2", "TopMetal2"]
 
@@ -500,8 +500,15 @@ def check_chip_layers(report, lef):
                   else f"{len(found)} shapes on the chip's layers: " + "; ".join(found[:8]))
 
 
+def block_region(die, notch, dbu):
+    """The L is the die less the notch, the rectangle the die itself."""
+    if notch is None:
+        return region_of([die], dbu)
+    return region_of([die], dbu) - region_of([notch], dbu)
+
+
 def check_cover(report, lef, die, notch, dbu):
-    block = region_of([die], dbu) - region_of([notch], dbu)
+    block = block_region(die, notch, dbu)
     gaps = []
     for layer in BLOCK_LAYERS:
         rects = [shape[1:] for shape in lef["obstructions"] if shape[0] == layer]
@@ -512,25 +519,49 @@ def check_cover(report, lef, die, notch, dbu):
             gaps.append(f"{layer} leaves {um(uncovered.area() * dbu * dbu)} um2 open, the largest gap at "
                         f"{rect_text([value * dbu for value in (largest.bbox().left, largest.bbox().bottom, largest.bbox().right, largest.bbox().top)])}")
     report.result("cover/lef", not gaps,
-                  f"obstructions and pins cover the L on {', '.join(BLOCK_LAYERS)}" if not gaps
+                  f"obstructions and pins cover the {'die' if notch is None else 'L'} on {', '.join(BLOCK_LAYERS)}"
+                  if not gaps
                   else "; ".join(gaps))
 
 
-def check_outline(report, lef, die, notch, dbu):
-    l_shape = region_of([die], dbu) - region_of([notch], dbu)
+def overlap_region(lef, dbu):
     outline = region_of([shape[1:] for shape in lef["obstructions"] if shape[0] == "OVERLAP"], dbu)
     for layer, points in lef["polygons"]:
         if layer == "OVERLAP":
             outline.insert(db.Polygon([db.Point(round(x / dbu), round(y / dbu)) for x, y in points]))
+    return outline
+
+
+def difference_text(difference, dbu):
+    box = difference.bbox()
+    return (f"{um(difference.area() * dbu * dbu)} um2 within "
+            + rect_text([value * dbu for value in (box.left, box.bottom, box.right, box.top)]))
+
+
+def check_rectangle_outline(report, lef, die, dbu):
+    """Without an OVERLAP shape a placer takes SIZE as the outline, so either
+    must give the die."""
+    outline = overlap_region(lef, dbu)
+    source = "OVERLAP"
+    if outline.is_empty():
+        outline = region_of([(0.0, 0.0, lef["size"][0], lef["size"][1])], dbu)
+        source = "SIZE, without an OVERLAP shape,"
+    difference = outline ^ region_of([die], dbu)
+    report.result("outline/lef", difference.is_empty(),
+                  f"{source} gives the die {rect_text(die)}" if difference.is_empty()
+                  else f"{source} differs from the die {rect_text(die)} by {difference_text(difference, dbu)}")
+
+
+def check_outline(report, lef, die, notch, dbu):
+    l_shape = block_region(die, notch, dbu)
+    outline = overlap_region(lef, dbu)
     difference = outline ^ l_shape
     if outline.is_empty():
         text = "no OVERLAP shape, so a placer reads SIZE as the outline"
     elif difference.is_empty():
         text = f"OVERLAP gives the L, the die {rect_text(die)} less the notch {rect_text(notch)}"
     else:
-        box = difference.bbox()
-        text = (f"OVERLAP differs from the L by {um(difference.area() * dbu * dbu)} um2 within "
-                + rect_text([value * dbu for value in (box.left, box.bottom, box.right, box.top)]))
+        text = f"OVERLAP differs from the L by {difference_text(difference, dbu)}"
     report.result("outline/lef", not outline.is_empty() and difference.is_empty(), text)
 
 
@@ -577,20 +608,25 @@ def read_layer_map(path):
     return names
 
 
-def check_gds(report, gds, layer_map, notch):
+def check_gds(report, gds, layer_map, notch, die):
     layout = db.Layout()
     layout.read(gds)
     tops = layout.top_cells()
     if len(tops) != 1:
-        report.result("notch/gds", False, f"{len(tops)} top cells in {gds}")
+        report.result("notch/gds" if notch else "die/gds", False, f"{len(tops)} top cells in {gds}")
         return
     top = tops[0]
     dbu = layout.dbu
-    box = db.Box(*(round(value / dbu) for value in notch))
     outline = layer_map.get("DIEAREA", set())
     chip = set().union(*(layer_map.get(name, set()) for name in CHIP_LAYERS))
-    names = {number: name for name, numbers_ in layer_map.items() for number in numbers_}
-    intrusions = []
+    names = {}
+    for name, numbers_ in layer_map.items():
+        for number in numbers_:
+            names.setdefault(number, name)
+    if notch:
+        check_gds_notch(report, gds, layout, top, notch, outline, names)
+    else:
+        check_gds_die(report, gds, layout, top, die, names)
     on_chip_layers = []
     for index in layout.layer_indexes():
         info = layout.get_info(index)
@@ -598,6 +634,19 @@ def check_gds(report, gds, layer_map, notch):
             continue
         if info.layer in chip and not db.Region(top.begin_shapes_rec(index)).is_empty():
             on_chip_layers.append(f"{names.get(info.layer, info.layer)} {info.layer}/{info.datatype}")
+    report.result("chip-layers/gds", not on_chip_layers,
+                  f"no shape on {' or '.join(CHIP_LAYERS)}" if not on_chip_layers
+                  else "shapes on " + ", ".join(on_chip_layers))
+
+
+def check_gds_notch(report, gds, layout, top, notch, outline, names):
+    dbu = layout.dbu
+    box = db.Box(*(round(value / dbu) for value in notch))
+    intrusions = []
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.layer in outline:
+            continue
         inside = db.Region(top.begin_shapes_rec_touching(index, box)) & db.Region(box)
         if inside.is_empty():
             continue
@@ -608,9 +657,29 @@ def check_gds(report, gds, layer_map, notch):
     report.result("notch/gds", not intrusions,
                   f"no shape of {os.path.basename(gds)} inside the notch, outline layer aside" if not intrusions
                   else "shapes inside the notch: " + "; ".join(intrusions))
-    report.result("chip-layers/gds", not on_chip_layers,
-                  f"no shape on {' or '.join(CHIP_LAYERS)}" if not on_chip_layers
-                  else "shapes on " + ", ".join(on_chip_layers))
+
+
+def check_gds_die(report, gds, layout, top, die, names):
+    if die is None:
+        report.result("die/gds", False, "no die to check against, the DEF was not read")
+        return
+    dbu = layout.dbu
+    box = db.Box(*(round(value / dbu) for value in die))
+    outside = []
+    for index in layout.layer_indexes():
+        bounds = top.bbox(index)
+        if bounds.empty() or bounds.inside(box):
+            continue
+        beyond = db.Region(top.begin_shapes_rec(index)) - db.Region(box)
+        if beyond.is_empty():
+            continue
+        info = layout.get_info(index)
+        extent = beyond.bbox()
+        outside.append(f"{names.get(info.layer, '?')} {info.layer}/{info.datatype} {beyond.count()} shapes within "
+                       + rect_text([value * dbu for value in (extent.left, extent.bottom, extent.right, extent.top)]))
+    report.result("die/gds", not outside,
+                  f"no shape of {os.path.basename(gds)} outside the die {rect_text(die)}" if not outside
+                  else f"shapes outside the die {rect_text(die)}: " + "; ".join(outside))
 
 
 # -----------------------------------------------------------------------------
@@ -836,13 +905,18 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--gds", required=True)
     parser.add_argument("--layer-map", required=True)
-    parser.add_argument("--notch", nargs=4, type=float, required=True)
+    parser.add_argument("--outline", choices=["L", "rect"], default="L")
+    parser.add_argument("--notch", nargs=4, type=float)
     parser.add_argument("--view", nargs=3, action="append", metavar=("CORNER", "LIB", "SIGNOFF_CORNER"), required=True)
     parser.add_argument("--timing", required=True)
     parser.add_argument("--signoff-report", required=True)
     parser.add_argument("--mode", default="func")
     parser.add_argument("--record", required=True)
     arguments = parser.parse_args()
+    if arguments.outline == "L" and arguments.notch is None:
+        parser.error("the L outline needs --notch")
+    if arguments.outline == "rect" and arguments.notch is not None:
+        parser.error("the rectangle has no notch")
 
     os.makedirs(os.path.dirname(os.path.abspath(arguments.record)), exist_ok=True)
     with open(arguments.record, "w") as record:
@@ -871,16 +945,22 @@ def main():
             die = layout.die
             report.result("lef/size", abs(lef["size"][0] - die[2]) <= SHAPE_TOLERANCE_UM and abs(lef["size"][1] - die[3]) <= SHAPE_TOLERANCE_UM,
                           f"SIZE {um(lef['size'][0])} BY {um(lef['size'][1])} against the die {rect_text(die)}")
-            check_outline(report, lef, die, notch, dbu)
+            if notch:
+                check_outline(report, lef, die, notch, dbu)
+            else:
+                check_rectangle_outline(report, lef, die, dbu)
             check_pins(report, lef, layout)
-            check_notch(report, lef, notch, dbu)
+            if notch:
+                check_notch(report, lef, notch, dbu)
+            else:
+                report.note("notch", "not applicable to the rectangle, so notch/lef and notch/gds are left out")
             check_chip_layers(report, lef)
             check_cover(report, lef, die, notch, dbu)
             record_antenna(report, lef)
 
         try:
             layer_map = read_layer_map(arguments.layer_map)
-            check_gds(report, arguments.gds, layer_map, notch)
+            check_gds(report, arguments.gds, layer_map, notch, layout.die if layout else None)
         except (ValueError, RuntimeError) as error:
             report.result("gds/read", False, str(error))
 

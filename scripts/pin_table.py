@@ -30,9 +30,9 @@ def edge_of(rect, die, notch):
         return "West", y1
     if near(y1, die[1]):
         return "South", x1
-    if near(x2, notch[0]) and y1 >= notch[1] - EDGE_TOLERANCE_UM:
+    if notch and near(x2, notch[0]) and y1 >= notch[1] - EDGE_TOLERANCE_UM:
         return "Inner east", y1
-    if near(y2, notch[1]) and x1 >= notch[0] - EDGE_TOLERANCE_UM:
+    if notch and near(y2, notch[1]) and x1 >= notch[0] - EDGE_TOLERANCE_UM:
         return "Inner north", x1
     if near(x2, die[2]):
         return "East", y1
@@ -86,7 +86,10 @@ def supply_table(layout, notch):
         for layer, x1, y1, x2, y2 in pin["rects"]:
             if x2 - x1 > y2 - y1:
                 sys.exit(f"pin_table: supply shape of {pin['name']} at {x1} {y1} runs east-west")
-            side = "South-east quarter" if x1 >= notch[0] else "West half"
+            if notch:
+                side = "South-east quarter" if x1 >= notch[0] else "West half"
+            else:
+                side = None
             groups.setdefault((side, layer, round(x2 - x1, 3)), []).append(((x1 + x2) / 2, y1, y2))
         for (side, layer, width), straps in sorted(groups.items(), key=lambda item: min(item[1])):
             straps.sort()
@@ -95,10 +98,11 @@ def supply_table(layout, notch):
             pitch = um(steps.pop()) if len(steps) == 1 else ("--" if not steps else "varies")
             bottoms = sorted({um(strap[1]) for strap in straps}, key=float)
             tops = sorted({um(strap[2]) for strap in straps}, key=float)
-            rows.append([pin["name"], layer, side, len(centres), um(width), pitch,
-                         um(centres[0]), um(centres[-1]), " or ".join(bottoms), " or ".join(tops)])
-    header = ["Net", "Layer", "Part of the L", "Straps", "Width (um)", "Pitch (um)", "First x (um)", "Last x (um)",
-              "From y (um)", "To y (um)"]
+            rows.append([pin["name"], layer] + ([side] if notch else [])
+                        + [len(centres), um(width), pitch,
+                           um(centres[0]), um(centres[-1]), " or ".join(bottoms), " or ".join(tops)])
+    header = ["Net", "Layer"] + (["Part of the L"] if notch else []) \
+        + ["Straps", "Width (um)", "Pitch (um)", "First x (um)", "Last x (um)", "From y (um)", "To y (um)"]
     return table(header, rows)
 
 
@@ -107,8 +111,13 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("pins_rst")
     parser.add_argument("supply_rst")
-    parser.add_argument("--notch", nargs=4, type=float, required=True)
+    parser.add_argument("--outline", choices=["L", "rect"], default="L")
+    parser.add_argument("--notch", nargs=4, type=float)
     arguments = parser.parse_args()
+    if arguments.outline == "L" and arguments.notch is None:
+        parser.error("the L outline needs --notch")
+    if arguments.outline == "rect" and arguments.notch is not None:
+        parser.error("the rectangle has no notch")
 
     try:
         layout = def_layout.read(arguments.def_file)

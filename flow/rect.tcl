@@ -23,6 +23,13 @@ set pin_source_def  ""
 set state_channel   60.0
 set level_channel   120.0
 
+# The state banks stand this far in from the west core edge, so that the
+# channel between them opens at both ends. Flush with the edge (runs rect-0
+# to rect-2), the channel opened only to the east, and nets from the window
+# into it went round the banks' east end: 0.32 pF on a buffer's net over
+# 370 um, and 332 ps of slew on a clock leaf net.
+set state_west_gap  100.0
+
 # -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------

@@ -36,16 +36,16 @@ proc place_bank {inst x y orient} {
 }
 
 # -----------------------------------------------------------------------------
-# State banks, north-west corner
+# State banks, north-west
 # -----------------------------------------------------------------------------
 
-# Stacked in the corner, pins south towards the window, with the read data
-# registers of bank 0 in the channel between them. The west edge below them
-# is left to the input unit.
+# Stacked against the north edge, pins south towards the window, with the
+# read data registers of bank 0 in the channel between them, which opens at
+# both ends. The west edge below them is left to the input unit.
 set state_banks [find_banks $state_master]
 if {[llength $state_banks] != 2} { flow_fail "expected 2 state banks, found [llength $state_banks]" }
 set state_height [dbu [[[lindex $state_banks 0] getMaster] getHeight]]
-set state_x [expr {0.48 * ceil($core_left / 0.48)}]
+set state_x [expr {0.48 * ceil(($core_left + $state_west_gap) / 0.48)}]
 set bank0_y [expr {$core_top - $state_height}]
 set bank1_y [expr {$bank0_y - $state_channel - $state_height}]
 place_bank [lindex $state_banks 0] $state_x $bank0_y R0

@@ -245,12 +245,19 @@ if {$outline_shape eq "rect"} {
   }
 
   # Routing obstructions are allowed only as the spares' pin keep-outs on
-  # Metal1 and Metal2, each on a spare cell. Spares are binned by 20 um.
+  # Metal1 and Metal2, each within a track of a spare cell. Spares are
+  # binned by 20 um.
   set bin [um 20]
   set spares [dict create]
+  set grow_x [um $track_pitch_x]
+  set grow_y [um $track_pitch_y]
   foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]]} continue
     lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+    set x0 [expr {$x0 - $grow_x}]
+    set y0 [expr {$y0 - $grow_y}]
+    set x1 [expr {$x1 + $grow_x}]
+    set y1 [expr {$y1 + $grow_y}]
     for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
       for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} { dict lappend spares "$i $j" [list $x0 $y0 $x1 $y1] }
     }
@@ -384,21 +391,24 @@ if {$outline_shape eq "L"} {
   verdict macros/level $ok "south-east quarter, pins into one channel of [format %.2f $channel] um: $detail"
 }
 
-# Both groups are flush with the core edges of their corner. The level banks
-# are placed on whole sites, so the east column may stop short by less than one.
+# The state banks are flush with the north core edge and stand the set gap in
+# from the west one, on whole sites; the level banks are flush with the south
+# and east core edges, and the east column may stop short by less than a site.
 if {$outline_shape eq "rect"} {
   set ok 1
   set detail {}
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set west [expr {round(0.48 * ceil(([dbu [$core xMin]] + $state_west_gap) / 0.48) * $units)}]
   foreach inst $state {
     lassign [box_of [$inst getBBox]] x0 y0 x1 y1
-    if {[$inst getOrient] ne "R0" || $x0 != [$core xMin]} { set ok 0 }
-    lappend detail "[$inst getName] [$inst getOrient]"
+    if {[$inst getOrient] ne "R0" || $x0 != $west} { set ok 0 }
+    lappend detail "[$inst getName] [$inst getOrient] x [format %.2f [dbu $x0]]"
   }
   lassign [box_of [[lindex $state 0] getBBox]] - bank0_y0 - bank0_y1
   lassign [box_of [[lindex $state 1] getBBox]] - bank1_y0 - bank1_y1
   set channel [dbu [expr {$bank0_y0 - $bank1_y1}]]
   if {$bank0_y1 != [$core yMax] || abs($channel - $state_channel) > 0.01} { set ok 0 }
-  verdict macros/state $ok "north-west corner, pins south, flush with the north and west core edges, channel [format %.2f $channel] um: $detail"
+  verdict macros/state $ok "north-west, pins south, flush with the north core edge and $state_west_gap um in from the west one, channel [format %.2f $channel] um: $detail"
 
   set ok 1
   set detail {}

@@ -30,6 +30,15 @@ set level_channel   120.0
 # 370 um, and 332 ps of slew on a clock leaf net.
 set state_west_gap  100.0
 
+# Rows of the channel between the state banks that stay open below bank 0.
+# Its capture registers and tie cells need about 4.5k um2, a third of four
+# rows. In runs rect-2 and rect-3 the channel's ten rows held 1,256 cells,
+# 272 of them bank 0's, and the nets of the rest ran out of its mouths: a
+# clock leaf net and two signal nets broke the slew and capacitance limits.
+# A partial blockage (rect-4) kept the global placer out, but legalization
+# after repair filled the rows again (1,092 cells).
+set state_channel_rows 4
+
 # -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------

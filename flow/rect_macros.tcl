@@ -51,6 +51,18 @@ set bank1_y [expr {$bank0_y - $state_channel - $state_height}]
 place_bank [lindex $state_banks 0] $state_x $bank0_y R0
 place_bank [lindex $state_banks 1] $state_x $bank1_y R0
 
+# The channel is 784 um long, so a cell in its middle lies 400 um from either
+# mouth. Only the rows next to bank 0's pins stay open, for its capture
+# registers and tie cells; the rest of the channel is blocked, so that the
+# legalizer cannot fill it with other logic.
+set state_width [dbu [[[lindex $state_banks 0] getMaster] getWidth]]
+set row_height  [dbu [[[lindex [$block getRows] 0] getSite] getHeight]]
+set open_bottom [expr {$core_bottom + $row_height * floor(($bank0_y - $macro_halo - $core_bottom) / $row_height) - $state_channel_rows * $row_height}]
+odb::dbBlockage_create $block [um $state_x] [um [expr {$bank1_y + $state_height}]] \
+  [um [expr {$state_x + $state_width}]] [um $open_bottom]
+puts [format "Channel blocked from %.2f to %.2f um, %d rows open below bank 0" \
+  [expr {$bank1_y + $state_height}] $open_bottom $state_channel_rows]
+
 # -----------------------------------------------------------------------------
 # Level banks, south-east corner
 # -----------------------------------------------------------------------------

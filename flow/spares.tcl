@@ -102,13 +102,19 @@ foreach row [$block getRows] {
 }
 set row_heights [lsort -real [dict keys $row_extent]]
 
-# Macros with their halo, and the groups placed so far, as boxes in um
+# Macros with their halo, hard placement blockages, and the groups placed so
+# far, as boxes in um
 set keepouts {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   lappend keepouts [list [expr {[dbu [$box xMin]] - $macro_halo}] [expr {[dbu [$box yMin]] - $macro_halo}] \
     [expr {[dbu [$box xMax]] + $macro_halo}] [expr {[dbu [$box yMax]] + $macro_halo}]]
+}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
+  set box [$blockage getBBox]
+  lappend keepouts [list [dbu [$box xMin]] [dbu [$box yMin]] [dbu [$box xMax]] [dbu [$box yMax]]]
 }
 
 # Free x intervals of a row pair starting at height y

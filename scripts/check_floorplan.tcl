@@ -34,6 +34,30 @@ proc overlap {a b} {
   expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
 }
 
+# The rectangle's one placement blockage: a hard one over the channel between
+# the state banks, from bank 1 up to the open rows below bank 0
+proc channel_blockage_only {block} {
+  set blockages [$block getBlockages]
+  if {[llength $blockages] != 1} { return 0 }
+  set blockage [lindex $blockages 0]
+  if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} { return 0 }
+  set box [$blockage getBBox]
+  set banks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::state_master} { lappend banks [$inst getBBox] }
+  }
+  if {[llength $banks] != 2} { return 0 }
+  lassign $banks a b
+  set x0 [expr {max([$a xMin], [$b xMin])}]
+  set x1 [expr {min([$a xMax], [$b xMax])}]
+  set y0 [expr {min([$a yMax], [$b yMax])}]
+  set y1 [expr {max([$a yMin], [$b yMin])}]
+  set open [expr {$y1 - [$box yMax]}]
+  set row  [[[lindex [$block getRows] 0] getSite] getHeight]
+  set rows [expr {$::state_channel_rows * $row}]
+  expr {[$box xMin] == $x0 && [$box xMax] == $x1 && [$box yMin] == $y0 && $open >= $rows && $open < $rows + [um $::macro_halo] + $row}
+}
+
 # Notch: the placement blockage that holds the die's north-east corner
 proc find_notch {block} {
   set die [$block getDieArea]
@@ -118,8 +142,8 @@ if {$outline_shape eq "rect"} {
 
   set rectangle [[$block getDieAreaPolygon] isRect]
   verdict outline/rectangle $rectangle "die area [expr {$rectangle ? {is a rectangle} : {is a polygon}}]"
-  verdict outline/blockages [expr {![llength [$block getBlockages]] && ![llength [$block getObstructions]]}] \
-    "[llength [$block getBlockages]] placement blockages, [llength [$block getObstructions]] routing obstructions"
+  verdict outline/blockages [expr {[channel_blockage_only $block] && ![llength [$block getObstructions]]}] \
+    "[llength [$block getBlockages]] placement blockages (the state bank channel's alone allowed), [llength [$block getObstructions]] routing obstructions"
 }
 
 # -----------------------------------------------------------------------------
@@ -283,7 +307,7 @@ if {$outline_shape eq "rect"} {
     }
   }
   set blockages [llength [$block getBlockages]]
-  verdict keepouts/obstructions [expr {!$blockages && ![llength $stray]}] \
+  verdict keepouts/obstructions [expr {[channel_blockage_only $block] && ![llength $stray]}] \
     "$blockages placement blockages, [llength $stray] routing obstructions besides $pin_keepouts spare pin keep-outs [lrange $stray 0 4]"
 }
 

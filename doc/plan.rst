@@ -918,10 +918,14 @@ write-back crosses.
 
 The macros follow the data flow from the west edge to the east edge.
 
-* State banks 0 and 1 are stacked in the north-west corner, flush with the
-  core's north and west edges, pins facing south towards the window. The
-  60 um channel between them holds the read data registers of bank 0, as in
-  section 7.2. Flush edges leave no sliver of rows outside the banks.
+* State banks 0 and 1 are stacked against the core's north edge, 100 um in
+  from its west edge, pins facing south towards the window. The 60 um
+  channel between them holds the read data registers of bank 0, as in
+  section 7.2, and opens at both ends. Only the four rows below bank 0 stay
+  open, for its capture registers and tie cells (about 4.5k um2); the rest of
+  the channel carries a placement blockage. Without it the legalizer filled
+  the channel with other logic, whose nets ran round the banks to leave it
+  (runs rect-2 to rect-4, run record of release 2.0).
 * The four level banks form the 2 x 2 group of section 7.2 in the south-east
   corner, flush with the south and east core edges. The lower row is
   mirrored, so all pins face the 120 um channel that holds the bank
@@ -935,9 +939,9 @@ The macros follow the data flow from the west edge to the east edge.
 * The leaf router's registers lie in a region against the east edge above
   the level group, twice as high as deep and centred on the output pins.
 
-Macros keep a halo of 10 um, and the halos carry no rows. Both groups sit
-in corners, so every macro pin faces the core and no channel between a macro
-and an edge is needed. The regions are removed before the clock tree, as in
+Macros keep a halo of 10 um, and the halos carry no rows. Every macro pin
+faces the core or a channel that opens into it, and no channel between a
+macro and an edge is needed. The regions are removed before the clock tree, as in
 section 7.5.
 
 15.3 Pins

@@ -148,6 +148,9 @@ placer-trial: $(HANDOFF_DIR)/$(TOP).lef scripts/placer_trial.tcl
 # -----------------------------------------------------------------------------
 
 # Signal pins first, supply straps second
+# The make target that writes them
+PIN_TABLE_TARGET ?= pin-table
+
 PIN_TABLES ?= doc/integration_pins.rst doc/integration_supply.rst
 
 # $(call pin_table,prefix)
@@ -161,7 +164,7 @@ check-pin-table: $$(FINAL_DEF) scripts/pin_table.py scripts/def_layout.py
 	@mkdir -p $(sort $(dir $(addprefix $(HANDOFF_WORK)/,$(PIN_TABLES))))
 	$(call pin_table,$(HANDOFF_WORK)/)
 	@for table in $(PIN_TABLES); do \
-	  cmp -s $$table $(HANDOFF_WORK)/$$table || { echo "FAIL pin tables: $$table differs from $(FINAL_DEF); run make pin-table"; exit 1; }; \
+	  cmp -s $$table $(HANDOFF_WORK)/$$table || { echo "FAIL pin tables: $$table differs from $(FINAL_DEF); run make $(PIN_TABLE_TARGET)"; exit 1; }; \
 	done
 	@echo "PASS pin tables: $(PIN_TABLES) agree with $(FINAL_DEF)"
 

@@ -136,7 +136,7 @@ RECT_VIEW_MAKE := FLOW_VIEW_STAGE=12_finish FLOW_VIEW_SPEF=12_finish $(RECT_MAKE
   POWER_LAYOUT=$(RECT_FINAL) POWER_SPEF=$(RECT_FLOW)/12_finish.spef \
   HANDOFF_SPEF=$(RECT_FLOW)/12_finish.spef HANDOFF_SPEF_slow=$(RECT_FLOW)/12_finish_slow.spef \
   HANDOFF_SPEF_fast=$(RECT_FLOW)/12_finish_fast.spef HANDOFF_OUTLINE=rect \
-  PIN_TABLES="doc/integration_pins_2.0.rst doc/integration_supply_2.0.rst"
+  PIN_TABLES="doc/integration_pins_2.0.rst doc/integration_supply_2.0.rst" PIN_TABLE_TARGET=rect-pin-table
 
 rect-gds: rect-layout
 	$(RECT_VIEW_MAKE) gds
@@ -173,15 +173,18 @@ rect-handoff: rect-views
 rect-pin-table: rect-layout
 	$(RECT_VIEW_MAKE) pin-table
 
-# Picture of the routed 2.0 layout, spares marked, for the run record and the
-# README
-RECT_PICTURE := runs/2026-12-25-release-2.0.png
+# Pictures of the routed 2.0 layout, spares marked: a large one for the run
+# record and a small one for the README
+RECT_PICTURE        := runs/2026-12-25-release-2.0.png
+RECT_README_PICTURE := doc/bude_chn_layout.png
 
 .PHONY: rect-picture rect-drc-extra
 
 rect-picture: rect-layout
 	$(call logged,FLOW_PICTURE_DEF=$(RECT_FINAL) FLOW_PICTURE=$(abspath $(RECT_PICTURE)) FLOW_PICTURE_WIDTH=1400 FLOW_PICTURE_CELLS='spare_g*' \
 	  $(PICTURE) flow/picture.tcl,$(RECT_DIR)/rect_picture.log)
+	$(call logged,FLOW_PICTURE_DEF=$(RECT_FINAL) FLOW_PICTURE=$(abspath $(RECT_README_PICTURE)) FLOW_PICTURE_WIDTH=640 FLOW_PICTURE_CELLS='spare_g*' \
+	  $(PICTURE) flow/picture.tcl,$(RECT_DIR)/rect_readme_picture.log)
 
 # The kit's extra DRC rules on the 2.0 GDS, from a copy of its configuration,
 # as drc-extra runs them on the 1.0 GDS

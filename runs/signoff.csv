@@ -63,6 +63,22 @@ bude_chn_metal,setup_slack_ns,0.257688
 bude_chn_metal,synth_cells,35069
 bude_chn_metal,timed_endpoints,51210
 bude_chn_metal,wire_length_um,3.30506e+06
+bude_chn_rect,bench_cycles_per_sample,3.941
+bude_chn_rect,bench_window_end_ns,64921.9
+bude_chn_rect,bench_window_start_ns,24121.9
+bude_chn_rect,cell_area_um2,877125
+bude_chn_rect,core_area_um2,1.60141e+06
+bude_chn_rect,die_area_um2,1.64598e+06
+bude_chn_rect,excepted_endpoints,166
+bude_chn_rect,exceptions,18
+bude_chn_rect,hold_slack_ns,0.031773
+bude_chn_rect,max_delays_ns,6.25
+bude_chn_rect,period_ns,6.25
+bude_chn_rect,power_mw,53.8038
+bude_chn_rect,setup_slack_ns,0.161666
+bude_chn_rect,synth_cells,35069
+bude_chn_rect,timed_endpoints,51180
+bude_chn_rect,wire_length_um,3.01184e+06
 bude_chn_sat,bench_cycles_per_sample,3.941
 bude_chn_sat,bench_window_end_ns,75459
 bude_chn_sat,bench_window_start_ns,28000.4

@@ -31,6 +31,11 @@ chooses the grade per product, and both stay buildable. What differs for the
 chip is given in section 14, which ``make f160-handoff`` serves with its own
 package; sections 1 to 13 describe release 1.2.
 
+Release 2.0 is a new abstract: release 1.5 in a rectangle of 1572.00 x
+1047.06 um with the switch against its east edge. Its outline, pins,
+supplies, clock and port figures are given in section 17, and
+``make rect-handoff`` builds its package.
+
 1. Outline
 ==========
 
@@ -624,6 +629,12 @@ Release Changes
         alone (section 16). The abstract equals that of release 1.4. Changed
         for the chip: chain 0 is 2,017 registers long, and the eight masks
         listed in section 16.
+2.0     Release 1.5 in a rectangle of 1572.00 x 1047.06 um (section 17): the
+        function, registers and ``clk`` period of release 1.5 in a new
+        abstract, with the switch against the east edge. Everything the chip
+        takes is new: outline, pins by edge, supply straps, port slack,
+        ``clk`` pin capacitance (119.2 fF), antenna data, scan chains, power
+        and IR drop.
 ======= ================================================================================
 
 14. Speed grade: release 1.3 at 160 MHz
@@ -841,3 +852,133 @@ Sign-off ``power_mw``    54.75 mW, with 9.84 mW in the clock network
 Full load, typical       48.334 mW (``make power``), idle 11.7%,
                          depth three 65.8%
 ======================== ================================================
+
+17. Rectangular abstract: release 2.0
+=====================================
+
+Release 2.0 is release 1.5 in a rectangle at 70% starting utilization, with
+the subband switch against the macro's east edge instead of in a notch
+(design plan, section 15). The function, registers and the ``clk`` period of
+6.25 ns are those of release 1.5, and the RTL is synthesized anew, so
+``HOLD`` is ordinary logic. Its figures come from run rect-5, whose layout
+scripts and settings are those of commit ``2eee99b``, and whose final DEF has
+the sha256 ``e2359fdd...``. ``make rect-handoff`` builds the package in
+``build/rect/handoff/``, with the files of section 10.
+
+17.1 Outline and pins
+---------------------
+
+The outline is a rectangle of 1572.00 x 1047.06 um (1,645,978 um2) with its
+origin at the south-west corner. The abstract's SIZE is the outline, and
+every layer from Metal1 to TopMetal1 is obstructed over the whole die but for
+the pins, so a placer that reads only SIZE sees the macro as it is. The
+signal pins lie on three edges, given in the table below.
+
+====== ============================== ===== =============================
+Edge   Span                           Pins  Interface
+====== ============================== ===== =============================
+West   x = 0, y 213.36 to 241.08 um   34    Input stream, Metal3
+East   x = 1572, y 599.76 to 864.36   41    Output stream, Metal3
+       um
+South  y = 0, x 10.56 to 697.92 um    91    APB, clocks, resets, test,
+                                            scan, Metal2
+====== ============================== ===== =============================
+
+Every signal pin is listed in the table below, generated from the final DEF
+by ``make rect-pin-table``; ``make rect-handoff`` fails when the committed
+table differs from the layout handed off.
+
+.. include:: integration_pins_2.0.rst
+
+17.2 Supplies and IR drop
+-------------------------
+
+The supply pins are the TopMetal1 straps given in the table below, running
+the full height of the core. TopMetal2 is left to the chip.
+
+.. include:: integration_supply_2.0.rst
+
+The static drop under the full-load activity, fed over every strap, is given
+in the table below (``build/rect/handoff/ir_drop.txt``). Sign-off's own
+figure is 0.189%.
+
+====== ====== ========== ========= ===========
+Corner Net    Power (mW) Drop (mV) Drop (%)
+====== ====== ========== ========= ===========
+slow   VDD    47.09      2.687     0.249
+slow   VSS    47.09      2.161     0.200
+typ    VDD    56.02      2.895     0.241
+typ    VSS    56.02      2.361     0.197
+fast   VDD    68.90      3.206     0.243
+fast   VSS    68.90      2.647     0.201
+====== ====== ========== ========= ===========
+
+17.3 Clocks and port timing
+---------------------------
+
+The constraints are those of release 1.3 (section 14.1). The ``clk`` pin
+presents 119.2 fF at the slow corner. The insertion delay from the pins, with
+no driver, is given in the table below (``clock_insertion.txt``).
+
+====== ===== ===== ========= ======= ======== ==========
+Corner Clock Sinks Earliest  Mean    Latest   Spread
+                   (ns)      (ns)    (ns)     (ns)
+====== ===== ===== ========= ======= ======== ==========
+slow   clk   8088  1.109     1.344   1.487    0.379
+slow   pclk  81    0.831     0.880   0.906    0.075
+typ    clk   8088  0.700     0.859   0.940    0.240
+fast   clk   8088  0.465     0.578   0.625    0.160
+fast   pclk  81    0.341     0.368   0.375    0.034
+====== ===== ===== ========= ======= ======== ==========
+
+The spread counts the six SRAMs, which take their clock one tree level ahead
+(section 14.1): 0.133 to 0.224 ns before the registers' mean at the slow
+corner. The registers alone spread by 0.237 ns (slow) and 0.082 ns (fast)
+(``make clock-tree``). The worst sign-off slack of each port group in the
+functional mode is given in the table below.
+
+====================================== ============ =============
+Ports                                  Setup slow   Hold fast
+                                       (ns)         (ns)
+====================================== ============ =============
+``s_axis_tvalid``, ``s_axis_tdata``    0.327        0.138
+``s_axis_tready``                      1.473        0.270
+``m_axis_tready``                      0.712        0.211
+``m_axis`` outputs                     1.497        0.257
+APB inputs                             7.013        0.127
+APB outputs                            7.406        0.192
+``scan_in``                            2.384        0.182
+``scan_out``                           2.139        0.295
+====================================== ============ =============
+
+17.4 Antenna data, scan and power
+---------------------------------
+
+The abstract gives antenna data for 163 of its 168 pins: gate area on 84 of
+87 inputs (not on ``apb_paddr[1:0]`` and ``apb_pwdata[31]``, which the block
+does not read) and diffusion area on all 79 outputs. The chip runs its
+antenna check with them. The scan chains hold 2,015, 2,015, 2,014 and 2,014
+registers and shift 2,527 bits in 4,542 cycles (``make rect-checks``). The
+power figures are given in the table below.
+
+=============================== =========================================
+Figure                          Release 2.0
+=============================== =========================================
+Sign-off ``power_mw``           53.80 mW, with 9.37 mW in the clock network
+Full load, typical              47.264 mW (``make power``)
+Idle, typical                   5.433 mW, 11.5% of full load
+Depth three, typical            31.058 mW, 65.7% of full load
+Flops behind clock gates        93.41% of 8,058, 104 spare flops apart
+Setup and hold slack            +0.162 ns (slow), +0.032 ns (shift, fast)
+=============================== =========================================
+
+17.5 Spare cells
+----------------
+
+The layout carries 52 groups of spare cells (1,096 cells, 1.978% of its cell
+area), with the content of section 15 and four NOR2 gates in the groups at
+the APB and input stream pins. Every register lies within 149 um of an
+unused spare flop, every cell within 171 um of a complete group, and no other
+net's wire or via lies on Metal1 or Metal2 over an unused spare's pin or
+within one track of it, so a metal-only change reaches every spare without
+routing another net again.

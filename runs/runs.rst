@@ -56,6 +56,13 @@ metal-2     b1d3e4f+ ECO stage      -0.114    -0.114 +0.052   --        0    -- 
 metal-3     b1d3e4f+ ECO stage      -0.002    -0.002 +0.052   --        0    --           `2026-12-25-release-1.5.rst`_
 metal-4     834c438  sign-off PASS  +0.258    0      +0.048   --        0    886,068      `2026-12-25-release-1.5.rst`_
 release-7   2de0258  release PASS   +0.258    0      +0.048   --        0    886,068      `2026-12-25-release-1.5.rst`_
+rect-0      b1e3a12+ final layout   +0.104    0      +0.047   0 tracks  --   --           `2026-12-25-release-2.0.rst`_
+rect-1      b1e3a12  final layout   +0.104    0      +0.047   0 tracks  --   --           `2026-12-25-release-2.0.rst`_
+regress-1   b1e3a12  rebuild        --        --     --       --        --   --           `2026-12-25-release-2.0.rst`_
+rect-2      d3e8f1d  sign-off FAIL  +0.159    0      +0.060   0 tracks  0    883,615      `2026-12-25-release-2.0.rst`_
+rect-3      89e8259  final layout   -0.859    -5.181 +0.071   0 tracks  --   --           `2026-12-25-release-2.0.rst`_
+rect-4      89e8259+ detailed place --        --     --       --        --   --           `2026-12-25-release-2.0.rst`_
+rect-5      2eee99b  sign-off PASS  +0.162    0      +0.032   0 tracks  0    877,125      `2026-12-25-release-2.0.rst`_
 =========== ======== ============== ========= ====== ======== ========= ==== ============ ==============================
 
 Runs release-2 and release-3 signed off both releases from a clean checkout
@@ -76,6 +83,12 @@ also ran sign-off's frozen and equivalence checks alone. Run metal-2 failed
 equivalence, and its successor in the working tree gave the slack shown.
 Runs metal-1 to metal-4 route only the ECO's nets, so they have no global
 route of their own.
+
+Runs rect-0 to rect-5 are of release 2.0 in the rectangle. Runs rect-0,
+rect-1 and rect-3 give the flow's own slack at the end of the layout, not
+sign-off's, and rect-4 was stopped after detailed placement. Run regress-1
+rebuilt the layouts of releases 1.0 to 1.5 from a clean clone with an empty
+build folder and compared their final DEFs' sha256s.
 
 Runs f160-0 to f160-4 and release-5 are of release 1.3 at 6.25 ns; run
 release-5 signed off all four releases from a clean checkout of the release
@@ -99,6 +112,7 @@ register skew (0.304 ns against 0.25 ns).
 .. _`2026-12-25-release-1.3.rst`: 2026-12-25-release-1.3.rst
 .. _`2026-12-25-release-1.4.rst`: 2026-12-25-release-1.4.rst
 .. _`2026-12-25-release-1.5.rst`: 2026-12-25-release-1.5.rst
+.. _`2026-12-25-release-2.0.rst`: 2026-12-25-release-2.0.rst
 
 The overflow of 13 tracks up to signoff-2 lay on 6 global-route cells at the
 output pins on the south edge of the notch, whose cells above are closed by

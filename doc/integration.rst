@@ -862,7 +862,9 @@ the subband switch against the macro's east edge instead of in a notch
 6.25 ns are those of release 1.5, and the RTL is synthesized anew, so
 ``HOLD`` is ordinary logic. Its figures come from run rect-5, whose layout
 scripts and settings are those of commit ``2eee99b``, and whose final DEF has
-the sha256 ``e2359fdd...``. ``make rect-handoff`` builds the package in
+the sha256 ``e2359fdd...``. Run release-8, a clean checkout of the release
+commit ``89ca45d``, rebuilt that DEF, signed it off with the release bars and
+gave the same figures. ``make rect-handoff`` builds the package in
 ``build/rect/handoff/``, with the files of section 10.
 
 17.1 Outline and pins

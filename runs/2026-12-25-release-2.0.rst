@@ -268,17 +268,59 @@ DEF kept its sha256: ``e13e36a3...`` (1.0), ``281950f4...`` (1.1),
 ``c54cfbd7...`` (1.2), ``e5c0741a...`` (1.3), ``7e48d666...`` (1.4) and
 ``0888aecd...`` (1.5), and the GDS of 1.4 (``ae2419e2...``) and 1.5
 (``bb37ce85...``) too. Later commits change the shared files again only in
-the rectangle's branches; the release run rebuilds all of them once more.
+the rectangle's branches, and run release-8 rebuilt all of them once more
+(section 8).
 
-8. Picture
+8. Release run
+==============
+
+Run release-8 is a clean clone of the release commit ``89ca45d`` with an
+empty build folder and an empty home, which ran
+``make signoff SIGNOFF_FLAGS=--release`` in 7,800 s on eight cores (the
+project's simulations on four cores of their own), beside the extra DRC
+below. It rebuilt releases 1.0 to 1.5 and 2.0 and signed off all seven
+configurations with the release bars.
+
+::
+
+    SIGNOFF PASS bude_chn: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS bude_chn_sat: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS bude_chn_lp: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS bude_chn_f160: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS bude_chn_spare: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS bude_chn_metal: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS bude_chn_rect: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's scripts passed on all seven layouts, the spare check with its
+pin access and bad layouts and the rectangle's floorplan check among them.
+The final DEFs kept their sha256s: ``e13e36a3...`` (1.0), ``281950f4...``
+(1.1), ``c54cfbd7...`` (1.2), ``e5c0741a...`` (1.3), ``7e48d666...`` (1.4),
+``0888aecd...`` (1.5) and ``e2359fdd...`` (2.0, equal to rect-5's), and so
+did the GDS of 1.4 (``ae2419e2...``), 1.5 (``bb37ce85...``) and 2.0
+(``0865043a...``). Release 2.0's 99 sign-off figures equal rect-5's, the RTL
+simulation time aside. ``make rect-handoff`` then built the 2.0 package from
+the clean tree: its view check passed (19 checks, the LEF's rectangle and
+pins among them), and its manifest names ``89ca45d`` with a clean tree.
+
+The kit's extra DRC rules ran on the 2.0 GDS of rect-5, whose sha256
+``0865043a...`` equals release-8's, by ``make rect-drc-extra``: ``PASS drc 3
+of 3``, ``Number of DRC errors for maximum rule set: 0`` in every part,
+1,612 s. Density was not checked.
+
+CI (``.ci/run``) on a clean clone of ``fe1c074`` with an empty home gave
+``ci: 13 passed, 0 failed`` in 1,191 s on seven cores, beside the release
+run; the 2.0 steps (synthesis, stages 1 to 6, floorplan check and early
+sign-off run) are part of it.
+
+9. Picture
 ==========
 
 The routed layout of rect-5 is shown below, with the spare groups marked.
 
 .. image:: 2026-12-25-release-2.0.png
 
-9. Not checked
-==============
+10. Not checked
+===============
 
 - Density was not checked, and the block carries no fill.
 - The kit's extra DRC rules are left out of the whole sign-off run.

@@ -63,6 +63,7 @@ rect-2      d3e8f1d  sign-off FAIL  +0.159    0      +0.060   0 tracks  0    883
 rect-3      89e8259  final layout   -0.859    -5.181 +0.071   0 tracks  --   --           `2026-12-25-release-2.0.rst`_
 rect-4      89e8259+ detailed place --        --     --       --        --   --           `2026-12-25-release-2.0.rst`_
 rect-5      2eee99b  sign-off PASS  +0.162    0      +0.032   0 tracks  0    877,125      `2026-12-25-release-2.0.rst`_
+release-8   89ca45d  release PASS   +0.162    0      +0.032   0 tracks  0    877,125      `2026-12-25-release-2.0.rst`_
 =========== ======== ============== ========= ====== ======== ========= ==== ============ ==============================
 
 Runs release-2 and release-3 signed off both releases from a clean checkout
@@ -84,7 +85,9 @@ equivalence, and its successor in the working tree gave the slack shown.
 Runs metal-1 to metal-4 route only the ECO's nets, so they have no global
 route of their own.
 
-Runs rect-0 to rect-5 are of release 2.0 in the rectangle. Runs rect-0,
+Runs rect-0 to rect-5 and release-8 are of release 2.0 in the rectangle;
+run release-8 signed off all seven releases from a clean checkout of the 2.0
+release commit. Runs rect-0,
 rect-1 and rect-3 give the flow's own slack at the end of the layout, not
 sign-off's, and rect-4 was stopped after detailed placement. Run regress-1
 rebuilt the layouts of releases 1.0 to 1.5 from a clean clone with an empty

@@ -73,14 +73,21 @@ die area of at most 1,645,979 um2. Run rect-5 signed it off (`SIGNOFF PASS`,
 keep-outs and the state banks' channel; the runs, the paths that decided
 them and the comparison with release 1.5 are in
 [runs/2026-12-25-release-2.0.rst](runs/2026-12-25-release-2.0.rst). The
-project's scripts passed on its layout, and `make rect-handoff` built its
-package and passed the view check. Run regress-1 rebuilt releases 1.0 to 1.5
-after the shared flow changes, every final DEF and both GDS with their
-sha256s.
+project's scripts passed on its layout. Release 2.0 is commit `89ca45d`. A
+clean checkout of it ran `make signoff SIGNOFF_FLAGS=--release` (run
+release-8, 7,800 s), which rebuilt releases 1.0 to 2.0, and all seven
+configurations gave `SIGNOFF PASS` with the release bars
+(`bude_chn_rect` 30 checks passed, nothing open). The project's scripts
+passed on all seven layouts, every final DEF of 1.0 to 1.5 and the GDS of
+1.4 and 1.5 kept their sha256s, 2.0's final DEF equalled rect-5's
+(`e2359fdd...`), and `make rect-handoff` built the 2.0 package from the
+clean tree and passed its view check.
 
 The figures of release 2.0 come from run rect-5, whose layout scripts are
-those of commit `2eee99b`; those of release 1.5 from run metal-4 (commit
-`834c438`, release commit `2de0258`).
+those of commit `2eee99b`, and run release-8 of commit `89ca45d` gave them
+again; those of release 1.5 come from run metal-4 (commit `834c438`,
+release commit `2de0258`). Later commits change records and documents
+only.
 
 The block is flat, so the command's timing is the flat timing of the whole
 design.
@@ -106,8 +113,6 @@ Closed:
   1.3 to 1.5, and section 17 the new abstract of release 2.0.
 
 Open and unchecked:
-- Release 2.0 has not yet been signed off by a release run from a clean
-  checkout; run regress-1 rebuilt only the layouts of 1.0 to 1.5.
 - In release 2.0 the register skew is 0.237 ns at the slow corner, against
   the plan's limit of 0.25 ns, and the SRAM reads keep +0.138 ns by the
   flow's extraction, against +0.295 ns in release 1.5; the cause was not
@@ -137,8 +142,8 @@ Open and unchecked:
   the switch there by hand (release notes, section 5).
 - The whole sign-off run leaves out the kit's extra DRC rules, as sign-off
   does at a release of over 10,000 cells. Run apart on the same GDS, they
-  passed with 0 errors on every release from 1.0 to 1.5, outside the release
-  runs' verdicts.
+  passed with 0 errors on every release from 1.0 to 2.0 (2.0: 1,612 s on the
+  GDS that release-8 rebuilt), outside the release runs' verdicts.
 - The block carries no fill, and its GDS breaks the kit's density rules
   (15 rules failed on release 1.1, later releases not checked). The macro's
   area must be filled before tape-out, by the chip's fill step or by the
@@ -146,6 +151,9 @@ Open and unchecked:
 - One of 20 control mutants survives: a lost reset on a register that
   reloads in every cycle of every reset, shown unobservable at the ports in
   [runs/2026-12-24-closure.rst](runs/2026-12-24-closure.rst).
+- `make ci` took 1,191 s on seven cores beside the release run (clean
+  clone of `fe1c074`, empty home), within the 20 minutes it aims at but
+  close to them; before the 2.0 steps it took 757 s alone.
 - The throughput margin at eight lanes is 1.5% (3.941 cycles a sample
   against 4.0), and 1% against the 3.98 of the 160 MHz grade. A full-tree
   block takes exactly the plan's 1,009 cycles.

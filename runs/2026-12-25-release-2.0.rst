@@ -309,7 +309,8 @@ of 3``, ``Number of DRC errors for maximum rule set: 0`` in every part,
 
 CI (``.ci/run``) on a clean clone of ``fe1c074`` with an empty home gave
 ``ci: 13 passed, 0 failed`` in 1,191 s on seven cores, beside the release
-run; the 2.0 steps (synthesis, stages 1 to 6, floorplan check and early
+run, and on a clean clone of ``fcde61a``, run alone on eight cores, in
+911 s. The 2.0 steps (synthesis, stages 1 to 6, floorplan check and early
 sign-off run) are part of it.
 
 9. Picture

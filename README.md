@@ -151,9 +151,9 @@ Open and unchecked:
 - One of 20 control mutants survives: a lost reset on a register that
   reloads in every cycle of every reset, shown unobservable at the ports in
   [runs/2026-12-24-closure.rst](runs/2026-12-24-closure.rst).
-- `make ci` took 1,191 s on seven cores beside the release run (clean
-  clone of `fe1c074`, empty home), within the 20 minutes it aims at but
-  close to them; before the 2.0 steps it took 757 s alone.
+- `make ci` took 911 s alone on eight cores (clean clone of `fcde61a`,
+  empty home) and 1,191 s on seven cores beside the release run (`fe1c074`),
+  within the 20 minutes it aims at; before the 2.0 steps it took 757 s.
 - The throughput margin at eight lanes is 1.5% (3.941 cycles a sample
   against 4.0), and 1% against the 3.98 of the 160 MHz grade. A full-tree
   block takes exactly the plan's 1,009 cycles.

@@ -1076,3 +1076,161 @@ SRAM advance                                 section 12.3
 
 Sign-off takes the targets of release 1.5 and a goal on ``die_area_um2`` of
 at most 1,645,979 um2, written before the first routed run.
+
+16. Release 2.1: density fill
+=============================
+
+Release 2.1 is the layout of release 2.0 with fill added to its GDS on the
+layers that the block owns. The cells, wires, vias, pins and outline are
+those of 2.0, and the final DEF is 2.0's. Fill is drawn on the kit's filler
+datatype (22) of Activ, Metal1 to Metal5 and TopMetal1, as extra shapes in
+the top cell. GatPoly already meets its density, and TopMetal2 belongs to
+the chip (requirements, layers). The fill step is ``flow/fill.py``, a
+KLayout script on the 2.0 GDS. The kit's own fill scripts fill only inside a
+seal ring, and the router's density fill covers metal layers only, so
+neither serves a block.
+
+16.1 Density of release 2.0
+---------------------------
+
+The kit's density deck was run on the 2.0 GDS through sign-off's DRC (run
+fill-0). The rectangle fails twelve density rules, given in the table
+below. The deck prints a figure only for a rule that fails, and the windowed
+figure is the worst of the six 800 um windows.
+
+=========== ========== =========== ============ ========================
+Layer       Global     Worst       Rule         Result
+            density    window
+=========== ========== =========== ============ ========================
+Activ       34.68%     passes      35% global   fails (AFil.g)
+GatPoly     passes     (none)      15% global   passes
+Metal1      33.28%     passes      35% global   fails (M1.j)
+Metal2      16.56%     13.71%      35% / 25%    fails (M2.j, M2Fil.h)
+Metal3      22.27%     19.54%      35% / 25%    fails (M3.j, M3Fil.h)
+Metal4      21.99%     17.16%      35% / 25%    fails (M4.j, M4Fil.h)
+Metal5      21.65%     20.93%      35% / 25%    fails (M5.j, M5Fil.h)
+TopMetal1   18.16%     (none)      25% global   fails (TM1.c)
+TopMetal2   0.00%      (none)      25% global   fails (TM2.c)
+=========== ========== =========== ============ ========================
+
+The filler cells of the rows carry Activ and GatPoly, so the front end
+misses by only 0.32% of the die (5,300 um2) on Activ. The routing layers
+need 13% to 18% of the die each. The six SRAMs cover 23.4% of the die and
+bring their own shapes: 37.0% Activ, 19.8% GatPoly, 39.1% Metal1, 36.8%
+Metal2, 40.3% Metal3 and 47.3% Metal4 over their outlines. A window over an
+SRAM is therefore helped by it, and the fill must come from the rows, the
+halos and the margins.
+
+16.2 Tiles
+----------
+
+Each layer's tiles are its free area, cut by a grid of gaps into cells no
+wider than the largest filler width, less every part narrower than the
+smallest filler width. The tiles are therefore rectangles or L shapes within
+one grid cell, on the 5 nm grid. The free area is the die less the layer's
+edge margin, the keep-outs of section 16.3 and the layer's drawn shapes
+grown by its space. Activ keeps its space from the outlines of the standard
+cells, which hold every front-end shape of the rows. The values are taken
+from the fill section of the kit's layout rules and given in the table
+below.
+
+=========== ============ ====== ======= =================================
+Layer       Width (um)   Gap    Space   Rule behind the space
+=========== ============ ====== ======= =================================
+Activ       1.0 to 5.0   0.60   1.10    GatPoly and Cont 1.10, NWell 1.00
+Metal1      1.0 to 5.0   0.42   0.50    Metal1 0.42
+Metal2      1.0 to 5.0   0.42   0.42    Metal2 0.42
+Metal3      1.0 to 5.0   0.42   0.42    Metal3 0.42
+Metal4      1.0 to 5.0   0.42   1.00    Metal4 0.42
+Metal5      1.0 to 5.0   0.42   1.00    Metal5 0.42
+TopMetal1   5.0 to 10.0  3.00   3.00    TopMetal1 3.00
+=========== ============ ====== ======= =================================
+
+Metal2 and Metal3 keep the rule's 0.42 um from ordinary wires because their
+density needs it. At 0.5 um Metal3 reached 35.3% without the guard of
+section 16.4 and fell below 35% with it, and at 0.6 um Metal2 reached only
+33.9%. Metal4 and Metal5 reach their density at 1.0 um, which halves the
+side coupling of a tile at the rule's distance. No GatPoly fill is drawn, so
+the Activ tiles carry no gate-like overlap.
+
+16.3 Keep-outs
+--------------
+
+No fill is drawn on a layer that an SRAM obstructs (Metal1 to Metal4, and
+Activ inside its own front end) over the SRAM and 2 um round it. No sign-off
+check sees a tile dropped into a gap of the SRAM's metal, since the macro is
+checked as a black box. The SRAM's GDS reaches 0.225 um below its LEF
+outline, and 2 um keeps every tile clear of it by more than the rule's
+space. Metal5 and TopMetal1 are filled over the SRAMs, which draw nothing
+there.
+
+Fill keeps 1 um from the die edge on Activ to Metal5 and 3 um on
+TopMetal1, so that a chip's fill at the block's edge needs no knowledge of
+the block's tiles. Each pin shape of the block is kept 2 um clear, so a
+chip wire that meets the pin has room on either side. The check
+``scripts/fill_check.py`` holds every tile to the die less its edge margin,
+to the SRAM keep-outs and to the top cell, and fails on a copy of the GDS
+with one Metal2 tile inside an SRAM's keep-out.
+
+16.4 Timing with fill
+---------------------
+
+Neither sign-off's extraction nor the flow's sees fill that lives only in
+the GDS. The fill's effect is measured with the flow's extraction, the
+kit's rules, on the final DEF with and without the tiles. The tiles enter
+as one grounded net, which the extractor takes as a neighbour of each wire
+beside, above or below a tile. A floating tile couples less than a grounded
+one, so this bounds the added capacitance from above. Each mode is timed at
+the slow and fast corners on both extractions. The change of slack at each
+endpoint within 0.5 ns of sign-off's worst is added to sign-off's own slack
+of that endpoint, and the result must stay at or above zero in every mode,
+corner and check (``scripts/fill_timing.py``).
+
+Tiles at the rules' spaces on every wire took the func setup slack of the
+flow's extraction from +0.103 to -0.022 ns. One SRAM write path, a NAND3
+driving 257 um of wire, lost 0.256 ns, and the clock nets gained up to
+24.8 fF. The fill therefore keeps a guard from the wires of two groups of
+nets, read from the final DEF. The first is every clock net, and the second
+is every net on a path within 0.3 ns of failing in any mode at either corner
+(the flow's extraction without fill). Tiles keep 1.0 um beside these
+wires, and 0.5 um round a clock wire on the layers above and below, except
+on Metal3, which has no room for it (section 16.2). With 2.0 um beside the
+clock wires the Metal2 and Metal4 densities fell below 35%.
+
+16.5 Checks
+-----------
+
+The table below gives the checks that see the fill.
+
+============================== ===========================================
+Check                          Sees the fill in
+============================== ===========================================
+Sign-off DRC, main and extra   the GDS, with the filler width and space
+rules, density deck            rules and the density rules
+Sign-off LVS                   the GDS, as extracted by Magic (shorts)
+Sign-off routing, parasitics   no: the DEF holds no fill
+and timing
+Fill timing (section 16.4)     the tiles, as a grounded net on the DEF
+Fill check (section 16.3)      the GDS
+View check of the package      the GDS, against the LEF and the die
+============================== ===========================================
+
+16.6 Sign-off
+-------------
+
+Release 2.1 has its own configuration, ``signoff/bude_chn_fill.toml``, with
+the limits, modes and goals of release 2.0 (the die area of at most
+1,645,979 um2 included), a ``[frozen]`` table that holds the database to
+2.0's final DEF, the density deck and the kit's extra rules. The block draws
+nothing on TopMetal2, so the TopMetal2 density rule fails for that reason
+alone. It is the one item in ``tb/pending``, and 2.1's verdict is SIGNOFF
+OPEN on it. Under the release bars a listed item counts as failed, so
+``make signoff`` runs 2.1 without them.
+
+16.7 Chip
+---------
+
+The chip fills TopMetal2 over the block and draws no fill of its own on
+Activ, GatPoly, Metal1 to Metal5 or TopMetal1 over it. The chip's fill keeps
+1 um from the block's edge on Activ to Metal5 and 3 um on TopMetal1, as the
+block's own fill does from the inside.

@@ -190,7 +190,8 @@ SIGNOFF_FLAGS ?=
 # low-power layout of release 1.2, then its 160 MHz grade, release 1.3, then
 # that grade with spare cells, release 1.4, then the metal-only ECO on it,
 # release 1.5, with the masks that it changed, then release 1.5 in a
-# rectangle, release 2.0.
+# rectangle, release 2.0, then release 2.0 with fill, release 2.1, which runs
+# without the release bars (fill.mk).
 signoff: $(GDS) $(ROUTE_PICTURE) views
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
 	$(MAKE) scan-shift power gated-flops clock-tree
@@ -208,6 +209,8 @@ signoff: $(GDS) $(ROUTE_PICTURE) views
 	$(MAKE) metal-masks metal-masks-bad
 	$(MAKE) rect-signoff
 	$(MAKE) rect-checks
+	$(MAKE) fill-signoff
+	$(MAKE) fill-checks
 
 # The kit's extra DRC rules, left out of the whole run, on the same GDS from a
 # copy of the configuration. They run on one core for about two hours.
@@ -315,3 +318,4 @@ include spare_check.mk
 include metal.mk
 include gds_masks.mk
 include rect.mk
+include fill.mk

@@ -1,0 +1,56 @@
+# -----------------------------------------------------------------------------
+# bude_chn_fill.toml  Sign-off of release 2.1, release 2.0 with fill
+# -----------------------------------------------------------------------------
+
+include = ["signoff/bude_chn.limits.toml", "signoff/bude_chn.common.toml"]
+design  = "rect/design.json"
+
+[files]
+synth = "build/rect/synth/bude_chn.v"
+def   = "build/rect/flow/12_ties.def"
+gds   = "build/fill/bude_chn.gds"
+
+# The density rules, and the kit's extra rules, which hold the filler widths
+# and spaces
+[decks]
+density = true
+
+# Nothing of the routed layout changes: fill lives in the GDS alone
+[frozen]
+start  = "build/rect/flow/12_ties.def"
+keep   = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = []
+reason = "release 2.1 adds fill to the GDS of release 2.0 and changes nothing of its database"
+
+# Timing modes of release 1.3
+[[mode]]
+name = "func"
+sdc  = ["constraints/bude_chn_f160_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bude_chn_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/bude_chn_capture.sdc"]
+
+# Targets of release 2.0
+[[goal]]
+figure = "period_ns"
+max    = 6.25
+
+[[goal]]
+figure = "power_mw"
+max    = 56.34
+
+[[goal]]
+figure = "bench_cycles_per_sample"
+max    = 3.98
+
+[[goal]]
+figure = "clock_power_mw"
+
+[[goal]]
+figure = "die_area_um2"
+max    = 1645979

@@ -257,3 +257,51 @@ group is 853.44 um wide, the L's drawn area is 2,150,592 um2 where section
 7.1 gives the 2,150,585 um2 of its derivation, and with Metal1 to Metal4
 blocked over the SRAMs the rectangle has 0.71 of the L's tracks, not 0.77.
 Section 15 was corrected.
+
+8. Review of release 2.1
+========================
+
+Plan section 16 was reviewed against the requirements and the plan on a
+trial fill made with its settings, before the first sign-off of release
+2.1. The review worked five cases through it: a density window over an
+SRAM, the window over the densest lane rows, a near-critical net beside
+fill, a TopMetal1 strap beside fill and a spare pin beside fill. It
+measured the tiles against the kit's filler rules with its own KLayout
+scripts and the kit's decks on clips of the trial GDS. The findings are
+given in the table below.
+
+===== ======== =========================================== ============================================== ==============================
+Case  Severity Failing case                                Fix                                            Covered by
+===== ======== =========================================== ============================================== ==============================
+W1    major    The opened free area leaves diagonal necks  The fill step cuts out every width and space   Sign-off's DRC with the extra
+               where two squares of the opening meet at a  failure of its own tiles and opens again, on   rules in each 2.1 run
+               corner: about 1,330 width and space         the 5 nm grid, and drops what still fails.
+               failures of the filler rules (Metal2 at     Tiles are written as polygons, not as boxes
+               1362.9, 783.0 um: a 0.27 um neck).          of their trapezoids.
+W2    major    Nothing marks the block as filled, so a     The fill step draws the kit's no-fill shape    ``make fill-check``; datasheet
+               chip's fill step would fill the SRAM        (datatype 23) over the die on every layer it   section 18.2
+               keep-outs, the gaps of the SRAMs' metal     fills. GatPoly gets none, since its no-fill
+               and the guards round critical wires.        area may not exceed 400 x 400 um (GFil.i).
+W3    minor    The guard ignores TopMetal1 wires: 3,693    ``fill_guard.py`` reads TopMetal1 wires, and   ``make fill-timing``
+               um2 of Metal5 fill lie under TopMetal1      fails on a wire of any other layer.
+               clock wires.
+W4    minor    The guard reads no via pads, so Metal2      The guard adds each via's metal shapes from    ``make fill-timing``
+               tiles come within 0.81 um of them against   the technology LEF, and fails on an unknown
+               the plan's 1.0 um.                          via.
+W5    minor    The near-critical list stops at 2,000       The list holds the nets of every setup path    ``make fill-timing``
+               paths a group and takes hold paths, which   within 0.3 ns at both corners. Fill only
+               fill can only help through their data.      slows data, and every clock net is guarded,
+                                                           so hold paths are not listed (plan 16.4).
+W6    minor    The timing bound covers endpoints within    The window is 1.0 ns, and the comparison      ``make fill-timing-bad``
+               0.5 ns of sign-off's worst; a change of     fails when the largest change at any listed
+               -0.385 ns was seen outside it.              endpoint could reach beyond it.
+W7    minor    The capacitance figures ignore the SPEF's   ``fill_timing.py`` scales by ``*C_UNIT`` and   ``make fill-timing``
+               ``*C_UNIT`` of each corner.                 fails on a unit it cannot read.
+W8    minor    Metal2 fill lies over 573 of 832 spare-pin  Metal1 and Metal2 fill keeps 1 um from every   ``make fill-check``
+               keep-out areas, and the plan does not say   spare cell; plan 16.3 and datasheet 18.2 say
+               what a later metal change does with fill.   that a metal change reruns the fill step.
+===== ======== =========================================== ============================================== ==============================
+
+Windows over the SRAMs reach at least 32.3% on Metal2 to Metal5, the lane
+rows' window 39% to 40% on Activ and 38% to 39% on Metal1, and the
+TopMetal1 tiles keep their spaces to the straps; no fault was found there.

@@ -1167,10 +1167,19 @@ there.
 Fill keeps 1 um from the die edge on Activ to Metal5 and 3 um on
 TopMetal1, so that a chip's fill at the block's edge needs no knowledge of
 the block's tiles. Each pin shape of the block is kept 2 um clear, so a
-chip wire that meets the pin has room on either side. The check
+chip wire that meets the pin has room on either side. Metal1 and Metal2
+fill keeps 1 um from every spare cell, so the spares' pins stay as clear as
+section 15.8 left them. A metal change is made on the database, which holds
+no fill, and the fill step then runs again on the new GDS.
+
+The kit's no-fill shape (datatype 23) covers the die on every layer that
+the block fills, so that a chip's fill step leaves the block alone. GatPoly
+gets none, since its no-fill area may not exceed 400 x 400 um. The check
 ``scripts/fill_check.py`` holds every tile to the die less its edge margin,
-to the SRAM keep-outs and to the top cell, and fails on a copy of the GDS
-with one Metal2 tile inside an SRAM's keep-out.
+to the keep-outs of the SRAMs and spares and to the top cell, and the
+no-fill shapes to the die. It fails on a copy of the GDS with one Metal2
+tile inside an SRAM's keep-out, and on one without the Metal3 no-fill
+shape.
 
 16.4 Timing with fill
 ---------------------
@@ -1184,18 +1193,22 @@ one, so this bounds the added capacitance from above. Each mode is timed at
 the slow and fast corners on both extractions. The change of slack at each
 endpoint within 0.5 ns of sign-off's worst is added to sign-off's own slack
 of that endpoint, and the result must stay at or above zero in every mode,
-corner and check (``scripts/fill_timing.py``).
+corner and check (``scripts/fill_timing.py``). The window of 1.0 ns must
+exceed the largest change that the flow's extraction shows at any endpoint.
 
 Tiles at the rules' spaces on every wire took the func setup slack of the
 flow's extraction from +0.103 to -0.022 ns. One SRAM write path, a NAND3
 driving 257 um of wire, lost 0.256 ns, and the clock nets gained up to
-24.8 fF. The fill therefore keeps a guard from the wires of two groups of
-nets, read from the final DEF. The first is every clock net, and the second
-is every net on a path within 0.3 ns of failing in any mode at either corner
-(the flow's extraction without fill). Tiles keep 1.0 um beside these
-wires, and 0.5 um round a clock wire on the layers above and below, except
-on Metal3, which has no room for it (section 16.2). With 2.0 um beside the
-clock wires the Metal2 and Metal4 densities fell below 35%.
+24.8 fF. The fill therefore keeps a guard from the wires, vias and patches
+of two groups of nets, read from the final DEF. The first is every clock
+net, and the second is every net on a setup path within 0.3 ns of failing
+in any mode at either corner (the flow's extraction without fill). Fill
+only adds capacitance, which slows a data path, so a hold path can lose
+only through its clock, and its data nets are not guarded. Tiles keep
+1.0 um beside these wires, and 0.5 um round a clock wire on the layers
+above and below, except on Metal3, which has no room for it (section 16.2).
+With 2.0 um beside the clock wires the Metal2 and Metal4 densities fell
+below 35%.
 
 16.5 Checks
 -----------
@@ -1211,7 +1224,7 @@ Sign-off LVS                   the GDS, as extracted by Magic (shorts)
 Sign-off routing, parasitics   no: the DEF holds no fill
 and timing
 Fill timing (section 16.4)     the tiles, as a grounded net on the DEF
-Fill check (section 16.3)      the GDS
+Fill check (section 16.3)      the GDS, with the no-fill shapes
 View check of the package      the GDS, against the LEF and the die
 ============================== ===========================================
 

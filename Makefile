@@ -300,7 +300,7 @@ signoff-ci:
 signoff-early: $(FLOW_DIR)/6_global_place.def
 	$(SIGNOFF) run signoff/$(TOP).toml --early $< --out $(BUILD)/signoff/early
 
-CI_STEPS := signoff-ci place check-floorplan check-floorplan-bad equiv xcheck signoff-early eco-ci lp-ci f160-ci spare-ci metal-ci rect-ci
+CI_STEPS := signoff-ci place check-floorplan check-floorplan-bad equiv xcheck signoff-early eco-ci lp-ci f160-ci spare-ci metal-ci rect-ci fill-ci
 
 # Make stops at the first failing step, so the count is printed only on success
 ci: $(CI_STEPS)

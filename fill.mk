@@ -2,15 +2,18 @@
 # fill.mk  Release 2.1, release 2.0 with density fill
 # -----------------------------------------------------------------------------
 
-FILL_DIR     := build/fill
-FILL_GDS     := $(FILL_DIR)/$(TOP).gds
-FILL_SIGNOFF := $(BUILD)/signoff/fill
-FILL_BASE    := $(FILL_DIR)/timing/base
-FILL_TIMED   := $(FILL_DIR)/timing/fill
+FILL_DIR      := build/fill
+FILL_GDS      := $(FILL_DIR)/$(TOP).gds
+FILL_DATABASE := $(FILL_DIR)/$(TOP).def
+FILL_SIGNOFF  := $(BUILD)/signoff/fill
+FILL_BASE     := $(FILL_DIR)/timing/base
+FILL_TIMED    := $(FILL_DIR)/timing/fill
 
-# Keep-outs round the SRAMs and the block's pins, um (plan section 16.3)
+# Keep-outs round the SRAMs, the block's pins and, on Metal1 and Metal2, the
+# spare cells, um (plan section 16.3)
 FILL_MACRO_HALO := 2
 FILL_PIN_HALO   := 2
+FILL_SPARE_HALO := 1
 
 # Guard of the clock wires and of the wires of paths near failing: um beside
 # them on their layer, and round them on the layers above and below (plan
@@ -25,7 +28,7 @@ FILL_SDC_shift   := $(SDC_SHIFT)
 FILL_SDC_capture := constraints/$(TOP)_capture.sdc
 
 .PHONY: fill-gds fill-timing fill-timing-bad fill-check fill-check-bad fill-signoff fill-checks \
-  fill-handoff fill-picture
+  fill-handoff fill-picture fill-ci
 
 # -----------------------------------------------------------------------------
 # Timing without fill, and the guarded wires
@@ -67,23 +70,32 @@ $(eval $(call inputs_key,$(FILL_DIR)/guard.key,$(FILL_BASE)/capture.txt flow/fil
 
 $(FILL_DIR)/guard.key: $(FILL_BASE)/capture.txt
 
+FILL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+
 $(FILL_DIR)/guard_clock.boxes: $(FILL_DIR)/guard.key
 	python3 flow/fill_guard.py $(RECT_FINAL) $(foreach mode,$(FILL_MODES),$(FILL_BASE)/$(mode)_nets.txt) \
-	  --clock-out $(FILL_DIR)/guard_clock.boxes --critical-out $(FILL_DIR)/guard_critical.boxes
+	  --tech-lef $(FILL_LEF)/sg13g2_tech.lef --cell-lef $(FILL_LEF)/sg13g2_stdcell.lef \
+	  --clock-out $(FILL_DIR)/guard_clock.boxes --critical-out $(FILL_DIR)/guard_critical.boxes \
+	  --spare-out $(FILL_DIR)/spares.boxes
 
 # -----------------------------------------------------------------------------
 # Fill
 # -----------------------------------------------------------------------------
 
-$(eval $(call inputs_key,$(FILL_DIR)/fill.key,$(RECT_GDS) $(FILL_DIR)/guard_clock.boxes $(FILL_DIR)/guard_critical.boxes flow/fill.py))
+$(eval $(call inputs_key,$(FILL_DIR)/fill.key,$(RECT_GDS) $(FILL_DIR)/guard_clock.boxes $(FILL_DIR)/guard_critical.boxes \
+  $(FILL_DIR)/spares.boxes flow/fill.py))
 
 $(FILL_DIR)/fill.key: $(FILL_DIR)/guard_clock.boxes
 
+# The database of 2.1 is a copy of 2.0's final DEF, which sign-off's frozen
+# check holds it to
 $(FILL_GDS): $(FILL_DIR)/fill.key
+	cp $(RECT_FINAL) $(FILL_DATABASE)
 	$(call logged,$(PIN_CPUS) $(PYTHON_EXE) flow/fill.py $(RECT_GDS) $@ --report $(FILL_DIR)/fill.txt \
 	  --boxes $(FILL_DIR)/fill.boxes --macro-halo $(FILL_MACRO_HALO) --pin-halo $(FILL_PIN_HALO) \
 	  --guard $(FILL_DIR)/guard_clock.boxes $(FILL_CLOCK_GUARD) \
-	  --guard $(FILL_DIR)/guard_critical.boxes $(FILL_CRITICAL_GUARD) --processes 7,$(FILL_DIR)/fill.log)
+	  --guard $(FILL_DIR)/guard_critical.boxes $(FILL_CRITICAL_GUARD) \
+	  --spares $(FILL_DIR)/spares.boxes --spare-halo $(FILL_SPARE_HALO) --processes 7,$(FILL_DIR)/fill.log)
 	@cat $(FILL_DIR)/fill.txt
 
 fill-gds: rect-gds rect-layout
@@ -93,27 +105,35 @@ fill-gds: rect-gds rect-layout
 # Checks of the fill
 # -----------------------------------------------------------------------------
 
-# Every tile inside the die less its edge margin, outside the SRAM keep-outs
-# and in the top cell
+# Every tile inside the die less its edge margin, outside the keep-outs of
+# the SRAMs and spares and in the top cell, and the die marked as filled
+FILL_CHECK = $(PIN_CPUS) $(PYTHON_EXE) scripts/fill_check.py $(1) --macro-halo $(FILL_MACRO_HALO) \
+  --spares $(FILL_DIR)/spares.boxes --spare-halo $(FILL_SPARE_HALO) --report $(2)
+
 fill-check: fill-gds
-	$(PIN_CPUS) $(PYTHON_EXE) scripts/fill_check.py $(FILL_GDS) --macro-halo $(FILL_MACRO_HALO) \
-	  --report $(FILL_DIR)/fill_check.txt
+	$(call FILL_CHECK,$(FILL_GDS),$(FILL_DIR)/fill_check.txt)
 
 # The check must fail on a copy with one Metal2 tile inside an SRAM keep-out,
-# a micron off the macro's west edge
+# a micron off the macro's west edge, and on one without the no-fill shape of
+# Metal3
 FILL_BAD := $(FILL_DIR)/bad
 BAD_TILE := import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); top = layout.top_cell(); \
   sram = next(inst for inst in top.each_inst() if inst.cell.name.startswith("RM_IHPSG13")).dbbox(); \
   top.shapes(layout.layer(10, 22)).insert(db.DBox(sram.left - 1.0, sram.bottom + 20.0, sram.left, sram.bottom + 21.0)); \
   layout.write(sys.argv[2])
+NO_MARK := import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+  layout.top_cell().shapes(layout.layer(30, 23)).clear(); layout.write(sys.argv[2])
 
 fill-check-bad: fill-gds
 	@mkdir -p $(FILL_BAD)
 	$(PIN_CPUS) $(PYTHON_EXE) -c '$(BAD_TILE)' $(FILL_GDS) $(FILL_BAD)/tile_in_keepout.gds
-	@if $(PIN_CPUS) $(PYTHON_EXE) scripts/fill_check.py $(FILL_BAD)/tile_in_keepout.gds --macro-halo $(FILL_MACRO_HALO) \
-	  --report $(FILL_BAD)/fill_check.txt > $(FILL_BAD)/fill_check.log 2>&1; then \
+	@if $(call FILL_CHECK,$(FILL_BAD)/tile_in_keepout.gds,$(FILL_BAD)/fill_check.txt) > $(FILL_BAD)/fill_check.log 2>&1; then \
 	  echo "fill_check.py passed a tile inside an SRAM keep-out"; exit 1; fi
-	grep '^Metal2: tile .* in an SRAM keep-out' $(FILL_BAD)/fill_check.log
+	grep '^Metal2: tile .* in an SRAM or spare keep-out' $(FILL_BAD)/fill_check.log
+	$(PIN_CPUS) $(PYTHON_EXE) -c '$(NO_MARK)' $(FILL_GDS) $(FILL_BAD)/no_mark.gds
+	@if $(call FILL_CHECK,$(FILL_BAD)/no_mark.gds,$(FILL_BAD)/no_mark.txt) > $(FILL_BAD)/no_mark.log 2>&1; then \
+	  echo "fill_check.py passed a die without its Metal3 no-fill shape"; exit 1; fi
+	grep '^Metal3: the die is not marked as filled' $(FILL_BAD)/no_mark.log
 
 # Timing with the tiles as a grounded net, against timing without them, each
 # endpoint's change added to sign-off's slack of release 2.0
@@ -167,3 +187,12 @@ FILL_PICTURE := runs/2026-12-25-release-2.1-detail.png
 
 fill-picture: fill-gds
 	$(PIN_CPUS) $(PYTHON_EXE) flow/fill_picture.py $(FILL_GDS) $(FILL_PICTURE) 670 330 730 370
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+# The configuration against the lock and the design description; the fill
+# needs a routed layout, so it runs in make signoff
+fill-ci: rect-src
+	$(SIGNOFF) run signoff/$(TOP)_fill.toml --only lock,design --out $(BUILD)/signoff/fill_ci

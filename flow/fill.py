@@ -10,6 +10,7 @@ import klayout.db as db
 
 DRAWN  = 0
 FILLER = 22
+NOFILL = 23
 PIN    = 2
 GRID   = 0.005
 
@@ -34,11 +35,15 @@ MACRO_PREFIX = "RM_IHPSG13"
 # Metal stack, for the guard on the layers above and below a wire
 STACK = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 
+# Layers of the spares' pins, kept clear for a metal change
+SPARE_LAYERS = ["Metal1", "Metal2"]
+
 layout = None
 top = None
 die = None
 macros = None
 cells = None
+spares = None
 guard = None
 settings = None
 
@@ -77,6 +82,8 @@ def fill_layer(entry):
     blocked += region_of(layer, PIN).sized(um(settings.pin_halo))
     if macro_keepout:
         blocked += macros.sized(um(settings.macro_halo))
+    if name in SPARE_LAYERS:
+        blocked += spares.sized(um(settings.spare_halo))
     if name == "Activ":
         blocked += cells.sized(um(space))
     else:
@@ -130,6 +137,8 @@ def parse():
     parser.add_argument("--pin-halo", type=float, required=True)
     parser.add_argument("--guard", nargs=3, action="append", required=True, metavar=("WIRES", "BESIDE", "COVER"),
                         help="guarded wires, um kept beside them and round them on the layers above and below")
+    parser.add_argument("--spares", required=True, help="outlines of the spare cells")
+    parser.add_argument("--spare-halo", type=float, required=True)
     parser.add_argument("--processes", type=int, default=4)
     parser.add_argument("--layers", nargs="*", default=[])
     parser.add_argument("--space", nargs="*", default=[], help="NAME=UM in place of the table's space")
@@ -139,7 +148,7 @@ def parse():
 
 
 def main():
-    global layout, top, die, macros, cells, guard, settings
+    global layout, top, die, macros, cells, spares, guard, settings
     settings = parse()
     layout = db.Layout()
     layout.read(settings.gds_in)
@@ -157,6 +166,16 @@ def main():
     if macros.is_empty():
         sys.exit(f"fill: no SRAM in {settings.gds_in}")
     cells.merge()
+
+    spares = db.Region()
+    with open(settings.spares) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) != 5 or fields[0] != "Spare":
+                sys.exit(f"fill: unparsed spare line: {line.rstrip()}")
+            spares.insert(db.Box(*(int(value) for value in fields[1:])))
+    if spares.is_empty():
+        sys.exit(f"fill: no spare cells in {settings.spares}")
 
     # Guarded wires by layer
     guard = []
@@ -184,6 +203,9 @@ def main():
             shapes = top.shapes(layout.layer(layer, FILLER))
             for tile in tiles:
                 shapes.insert(db.Polygon.from_s(tile))
+
+            # The whole die marked as filled, so a chip's fill step leaves it
+            top.shapes(layout.layer(layer, NOFILL)).insert(die)
             if name != "Activ":
                 for left, bottom, right, top_edge in boxes:
                     boxes_out.write(f"{name} {left} {bottom} {right} {top_edge}\n")

@@ -38,14 +38,16 @@ foreach {path corner} {max slow max fast min slow min fast} {
 }
 close $handle
 
-# Nets of the setup and hold paths within the margin of failing
+# Nets of the setup paths within the margin of failing. Fill only adds
+# capacitance, which slows a data path, so a hold path can lose only through
+# its clock, and every clock net is guarded anyway.
 set nets [dict create]
-foreach {path corner} {max slow min fast} {
-  foreach timing_path [find_timing_paths -path_delay $path -corner $corner \
-      -group_path_count 2000 -endpoint_path_count 1 -slack_max $::env(FILL_MARGIN_NS)] {
+foreach corner {slow fast} {
+  foreach timing_path [find_timing_paths -path_delay max -corner $corner \
+      -group_path_count 100000 -endpoint_path_count 5 -slack_max $::env(FILL_MARGIN_NS)] {
     foreach pin [[$timing_path path] pins] {
       set net [get_nets -quiet -of_objects $pin]
-      if {$net ne ""} { dict set nets [get_full_name $net] $path }
+      if {$net ne ""} { dict set nets [get_full_name $net] max }
     }
   }
 }

@@ -16,6 +16,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("gds")
     parser.add_argument("--macro-halo", type=float, required=True)
+    parser.add_argument("--spares", required=True, help="outlines of the spare cells")
+    parser.add_argument("--spare-halo", type=float, required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -29,24 +31,35 @@ def main():
         if inst.cell.name.startswith(fill.MACRO_PREFIX):
             macros.insert(inst.bbox())
 
+    spares = db.Region()
+    for line in open(args.spares):
+        fields = line.split()
+        if len(fields) != 5 or fields[0] != "Spare":
+            sys.exit(f"fill_check: unparsed spare line: {line.rstrip()}")
+        spares.insert(db.Box(*(int(value) for value in fields[1:])))
+
     faults = []
     lines = []
     if macros.is_empty():
         faults.append("no SRAM macro in the layout")
+    if spares.is_empty():
+        faults.append("no spare cell given")
 
-    # Filler shapes on layers the block does not fill, or below the top cell
+    # Filler and no-fill shapes on layers the block does not fill, or below
+    # the top cell
     owned = {layer for _, layer, *_ in fill.LAYERS}
     for index in layout.layer_indexes():
         info = layout.get_info(index)
-        if info.datatype != fill.FILLER:
+        if info.datatype not in (fill.FILLER, fill.NOFILL):
             continue
         if info.layer not in owned and not top.shapes(index).is_empty():
-            faults.append(f"{top.shapes(index).size()} filler shapes on layer {info.layer}, which the block does not fill")
+            faults.append(f"{top.shapes(index).size()} shapes on {info.layer}/{info.datatype}, "
+                          f"a layer the block does not fill")
         for cell in layout.each_cell():
             if cell.cell_index() != top.cell_index() and not cell.shapes(index).is_empty():
-                faults.append(f"filler shapes on layer {info.layer} inside cell {cell.name}")
+                faults.append(f"shapes on {info.layer}/{info.datatype} inside cell {cell.name}")
 
-    # Each filled layer: inside the die less its edge, outside the SRAM keep-out
+    # Each filled layer: inside the die less its edge, outside the keep-outs
     total = 0
     for name, layer, _width_min, _width_max, _gap, edge, _space, macro_keepout, _cover in fill.LAYERS:
         index = layout.find_layer(layer, fill.FILLER)
@@ -61,14 +74,22 @@ def main():
         inner = db.Region(die).sized(-fill.um(edge))
         outside = shapes.not_inside(inner)
         keepout = macros.sized(fill.um(args.macro_halo)) if macro_keepout else db.Region()
+        if name in fill.SPARE_LAYERS:
+            keepout += spares.sized(fill.um(args.spare_halo))
         inside = shapes.overlapping(keepout)
 
+        # The die marked as filled on the layer
+        index = layout.find_layer(layer, fill.NOFILL)
+        marked = db.Region(top.shapes(index)) if index is not None else db.Region()
+        if not (db.Region(die) - marked).is_empty():
+            faults.append(f"{name}: the die is not marked as filled (datatype {fill.NOFILL})")
+
         lines.append(f"{name:10s} {shapes.count():8d} tiles  {outside.count():4d} off the die's inner edge  "
-                     f"{inside.count():4d} in an SRAM keep-out")
+                     f"{inside.count():4d} in a keep-out")
         for polygon in list(outside.each())[:5]:
             faults.append(f"{name}: tile {polygon.bbox().to_dtype(layout.dbu)} within {edge} um of the die edge")
         for polygon in list(inside.each())[:5]:
-            faults.append(f"{name}: tile {polygon.bbox().to_dtype(layout.dbu)} in an SRAM keep-out")
+            faults.append(f"{name}: tile {polygon.bbox().to_dtype(layout.dbu)} in an SRAM or spare keep-out")
         if outside.count() + inside.count() > 5:
             faults.append(f"{name}: {outside.count() + inside.count()} misplaced tiles in all")
 

@@ -12,8 +12,9 @@ PATHS   = ("max", "min")
 # Sign-off's corner folders
 SIGNOFF_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 
-# Endpoints within this margin of sign-off's worst slack take the fill's change
-NEAR_NS = 0.5
+# Endpoints within this margin of sign-off's worst slack take the fill's
+# change; beyond it the margin exceeds any change the flow's lists show
+NEAR_NS = 1.0
 
 
 def read_slack(path, faults):
@@ -83,6 +84,7 @@ def read_signoff(path, faults):
 def read_caps(path, faults):
     names = {}
     caps = {}
+    scale = None
     try:
         handle = open(path)
     except OSError as error:
@@ -90,12 +92,21 @@ def read_caps(path, faults):
         return caps
     in_names = False
     for line in handle:
-        if line.startswith("*NAME_MAP"):
+        if line.startswith("*C_UNIT"):
+            fields = line.split()
+            if len(fields) != 3 or fields[2] != "PF":
+                faults.append(f"{path}: unparsed unit '{line.strip()}'")
+                return caps
+            scale = float(fields[1])
+        elif line.startswith("*NAME_MAP"):
             in_names = True
         elif line.startswith("*D_NET"):
             in_names = False
             fields = line.split()
-            caps[names.get(fields[1], fields[1])] = float(fields[2])
+            if scale is None:
+                faults.append(f"{path}: no *C_UNIT before the nets")
+                return caps
+            caps[names.get(fields[1], fields[1])] = float(fields[2]) * scale
         elif in_names and line.startswith("*") and " " in line:
             key, name = line.split(None, 1)
             names[key] = name.strip().replace("\\", "")
@@ -117,10 +128,10 @@ def main():
 
     # Worst slack of the flow's extraction without and with fill, and
     # sign-off's slack of each endpoint with the fill's change at that endpoint
-    lines.append(f"{'mode':8s} {'corner':6s} {'check':6s} {'flow':>8s} {'flow':>8s} {'largest':>8s} "
-                 f"{'sign-off':>8s} {'sign-off':>8s}  endpoint")
-    lines.append(f"{'':8s} {'':6s} {'':6s} {'no fill':>8s} {'fill':>8s} {'change':>8s} "
-                 f"{'no fill':>8s} {'+change':>8s}")
+    lines.append(f"{'mode':8s} {'corner':6s} {'check':6s} {'flow':>8s} {'flow':>8s} {'change':>8s} "
+                 f"{'change':>8s} {'sign-off':>8s} {'sign-off':>8s}  endpoint")
+    lines.append(f"{'':8s} {'':6s} {'':6s} {'no fill':>8s} {'fill':>8s} {'near':>8s} "
+                 f"{'any':>8s} {'no fill':>8s} {'+change':>8s}")
     for mode in MODES:
         base = read_slack(f"{args.base}/{mode}.txt", faults)
         filled = read_slack(f"{args.fill}/{mode}.txt", faults)
@@ -141,6 +152,7 @@ def main():
                 limit = min(values) + NEAR_NS
                 near = [(value, name) for (kind, name), value in signoff.items() if kind == path and value < limit]
                 worst_change = 0.0
+                largest = (0.0, "")
                 bound = (float("inf"), "")
                 for value, name in near:
                     before = base_ends.get((path, corner, name))
@@ -150,12 +162,19 @@ def main():
                         continue
                     worst_change = min(worst_change, after - before)
                     bound = min(bound, (value + after - before, name))
+                for (kind, where, name), after in fill_ends.items():
+                    before = base_ends.get((kind, where, name))
+                    if kind == path and where == corner and before is not None:
+                        largest = min(largest, (after - before, name))
                 worst_signoff = min(value for value, _ in near)
                 lines.append(f"{mode:8s} {corner:6s} {check:6s} {base[key]:8.3f} {filled[key]:8.3f} "
-                             f"{worst_change:8.3f} {worst_signoff:8.3f} {bound[0]:8.3f}  {bound[1]}")
+                             f"{worst_change:8.3f} {largest[0]:8.3f} {worst_signoff:8.3f} {bound[0]:8.3f}  {bound[1]}")
                 if bound[0] < 0:
                     faults.append(f"{mode} {corner} {check}: sign-off slack with the fill's change "
                                   f"{bound[0]:.3f} ns at {bound[1]}")
+                if worst_signoff + NEAR_NS + largest[0] < 0:
+                    faults.append(f"{mode} {corner} {check}: a change of {largest[0]:.3f} ns at {largest[1]} "
+                                  f"could reach an endpoint beyond the {NEAR_NS} ns window")
 
     # Capacitance added to the nets of the paths near failing
     for corner in CORNERS:

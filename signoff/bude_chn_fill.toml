@@ -7,7 +7,7 @@ design  = "rect/design.json"
 
 [files]
 synth = "build/rect/synth/bude_chn.v"
-def   = "build/rect/flow/12_ties.def"
+def   = "build/fill/bude_chn.def"
 gds   = "build/fill/bude_chn.gds"
 
 # The density rules, and the kit's extra rules, which hold the filler widths

@@ -27,7 +27,7 @@ FILL_SDC_func    := $(F160_SDC)
 FILL_SDC_shift   := $(SDC_SHIFT)
 FILL_SDC_capture := constraints/$(TOP)_capture.sdc
 
-.PHONY: fill-gds fill-timing fill-timing-bad fill-check fill-check-bad fill-signoff fill-checks \
+.PHONY: fill-gds fill-timing fill-timing-bad fill-check fill-check-bad fill-frozen fill-frozen-bad fill-signoff fill-checks \
   fill-handoff fill-picture fill-ci
 
 # -----------------------------------------------------------------------------
@@ -167,12 +167,26 @@ fill-timing-bad: fill-timing
 # Sign-off, package and picture
 # -----------------------------------------------------------------------------
 
+# Sign-off's frozen check refuses a start equal to the final layout, and 2.1
+# changes nothing of 2.0's database, so this comparison stands in for it. It
+# must fail against 2.0's DEF before the tie route.
+FILL_SAME = cmp $(1) $(FILL_DATABASE) && echo "PASS frozen: $(FILL_DATABASE) equals $(1)"
+
+fill-frozen: fill-gds
+	$(call FILL_SAME,$(RECT_FINAL))
+
+fill-frozen-bad: fill-gds
+	@mkdir -p $(FILL_BAD)
+	@if { $(call FILL_SAME,$(RECT_FLOW)/11_finish.def); } > $(FILL_BAD)/frozen.log 2>&1; then \
+	  echo "the frozen comparison passed 2.0's DEF before the tie route"; exit 1; fi
+	grep 'differ' $(FILL_BAD)/frozen.log
+
 # The TopMetal2 density item stands open by the specification's layer rule,
 # and an open item fails the release bars, so they are left out here
 fill-signoff: rect-src fill-gds
 	$(SIGNOFF) run signoff/$(TOP)_fill.toml $(filter-out --release,$(SIGNOFF_FLAGS)) --out $(FILL_SIGNOFF)
 
-fill-checks: fill-check fill-check-bad fill-timing fill-timing-bad
+fill-checks: fill-check fill-check-bad fill-timing fill-timing-bad fill-frozen fill-frozen-bad
 
 # The 2.0 package with the filled GDS, checked against 2.1's sign-off
 FILL_VIEW_MAKE := $(RECT_VIEW_MAKE) BUILD=$(FILL_DIR) GDS=$(FILL_GDS) SIGNOFF_DIR=$(FILL_SIGNOFF) \

@@ -565,8 +565,10 @@ The abstract declares no SYMMETRY, and the L is given only on the OVERLAP
 layer, so a chip placer that ignores that layer still sees the notch as part
 of the macro. OpenROAD's global placer is such a placer (section 1); no
 other placer was tried. The timing views carry
-no OCV derate (section 5.3). The block has no fill and does not meet the
-kit's minimum densities (section 8). These are left to the chip's flow.
+no OCV derate (section 5.3). Releases 1.0 to 2.0 have no fill and do not
+meet the kit's minimum densities (section 8), which is left to the chip's
+flow. Release 2.1 carries its own fill and meets them on every layer it
+owns (section 18); TopMetal2 stays the chip's.
 
 12. Registers
 =============
@@ -635,6 +637,10 @@ Release Changes
         takes is new: outline, pins by edge, supply straps, port slack,
         ``clk`` pin capacitance (119.2 fF), antenna data, scan chains, power
         and IR drop.
+2.1     Release 2.0 with density fill on Activ, Metal1 to Metal5 and TopMetal1
+        in its GDS (section 18). The database, abstract and timing views are
+        those of release 2.0. Changed for the chip: the GDS, TopMetal2 fill
+        over the block, and no chip fill on the block's other layers.
 ======= ================================================================================
 
 14. Speed grade: release 1.3 at 160 MHz
@@ -984,3 +990,76 @@ unused spare flop, every cell within 171 um of a complete group, and no other
 net's wire or via lies on Metal1 or Metal2 over an unused spare's pin or
 within one track of it, so a metal-only change reaches every spare without
 routing another net again.
+
+18. Filled layout: release 2.1
+==============================
+
+Release 2.1 is release 2.0 with density fill in its GDS (design plan, section
+16). The database, the abstract, the timing views and every figure of
+section 17 are those of release 2.0: the final DEF is 2.0's (sha256
+``e2359fdd...``), and only the GDS differs. The figures of this section
+come from run fill-3 (commit ``1edd529``). Its sign-off verdict is SIGNOFF
+OPEN on two listed items: TopMetal2's density, which is the chip's, and the
+frozen check, which sign-off cannot run on a database equal to its start.
+Since a listed item fails the release bars, release 2.1 is signed off
+without them. ``make fill-handoff`` builds the package in
+``build/fill/handoff/``, with the filled GDS and the files of section 10.
+
+18.1 Fill
+---------
+
+The block fills the layers it owns on the kit's filler datatype, in tiles of
+1 to 5 um (TopMetal1 5 to 10 um) drawn in its top cell. The chip takes the
+block's density as given in the table below, measured over the die. The
+figures after fill are the deck's figure before fill plus the tiles' area
+(``build/fill/fill.txt``), since the deck prints a figure only for a rule
+that fails.
+
+=========== ============ ========== ============ ======================
+Layer       Before fill  Fill       After fill   Minimum (global)
+=========== ============ ========== ============ ======================
+Activ       34.68%       4.08%      38.76%       35%
+GatPoly     above 15%    none       above 15%    15%
+Metal1      33.28%       4.56%      37.84%       35%
+Metal2      16.56%       20.20%     36.76%       35%
+Metal3      22.27%       15.21%     37.48%       35%
+Metal4      21.99%       13.77%     35.76%       35%
+Metal5      21.65%       21.94%     43.59%       35%
+TopMetal1   18.16%       18.33%     36.49%       25%
+TopMetal2   0%           none       0%           25%, the chip's
+=========== ============ ========== ============ ======================
+
+18.2 What the chip must do
+--------------------------
+
+The block draws nothing on TopMetal2, which belongs to the chip. The chip
+fills TopMetal2 over the block to the kit's density, and draws no fill of
+its own on Activ, GatPoly, Metal1 to Metal5 or TopMetal1 over the block.
+The block's GDS carries the kit's no-fill shape (datatype 23) over the
+whole die on Activ, Metal1 to Metal5 and TopMetal1, which a fill step that
+honours it leaves alone. GatPoly carries none, because the kit limits a
+GatPoly no-fill area to 400 x 400 um, so the chip must keep its GatPoly
+fill off the block by its own means. The block's tiles keep 1 um from its
+edge on Activ to Metal5 and 3 um on TopMetal1, and 2 um from its pins, so
+the chip's fill outside the block needs only the kit's spaces to the
+block's edge and pins. A chip-level density run counts the block's own
+tiles.
+
+A metal change of the block is made on its database, which holds no fill,
+and the fill step runs again on the new GDS. Metal1 and Metal2 fill keeps
+1 um from every spare cell, so the unused spare pins stay as clear as
+section 17.5 gives them.
+
+18.3 Timing
+-----------
+
+The timing views of release 2.0 are kept. Neither sign-off's extraction nor
+the flow's sees the tiles, so their effect was bounded by extracting the
+final DEF with the tiles as one grounded net (``make fill-timing``). The
+largest change of slack at an endpoint within 1.0 ns of sign-off's worst
+was -0.344 ns (setup, slow) and -0.050 ns (hold), and sign-off's slack with
+each endpoint's change added stays at +0.155 ns (setup, slow) and +0.024 ns
+(hold, shift mode, fast corner). The port paths are among the endpoints
+compared. The clock insertion of section 17.3 was not measured with the
+tiles; the clock wires keep a guard of 1 um from them (design plan, section
+16.4).

@@ -1236,9 +1236,12 @@ the limits, modes and goals of release 2.0 (the die area of at most
 1,645,979 um2 included), a ``[frozen]`` table that holds the database to
 2.0's final DEF, the density deck and the kit's extra rules. The block draws
 nothing on TopMetal2, so the TopMetal2 density rule fails for that reason
-alone. It is the one item in ``tb/pending``, and 2.1's verdict is SIGNOFF
-OPEN on it. Under the release bars a listed item counts as failed, so
-``make signoff`` runs 2.1 without them.
+alone, and is listed in ``tb/pending``. Sign-off's frozen check refuses a
+start equal to the final layout, and 2.1 keeps 2.0's final DEF byte for
+byte, so that item is listed as a fault of the command, and ``make
+fill-frozen`` compares the two files in its place. 2.1's verdict is SIGNOFF
+OPEN on these two rows. Under the release bars a listed item counts as
+failed, so ``make signoff`` runs 2.1 without them.
 
 16.7 Chip
 ---------

@@ -64,6 +64,10 @@ rect-3      89e8259  final layout   -0.859    -5.181 +0.071   0 tracks  --   -- 
 rect-4      89e8259+ detailed place --        --     --       --        --   --           `2026-12-25-release-2.0.rst`_
 rect-5      2eee99b  sign-off PASS  +0.162    0      +0.032   0 tracks  0    877,125      `2026-12-25-release-2.0.rst`_
 release-8   89ca45d  release PASS   +0.162    0      +0.032   0 tracks  0    877,125      `2026-12-25-release-2.0.rst`_
+fill-0      58a741a  sign-off DRC   --        --     --       --        12   --           `2026-12-25-release-2.1.rst`_
+fill-1      58a741a+ sign-off DRC   --        --     --       --        11   --           `2026-12-25-release-2.1.rst`_
+fill-2      c0e82f8  stopped        +0.162    0      +0.032   --        --   877,125      `2026-12-25-release-2.1.rst`_
+fill-3      1edd529  sign-off OPEN  +0.162    0      +0.032   --        1    877,125      `2026-12-25-release-2.1.rst`_
 =========== ======== ============== ========= ====== ======== ========= ==== ============ ==============================
 
 Runs release-2 and release-3 signed off both releases from a clean checkout
@@ -93,6 +97,13 @@ sign-off's, and rect-4 was stopped after detailed placement. Run regress-1
 rebuilt the layouts of releases 1.0 to 1.5 from a clean clone with an empty
 build folder and compared their final DEFs' sha256s.
 
+Runs fill-0 to fill-3 are of release 2.1, release 2.0 with fill. Their DRC
+column counts the rules that failed, not the markers: fill-0 the density
+rules of the 2.0 GDS, fill-1 the filler width and space rules and
+TopMetal2's density, fill-3 TopMetal2's density alone. Their slack is
+sign-off's on 2.0's database, without the fill's change (run record of
+release 2.1, section 4).
+
 Runs f160-0 to f160-4 and release-5 are of release 1.3 at 6.25 ns; run
 release-5 signed off all four releases from a clean checkout of the release
 commit. Runs f160-1, f160-t1,
@@ -116,6 +127,7 @@ register skew (0.304 ns against 0.25 ns).
 .. _`2026-12-25-release-1.4.rst`: 2026-12-25-release-1.4.rst
 .. _`2026-12-25-release-1.5.rst`: 2026-12-25-release-1.5.rst
 .. _`2026-12-25-release-2.0.rst`: 2026-12-25-release-2.0.rst
+.. _`2026-12-25-release-2.1.rst`: 2026-12-25-release-2.1.rst
 
 The overflow of 13 tracks up to signoff-2 lay on 6 global-route cells at the
 output pins on the south edge of the notch, whose cells above are closed by

@@ -31,6 +31,22 @@ bude_chn_f160,setup_slack_ns,0.264454
 bude_chn_f160,synth_cells,35097
 bude_chn_f160,timed_endpoints,51000
 bude_chn_f160,wire_length_um,3.24693e+06
+bude_chn_fill,bench_cycles_per_sample,3.941
+bude_chn_fill,bench_window_end_ns,64921.9
+bude_chn_fill,bench_window_start_ns,24121.9
+bude_chn_fill,cell_area_um2,877125
+bude_chn_fill,core_area_um2,1.60141e+06
+bude_chn_fill,die_area_um2,1.64598e+06
+bude_chn_fill,excepted_endpoints,166
+bude_chn_fill,exceptions,18
+bude_chn_fill,hold_slack_ns,0.031773
+bude_chn_fill,max_delays_ns,6.25
+bude_chn_fill,period_ns,6.25
+bude_chn_fill,power_mw,53.8038
+bude_chn_fill,setup_slack_ns,0.161666
+bude_chn_fill,synth_cells,35069
+bude_chn_fill,timed_endpoints,51180
+bude_chn_fill,wire_length_um,3.01184e+06
 bude_chn_lp,bench_cycles_per_sample,3.941
 bude_chn_lp,bench_window_end_ns,75459
 bude_chn_lp,bench_window_start_ns,28000.4

@@ -998,7 +998,8 @@ Release 2.1 is release 2.0 with density fill in its GDS (design plan, section
 16). The database, the abstract, the timing views and every figure of
 section 17 are those of release 2.0: the final DEF is 2.0's (sha256
 ``e2359fdd...``), and only the GDS differs. The figures of this section
-come from run fill-3 (commit ``1edd529``). Its sign-off verdict is SIGNOFF
+come from run fill-3 (commit ``1edd529``), and run release-9, a clean
+checkout of the release commit ``dc56f7f``, gave them again. Its sign-off verdict is SIGNOFF
 OPEN on two listed items: TopMetal2's density, which is the chip's, and the
 frozen check, which sign-off cannot run on a database equal to its start.
 Since a listed item fails the release bars, release 2.1 is signed off

@@ -209,7 +209,44 @@ the GDS. The project's checks on 2.1 (``make fill-checks``) passed: the
 keep-out check (132,764 tiles), the timing with fill of section 4 and the
 database comparison, each failing on its bad input.
 
-7. Picture
+7. Release run
+==============
+
+Run release-9 took a clean checkout of the release commit ``dc56f7f`` with
+an empty build folder and an empty home, and ran ``make signoff
+SIGNOFF_FLAGS=--release`` (8,399 s on eight cores, beside CI for part of
+it), then ``make fill-handoff`` (25 s). The verdicts are given below.
+
+::
+
+    SIGNOFF PASS bude_chn: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS bude_chn_sat: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS bude_chn_lp: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS bude_chn_f160: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS bude_chn_spare: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS bude_chn_metal: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS bude_chn_rect: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN bude_chn_fill (not signed off): 29 passed; open: frozen, drc; not applicable: rebuilt, levels, faults
+
+Releases 1.0 to 2.0 passed with the release bars, and 2.1 ran without
+them with the density deck and the extra rules (DRC 1,623 s); its record
+check found all 18 of fill-3's figures again. The project's scripts passed
+on every layout, 2.1's fill checks among them (keep-out check, timing with
+fill, database comparison, each with its bad input). The final DEFs kept
+their sha256s: ``e13e36a3`` (1.0), ``281950f4`` (1.1), ``c54cfbd7`` (1.2),
+``e5c0741a`` (1.3), ``7e48d666`` (1.4), ``0888aecd`` (1.5) and
+``e2359fdd`` (2.0, and 2.1's copy); so did the GDS of 1.4 (``ae2419e2``),
+1.5 (``bb37ce85``) and 2.0 (``0865043a``). The 2.1 package's view check
+passed (19 checks, sign-off verdict OPEN read from its run), and its
+manifest names ``dc56f7f`` with a clean tree and the filled GDS
+``5bbcbf33...``.
+
+The filled GDS of release-9 and of fill-3 differ in 267 records of their
+7,210,214, every one a write timestamp (the library's and 266 cells'); the
+fill step writes them, where the GDS merge leaves them out, so the 2.1 GDS
+has no fixed sha256.
+
+8. Picture
 ==========
 
 The picture below shows a 60 x 40 um detail of the 2.1 GDS at the
@@ -220,10 +257,18 @@ tiles keep 2 um from the SRAM.
 
 .. image:: 2026-12-25-release-2.1-detail.png
 
-8. Not done
+9. Not done
 ===========
 
 The fill's effect on the clock insertion of the timing views was not
 measured; the views of release 2.0 are kept. The fill bound treats every
 tile as grounded and takes no crosstalk. A metal change reruns the fill
 step on every layer, so more masks change than the change itself needs.
+The 2.1 GDS carries write timestamps (section 7). In a build folder kept
+from an earlier commit, a change to a file that is copied into the
+sources, such as ``tb/pending``, makes the 2.0 sub-make synthesize the 1.5
+netlist again with the 160 MHz constraints, which gives another netlist. A
+clean build is not touched (run release-9). It was met when the 2.1 package
+was first built in the working build folder after run fill-3; the netlists
+and stage files were taken back from run release-8's folder and the 2.0
+stages run again, which gave the same final DEF (``e2359fdd...``).

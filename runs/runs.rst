@@ -68,6 +68,7 @@ fill-0      58a741a  sign-off DRC   --        --     --       --        12   -- 
 fill-1      58a741a+ sign-off DRC   --        --     --       --        11   --           `2026-12-25-release-2.1.rst`_
 fill-2      c0e82f8  stopped        +0.162    0      +0.032   --        --   877,125      `2026-12-25-release-2.1.rst`_
 fill-3      1edd529  sign-off OPEN  +0.162    0      +0.032   --        1    877,125      `2026-12-25-release-2.1.rst`_
+release-9   dc56f7f  release PASS   +0.162    0      +0.032   0 tracks  1    877,125      `2026-12-25-release-2.1.rst`_
 =========== ======== ============== ========= ====== ======== ========= ==== ============ ==============================
 
 Runs release-2 and release-3 signed off both releases from a clean checkout
@@ -97,7 +98,10 @@ sign-off's, and rect-4 was stopped after detailed placement. Run regress-1
 rebuilt the layouts of releases 1.0 to 1.5 from a clean clone with an empty
 build folder and compared their final DEFs' sha256s.
 
-Runs fill-0 to fill-3 are of release 2.1, release 2.0 with fill. Their DRC
+Runs fill-0 to fill-3 and release-9 are of release 2.1, release 2.0 with
+fill; run release-9 signed off releases 1.0 to 2.0 with the release bars
+and 2.1 without them from a clean checkout of the 2.1 release commit, and
+its row holds 2.1's figures. Their DRC
 column counts the rules that failed, not the markers: fill-0 the density
 rules of the 2.0 GDS, fill-1 the filler width and space rules and
 TopMetal2's density, fill-3 TopMetal2's density alone. Their slack is

@@ -98,14 +98,22 @@ equal to the final layout, so `make fill-frozen` compares the two DEFs in
 its place. Because a listed item fails the release bars, `make signoff`
 runs 2.1 without them. The fill's timing effect was bounded with the flow's
 extraction, and sign-off's slack with each endpoint's change added stays at
-+0.155 ns (setup) and +0.024 ns (hold). The run record is
++0.155 ns (setup) and +0.024 ns (hold). Release 2.1 is commit `dc56f7f`. A
+clean checkout of it ran `make signoff SIGNOFF_FLAGS=--release` (run
+release-9, 8,399 s): releases 1.0 to 2.0 gave `SIGNOFF PASS` with the
+release bars, 2.1 gave `SIGNOFF OPEN` on the same two rows without them
+with all of fill-3's recorded figures, the project's scripts passed on all
+eight layouts, every final DEF and the GDS of 1.4, 1.5 and 2.0 kept their
+sha256s, and `make fill-handoff` built the 2.1 package from the clean tree
+and passed its view check. The run record is
 [runs/2026-12-25-release-2.1.rst](runs/2026-12-25-release-2.1.rst).
 
-The figures of release 2.0 come from run rect-5, whose layout scripts are
-those of commit `2eee99b`, and run release-8 of commit `89ca45d` gave them
-again; those of release 1.5 come from run metal-4 (commit `834c438`,
-release commit `2de0258`). Later commits change records and documents
-only.
+The figures of release 2.1 come from run fill-3 (commit `1edd529`), and
+run release-9 of commit `dc56f7f` gave them again. Those of release 2.0
+come from run rect-5, whose layout scripts are those of commit `2eee99b`,
+and runs release-8 (`89ca45d`) and release-9 gave them again; those of
+release 1.5 come from run metal-4 (commit `834c438`, release commit
+`2de0258`). Later commits change records and documents only.
 
 The block is flat, so the command's timing is the flat timing of the whole
 design.
@@ -187,9 +195,15 @@ Open and unchecked:
 - One of 20 control mutants survives: a lost reset on a register that
   reloads in every cycle of every reset, shown unobservable at the ports in
   [runs/2026-12-24-closure.rst](runs/2026-12-24-closure.rst).
-- `make ci` took 911 s alone on eight cores (clean clone of `fcde61a`,
-  empty home) and 1,191 s on seven cores beside the release run (`fe1c074`),
-  within the 20 minutes it aims at; before the 2.0 steps it took 757 s.
+- `make ci` took 919 s on seven cores beside the release run (clean clone
+  of `dc56f7f`, empty home, 14 steps), within the 20 minutes it aims at;
+  alone on eight cores it took 911 s before the 2.1 step (`fcde61a`).
+- The 2.1 GDS carries write timestamps, so its sha256 changes with each
+  build (release-9's and fill-3's differ in those records alone). In a
+  build folder kept from an earlier commit, a change to a file copied into
+  the sources (such as `tb/pending`) makes the 2.0 sub-make synthesize the
+  1.5 netlist again with the 160 MHz constraints; a clean build is not
+  touched (release 2.1 run record, section 9).
 - The throughput margin at eight lanes is 1.5% (3.941 cycles a sample
   against 4.0), and 1% against the 3.98 of the 160 MHz grade. A full-tree
   block takes exactly the plan's 1,009 cycles.

@@ -167,11 +167,17 @@ Address   Name         Access Reset      Description
 0x04      ``STATUS``   RO     0x00000000 Bit 0 ``BUSY``, bit 1 ``HOLD``
 0x08      ``MASK``     RW     0x00000000 Bits 30:0 split mask, bit p-1 for node p
 0x0C      ``SAT``      W1C    0x00000000 Bits 30:0 clip status, bit p-1 for node p
+0x10      ``MBCTRL``   WO     --         Bit 0 ``START``: memory self-test (section 7)
+0x14      ``MBSTATUS`` RO     0x00000000 Memory self-test state and result (section 7)
+0x18      ``MBFORCE``  RW     0x00000000 Forced miscompare (section 7)
+0x1C      ``MBFAIL``   RO     0x00000000 First failing compare (section 7)
 0x40+     ``COEF``     RW     0x00000000 Bits 15:0 coefficient c(L,k), Q1.15
 ========= ============ ====== ========== ==========================================
 
-Access RW is read and write, RO is read only, and W1C is read and write one to
-clear.
+Access RW is read and write, RO is read only, WO is write only (a read returns
+zero), and W1C is read and write one to clear. The four memory self-test
+registers at 0x10 to 0x1C were added in release 2.2; in earlier releases these
+addresses are undefined.
 
 Coefficient c(L,k) for level L from 0 to 4 and tap k from 0 to 5 lies at
 address 0x40 + 0x20 L + 4 k. Tap k multiplies the operand pair at distance 2k
@@ -201,6 +207,20 @@ while ENABLE = 0 and busy = 0           written     0
 Write of ``MASK`` or ``COEF``,
 while ENABLE = 1 or busy = 1            refused     1
 Write of ``SAT``, outside core reset    clear ones  0
+Write of ``CTRL`` with ENABLE = 1,
+while the memory test runs              refused     1
+Write of ``MBCTRL`` with START = 1,
+while ENABLE = 0, busy = 0 and the
+memory test does not run                start test  0
+Write of ``MBCTRL`` with START = 1,
+while ENABLE = 1, busy = 1 or the
+memory test runs                        refused     1
+Write of ``MBCTRL`` with START = 0      no change   0
+Write of ``MBFORCE``, while the memory
+test does not run                       written     0
+Write of ``MBFORCE``, while the memory
+test runs                               refused     1
+Write of ``MBSTATUS`` or ``MBFAIL``     ignored     1
 Write of ``STATUS`` or an undefined
 address                                 ignored     1
 Any access while the core is in reset   ignored     1
@@ -378,3 +398,191 @@ either order.
 clocked by ``clk``, the reset synchronizers are bypassed, and every clock gate
 is opened by ``scan_en``. Scan shift runs at 25 MHz on ``clk`` through four
 chains from ``scan_in`` to ``scan_out``.
+
+7. Memory self-test
+===================
+
+The block tests its six SRAMs by itself when software asks it to, so that a
+chip can screen a faulty bit cell in production without reaching the
+memories from outside. The self-test was added in release 2.2. It runs on
+``clk`` at the rated clock of the grade (6.25 ns, 160 MHz, from release 1.3
+on) and is controlled through four registers on the APB slave (section 4).
+
+7.1 Memories
+------------
+
+The macros are numbered as below. Bit m of every per-macro field belongs to
+macro m.
+
+===== ================ ======= ==========
+Macro Memory           Words   Word width
+===== ================ ======= ==========
+0     level bank 0     256     32
+1     level bank 1     256     32
+2     level bank 2     256     32
+3     level bank 3     256     32
+4     state bank 0     256     64
+5     state bank 1     256     64
+===== ================ ======= ==========
+
+7.2 Algorithm
+-------------
+
+The test is March C- over the 256 addresses a of every macro, all six macros
+in parallel, one access a cycle:
+
+.. code-block:: text
+
+   element 0   any order    w0
+   element 1   ascending    r0, w1
+   element 2   ascending    r1, w0
+   element 3   descending   r0, w1
+   element 4   descending   r1, w0
+   element 5   ascending    r0
+
+Ascending runs from address 0 to 255, descending from 255 to 0, and element 0
+runs ascending. Within one address of elements 1 to 4, the read comes in the
+cycle before the write. The test runs this march once for each of seven data
+backgrounds, b = 0 to 6, in that order. For bit i of a word (i from 0 to W-1,
+W the word width) at address a, the background D(b, a) is
+
+.. code-block:: text
+
+   b = 0        0                   solid
+   b = 1        i[0] xor a[0]       checkerboard
+   b = 2 to 6   i[b-1]              column stripes of 2, 4, 8, 16 and 32 bits
+
+where i[k] is bit k of the bit index and a[0] bit 0 of the address. A w0
+writes D(b, a), a w1 writes its complement, and a read is compared with the
+word that the last write to that address in the current background left there:
+D(b, a) for r0 and its complement for r1. Every read is compared, all W bits
+of the word. Seven backgrounds give every pair of bits in a word opposite
+values in at least one background, in both polarities (log2 64 + 1). The 32-bit
+macros run background 6 too; their bits 0 to 31 all have i[5] = 0, so it
+repeats background 0 for them.
+
+One background takes 10 x 256 = 2,560 access cycles, and the test 7 x 2,560 =
+17,920. ``MBSTATUS.DONE`` is set at most 17,940 ``clk`` cycles after the
+cycle in which the core performs the starting write: 112.1 us at 6.25 ns.
+
+7.3 Registers
+-------------
+
+``MBCTRL`` (0x10, write only, reads as zero):
+
+- bit 0 ``START``: a write with ``START`` = 1 starts the test when the block
+  is disabled (``CTRL.ENABLE`` = 0 and ``STATUS.BUSY`` = 0) and no test runs.
+  Otherwise it is refused and ends with ``apb_pslverr`` high (section 4.1).
+
+``MBSTATUS`` (0x14, read only):
+
+- bit 0 ``BUSY``: the test runs;
+- bit 1 ``DONE``: the last test has ended;
+- bit 2 ``FAIL``: some compare of the last test failed (the OR of bits 13:8);
+- bits 13:8 ``MACRO_FAIL``: bit 8+m is set when some compare of macro m failed.
+
+``MBFAIL`` (0x1C, read only), the first failing compare of the last test:
+
+- bits 2:0 ``MACRO``: the macro; where several fail in the same cycle, the
+  lowest number;
+- bits 15:8 ``ADDR``: the address of the failing read;
+- bits 18:16 ``BACKGROUND``: the background b of the failing read;
+- bits 22:20 ``ELEMENT``: the march element of the failing read (1 to 5).
+
+``MBFAIL`` is zero when ``MBSTATUS.FAIL`` is clear. It is written once, by the
+first failing compare after a start, and holds until the next start or core
+reset.
+
+``MBFORCE`` (0x18, read and write), a forced miscompare for testing the
+compare and the result registers:
+
+- bits 5:0 ``MACROS``: bit m forces the compare of macro m;
+- bits 15:8 ``ADDR``, bits 18:16 ``BACKGROUND``, bits 22:20 ``ELEMENT``: the
+  read whose compare is forced.
+
+A forced compare is made against the complement of the expected word, so it
+fails on a fault-free memory. Only the one read of each forced macro at that
+address, background and element is forced; every other compare is made
+normally. With ``MACROS`` = 0 (the reset value), or ``ELEMENT`` = 0, 6 or 7,
+or ``BACKGROUND`` = 7, nothing is forced. ``MBFORCE`` does not change the data
+written to the memories, only the expected word. It can be written only while
+no test runs.
+
+7.4 Start and end
+-----------------
+
+In the text below, cycle S is the ``clk`` cycle in which the core performs the
+starting write. At the edge that ends cycle S, ``MBSTATUS.BUSY`` is set and
+``DONE``, ``FAIL``, ``MACRO_FAIL`` and ``MBFAIL`` are cleared. The first access
+comes no later than cycle S+4. When the last compare of background 6 has been
+made, ``BUSY`` clears and ``DONE`` is set at the same edge, with ``FAIL``,
+``MACRO_FAIL`` and ``MBFAIL`` complete. The result holds until the next start
+or core reset.
+
+A read of ``MBSTATUS`` or ``MBFAIL`` returns the register as it stood in one
+``clk`` cycle between the start of its access phase and ``apb_pready``, as for
+``SAT`` in section 4.4. A read whose access phase begins after ``DONE`` is set
+sees the complete result.
+
+7.5 While the test runs
+-----------------------
+
+- A write of ``CTRL`` with ENABLE = 1 is refused with ``apb_pslverr`` high,
+  and a write with ENABLE = 0 changes nothing and ends with ``apb_pslverr``
+  low.
+- ``s_axis_tready`` stays low, so no input sample is accepted, and
+  ``m_axis_tvalid`` stays low.
+- Writes of ``MASK`` and ``COEF`` are written as when the block is disabled;
+  the test does not read or change them. Writes of ``SAT`` clear as usual.
+  Reads of every register return their values.
+- A second write of ``MBCTRL`` with ``START`` = 1 is refused with
+  ``apb_pslverr`` high and does not restart the test.
+- A write of ``MBFORCE`` is refused with ``apb_pslverr`` high.
+- ``presetn`` alone does not stop or change the test (section 5.2); the first
+  access after it rises is served normally.
+- ``rst_n`` stops the test at once. It clears ``MBSTATUS``, ``MBFAIL`` and
+  ``MBFORCE`` with the other registers, and leaves the memories' contents
+  undefined.
+
+7.6 After the test
+------------------
+
+The memories are left full of the last background's pattern. The processing
+does not depend on what they hold when the block is enabled: every node's
+history is zero in the first block after enable (section 2.2), after a test as
+after power-up, and the stream's output is the same as without a test.
+Software enables the block in the usual way (section 4.2) once ``DONE`` is
+set. The test may be run again at any time the block is disabled.
+
+7.7 Faults found and not found
+------------------------------
+
+March C- with these backgrounds finds, in each memory array:
+
+- a cell stuck at 0 or at 1;
+- a transition fault (a cell that cannot change from 0 to 1, or from 1 to 0);
+- address decoder faults: an address that reaches no word, a word reached by
+  no address or by two addresses, an address that reaches two words;
+- coupling faults between cells of different words (inversion, idempotent and
+  state coupling), whatever the order of the two addresses;
+- the same coupling faults between two bits of one word, through the data
+  backgrounds.
+
+It does not find:
+
+- data retention faults: no read follows a pause;
+- stuck-open faults and faults that need two reads in a row (deceptive
+  read-destructive faults), since no element reads a cell twice before writing
+  it;
+- neighbourhood pattern-sensitive faults, beyond the pairs above;
+- faults that show only at a clock other than the grade's, or at another
+  voltage or temperature than the chip applies during the test;
+- faults in the macros' functional input side (``A_ADDR``, ``A_DIN``,
+  ``A_BM``, ``A_MEN``, ``A_WEN``, ``A_REN`` and the switch between the
+  functional and test inputs inside the macro), since the test reaches the
+  array through the test inputs; the byte masks, which the block holds at all
+  ones, are not tested.
+
+The logic round the memories is tested by scan (section 6). In test mode the
+memory self-test's registers are in the scan chains like every other register,
+and the memories' contents are undefined after scan.

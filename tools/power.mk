@@ -62,7 +62,14 @@ $(POWER_NETLIST) $(POWER_SPEF): $(POWER_LAYOUT) ;
 POWER_BENCH   ?= tb/$(TOP)_tb.sv
 POWER_DEFINES ?=
 
-$(POWER_DIR)/files.f: $(POWER_NETLIST) $(POWER_BENCH)
+# Keyed on content, since a release's source copy is made again whenever any
+# copied file changes
+$(POWER_DIR)/files.key: FORCE $(POWER_NETLIST) $(POWER_BENCH)
+	@mkdir -p $(@D)
+	@sha256sum $(POWER_NETLIST) $(POWER_BENCH) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(POWER_DIR)/files.f: $(POWER_DIR)/files.key
 	@mkdir -p $(@D)
 	printf "%s\n" $(POWER_DEFINES) $(POWER_MODELS) $(POWER_NETLIST) $(POWER_BENCH) > $@
 

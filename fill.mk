@@ -87,8 +87,7 @@ $(eval $(call inputs_key,$(FILL_DIR)/fill.key,$(RECT_GDS) $(FILL_DIR)/guard_cloc
 
 $(FILL_DIR)/fill.key: $(FILL_DIR)/guard_clock.boxes
 
-# The database of 2.1 is a copy of 2.0's final DEF, which sign-off's frozen
-# check holds it to
+# The database of 2.1 is a copy of 2.0's final DEF
 $(FILL_GDS): $(FILL_DIR)/fill.key
 	cp $(RECT_FINAL) $(FILL_DATABASE)
 	$(call logged,$(PIN_CPUS) $(PYTHON_EXE) flow/fill.py $(RECT_GDS) $@ --report $(FILL_DIR)/fill.txt \
@@ -167,9 +166,9 @@ fill-timing-bad: fill-timing
 # Sign-off, package and picture
 # -----------------------------------------------------------------------------
 
-# Sign-off's frozen check refuses a start equal to the final layout, and 2.1
-# changes nothing of 2.0's database, so this comparison stands in for it. It
-# must fail against 2.0's DEF before the tie route.
+# The record that 2.1's database is 2.0's final DEF, byte for byte. Sign-off's
+# frozen check is for a changed layout, so 2.1's configuration has none. The
+# comparison must fail against 2.0's DEF before the tie route.
 FILL_SAME = cmp $(1) $(FILL_DATABASE) && echo "PASS frozen: $(FILL_DATABASE) equals $(1)"
 
 fill-frozen: fill-gds

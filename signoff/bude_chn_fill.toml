@@ -15,13 +15,6 @@ gds   = "build/fill/bude_chn.gds"
 [decks]
 density = true
 
-# Nothing of the routed layout changes: fill lives in the GDS alone
-[frozen]
-start  = "build/rect/flow/12_ties.def"
-keep   = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = []
-reason = "release 2.1 adds fill to the GDS of release 2.0 and changes nothing of its database"
-
 # Timing modes of release 1.3
 [[mode]]
 name = "func"

@@ -21,6 +21,11 @@ SDC_FUNC   := constraints/$(TOP)_func.sdc
 SDC_SHIFT  := constraints/$(TOP)_shift.sdc
 SDC_COMMON := constraints/$(TOP)_common.sdc
 
+# The releases' own netlists are synthesized against the 1.0 clock. Sub-makes
+# of later grades set SDC_FUNC on their command line, so these rules take a
+# name that no sub-make overrides.
+SDC_SYNTH  := constraints/$(TOP)_func.sdc
+
 # SDC files that a derivative's functional SDC sources, as inputs of its stages
 SDC_EXTRA  ?=
 NETLIST    := $(SYNTH_DIR)/$(TOP).v
@@ -211,6 +216,23 @@ signoff: $(GDS) $(ROUTE_PICTURE) views
 	$(MAKE) rect-checks
 	$(MAKE) fill-signoff
 	$(MAKE) fill-checks
+	$(MAKE) release-sums release-sums-bad
+
+# Every released layout keeps its file: final DEFs, and GDS from release 1.4
+# on. The check must fail on a list with one sum changed.
+.PHONY: release-sums release-sums-bad
+
+RELEASE_SUMS := runs/release.sha256
+
+release-sums:
+	sha256sum -c $(RELEASE_SUMS)
+
+release-sums-bad:
+	@mkdir -p $(BUILD)/release_sums
+	sed '1s/^./0/; 1s/^00/01/' $(RELEASE_SUMS) > $(BUILD)/release_sums/bad.sha256
+	@if sha256sum -c $(BUILD)/release_sums/bad.sha256 > $(BUILD)/release_sums/bad.log 2>&1; then \
+	  echo "release-sums passed a list with one sum changed"; exit 1; fi
+	grep -c FAILED $(BUILD)/release_sums/bad.log
 
 # The kit's extra DRC rules, left out of the whole run, on the same GDS from a
 # copy of the configuration. They run on one core for about two hours.

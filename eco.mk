@@ -47,9 +47,15 @@ eco-bench: eco-src
 
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
-$(ECO_NETLIST): $(ECO_SRC)/design.json $(SDC_FUNC) $(SDC_COMMON) tools/bude_chn_synth.tcl
+# Keyed on the content of the RTL, since the copy is made again whenever
+# any copied file changes
+$(ECO_RTL): $(ECO_SRC)/design.json ;
+
+$(eval $(call content_key,$(ECO_SYNTH)/synth.key,$(ECO_RTL) $(SDC_SYNTH) $(SDC_COMMON) tools/bude_chn_synth.tcl))
+
+$(ECO_NETLIST): $(ECO_SYNTH)/synth.key
 	@mkdir -p $(ECO_SYNTH)
-	$(call logged,$(SYNTHESIS) $(ECO_SYNTH) $(SDC_FUNC) $(ECO_RTL),$(ECO_SYNTH)/$(TOP).log)
+	$(call logged,$(SYNTHESIS) $(ECO_SYNTH) $(SDC_SYNTH) $(ECO_RTL),$(ECO_SYNTH)/$(TOP).log)
 
 eco-synth: $(ECO_NETLIST)
 

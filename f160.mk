@@ -48,7 +48,13 @@ $(F160_NETLIST): $(LP_NETLIST)
 	@mkdir -p $(F160_SYNTH)
 	cp $< $@
 else
-$(F160_NETLIST): $(F160_SRC)/design.json $(F160_SDC) $(SDC_FUNC) $(SDC_COMMON) tools/bude_chn_synth.tcl
+# Keyed on the content of the RTL, since the copy is made again whenever
+# any copied file changes
+$(F160_RTL): $(F160_SRC)/design.json ;
+
+$(eval $(call content_key,$(F160_SYNTH)/synth.key,$(F160_RTL) $(F160_SDC) $(SDC_SYNTH) $(SDC_COMMON) tools/bude_chn_synth.tcl))
+
+$(F160_NETLIST): $(F160_SYNTH)/synth.key
 	@mkdir -p $(F160_SYNTH)
 	$(call logged,$(SYNTHESIS) $(F160_SYNTH) $(F160_SDC) $(F160_RTL),$(F160_SYNTH)/$(TOP).log)
 endif

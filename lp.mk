@@ -39,9 +39,15 @@ lp-bench: lp-src
 
 LP_RTL := $(addprefix $(LP_SRC)/,$(RTL_FILES))
 
-$(LP_NETLIST): $(LP_SRC)/design.json $(SDC_FUNC) $(SDC_COMMON) tools/bude_chn_synth.tcl
+# Keyed on the content of the RTL, since the copy is made again whenever
+# any copied file changes
+$(LP_RTL): $(LP_SRC)/design.json ;
+
+$(eval $(call content_key,$(LP_SYNTH)/synth.key,$(LP_RTL) $(SDC_SYNTH) $(SDC_COMMON) tools/bude_chn_synth.tcl))
+
+$(LP_NETLIST): $(LP_SYNTH)/synth.key
 	@mkdir -p $(LP_SYNTH)
-	$(call logged,$(SYNTHESIS) $(LP_SYNTH) $(SDC_FUNC) $(LP_RTL),$(LP_SYNTH)/$(TOP).log)
+	$(call logged,$(SYNTHESIS) $(LP_SYNTH) $(SDC_SYNTH) $(LP_RTL),$(LP_SYNTH)/$(TOP).log)
 
 lp-synth: $(LP_NETLIST)
 

@@ -39,9 +39,15 @@ metal-bench: metal-src
 # the ECO's netlist
 METAL_RTL := $(addprefix $(METAL_SRC)/,$(RTL_FILES))
 
-$(METAL_NETLIST): $(METAL_SRC)/design.json $(SDC_FUNC) $(SDC_COMMON) tools/bude_chn_synth.tcl
+# Keyed on the content of the RTL, since the copy is made again whenever
+# any copied file changes
+$(METAL_RTL): $(METAL_SRC)/design.json ;
+
+$(eval $(call content_key,$(METAL_SYNTH)/synth.key,$(METAL_RTL) $(SDC_SYNTH) $(SDC_COMMON) tools/bude_chn_synth.tcl))
+
+$(METAL_NETLIST): $(METAL_SYNTH)/synth.key
 	@mkdir -p $(METAL_SYNTH)
-	$(call logged,$(SYNTHESIS) $(METAL_SYNTH) $(SDC_FUNC) $(METAL_RTL),$(METAL_SYNTH)/$(TOP).log)
+	$(call logged,$(SYNTHESIS) $(METAL_SYNTH) $(SDC_SYNTH) $(METAL_RTL),$(METAL_SYNTH)/$(TOP).log)
 
 metal-synth: $(METAL_NETLIST)
 

@@ -213,7 +213,10 @@ def main():
             report.write(line + "\n")
             print(line, flush=True)
 
-    layout.write(settings.gds_out)
+    # No dates in the header, so that the same fill gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(settings.gds_out, options)
 
 
 if __name__ == "__main__":

@@ -503,8 +503,11 @@ compare and the result registers:
 A forced compare is made against the complement of the expected word, so it
 fails on a fault-free memory. Only the one read of each forced macro at that
 address, background and element is forced; every other compare is made
-normally. With ``MACROS`` = 0 (the reset value), or ``ELEMENT`` = 0, 6 or 7,
-or ``BACKGROUND`` = 7, nothing is forced. ``MBFORCE`` does not change the data
+normally. With ``ELEMENT`` = 7 the five reads of that address in that
+background (elements 1 to 5) are all forced, so the test fails five times and
+``MBFAIL`` must keep the first of them (element 1). With ``MACROS`` = 0 (the
+reset value), or ``ELEMENT`` = 0 or 6, or ``BACKGROUND`` = 7, nothing is
+forced. ``MBFORCE`` does not change the data
 written to the memories, only the expected word. It can be written only while
 no test runs.
 

@@ -42,3 +42,8 @@ F160_TOOL_VARS := FLOW_CTS_OPTIONS="-max_skew 0.15 -max_slew 0.18"
 # so laypnr's extraction keeps its result despite their opens before then
 export FLOW_EXTRACT_OPTIONS :=
 RECT_TOOL_VARS := FLOW_EXTRACT_OPTIONS="-allow_connection_faults"
+
+# Release 2.2: with a skew aim of 0.15 ns the tree builder left 0.315 ns
+# between registers after extraction (run bist-6); an aim of 0.10 ns left
+# 0.224 ns after routing (trial bist-6b)
+BIST_TOOL_VARS := FLOW_CTS_OPTIONS="-max_skew 0.10 -max_slew 0.18"

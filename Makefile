@@ -196,7 +196,8 @@ SIGNOFF_FLAGS ?=
 # that grade with spare cells, release 1.4, then the metal-only ECO on it,
 # release 1.5, with the masks that it changed, then release 1.5 in a
 # rectangle, release 2.0, then release 2.0 with fill, release 2.1, which runs
-# without the release bars (fill.mk).
+# without the release bars (fill.mk), then the memory self-test in 2.0's
+# outline, release 2.2, and 2.2 with fill, also without the bars (bist.mk).
 signoff: $(GDS) $(ROUTE_PICTURE) views
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
 	$(MAKE) scan-shift power gated-flops clock-tree
@@ -216,6 +217,10 @@ signoff: $(GDS) $(ROUTE_PICTURE) views
 	$(MAKE) rect-checks
 	$(MAKE) fill-signoff
 	$(MAKE) fill-checks
+	$(MAKE) bist-signoff
+	$(MAKE) bist-checks
+	$(MAKE) bist-fill-signoff
+	$(MAKE) bist-fill-checks
 	$(MAKE) release-sums release-sums-bad
 
 # Every released layout keeps its file: final DEFs, and GDS from release 1.4
@@ -322,7 +327,7 @@ signoff-ci:
 signoff-early: $(FLOW_DIR)/6_global_place.def
 	$(SIGNOFF) run signoff/$(TOP).toml --early $< --out $(BUILD)/signoff/early
 
-CI_STEPS := signoff-ci place check-floorplan check-floorplan-bad equiv xcheck signoff-early eco-ci lp-ci f160-ci spare-ci metal-ci rect-ci fill-ci
+CI_STEPS := signoff-ci place check-floorplan check-floorplan-bad equiv xcheck signoff-early eco-ci lp-ci f160-ci spare-ci metal-ci rect-ci fill-ci bist-ci
 
 # Make stops at the first failing step, so the count is printed only on success
 ci: $(CI_STEPS)
@@ -340,4 +345,7 @@ include spare_check.mk
 include metal.mk
 include gds_masks.mk
 include rect.mk
+include bist.mk
+include bist_faults.mk
+include bist_power.mk
 include fill.mk

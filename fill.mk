@@ -2,6 +2,25 @@
 # fill.mk  Release 2.1, release 2.0 with density fill
 # -----------------------------------------------------------------------------
 
+# The layout that takes the fill: release 2.0's, or release 2.2's when a
+# sub-make sets FILL_FROM to BIST and its own folders
+FILL_FROM            := RECT
+FILL_FROM_TARGET      = $(call lowercase,$(FILL_FROM))
+FILL_LAYOUT_DEF       = $($(FILL_FROM)_FINAL)
+FILL_LAYOUT_GDS       = $($(FILL_FROM)_GDS)
+FILL_LAYOUT_NETLIST   = $($(FILL_FROM)_NETLIST)
+FILL_LAYOUT_FLOW      = $($(FILL_FROM)_FLOW)
+FILL_LAYOUT_SIGNOFF   = $($(FILL_FROM)_SIGNOFF)
+FILL_LAYOUT_MAKE      = $($(FILL_FROM)_VIEW_MAKE)
+FILL_LAYOUT_POWER     = $($(FILL_FROM)_DIR)/power
+FILL_LAYOUT_SETTINGS  = $($(FILL_FROM)_SETTINGS)
+FILL_LAYOUT_TARGETS   = $(FILL_FROM_TARGET)-gds $(FILL_FROM_TARGET)-layout
+FILL_LAYOUT_SRC       = $(FILL_FROM_TARGET)-src
+FILL_LAYOUT_VIEWS     = $(FILL_FROM_TARGET)-views
+FILL_CONFIG          := signoff/$(TOP)_fill.toml
+
+lowercase = $(subst B,b,$(subst C,c,$(subst E,e,$(subst I,i,$(subst R,r,$(subst S,s,$(subst T,t,$(1))))))))
+
 FILL_DIR      := build/fill
 FILL_GDS      := $(FILL_DIR)/$(TOP).gds
 FILL_DATABASE := $(FILL_DIR)/$(TOP).def
@@ -34,8 +53,8 @@ FILL_SDC_capture := constraints/$(TOP)_capture.sdc
 # Timing without fill, and the guarded wires
 # -----------------------------------------------------------------------------
 
-FILL_TIMING_INPUTS := $(RECT_FINAL) flow/fill_extract.tcl flow/fill_timing.tcl flow/config.tcl flow/checks.tcl \
-  $(RECT_SETTINGS) $(F160_SDC) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON) $(FILL_SDC_capture)
+FILL_TIMING_INPUTS := $(FILL_LAYOUT_DEF) flow/fill_extract.tcl flow/fill_timing.tcl flow/config.tcl flow/checks.tcl \
+  $(FILL_LAYOUT_SETTINGS) $(F160_SDC) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON) $(FILL_SDC_capture)
 
 # Keys on the content of files that rect.mk builds, which are not made again
 # from here: its sub-make knows their own settings
@@ -49,12 +68,12 @@ endef
 # $(call fill_timing,folder,tiles): extraction, then each mode at both corners
 define fill_timing
 	@rm -rf $(1) && mkdir -p $(1)
-	$(call logged,FLOW_BUILD=$(1) FLOW_NETLIST=$(RECT_NETLIST) FLOW_SDC=$(F160_SDC) FLOW_DERIVATIVE=$(RECT_SETTINGS) \
-	  FILL_DEF=$(RECT_FINAL) FILL_BOXES=$(2) FILL_SPEF_BASE=$(1)/extract $(LAYOUT) flow/fill_extract.tcl,$(1)/extract.log)
+	$(call logged,FLOW_BUILD=$(1) FLOW_NETLIST=$(FILL_LAYOUT_NETLIST) FLOW_SDC=$(F160_SDC) FLOW_DERIVATIVE=$(FILL_LAYOUT_SETTINGS) \
+	  FILL_DEF=$(FILL_LAYOUT_DEF) FILL_BOXES=$(2) FILL_SPEF_BASE=$(1)/extract $(LAYOUT) flow/fill_extract.tcl,$(1)/extract.log)
 	for mode in $(FILL_MODES); do \
 	  case $$mode in func) sdc=$(FILL_SDC_func) ;; shift) sdc=$(FILL_SDC_shift) ;; capture) sdc=$(FILL_SDC_capture) ;; esac; \
-	  FLOW_BUILD=$(1) FLOW_NETLIST=$(RECT_NETLIST) FLOW_SDC=$$sdc FLOW_DERIVATIVE=$(RECT_SETTINGS) \
-	    FILL_DEF=$(RECT_FINAL) FILL_SPEF_BASE=$(1)/extract FILL_MODE=$$mode FILL_RESULT=$(1)/$$mode.txt \
+	  FLOW_BUILD=$(1) FLOW_NETLIST=$(FILL_LAYOUT_NETLIST) FLOW_SDC=$$sdc FLOW_DERIVATIVE=$(FILL_LAYOUT_SETTINGS) \
+	    FILL_DEF=$(FILL_LAYOUT_DEF) FILL_SPEF_BASE=$(1)/extract FILL_MODE=$$mode FILL_RESULT=$(1)/$$mode.txt \
 	    FILL_NETS=$(1)/$${mode}_nets.txt FILL_ENDPOINTS=$(1)/$${mode}_endpoints.txt \
 	    FILL_MARGIN_NS=$(FILL_MARGIN_NS) FILL_ENDPOINT_NS=1.5 \
 	    $(LAYOUT) flow/fill_timing.tcl > $(1)/$$mode.log 2>&1 || { tail -25 $(1)/$$mode.log; exit 1; }; \
@@ -73,7 +92,7 @@ $(FILL_DIR)/guard.key: $(FILL_BASE)/capture.txt
 FILL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 
 $(FILL_DIR)/guard_clock.boxes: $(FILL_DIR)/guard.key
-	python3 flow/fill_guard.py $(RECT_FINAL) $(foreach mode,$(FILL_MODES),$(FILL_BASE)/$(mode)_nets.txt) \
+	python3 flow/fill_guard.py $(FILL_LAYOUT_DEF) $(foreach mode,$(FILL_MODES),$(FILL_BASE)/$(mode)_nets.txt) \
 	  --tech-lef $(FILL_LEF)/sg13g2_tech.lef --cell-lef $(FILL_LEF)/sg13g2_stdcell.lef \
 	  --clock-out $(FILL_DIR)/guard_clock.boxes --critical-out $(FILL_DIR)/guard_critical.boxes \
 	  --spare-out $(FILL_DIR)/spares.boxes
@@ -82,22 +101,22 @@ $(FILL_DIR)/guard_clock.boxes: $(FILL_DIR)/guard.key
 # Fill
 # -----------------------------------------------------------------------------
 
-$(eval $(call inputs_key,$(FILL_DIR)/fill.key,$(RECT_GDS) $(FILL_DIR)/guard_clock.boxes $(FILL_DIR)/guard_critical.boxes \
+$(eval $(call inputs_key,$(FILL_DIR)/fill.key,$(FILL_LAYOUT_GDS) $(FILL_DIR)/guard_clock.boxes $(FILL_DIR)/guard_critical.boxes \
   $(FILL_DIR)/spares.boxes flow/fill.py))
 
 $(FILL_DIR)/fill.key: $(FILL_DIR)/guard_clock.boxes
 
 # The database of 2.1 is a copy of 2.0's final DEF
 $(FILL_GDS): $(FILL_DIR)/fill.key
-	cp $(RECT_FINAL) $(FILL_DATABASE)
-	$(call logged,$(PIN_CPUS) $(PYTHON_EXE) flow/fill.py $(RECT_GDS) $@ --report $(FILL_DIR)/fill.txt \
+	cp $(FILL_LAYOUT_DEF) $(FILL_DATABASE)
+	$(call logged,$(PIN_CPUS) $(PYTHON_EXE) flow/fill.py $(FILL_LAYOUT_GDS) $@ --report $(FILL_DIR)/fill.txt \
 	  --boxes $(FILL_DIR)/fill.boxes --macro-halo $(FILL_MACRO_HALO) --pin-halo $(FILL_PIN_HALO) \
 	  --guard $(FILL_DIR)/guard_clock.boxes $(FILL_CLOCK_GUARD) \
 	  --guard $(FILL_DIR)/guard_critical.boxes $(FILL_CRITICAL_GUARD) \
 	  --spares $(FILL_DIR)/spares.boxes --spare-halo $(FILL_SPARE_HALO) --processes 7,$(FILL_DIR)/fill.log)
 	@cat $(FILL_DIR)/fill.txt
 
-fill-gds: rect-gds rect-layout
+fill-gds: $(FILL_LAYOUT_TARGETS)
 	$(MAKE) $(FILL_GDS)
 
 # -----------------------------------------------------------------------------
@@ -145,8 +164,8 @@ $(FILL_TIMED)/capture.txt: $(FILL_DIR)/timed.key
 
 fill-timing: fill-gds
 	$(MAKE) $(FILL_TIMED)/capture.txt
-	@test -f $(RECT_SIGNOFF)/report.json || { echo "no sign-off of release 2.0 in $(RECT_SIGNOFF): run make rect-signoff"; exit 1; }
-	python3 scripts/fill_timing.py --base $(FILL_BASE) --fill $(FILL_TIMED) --signoff $(RECT_SIGNOFF)/timing \
+	@test -f $(FILL_LAYOUT_SIGNOFF)/report.json || { echo "no sign-off of release 2.0 in $(FILL_LAYOUT_SIGNOFF): run make rect-signoff"; exit 1; }
+	python3 scripts/fill_timing.py --base $(FILL_BASE) --fill $(FILL_TIMED) --signoff $(FILL_LAYOUT_SIGNOFF)/timing \
 	  --report $(FILL_DIR)/fill_timing.txt
 
 # The comparison must fail on a copy of the fill run without the shift mode's
@@ -156,7 +175,7 @@ fill-timing-bad: fill-timing
 	rm $(FILL_BAD)/timing/shift.txt
 	perl -i -pe 's/^(max slow) (\S+) (u_level_bank0\.rdata\[15\]\S*)$$/sprintf("%s %.4f %s", $$1, $$2 - 1.0, $$3)/e' \
 	  $(FILL_BAD)/timing/func_endpoints.txt
-	@if python3 scripts/fill_timing.py --base $(FILL_BASE) --fill $(FILL_BAD)/timing --signoff $(RECT_SIGNOFF)/timing \
+	@if python3 scripts/fill_timing.py --base $(FILL_BASE) --fill $(FILL_BAD)/timing --signoff $(FILL_LAYOUT_SIGNOFF)/timing \
 	  --report $(FILL_BAD)/fill_timing.txt > $(FILL_BAD)/fill_timing.log 2>&1; then \
 	  echo "fill_timing.py passed a run without a mode"; exit 1; fi
 	grep 'shift.txt: No such file' $(FILL_BAD)/fill_timing.log
@@ -172,26 +191,26 @@ fill-timing-bad: fill-timing
 FILL_SAME = cmp $(1) $(FILL_DATABASE) && echo "PASS frozen: $(FILL_DATABASE) equals $(1)"
 
 fill-frozen: fill-gds
-	$(call FILL_SAME,$(RECT_FINAL))
+	$(call FILL_SAME,$(FILL_LAYOUT_DEF))
 
 fill-frozen-bad: fill-gds
 	@mkdir -p $(FILL_BAD)
-	@if { $(call FILL_SAME,$(RECT_FLOW)/11_finish.def); } > $(FILL_BAD)/frozen.log 2>&1; then \
+	@if { $(call FILL_SAME,$(FILL_LAYOUT_FLOW)/11_finish.def); } > $(FILL_BAD)/frozen.log 2>&1; then \
 	  echo "the frozen comparison passed 2.0's DEF before the tie route"; exit 1; fi
 	grep 'differ' $(FILL_BAD)/frozen.log
 
 # The TopMetal2 density item stands open by the specification's layer rule,
 # and an open item fails the release bars, so they are left out here
-fill-signoff: rect-src fill-gds
-	$(SIGNOFF) run signoff/$(TOP)_fill.toml $(filter-out --release,$(SIGNOFF_FLAGS)) --out $(FILL_SIGNOFF)
+fill-signoff: $(FILL_LAYOUT_SRC) fill-gds
+	$(SIGNOFF) run $(FILL_CONFIG) $(filter-out --release,$(SIGNOFF_FLAGS)) --out $(FILL_SIGNOFF)
 
 fill-checks: fill-check fill-check-bad fill-timing fill-timing-bad fill-frozen fill-frozen-bad
 
 # The 2.0 package with the filled GDS, checked against 2.1's sign-off
-FILL_VIEW_MAKE := $(RECT_VIEW_MAKE) BUILD=$(FILL_DIR) GDS=$(FILL_GDS) SIGNOFF_DIR=$(FILL_SIGNOFF) \
-  POWER_DIR=$(RECT_DIR)/power
+FILL_VIEW_MAKE := $(FILL_LAYOUT_MAKE) BUILD=$(FILL_DIR) GDS=$(FILL_GDS) SIGNOFF_DIR=$(FILL_SIGNOFF) \
+  POWER_DIR=$(FILL_LAYOUT_POWER)
 
-fill-handoff: rect-views fill-gds
+fill-handoff: $(FILL_LAYOUT_VIEWS) fill-gds
 	$(FILL_VIEW_MAKE) handoff
 
 # A filled detail of the 2.1 GDS, 60 x 40 um: lane rows and the halo at the

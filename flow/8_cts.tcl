@@ -56,12 +56,56 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -buf_list $cts_buff
 # Each SRAM's clock pin moves up the tree by the given number of buffer
 # levels, from the net of its leaf buffer to that buffer's input net. A
 # buffer that is left without a load goes with its net.
+set macro_clock_copies 0
+
+proc net_loads {net} {
+  llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+}
+
+# The net of a buffer on the same driving net as this one's, with room for
+# the given number of loads, fewest loads first, or else the net of a new
+# copy of this net's buffer
+proc sibling_net {net need} {
+  set driver [[$net getFirstOutput] getInst]
+  set best ""
+  foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set buffer [$iterm getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+    set output [[$buffer findITerm X] getNet]
+    if {$output eq "NULL" || $output eq $net} continue
+    if {[net_loads $output] + $need > $::cts_cluster_size} continue
+    if {$best eq "" || [net_loads $output] < [net_loads $best]} { set best $output }
+  }
+  if {$best ne ""} { return $best }
+
+  # None has room: a copy of the net's buffer on the same driving net
+  set input [[$driver findITerm A] getNet]
+  if {[net_loads $input] + 1 > $::cts_cluster_size} {
+    flow_fail "no net beside [$net getName] has room for $need more clock pins"
+  }
+  set block [ord::get_db_block]
+  set name  macro_clock_[incr ::macro_clock_copies]
+  set copy  [odb::dbInst_create $block [$driver getMaster] $name]
+  if {$copy eq "NULL"} { flow_fail "cannot create $name" }
+  lassign [$driver getLocation] x y
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  set output [odb::dbNet_create $block clknet_$name]
+  $output setSigType CLOCK
+  [$copy findITerm A] connect $input
+  [$copy findITerm X] connect $output
+  puts "macro clock schedule: $name copies [$driver getName] for [$net getName]"
+  return $output
+}
+
 proc advance_macro_clocks {levels} {
   set block [ord::get_db_block]
   set moves 0
   set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
   foreach inst $macros {
     set pin [$inst findITerm A_CLK]
+
     for {set level 0} {$level < $levels} {incr level} {
       set net [$pin getNet]
       set driver [$net getFirstOutput]
@@ -84,12 +128,48 @@ proc advance_macro_clocks {levels} {
       incr moves
       puts [format "macro clock schedule: %s from %s to %s" [$inst getName] $from [$input getName]]
     }
+
+    # A test clock pin that the tree reached joins A_CLK's net, wherever the
+    # tree builder put it, so both pins see the same clock. Where that net
+    # would exceed the fanout limit, both pins go to the sibling net of the
+    # same level with the fewest loads.
+    set twin [$inst findITerm A_BIST_CLK]
+    if {$twin eq "NULL" || [$twin getNet] eq "NULL"} continue
+    set net [$twin getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} continue
+    set buffer [$driver getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]] || $net eq [$pin getNet]} continue
+    set from [$net getName]
+    $twin disconnect
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+    set target [$pin getNet]
+    if {[net_loads $target] + 1 > $::cts_cluster_size} {
+      set target [sibling_net $target 2]
+      $pin disconnect
+      $pin connect $target
+    }
+    $twin connect $target
+    puts [format "macro clock schedule: %s test clock from %s to %s" [$inst getName] $from [$target getName]]
   }
   puts "macro clock schedule: $moves moves of $levels levels"
 }
 
 if {$macro_clock_advance > 0} {
   advance_macro_clocks $macro_clock_advance
+}
+
+# A release may take the APB clock mux, the root of the APB clock's tree, at
+# a larger drive once both trees stand, so that the core clock's tree is
+# built as without it
+if {[info exists pclk_mux_cell]} {
+  set mux [[ord::get_db_block] findInst u_pclk_mux.u_cell]
+  if {$mux eq "NULL"} { flow_fail "no APB clock mux u_pclk_mux.u_cell" }
+  $mux swapMaster [[ord::get_db] findMaster $pclk_mux_cell]
+  puts "APB clock mux taken as $pclk_mux_cell"
 }
 
 # Port delays count from the mean clock arrival, which the tree now sets

@@ -131,9 +131,19 @@ if {$outline_shape eq "rect"} {
     }
   }
   set used [expr {($cell_area + $macro_area) / ($width * $height)}]
-  verdict outline/utilization [expr {abs($used - $utilization) <= $utilization_tol}] \
-    [format "%.2f%% of the rectangle (cells %.0f um2 and macros %.0f um2 of %.0f um2)" \
-      [expr {100 * $used}] $cell_area $macro_area [expr {$width * $height}]]
+  set figures [format "%.2f%% of the rectangle (cells %.0f um2 and macros %.0f um2 of %.0f um2)" \
+    [expr {100 * $used}] $cell_area $macro_area [expr {$width * $height}]]
+
+  # A release that keeps an earlier outline holds the die to it, and its
+  # utilization to a ceiling
+  if {[info exists fixed_die_size]} {
+    lassign $fixed_die_size fixed_width fixed_height
+    verdict outline/fixed [expr {abs($width - $fixed_width) < 0.005 && abs($height - $fixed_height) < 0.005}] \
+      [format "%.2f x %.2f um, kept %.2f x %.2f um" $width $height $fixed_width $fixed_height]
+    verdict outline/utilization [expr {$used <= $utilization_max}] "$figures, at most [expr {100 * $utilization_max}]%"
+  } else {
+    verdict outline/utilization [expr {abs($used - $utilization) <= $utilization_tol}] $figures
+  }
 
   # The width is rounded down to whole sites and the height to whole rows
   set rounding [expr {$aspect_ratio * [dbu [$site getHeight]] + [dbu [$site getWidth]]}]

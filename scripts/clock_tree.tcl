@@ -131,6 +131,27 @@ foreach clock {clk pclk} {
       $clock $corner [get_full_name $pin] $arrival $advance $least $most]
   }
 }
+
+# Test clock pins of the SRAMs, where the block clocks them: each must see its
+# macro's A_CLK arrival, since the Liberty times A_DOUT from A_CLK alone
+foreach test_pin [get_pins -quiet */A_BIST_CLK] {
+  if {![llength [get_property $test_pin clocks]]} continue
+  set macro [get_full_name [get_cells -of_objects $test_pin]]
+  set test_arrival  [get_property $test_pin arrival_max_rise]
+  set clock_arrival [get_property [get_pins $macro/A_CLK] arrival_max_rise]
+  if {![string is double -strict $test_arrival] || ![string is double -strict $clock_arrival]} {
+    puts "FAIL clock tree: no arrival at the clock pins of $macro"
+    exit 1
+  }
+  set difference [expr {$test_arrival - $clock_arrival}]
+  set status pass
+  if {abs($difference) > 0.005} {
+    set status fail
+    incr failed
+  }
+  puts $output [format "%-5s %-6s %6s %9.3f %9s %9s %9.3f %9s  %s" test $corner 1 $test_arrival - - $difference $status $macro/A_BIST_CLK]
+  puts [format "clk %s: test clock %s/A_BIST_CLK at %.3f ns, %.3f ns from A_CLK" $corner $macro $test_arrival $difference]
+}
 close $output
 
 if {$failed} {

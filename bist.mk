@@ -216,7 +216,7 @@ bist-handoff: bist-views
 bist-pin-table: bist-layout
 	$(BIST_VIEW_MAKE) pin-table
 
-# Pictures of the routed 2.0 layout, spares marked: a large one for the run
+# Pictures of the routed 2.2 layout, spares marked: a large one for the run
 # record and a small one for the README
 BIST_PICTURE        := runs/2026-12-25-release-2.2.png
 BIST_README_PICTURE := doc/bude_chn_layout_2.2.png

@@ -305,3 +305,51 @@ W8    minor    Metal2 fill lies over 573 of 832 spare-pin  Metal1 and Metal2 fil
 Windows over the SRAMs reach at least 32.3% on Metal2 to Metal5, the lane
 rows' window 39% to 40% on Activ and 38% to 39% on Metal1, and the
 TopMetal1 tiles keep their spaces to the straps; no fault was found there.
+
+9. Review of release 2.2
+========================
+
+Plan section 17 was reviewed against the requirements, the interface
+specification (section 7) and the plan, with the patched RTL and a trial
+layout of 2.2 (run bist-6), before the layout that was signed off. The
+review worked the cases of interface section 7.5 in the testbench at
+6.25 ns, scan shift and capture with the test registers in the chains, a
+forced miscompare at the last compare of the test (macro 5, address 255,
+background 6, element 5), the compare and test input paths beside the state
+banks at the slow corner, and the level channel's utilization with the
+level banks' test logic in it. Each case that worked was checked by a bench
+run, a timing path or a measurement on the trial layout. The faults it
+showed are given in the table below.
+
+===== ======== =========================================== ============================================== ==============================
+Case  Severity Failing case                                Fix                                            Covered by
+===== ======== =========================================== ============================================== ==============================
+M1    major    Three macros' clock pins shared one leaf    The tree stage counts both clock pins: where   Sign-off's fanout check in
+               net; after the advance, both clock pins of  the advanced net would pass the fanout limit   every 2.2 run; ``make
+               each moved to ``clknet_leaf_38``, and its   of 8, both pins go to the sibling net of the   clock-tree`` reads both pins
+               buffer drove 10 loads against the limit of  same level with the fewest loads               (run bist-8: 0 nets over)
+               8 (trial run bist-6).                       (``flow/8_cts.tcl``).
+M2    minor    The south-west quarter is placed to 86.2%   Not met. A lower placement density (0.76)      Global route overflow 0 and
+               after repair, against the bar of 85% of     gave 86.7%, and a region for the controller    0 router violations in run
+               plan section 15.9 (2.0: 78.3%). The         87.9%; the scheduler's cells follow the level  bist-8; listed open in the run
+               scheduler's cells there grew from 291 to    banks' read data registers. The quarter        record
+               14,808 um2 and the controller adds 7,239    routes without overflow.
+               um2.
+M3    minor    Plan 17.1 derives 17,926 cycles from        Plan 17.1 counts two cycles to the first       The bench's DONE bounds
+               17,920 accesses and two idle cycles, which  access, 17,920 accesses and four result        (throughput and masks runs)
+               make 17,922.                                stages.
+M4    minor    Plan 17.2 says 13 signals a macro cross     17 signals in and one fail bit out.            Plan 17.2
+               from the controller; the wrappers take 17.
+M5    minor    Plan 17.7 quotes 2.0's level channel at 65% The measured fill and the rows it covers are   Plan 17.7
+               to 69%; its rows between the halos held     quoted: 76.9% after global placement, 81.8%
+               81.8% after detailed placement and 86.3%    after detailed placement, 86.3% final.
+               in the final DEF.
+===== ======== =========================================== ============================================== ==============================
+
+The test logic met every case of interface section 7.5, the last compare's
+failure reached ``MBSTATUS`` and ``MBFAIL`` by the first cycle with
+``DONE`` set, and the paths from the read data registers through the
+compare kept at least 1.557 ns at the slow corner on the trial layout. In
+scan shift the test registers take random values, so the macros take random
+writes, which interface section 7.7 allows; both clock pins of each macro
+are on one net, so the macro's input switch passes no short clock pulse.

@@ -641,6 +641,14 @@ Release Changes
         in its GDS (section 18). The database, abstract and timing views are
         those of release 2.0. Changed for the chip: the GDS, TopMetal2 fill
         over the block, and no chip fill on the block's other layers.
+2.2     Memory self-test of the six SRAMs (section 19, interface specification,
+        section 7): registers ``MBCTRL``, ``MBSTATUS``, ``MBFORCE`` and
+        ``MBFAIL`` at 0x10 to 0x1C, which were undefined addresses before. A
+        new layout in the outline, pins and supply straps of release 2.0, so
+        the LEF's geometry equals 2.0's; filled as release 2.1. Changed for
+        the chip: the four registers, the GDS, the timing views, port slack,
+        clock insertion, power, IR drop and the scan chains (2,091 or 2,092
+        registers each).
 ======= ================================================================================
 
 14. Speed grade: release 1.3 at 160 MHz
@@ -999,11 +1007,11 @@ Release 2.1 is release 2.0 with density fill in its GDS (design plan, section
 section 17 are those of release 2.0: the final DEF is 2.0's (sha256
 ``e2359fdd...``), and only the GDS differs. The figures of this section
 come from run fill-3 (commit ``1edd529``), and run release-9, a clean
-checkout of the release commit ``dc56f7f``, gave them again. Its sign-off verdict is SIGNOFF
-OPEN on two listed items: TopMetal2's density, which is the chip's, and the
-frozen check, which sign-off cannot run on a database equal to its start.
-Since a listed item fails the release bars, release 2.1 is signed off
-without them. ``make fill-handoff`` builds the package in
+checkout of the release commit ``dc56f7f``, gave them again. Its sign-off
+verdict is SIGNOFF OPEN on one listed item, TopMetal2's density, which is
+the chip's. Since a listed item fails the release bars, release 2.1 is
+signed off without them. The fill step writes the GDS without timestamps,
+and the GDS rebuilt so (sha256 ``60bede45...``) has fill-3's geometry. ``make fill-handoff`` builds the package in
 ``build/fill/handoff/``, with the filled GDS and the files of section 10.
 
 18.1 Fill
@@ -1064,3 +1072,111 @@ each endpoint's change added stays at +0.155 ns (setup, slow) and +0.024 ns
 compared. The clock insertion of section 17.3 was not measured with the
 tiles; the clock wires keep a guard of 1 um from them (design plan, section
 16.4).
+
+19. Memory self-test: release 2.2
+=================================
+
+Release 2.2 adds a built-in self-test of the six SRAMs (interface
+specification, section 7; design plan, section 17). It is a new layout of
+the 2.0 function with the test logic, in 2.0's outline with 2.0's pins and
+supply straps: sign-off's frozen check holds its ports, pin shapes, pin
+order and outline to 2.0's final DEF, so the chip takes 2.2's abstract in
+2.0's place. The figures of this section come from run bist-10 (final DEF
+sha256 ``ef0dc2b5...``), unless a figure names another run. ``make bist-handoff``
+builds the package in ``build/bist/handoff/`` with the files of section 10,
+and ``make bist-fill-handoff`` the same package with the filled GDS.
+
+19.1 Running the test
+---------------------
+
+Software runs the test with the block disabled, as in the steps below.
+
+1. Wait for ``STATUS.BUSY`` to clear after the last disabling write, with
+   ``CTRL.ENABLE`` clear.
+2. Optionally write ``MBFORCE`` with zero (its reset value).
+3. Write ``MBCTRL`` with ``START`` = 1. The write ends with ``apb_pslverr``
+   low when the test starts, and high when it is refused.
+4. Poll ``MBSTATUS`` until ``DONE`` is set. The test takes 17,926 ``clk``
+   cycles from the starting write, 112.0 us at 6.25 ns.
+5. Read ``MBSTATUS`` and ``MBFAIL``. ``FAIL`` clear means that every compare
+   of every macro matched. With ``FAIL`` set, ``MACRO_FAIL`` gives each
+   failing macro, and ``MBFAIL`` the first failing compare: the macro (the
+   lowest number where several failed together), the address, the data
+   background and the march element.
+6. Enable the block as usual. The memories hold test patterns, which the
+   processing does not read before writing them, so the stream's output is
+   the same as after power-up.
+
+While the test runs, ``s_axis_tready`` and ``m_axis_tvalid`` stay low, an
+enable is refused, and ``presetn`` may be pulsed without disturbing the test.
+A core reset stops the test and clears its registers. The macro numbers
+are: 0 to 3 for level banks 0 to 3 (256 x 32), and 4 and 5 for state banks 0
+and 1 (256 x 64).
+
+A production test can check the compare and the result path itself, before
+the real test, by writing ``MBFORCE`` with a macro mask, an address, a
+background and an element, and expecting exactly that result; the forced
+compare fails on a good memory. ``MBFORCE`` must be written back to zero for
+the real test. With ``ELEMENT`` = 7 the test fails five times at one address,
+and ``MBFAIL`` must show element 1.
+
+19.2 What it finds
+------------------
+
+The test is March C- over all 256 words of each macro, with seven data
+backgrounds (solid, checkerboard and column stripes of 2 to 32 bits), at the
+grade's clock. It finds cells stuck at 0 or 1, transition faults, address
+decoder faults, and inversion, idempotent and state coupling between cells
+of different words and between bits of one word. ``make bist-faults`` runs
+the test on the routed design's RTL with a model of both macro types into
+which one fault is set at a time: 54 faults (stuck-at, transition, coupling
+within a word and between words, state coupling, two addresses on one
+word), spread over the six macros, addresses 0 to 255 and bits up to 63,
+were each found with the right macro, address, background and element.
+
+It does not find data retention faults, stuck-open and read-disturb faults
+that need two reads in a row, neighbourhood pattern-sensitive faults, faults
+that show only at another clock, voltage or temperature than the chip
+applies, or faults in the macros' functional inputs and their byte masks,
+since the test reaches the arrays through the macros' test inputs. Those
+inputs and the logic round the macros are covered by scan.
+
+19.3 Power and IR drop during the test
+--------------------------------------
+
+All six macros are accessed in every cycle of the test. The power over a
+window of 17,536 cycles inside the test, from a gate-level run of the
+routed netlist (``make bist-test-power``), is given in the table below at
+the typical corner. The macros' share rests on the typical Liberty of the
+SRAMs, so it is an estimate.
+
+============================== ============ ============
+Item                           Power (mW)   Share
+============================== ============ ============
+SRAMs                          34.42    73.1%
+Standard cells                 12.69   26.9%
+Of those, the clock network    5.91
+Total                          47.11
+============================== ============ ============
+
+The timer takes the macros' read and write energies as independent; with
+each cycle costed as one read or one write the total is 53.82 mW. The
+static IR drop with the test's activity is at most 0.182% of the supply
+(limit 3%). At full load the standard cells draw 48.71 mW at typical (limit
+49.16 mW).
+
+19.4 Layout and timing
+----------------------
+
+The test logic adds 307 registers, all behind clock gates that open only
+while the test runs: 29 beside each macro (the test access, the data
+decoder and the compare) and 113 in the controller. The macros' test clock
+pins share each macro's ``A_CLK`` net, so both see the same clock and the
+same advance (section 14.1); ``make clock-tree`` shows them 0.000 ns apart.
+Sign-off (run bist-10) gave setup slack +0.228 ns at the slow corner and
+hold slack +0.056 ns, ``power_mw`` 55.11 mW (limit 56.34), and 0.205% of
+static IR drop. The register skew is 0.236 ns at the slow corner and
+0.090 ns at the fast one, and the APB clock's insertion is 1.029 ns
+at the slow corner. The read data registers stand 45.4 um from their
+pins on average (2.0: 77.5 um). The four scan chains hold 2,092, 2,091,
+2,091 and 2,091 registers, the test registers among them.

@@ -1233,15 +1233,18 @@ View check of the package      the GDS, against the LEF and the die
 
 Release 2.1 has its own configuration, ``signoff/bude_chn_fill.toml``, with
 the limits, modes and goals of release 2.0 (the die area of at most
-1,645,979 um2 included), a ``[frozen]`` table that holds the database to
-2.0's final DEF, the density deck and the kit's extra rules. The block draws
-nothing on TopMetal2, so the TopMetal2 density rule fails for that reason
-alone, and is listed in ``tb/pending``. Sign-off's frozen check refuses a
-start equal to the final layout, and 2.1 keeps 2.0's final DEF byte for
-byte, so that item is listed as a fault of the command, and ``make
-fill-frozen`` compares the two files in its place. 2.1's verdict is SIGNOFF
-OPEN on these two rows. Under the release bars a listed item counts as
-failed, so ``make signoff`` runs 2.1 without them.
+1,645,979 um2 included), the density deck and the kit's extra rules. The
+block draws nothing on TopMetal2, so the TopMetal2 density rule fails for
+that reason alone, and is listed in ``tb/pending``. The configuration has no
+``[frozen]`` table: sign-off's frozen check compares a changed layout with
+its start, as after a fix or an ECO, and 2.1's database is 2.0's final DEF.
+``make fill-frozen`` records that the two files are equal byte for byte.
+2.1's verdict is SIGNOFF OPEN on the TopMetal2 row. Under the release bars a
+listed item counts as failed, so ``make signoff`` runs 2.1 without them.
+
+The fill step writes its GDS without timestamps, so a rebuild gives the same
+file, and ``make signoff`` holds it to its sha256 in ``runs/release.sha256``
+with the final DEFs and GDS of the earlier releases.
 
 16.7 Chip
 ---------
@@ -1250,3 +1253,212 @@ The chip fills TopMetal2 over the block and draws no fill of its own on
 Activ, GatPoly, Metal1 to Metal5 or TopMetal1 over it. The chip's fill keeps
 1 um from the block's edge on Activ to Metal5 and 3 um on TopMetal1, as the
 block's own fill does from the inside.
+
+17. Release 2.2: memory self-test
+=================================
+
+Release 2.2 adds the memory self-test of interface section 7 to the
+function of release 2.0 and lays the block out again in 2.0's rectangle,
+with 2.0's ports, pins and supply straps, so that the chip can take it in
+2.0's place. The RTL change is a patch in ``bist/``, applied to a copy of
+the 2.0 sources (the 1.0 RTL with the 1.1, 1.2 and 1.5 patches). The netlist
+is synthesized for 7.27 ns, as 2.0's was, and laid out at 6.25 ns with the
+constraints of release 1.3. The settings are in ``flow/bist.tcl``.
+
+17.1 Algorithm and test time
+----------------------------
+
+March C- (10N) runs over the 256 words of all six SRAMs in parallel, one
+access a cycle, once for each of seven data backgrounds (solid,
+checkerboard and column stripes of 2 to 32 bits), with a compare on every
+read. The 32-bit level banks run the same sequence; their seventh
+background repeats the first. The test takes 7 x 10 x 256 = 17,920 access
+cycles. The controller issues the first access two cycles after the
+starting write in cycle S, once the macros' test select has risen with both
+sides idle (section 17.4), and the result pipeline adds four stages after
+the last compare. ``MBSTATUS.DONE`` is set at the edge that ends cycle
+S+17,925, so a read sees it from cycle S+17,926, 112.0 us after the write at
+6.25 ns.
+
+17.2 Data path
+--------------
+
+The macros have a second set of inputs for a test controller (``A_BIST_*``).
+With ``A_BIST_EN`` high every input, the clock included, comes from that
+set. Read data leaves on ``A_DOUT`` either way. The two candidates for
+reaching the arrays compare as in the table below.
+
+============================== ============================ ============================
+Item                           Macros' test inputs          Mux before the functional
+                                                            inputs
+============================== ============================ ============================
+Functional write paths         unchanged (+0.117 ns in      one mux2 stage: 0.27 to
+                               rect-5 after the clock       0.34 ns at the slow corner
+                               advance)                     (Liberty, 0.1 to 0.17 ns
+                                                            slew, 20 fF), so about
+                                                            -0.2 ns unless the advance
+                                                            shrinks
+Cells                          29 registers and a data      322 mux2 (addresses, data,
+                               decoder per macro            enables of the six macros)
+Pin connections                590 more (77 per level       none more
+                               bank, 141 per state bank,
+                               the byte masks tied high)
+Clock                          ``A_BIST_CLK`` on the net    unchanged
+                               of ``A_CLK``
+Timing checks                  ``A_BIST_*`` timed from      unchanged
+                               ``A_BIST_CLK``; none on
+                               ``A_BIST_EN``
+============================== ============================ ============================
+
+The mux costs the write paths more than their margin, and shrinking the
+clock advance to pay for it takes the same time from the SRAM read, the
+binding path (section 15.5). The test inputs are chosen. Their 590
+connections are all short, since each macro's test registers and data
+decoder stand at its pins, and only 17 signals a macro (run, select, read, write, eight address
+bits, three background bits, the complement and the forced compare) cross
+the block from the controller, and one fail bit returns.
+
+17.3 Controller and compare
+---------------------------
+
+The controller (``chn_mbist``) steps backgrounds, elements and addresses
+and drives the same access to all six wrappers. It holds the result
+registers and the first failing compare, and it takes about 113 registers,
+56 of them the pipeline that lines the address, background and element up
+with the compare. The timing-driven placement places it; it reaches the
+register file and the wrappers only.
+
+Each wrapper registers the access next to its macro, decodes the test data
+from the background index, the complement flag and address bit 0, and
+compares the read data register with the expected word in the next cycle.
+The compare is an XOR of up to 64 bits and an OR tree of six levels into one
+fail register, so a wrapper sends one bit to the controller. The read data
+register stays as it is, at the macro's pins, and captures on a test read
+too. A forced compare (``MBFORCE``) complements the expected word of the one
+read that it names, in the wrapper, so the bench reaches every fail flag and
+every field of ``MBFAIL`` without a faulty macro. With ``ELEMENT`` = 7 it
+forces all five reads of one address, so the test fails more than once and
+the bench sees ``MBFAIL`` keep the first failure; a single forced read left
+a first-fail register that took the last failure undetected by the bench.
+
+17.4 Test clock and select
+--------------------------
+
+``A_BIST_CLK`` is tied to the clock of ``A_CLK`` in the RTL. The tree stage
+advances each SRAM's ``A_CLK`` by one level (section 12.3) and then moves
+``A_BIST_CLK`` onto the net of ``A_CLK``, wherever the tree builder had put
+it, so both pins see the same clock and the Liberty's timing of ``A_DOUT``
+from ``A_CLK`` holds in test too. Where that net would pass the fanout limit
+of 8, both pins go to the net of a sibling buffer of the same level with
+room for them, or else to a copy of their net's buffer on the same driving
+net (design review, finding M1). ``make clock-tree`` reads both pins of each
+macro and fails where they differ by more than 5 ps.
+
+``A_BIST_EN`` has no timing check. It comes from a register in each wrapper,
+reset by ``rst_n``, that rises in a cycle with no access on either side, one
+idle cycle before the first test access, and falls one idle cycle after the
+last. Since both clock pins share one net, the switch inside the macro
+passes no short pulse. An assertion in each wrapper holds that no functional
+access comes while the select is high and that the select changes only with
+both sides idle. A core reset in mid-test lowers the select at once; the
+macro's contents are then undefined (interface section 7.5).
+
+17.5 Clock gating and scan
+--------------------------
+
+Every new register sits behind a clock gate that opens only while the test
+runs (or during reset, for the registers that load a reset value), so the
+gated share of section 13 stays above 90%. In test mode the new registers
+are swapped for scan flops and stitched into the four chains like the
+others, which stay within one bit of each other in length. The read data
+registers' clock gate keeps its scan enable.
+
+17.6 Power during the test
+--------------------------
+
+During the test every macro is accessed in every cycle, where the stream
+at full load reads or writes each level bank in about one cycle in four and
+each state bank less often. The test power is taken from a gate-level run
+of the memory test on the routed netlist (``make bist-test-power``, bench
+``bist/power_tb.sv``), over a window of 17,536 cycles inside the test, at
+the typical corner. The static IR drop is analysed with that activity too,
+against the 3% limit. A first run on a trial layout gave 46.55 mW, 34.42 mW
+of it in the six macros (73.9%), and 0.164% of drop at the slow corner; the
+figures of the release are those of its run record. The macros' Liberty
+is typical-only for their internal power, so the SRAM share is an estimate.
+
+17.7 Floorplan
+--------------
+
+The outline is 2.0's, 1572.00 x 1047.06 um, fixed in the settings rather than
+derived from the netlist, which is 33,238 um2 larger after synthesis. The
+starting utilization rises from 70.1% to 72.4%; ``make bist-check-floorplan``
+holds it under 75% and the die to 2.0's. The pins are copied from 2.0's
+final DEF; its header, die and PINS section are committed in
+``bist/pins_2.0.def`` (generated by ``make bist-pins``), so that 2.2's flow
+through placement needs no routed 2.0 layout, and ``make bist-pins-same``
+holds the file to 2.0's DEF. The macros stand where they stood in 2.0,
+except that the level banks' channel widens from 120 um to 140 um, and six
+rows stay open below state bank 0 instead of four.
+
+The read data registers of level banks 0 and 2 stood 150 to 300 um from
+their pins in 2.0 (mean 158 um, 58 um in 1.5), because the timing-driven
+placement drew them towards the lanes that they feed through a full level
+channel, and the repair then put inverter pairs on their inputs. In 2.0 the
+channel's rows between the halos (x 708.48 to 1561.92 um, y 136.34 to
+236.34 um) held cells to 76.9% of their area after global placement, 81.8%
+after detailed placement and 86.3% in the final DEF. The macro's read access leaves no room for that wire, while
+the register's own output has the whole cycle. After global placement the
+buffers and inverter pairs on the read nets are removed, each read data
+register joins a region 30 um deep in front of its macro's pins, as wide as
+the macro, and the timing-driven placement runs again from the present
+places, so that the logic that the registers feed follows them
+(``flow/bist_global_place.tcl``). The state banks' test registers, data
+decoders and compares join the same regions: placed freely, state bank 0's
+landed on both sides of state bank 1, and their nets ran round it. The
+level banks' test logic is left to the placer in their open channel, since
+holding it at the pins overflowed global routing at their pin edges. The
+regions go before the clock tree, as in section 15.2. ``make bist-capture``
+holds the mean distance of the 256 read data registers from their pins
+within 55 um (1.5: 49.8 um, measured by the same script) and fails on 2.0's
+layout (77.5 um).
+
+The register skew of 0.237 ns in 2.0 came from one branch: the tree's
+east subtree, rooted 663 um east of the root buffer, fed 23 scheduler
+registers in the level channel's middle through three more stages back
+west. 2.2's first tree, built with 2.0's aim of 0.15 ns, had a branch of the
+same kind: from the root at (679, 495) um north to (790, 699) um and back
+to (725, 536) um, four more stages to the scheduler's write-back registers,
+and 0.315 ns of skew after extraction (run bist-6). The tree builder
+balances its branches to its aim by its own estimate before routing, and
+the detours that it takes round the macros come out slower once routed.
+Telling it not to skew on purpose changed nothing (trial bist-6a). With an
+aim of 0.10 ns the detours are shorter and the skew after extraction is
+0.236 ns (run bist-10), within the 0.25 ns of section 7.5; that is what
+limits it. The tighter aim deepens the APB clock's tree too, and its
+insertion rose over the 1.10 ns of section 7.5 (1.131 ns, run bist-8), so
+the APB clock mux is taken at twice the drive once both trees stand
+(1.029 ns, run bist-10).
+
+17.8 Checks and sign-off
+------------------------
+
+``signoff/bude_chn_bist.toml`` has the locked limits, 2.0's modes and goals
+(the die area of at most 1,645,979 um2 included) and a ``[frozen]`` table
+that keeps the ports, pins, pin order and outline of 2.0's final DEF. The
+project's own checks are those of 2.0 with 2.2's layout, and in addition:
+
+* ``make bist-faults``: the memory test against a fault model of the two
+  macro types (stuck-at, transition, inversion coupling within a word and
+  between words, state coupling, two addresses on one word), each fault in
+  each of the six macros, found with the right macro, address, background
+  and element; ``make bist-faults-bad`` fails on a case that expects another
+  address.
+* ``make bist-capture`` and ``make bist-pins-same`` (above), each with its
+  bad input.
+* ``make clock-tree`` with both clock pins of each SRAM.
+
+The 2.1 fill step then runs on 2.2's GDS with its keep-out check and its
+timing with fill, and ``signoff/bude_chn_bist_fill.toml`` signs the filled
+GDS off with the density deck and the kit's extra rules. Its TopMetal2
+density rule stays open for the reason of section 16.6.

@@ -1,5 +1,5 @@
 .. -----------------------------------------------------------------------------
-.. release_notes.rst  Bude-CHN releases 1.0 to 1.5
+.. release_notes.rst  Bude-CHN releases 1.0 to 2.1
 .. -----------------------------------------------------------------------------
 
 ==============================
@@ -11,13 +11,19 @@ transparent satellite payload processor, hardened flat as ``bude_chn`` on IHP
 SG13G2 in an L-shaped outline with its north-east quarter left to the subband
 switch.
 
-Releases 1.0 to 1.5 are listed in the table below, newest first, each with
+Releases 1.0 to 2.1 are listed in the table below, newest first, each with
 the run that gave its figures and the release run that rebuilt it from a
-clean checkout of its commit.
+clean checkout of its commit. Releases 2.0 and 2.1 are described in
+sections 9 and 10, the others in sections 1 to 6.
 
 +---------+-------------+------------------------------------------+-----------+--------------------+
 | Release | Commit      | Change                                   | Figures   | Release run        |
 +=========+=============+==========================================+===========+====================+
+| 2.1     | ``dc56f7f`` | Release 2.0 with density fill in its GDS | fill-3    | release-9          |
++---------+-------------+------------------------------------------+-----------+--------------------+
+| 2.0     | ``89ca45d`` | Release 1.5 in a rectangle of 1572.00 x  | rect-5    | release-8          |
+|         |             | 1047.06 um                               |           |                    |
++---------+-------------+------------------------------------------+-----------+--------------------+
 | 1.5     | ``2de0258`` | ``STATUS.HOLD`` on spares of 1.4, by     | metal-4   | release-7          |
 |         |             | metal and via masks alone                |           |                    |
 +---------+-------------+------------------------------------------+-----------+--------------------+
@@ -520,3 +526,65 @@ Command                              Release What it does
 ``make eco-placer-trial``            1.1     A trial of OpenROAD's global placer on the abstract's L
                                              outline (not a check)
 ==================================== ======= ========================================================
+
+9. Release 2.0
+==============
+
+Release 2.0 carries the function and the 160 MHz clock of release 1.5 in a
+rectangle at 70% starting utilization (design plan, section 15, reviewed in
+design review section 7). Its own floorplan, macro and pin stages lead into
+the later stages of releases 1.0 to 1.5. The pins of unused spares are kept
+clear on Metal1 and Metal2, and the spares' tie nets are routed last.
+``signoff/bude_chn_rect.toml`` holds it to the targets of release 1.5 and a
+die area of at most 1,645,979 um2. Run rect-5 signed it off (SIGNOFF PASS,
+29 checks passed, nothing open) after four runs that changed the spare
+keep-outs and the state banks' channel; the runs, the paths that decided
+them and the comparison with release 1.5 are in its run record. Release 2.0
+is commit ``89ca45d``. A clean checkout of it ran ``make signoff
+SIGNOFF_FLAGS=--release`` (run release-8, 7,800 s), which rebuilt releases
+1.0 to 2.0, and all seven configurations gave SIGNOFF PASS with the release
+bars. The project's scripts passed on all seven layouts, every final DEF of
+1.0 to 1.5 and the GDS of 1.4 and 1.5 kept their sha256s, 2.0's final DEF
+equalled rect-5's (``e2359fdd...``), and ``make rect-handoff`` built the 2.0
+package from the clean tree and passed its view check.
+
+Its open items were these. The register skew is 0.237 ns at the slow
+corner, against the plan's limit of 0.25 ns, and the SRAM reads keep
++0.138 ns by the flow's extraction, against +0.295 ns in release 1.5; the
+causes are one late clock branch and read data registers placed 150 to 300
+um from two level banks (release 2.1 run record, section 2). The goal on
+its die area was written while the first routing trial ran. The chip takes a
+new abstract: pins, straps, antenna data of 163 pins, the ``clk`` pin
+capacitance of 119.2 fF, and scan chains of 2,015, 2,015, 2,014 and 2,014
+registers. The kit's extra DRC rules passed with 0 errors on its GDS, run
+apart from the release (1,612 s). It carries no fill and breaks the kit's
+density rules (12 rules in run fill-0).
+
+10. Release 2.1
+===============
+
+Release 2.1 is release 2.0 with density fill in its GDS on Activ, Metal1
+to Metal5 and TopMetal1 (design plan, section 16, reviewed in design review
+section 8). The database is 2.0's final DEF, and only the GDS differs.
+``signoff/bude_chn_fill.toml`` holds it to 2.0's targets with the kit's
+density rules and extra rules. Run fill-3 gave SIGNOFF OPEN on TopMetal2's
+density, since the block draws nothing on the chip's layer, and on a frozen
+check that the configuration then carried; that table was taken out in
+release 2.2's work, since sign-off's frozen check is for a changed layout,
+and ``make fill-frozen`` records that 2.1's DEF is 2.0's. Because a listed
+item fails the release bars, ``make signoff`` runs 2.1 without them. The
+fill's timing effect was bounded with the flow's extraction, and sign-off's
+slack with each endpoint's change added stays at +0.155 ns (setup) and
++0.024 ns (hold). Release 2.1 is commit ``dc56f7f``; run release-9 (8,399 s)
+gave SIGNOFF PASS with the release bars on releases 1.0 to 2.0 and 2.1's
+verdict with all of fill-3's figures, and ``make fill-handoff`` built the 2.1
+package from the clean tree and passed its view check.
+
+Its open items are these. The fill's timing rests on the flow's extraction
+with the tiles grounded; the flow's own extraction reads the shift-mode hold
+at -0.005 ns with fill. Clock insertion with fill was not measured, and the
+views of 2.0 are kept. Metal2 and Metal3 fill stands at the rule's 0.42 um
+from wires that are not guarded. A metal change reruns the fill on every
+layer. The 2.1 GDS that release-9 built carried write timestamps; since
+release 2.2's work the fill step writes none, and the GDS rebuilt then
+(``60bede45...``) has fill-3's geometry.

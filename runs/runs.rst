@@ -69,6 +69,24 @@ fill-1      58a741a+ sign-off DRC   --        --     --       --        11   -- 
 fill-2      c0e82f8  stopped        +0.162    0      +0.032   --        --   877,125      `2026-12-25-release-2.1.rst`_
 fill-3      1edd529  sign-off OPEN  +0.162    0      +0.032   --        1    877,125      `2026-12-25-release-2.1.rst`_
 release-9   dc56f7f  release PASS   +0.162    0      +0.032   0 tracks  1    877,125      `2026-12-25-release-2.1.rst`_
+bist-1      7e4deb0+ route          -2.417    -39.40 +0.238   0 tracks  --   --           `2026-12-25-release-2.2.rst`_
+bist-2      7e4deb0+ final layout   -0.660    -1.710 +0.056   0 tracks  --   --           `2026-12-25-release-2.2.rst`_
+bist-3      7e4deb0+ global route   --        --     --       2 tracks  --   --           `2026-12-25-release-2.2.rst`_
+bist-4      7e4deb0+ global route   --        --     --       3 tracks  --   --           `2026-12-25-release-2.2.rst`_
+bist-5      7e4deb0+ route          -0.940    -11.06 +0.042   0 tracks  --   --           `2026-12-25-release-2.2.rst`_
+bist-6      7e4deb0+ sign-off FAIL  +0.101    0      +0.050   0 tracks  0    916,240      `2026-12-25-release-2.2.rst`_
+bist-6a     7e4deb0+ route          -0.137    -0.137 +0.059   0 tracks  --   --           `2026-12-25-release-2.2.rst`_
+bist-6b     7e4deb0+ route          -0.237    -0.879 +0.050   0 tracks  --   --           `2026-12-25-release-2.2.rst`_
+bist-6c     7e4deb0+ route          -0.202    -0.266 +0.030   0 tracks  --   --           `2026-12-25-release-2.2.rst`_
+bist-7      aaffbd6+ final layout   +0.089    0      +0.001   0 tracks  --   --           `2026-12-25-release-2.2.rst`_
+bist-8      aaffbd6+ sign-off PASS  +0.245    0      +0.077   0 tracks  0    920,719      `2026-12-25-release-2.2.rst`_
+bist-8a     aaffbd6+ route          -0.343    -1.309 +0.051   0 tracks  --   --           `2026-12-25-release-2.2.rst`_
+bist-8b     aaffbd6+ tree stopped   --        --     --       --        --   --           `2026-12-25-release-2.2.rst`_
+bist-8c     aaffbd6+ route          -0.624    -5.869 +0.065   0 tracks  --   --           `2026-12-25-release-2.2.rst`_
+bist-9      aaffbd6+ final layout   +0.012    0      +0.097   0 tracks  --   --           `2026-12-25-release-2.2.rst`_
+bist-9a     aaffbd6+ route          -0.106    -0.197 +0.033   0 tracks  --   --           `2026-12-25-release-2.2.rst`_
+bist-9b     aaffbd6+ route          -0.173    -0.256 +0.052   0 tracks  --   --           `2026-12-25-release-2.2.rst`_
+bist-10     32ca4e8  sign-off PASS  +0.228    0      +0.056   0 tracks  0    922,780      `2026-12-25-release-2.2.rst`_
 =========== ======== ============== ========= ====== ======== ========= ==== ============ ==============================
 
 Runs release-2 and release-3 signed off both releases from a clean checkout
@@ -108,6 +126,14 @@ TopMetal2's density, fill-3 TopMetal2's density alone. Their slack is
 sign-off's on 2.0's database, without the fill's change (run record of
 release 2.1, section 4).
 
+Runs bist-1 to bist-10 are of release 2.2 on working trees; bist-10's
+files were committed unchanged as 32ca4e8. Runs with a letter ran only the
+tree and routing stages from their parent's placement, to compare tree
+options, and give the flow's slack after routing; bist-7 ran in a second
+working copy. Runs bist-1 to bist-5, bist-7 and bist-9 give the flow's own
+slack at the stage named, not sign-off's. The run of the filled 2.2 is in
+section 7 of its record.
+
 Runs f160-0 to f160-4 and release-5 are of release 1.3 at 6.25 ns; run
 release-5 signed off all four releases from a clean checkout of the release
 commit. Runs f160-1, f160-t1,
@@ -132,6 +158,7 @@ register skew (0.304 ns against 0.25 ns).
 .. _`2026-12-25-release-1.5.rst`: 2026-12-25-release-1.5.rst
 .. _`2026-12-25-release-2.0.rst`: 2026-12-25-release-2.0.rst
 .. _`2026-12-25-release-2.1.rst`: 2026-12-25-release-2.1.rst
+.. _`2026-12-25-release-2.2.rst`: 2026-12-25-release-2.2.rst
 
 The overflow of 13 tracks up to signoff-2 lay on 6 global-route cells at the
 output pins on the south edge of the notch, whose cells above are closed by

@@ -31,6 +31,22 @@ bude_chn_bist,setup_slack_ns,0.227518
 bude_chn_bist,synth_cells,37113
 bude_chn_bist,timed_endpoints,54101
 bude_chn_bist,wire_length_um,3.20806e+06
+bude_chn_bist_fill,bench_cycles_per_sample,3.941
+bude_chn_bist_fill,bench_window_end_ns,64921.9
+bude_chn_bist_fill,bench_window_start_ns,24121.9
+bude_chn_bist_fill,cell_area_um2,922780
+bude_chn_bist_fill,core_area_um2,1.60141e+06
+bude_chn_bist_fill,die_area_um2,1.64598e+06
+bude_chn_bist_fill,excepted_endpoints,166
+bude_chn_bist_fill,exceptions,18
+bude_chn_bist_fill,hold_slack_ns,0.056045
+bude_chn_bist_fill,max_delays_ns,6.25
+bude_chn_bist_fill,period_ns,6.25
+bude_chn_bist_fill,power_mw,55.1142
+bude_chn_bist_fill,setup_slack_ns,0.227518
+bude_chn_bist_fill,synth_cells,37113
+bude_chn_bist_fill,timed_endpoints,54101
+bude_chn_bist_fill,wire_length_um,3.20806e+06
 bude_chn_f160,bench_cycles_per_sample,3.941
 bude_chn_f160,bench_window_end_ns,64921.9
 bude_chn_f160,bench_window_start_ns,24121.9

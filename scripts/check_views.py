@@ -811,6 +811,11 @@ def check_timing(report, corner, lib_path, signoff_corner, timing_dir, mode, def
                 skipped.append(f"{pin_name} {arc_type} (no sign-off path ends or starts here)")
                 continue
             slack, other_end = worst
+            # A path that ends at a clock gate's enable is timed against the
+            # gate's own clock arrival, which sign-off's records do not give
+            if other_end.endswith("/GATE"):
+                skipped.append(f"{pin_name} {arc_type} (ends at the clock gate enable {other_end})")
+                continue
             period = signoff["clock"][clock]
             reference = signoff["reference"][clock] * (late if bound == "max" else early)
             external = delay[1]

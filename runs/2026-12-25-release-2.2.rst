@@ -266,13 +266,25 @@ memory test's power and IR drop, each with its bad input. Releases 1.0 to
 built again from the tree stage with the changed ``flow/8_cts.tcl``, gave
 the same DEF.
 
+``make bist-handoff`` and ``make bist-fill-handoff`` built the 2.2
+packages from the development build (tree not clean while the view check
+was changed): the view check passed 19 checks on each, with 272 port arcs
+compared at each corner and 42 not compared. One of those is
+``s_axis_tvalid``'s setup arc, whose worst path ends at an input skid's
+clock gate enable: the check first failed it (view 0.728 ns against 0.486 ns),
+because sign-off's records give no clock arrival for a clock gate and the
+check had taken the registers' reference in its place, and it now lists such
+arcs as not compared. The LEF differs from 2.0's in antenna data alone
+(2,020 lines of 162 pins, ``runs/2026-12-25-release-2.2-lef.txt``), and the
+pin and supply tables of 2.0 were found equal.
+
 9. Open and unchecked
 =====================
 
 * The release run (item 11 of the release's checklist: a clean checkout of
   the release commit through ``make signoff SIGNOFF_FLAGS=--release``, about
   four hours for ten configurations) has not been run; the verdicts above
-  come from development runs in one build folder, and 2.2's package was
+  come from development runs in one build folder, and 2.2's packages were
   built from it, not from a clean tree.
 * The south-west quarter is placed to 86.2% against plan 15.9's bar of 85%
   (review finding M2), though it routes without overflow.
@@ -283,6 +295,8 @@ the same DEF.
 * The bench cannot tell that elements 2 to 5 were forced under ``ELEMENT``
   = 7, and it places ``DONE`` only to within about 25 cycles; the fault
   runs' expected values come from the project's own model of March C-.
+* The view check does not compare port arcs whose worst path ends at a
+  clock gate's enable (one arc in 2.2).
 * ``make clock-tree-bad`` moves a register onto the clock root; no bad input
   moves a test clock pin off its ``A_CLK`` net.
 * The runs bist-1 to bist-10 ran on working trees; bist-10's files were

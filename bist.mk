@@ -186,7 +186,7 @@ bist-gds: bist-layout
 bist-views: bist-src bist-layout
 	$(BIST_VIEW_MAKE) views
 
-bist-signoff: bist-src bist-views
+bist-signoff: bist-src bist-views rect-layout
 	$(SIGNOFF) run signoff/$(TOP)_bist.toml $(SIGNOFF_FLAGS) --out $(BIST_SIGNOFF)
 
 bist-checks: bist-src bist-layout

@@ -251,9 +251,9 @@ Configuration       Verdict (development runs in one build folder)
 =================== ===================================================================
 bude_chn_bist       SIGNOFF PASS bude_chn_bist: 30 passed (run bist-10, ``--record``)
 bude_chn_bist_fill  SIGNOFF OPEN bude_chn_bist_fill: 28 passed; open: drc (TM2.c, listed)
-bude_chn_fill       SIGNOFF OPEN on TM2.c alone, by the configuration without its frozen
-                    table; not rerun after the change, since its checks read 2.0's
-                    unchanged database (run fill-3 gave 28 passed)
+bude_chn_fill       SIGNOFF OPEN bude_chn_fill: 29 passed; open: drc (TM2.c, listed), run
+                    fill-4 with the configuration without its frozen table and the GDS
+                    without timestamps; its record check found fill-3's 18 figures
 =================== ===================================================================
 
 The project's scripts passed on 2.2's layout (``make bist-checks``): scan
@@ -265,6 +265,11 @@ memory test's power and IR drop, each with its bad input. Releases 1.0 to
 2.0 kept their final DEFs and GDS (``make release-sums``), and 2.0's layout,
 built again from the tree stage with the changed ``flow/8_cts.tcl``, gave
 the same DEF.
+
+``make ci`` passed its 15 steps in 1,300 s on seven cores from a clean
+clone of ``acdb29c`` with an empty home, beside run fill-4 on the other
+cores (an earlier clean clone of ``f6cd46a`` took 1,328 s beside run
+bist-fill-1).
 
 ``make bist-handoff`` and ``make bist-fill-handoff`` built the 2.2
 packages from the development build (tree not clean while the view check

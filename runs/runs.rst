@@ -87,6 +87,8 @@ bist-9      aaffbd6+ final layout   +0.012    0      +0.097   0 tracks  --   -- 
 bist-9a     aaffbd6+ route          -0.106    -0.197 +0.033   0 tracks  --   --           `2026-12-25-release-2.2.rst`_
 bist-9b     aaffbd6+ route          -0.173    -0.256 +0.052   0 tracks  --   --           `2026-12-25-release-2.2.rst`_
 bist-10     32ca4e8  sign-off PASS  +0.228    0      +0.056   0 tracks  0    922,780      `2026-12-25-release-2.2.rst`_
+bist-fill-1 32ca4e8+ sign-off OPEN  +0.228    0      +0.056   --        1    922,780      `2026-12-25-release-2.2.rst`_
+fill-4      c659e3a  sign-off OPEN  +0.162    0      +0.032   --        1    877,125      `2026-12-25-release-2.2.rst`_
 =========== ======== ============== ========= ====== ======== ========= ==== ============ ==============================
 
 Runs release-2 and release-3 signed off both releases from a clean checkout
@@ -131,8 +133,9 @@ files were committed unchanged as 32ca4e8. Runs with a letter ran only the
 tree and routing stages from their parent's placement, to compare tree
 options, and give the flow's slack after routing; bist-7 ran in a second
 working copy. Runs bist-1 to bist-5, bist-7 and bist-9 give the flow's own
-slack at the stage named, not sign-off's. The run of the filled 2.2 is in
-section 7 of its record.
+slack at the stage named, not sign-off's. Run bist-fill-1 is the filled
+2.2, and run fill-4 signed off 2.1 again without its frozen table; their DRC
+column counts TopMetal2's density rule, the one that failed.
 
 Runs f160-0 to f160-4 and release-5 are of release 1.3 at 6.25 ns; run
 release-5 signed off all four releases from a clean checkout of the release

@@ -46,7 +46,7 @@ to 1.5 are in [doc/release_notes.rst](doc/release_notes.rst).
 | Spare cells | 1% to 3%, within 200 um, pins clear | 1.98%, 0 of 2,872 pins reached | as 2.0 | 1.95%, 0 of 2,982 pins reached |
 | Coverage, mutants | >= 90%; >= 85% and >= 70% | 100%, 100%; 100%, 95% | as 2.0 | 100%, 100%; 100%, 95% |
 | Density | the kit's minimum on the block's layers | not met, no fill | met but TopMetal2 (the chip's) | 2.2 unfilled: none; filled: met but TopMetal2 |
-| Sign-off | `SIGNOFF PASS` with the release bars | PASS (release-8, release-9) | OPEN on TopMetal2 density | 2.2: PASS, 30 checks (bist-10, without the release bars); filled: OPEN on TopMetal2 density alone (bist-fill-1) |
+| Sign-off | `SIGNOFF PASS` with the release bars | PASS (release-8, release-9) | OPEN on TopMetal2 density alone (fill-4) | 2.2: PASS, 30 checks (bist-10, without the release bars); filled: OPEN on TopMetal2 density alone (bist-fill-1) |
 
 ## Status
 
@@ -95,8 +95,11 @@ Open and unchecked:
   notes: the L's abstract as an OVERLAP polygon, the extra DRC rules run
   apart from the release runs, one unobservable control mutant, scan
   capture timed but not simulated, no OCV derate in the timing views.
-- `make ci` last took 919 s (clean clone of `dc56f7f`); 2.2's steps are
-  added (see the run record for its time).
+- `make ci` (15 steps, 2.2's function checks, fault runs, flow through
+  global placement and early run among them) passed in 1,300 s on seven
+  cores from a clean clone of `acdb29c` with an empty home, beside a
+  sign-off run: over its 20-minute aim on a shared machine, and not yet
+  timed alone. No older item was moved out of it.
 
 ## Documents
 

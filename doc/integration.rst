@@ -1082,7 +1082,9 @@ the 2.0 function with the test logic, in 2.0's outline with 2.0's pins and
 supply straps: sign-off's frozen check holds its ports, pin shapes, pin
 order and outline to 2.0's final DEF, so the chip takes 2.2's abstract in
 2.0's place. The figures of this section come from run bist-10 (final DEF
-sha256 ``ef0dc2b5...``), unless a figure names another run. ``make bist-handoff``
+sha256 ``ef0dc2b5...``), unless a figure names another run; run
+release-10p, a clean clone of ``c659e3a``, rebuilt the same DEF and signed
+it off with the release bars. ``make bist-handoff``
 builds the package in ``build/bist/handoff/`` with the files of section 10,
 and ``make bist-fill-handoff`` the same package with the filled GDS.
 

@@ -283,14 +283,31 @@ arcs as not compared. The LEF differs from 2.0's in antenna data alone
 (2,020 lines of 162 pins, ``runs/2026-12-25-release-2.2-lef.txt``), and the
 pin and supply tables of 2.0 were found equal.
 
+Run release-10p repeated 2.2's part of the release run from a clean
+clone of ``c659e3a`` with an empty build folder and an empty home (2,398 s
+on 14 cores): ``make bist-signoff SIGNOFF_FLAGS=--release``, ``make
+bist-fill-gds bist-fill-signoff SIGNOFF_FLAGS=--release``, ``make
+bist-handoff bist-fill-handoff``, and the three 2.2 lines of
+``runs/release.sha256``.
+
+* ``SIGNOFF PASS bude_chn_bist: 31 passed`` with the release bars; its
+  record check found all 18 of bist-10's figures.
+* ``SIGNOFF OPEN bude_chn_bist_fill (not signed off): 29 passed; open: drc``
+  (TM2.c alone), without the release bars; record 18 of 18.
+* 2.2's final DEF (``ef0dc2b5...``), GDS (``1493c7ff...``) and filled GDS
+  (``0f2670c6...``) were rebuilt bit for bit.
+* Both packages were built from the clean tree; their manifests name
+  ``c659e3a`` with a clean tree, and the view check passed 19 checks each.
+
 9. Open and unchecked
 =====================
 
-* The release run (item 11 of the release's checklist: a clean checkout of
-  the release commit through ``make signoff SIGNOFF_FLAGS=--release``, about
-  four hours for ten configurations) has not been run; the verdicts above
-  come from development runs in one build folder, and 2.2's packages were
-  built from it, not from a clean tree.
+* The whole release run (a clean checkout of a release commit through
+  ``make signoff SIGNOFF_FLAGS=--release``, about four hours for ten
+  configurations) has not been run; run release-10p covered 2.2's part
+  alone, and releases 1.0 to 2.1 were not rebuilt with the changed
+  makefiles from a clean checkout (in the development build, 2.0's layout
+  from the tree stage on and every final DEF and GDS kept their sha256s).
 * The south-west quarter is placed to 86.2% against plan 15.9's bar of 85%
   (review finding M2), though it routes without overflow.
 * The flow's own extraction reads the filled 2.2 at -0.009 ns of setup

@@ -89,6 +89,7 @@ bist-9b     aaffbd6+ route          -0.173    -0.256 +0.052   0 tracks  --   -- 
 bist-10     32ca4e8  sign-off PASS  +0.228    0      +0.056   0 tracks  0    922,780      `2026-12-25-release-2.2.rst`_
 bist-fill-1 32ca4e8+ sign-off OPEN  +0.228    0      +0.056   --        1    922,780      `2026-12-25-release-2.2.rst`_
 fill-4      c659e3a  sign-off OPEN  +0.162    0      +0.032   --        1    877,125      `2026-12-25-release-2.2.rst`_
+release-10p c659e3a  release PASS   +0.228    0      +0.056   0 tracks  0    922,780      `2026-12-25-release-2.2.rst`_
 =========== ======== ============== ========= ====== ======== ========= ==== ============ ==============================
 
 Runs release-2 and release-3 signed off both releases from a clean checkout
@@ -135,7 +136,9 @@ options, and give the flow's slack after routing; bist-7 ran in a second
 working copy. Runs bist-1 to bist-5, bist-7 and bist-9 give the flow's own
 slack at the stage named, not sign-off's. Run bist-fill-1 is the filled
 2.2, and run fill-4 signed off 2.1 again without its frozen table; their DRC
-column counts TopMetal2's density rule, the one that failed.
+column counts TopMetal2's density rule, the one that failed. Run
+release-10p built and signed off 2.2 (with the release bars) and the filled
+2.2 from a clean clone of c659e3a; its row holds 2.2's figures.
 
 Runs f160-0 to f160-4 and release-5 are of release 1.3 at 6.25 ns; run
 release-5 signed off all four releases from a clean checkout of the release

@@ -46,12 +46,13 @@ to 1.5 are in [doc/release_notes.rst](doc/release_notes.rst).
 | Spare cells | 1% to 3%, within 200 um, pins clear | 1.98%, 0 of 2,872 pins reached | as 2.0 | 1.95%, 0 of 2,982 pins reached |
 | Coverage, mutants | >= 90%; >= 85% and >= 70% | 100%, 100%; 100%, 95% | as 2.0 | 100%, 100%; 100%, 95% |
 | Density | the kit's minimum on the block's layers | not met, no fill | met but TopMetal2 (the chip's) | 2.2 unfilled: none; filled: met but TopMetal2 |
-| Sign-off | `SIGNOFF PASS` with the release bars | PASS (release-8, release-9) | OPEN on TopMetal2 density alone (fill-4) | 2.2: PASS, 30 checks (bist-10, without the release bars); filled: OPEN on TopMetal2 density alone (bist-fill-1) |
+| Sign-off | `SIGNOFF PASS` with the release bars | PASS (release-8, release-9) | OPEN on TopMetal2 density alone (fill-4) | 2.2: PASS with the release bars, 31 checks (release-10p); filled: OPEN on TopMetal2 density alone (bist-fill-1) |
 
 ## Status
 
 Figures of 2.2 come from run bist-10, whose files are those of commit
-`32ca4e8`, and from run bist-fill-1 for the filled 2.2; those of 2.1 from
+`32ca4e8`, and from run bist-fill-1 for the filled 2.2; run release-10p
+(commit `c659e3a`, clean clone) gave them again; those of 2.1 from
 run fill-3 (commit `1edd529`, release commit `dc56f7f`), those of 2.0 from
 run rect-5 (release commit `89ca45d`). The runs and their records are in
 [runs/runs.rst](runs/runs.rst); 2.2's record is
@@ -74,10 +75,13 @@ Closed:
   its layout, and the 2.1 fill step with its checks on 2.2's GDS.
 
 Open and unchecked:
-- The release run of 2.2 (a clean checkout of a release commit through
-  `make signoff SIGNOFF_FLAGS=--release`, ten configurations) has not been
-  run, so 2.2 has no release commit, no verdict with the release bars and
-  no package from a clean tree; its figures come from development runs.
+- The whole release run (a clean checkout through `make signoff
+  SIGNOFF_FLAGS=--release`, ten configurations, about four hours) has not
+  been run, so 2.2 has no release commit. Run release-10p did 2.2's part
+  from a clean clone of `c659e3a` with an empty home: `SIGNOFF PASS
+  bude_chn_bist: 31 passed` with the release bars, the filled 2.2 `SIGNOFF
+  OPEN` on TopMetal2's density alone, the same DEF and GDS sha256s, and
+  both packages built and view-checked from the clean tree.
 - The filled 2.1 and 2.2 stay `SIGNOFF OPEN` on TopMetal2's density, which
   the chip fills (listed in `tb/pending`), and run without the release bars.
 - 2.2's south-west quarter is placed to 86.2% against the plan's judging

@@ -144,9 +144,12 @@ eco-drc-extra: eco-src $(ECO_GDS)
 	grep -q '^extra_rules = true' $(ECO_DIR)/signoff/$(TOP)_sat.toml
 	$(SIGNOFF) run $(ECO_DIR)/signoff/$(TOP)_sat.toml --only drc --out $(ECO_DIR)/signoff/drc_extra
 
-# Function checks of the ECO configuration, for CI
+# The ECO configuration against the lock and the sources, for CI. Its RTL
+# is part of every later release's, whose bench, coverage and mutants CI
+# runs, so those of 1.1 run in make signoff alone, to keep CI within 20
+# minutes once release 2.2's checks joined it.
 eco-ci: eco-src
-	$(SIGNOFF) run signoff/$(TOP)_sat.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/sat_ci
+	$(SIGNOFF) run signoff/$(TOP)_sat.toml --only lock,design --out $(BUILD)/signoff/sat_ci
 
 # -----------------------------------------------------------------------------
 # Frozen exceptions

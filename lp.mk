@@ -84,9 +84,10 @@ lp-checks: lp-layout
 lp-handoff: lp-views
 	$(LP_MAKE) handoff
 
-# Function checks of the release 1.2 configuration, for CI
+# The release 1.2 configuration against the lock and the sources, for CI;
+# its function checks run in make signoff alone, as 1.1's do
 lp-ci: lp-src
-	$(SIGNOFF) run signoff/$(TOP)_lp.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/lp_ci
+	$(SIGNOFF) run signoff/$(TOP)_lp.toml --only lock,design --out $(BUILD)/signoff/lp_ci
 
 # The kit's extra DRC rules on the 1.2 GDS, from a copy of its configuration,
 # as drc-extra runs them on the 1.0 GDS

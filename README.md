@@ -99,11 +99,12 @@ Open and unchecked:
   notes: the L's abstract as an OVERLAP polygon, the extra DRC rules run
   apart from the release runs, one unobservable control mutant, scan
   capture timed but not simulated, no OCV derate in the timing views.
-- `make ci` (15 steps, 2.2's function checks, fault runs, flow through
-  global placement and early run among them) passed in 1,300 s on seven
-  cores from a clean clone of `acdb29c` with an empty home, beside a
-  sign-off run: over its 20-minute aim on a shared machine, and not yet
-  timed alone. No older item was moved out of it.
+- `make ci` with 2.2's steps took 1,345 s alone on eight cores (clean
+  clone of `5cc7694`, empty home), over its 20-minute aim. The bench,
+  coverage and mutants of releases 1.1 and 1.2, whose RTL is part of 1.5's
+  and 2.2's, moved to `make signoff` (their lock and design checks stay in
+  CI), which saves about 360 s; the CI of the final commit was not timed
+  again.
 
 ## Documents
 
@@ -125,7 +126,7 @@ judges the design and is not part of this repository. Results go to `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: function checks of every configuration with RTL of its own (2.2 with its fault runs), the lock and design checks of the others, the 1.0, 2.0 and 2.2 flows through global placement with their floorplan checks and early sign-off runs, equivalence and the four-state reset check |
+| `make ci` | The test command: function checks of releases 1.0, 1.5 and 2.2 (2.2 with its fault runs), the lock and design checks of the others, the 1.0, 2.0 and 2.2 flows through global placement with their floorplan checks and early sign-off runs, equivalence and the four-state reset check |
 | `make signoff` | Every configuration in turn, releases 1.0 to 2.2 and the filled 2.1 and 2.2, each followed by the project's scripts, then `make release-sums`; `SIGNOFF_FLAGS=--release` for the release bars, which the filled layouts run without |
 | `make bist-layout` | Release 2.2: its netlist in 2.0's outline with 2.0's pins |
 | `make bist-signoff bist-checks` | Sign-off of 2.2 and the project's scripts on its layout: scan, power, gated flops, clock tree, four-state check, spares, floorplan, read data register distance, pins, fault runs, memory test power and IR drop |

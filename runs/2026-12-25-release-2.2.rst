@@ -266,10 +266,12 @@ memory test's power and IR drop, each with its bad input. Releases 1.0 to
 built again from the tree stage with the changed ``flow/8_cts.tcl``, gave
 the same DEF.
 
-``make ci`` passed its 15 steps in 1,300 s on seven cores from a clean
-clone of ``acdb29c`` with an empty home, beside run fill-4 on the other
-cores (an earlier clean clone of ``f6cd46a`` took 1,328 s beside run
-bist-fill-1).
+``make ci`` passed its 15 steps in 1,345 s alone on eight cores from a
+clean clone of ``5cc7694`` with an empty home, over its 20-minute aim. The
+bench, coverage and mutants of releases 1.1 and 1.2, whose RTL is part of
+1.5's and 2.2's, then moved from CI to ``make signoff``, where they run in
+full; their lock and design checks stay in CI. A clean clone of
+``5cf4fce`` then passed in 976 s alone on eight cores.
 
 ``make bist-handoff`` and ``make bist-fill-handoff`` built the 2.2
 packages from the development build (tree not clean while the view check

@@ -103,8 +103,8 @@ Open and unchecked:
   clone of `5cc7694`, empty home), over its 20-minute aim. The bench,
   coverage and mutants of releases 1.1 and 1.2, whose RTL is part of 1.5's
   and 2.2's, moved to `make signoff` (their lock and design checks stay in
-  CI), which saves about 360 s; the CI of the final commit was not timed
-  again.
+  CI); `make ci` then passed its 15 steps in 976 s alone on eight cores
+  (clean clone of `5cf4fce`, empty home).
 
 ## Documents
 

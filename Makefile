@@ -264,10 +264,13 @@ CLOCK_RESULTS := $(foreach corner,$(CLOCK_CORNERS),$(FLOW_DIR)/reports/clock_tre
 CLOCK_SRAM_ADVANCE_slow ?=
 CLOCK_SRAM_ADVANCE_fast ?=
 
+# SRAM test clock pins that the block clocks (release 2.2: six)
+CLOCK_TEST_PINS ?= 0
+
 # Skew and insertion delay of clk and pclk, one corner a session
 $(FLOW_DIR)/reports/clock_tree_%.txt: $(FINAL_DEF) scripts/clock_tree.tcl $(SDC_FUNC)
 	$(call logged,CLOCK_CORNER=$* CLOCK_RESULT=$@ CLOCK_DEF=$(FINAL_DEF) CLOCK_SDC=$(SDC_FUNC) \
-	  CLOCK_SRAM_ADVANCE="$(CLOCK_SRAM_ADVANCE_$*)" \
+	  CLOCK_SRAM_ADVANCE="$(CLOCK_SRAM_ADVANCE_$*)" CLOCK_TEST_PINS=$(CLOCK_TEST_PINS) \
 	  CLOCK_SPEF=$(CLOCK_SPEF_BASE)_$*.spef $(CHECKER) scripts/clock_tree.tcl,$(FLOW_DIR)/clock_tree_$*.log)
 	@grep -E '^(clk|pclk) ' $(FLOW_DIR)/clock_tree_$*.log
 
@@ -283,6 +286,26 @@ clock-tree-bad: $(FINAL_DEF)
 	  CLOCK_SPEF=$(FLOW_DIR)/10_eco_slow.spef $(CHECKER) scripts/clock_tree.tcl > $(FLOW_DIR)/clock_bad.log 2>&1; then \
 	  echo "clock-tree passed a register on the clock root"; exit 1; fi
 	grep '^FAIL clock tree' $(FLOW_DIR)/clock_bad.log
+
+# Where the block clocks the SRAMs' test clock pins, the check must fail on a
+# layout with the first such pin moved to a register leaf net (off its A_CLK
+# arrival) and on one with that pin taken off its net (unclocked)
+.PHONY: clock-tree-test-bad
+
+CLOCK_TEST_BAD = CLOCK_CORNER=slow CLOCK_RESULT=$(FLOW_DIR)/clock_test_$(1).txt CLOCK_DEF=$(FLOW_DIR)/clock_test_$(1).def \
+  CLOCK_SDC=$(SDC_FUNC) CLOCK_SPEF=$(CLOCK_SPEF_BASE)_slow.spef CLOCK_SRAM_ADVANCE="$(CLOCK_SRAM_ADVANCE_slow)" \
+  CLOCK_TEST_PINS=$(CLOCK_TEST_PINS) $(CHECKER) scripts/clock_tree.tcl > $(FLOW_DIR)/clock_test_$(1).log 2>&1
+
+clock-tree-test-bad: $(FINAL_DEF) scripts/clock_test_bad.py
+	@test $(CLOCK_TEST_PINS) -gt 0 || { echo "this release clocks no SRAM test clock pin"; exit 1; }
+	python3 scripts/clock_test_bad.py open $(FINAL_DEF) $(FLOW_DIR)/clock_test_open.def
+	python3 scripts/clock_test_bad.py moved $(FINAL_DEF) $(FLOW_DIR)/clock_test_moved.def
+	@for bad in open moved; do \
+	  ! cmp -s $(FINAL_DEF) $(FLOW_DIR)/clock_test_$$bad.def || { echo "no test clock pin changed ($$bad)"; exit 1; }; done
+	@if $(call CLOCK_TEST_BAD,open); then echo "clock-tree passed a test clock pin off its net"; exit 1; fi
+	grep '^FAIL clock tree: .* SRAM test clock pins clocked' $(FLOW_DIR)/clock_test_open.log
+	@if $(call CLOCK_TEST_BAD,moved); then echo "clock-tree passed a test clock pin on a register leaf net"; exit 1; fi
+	grep '^test .* fail .*A_BIST_CLK' $(FLOW_DIR)/clock_test_moved.txt
 
 # -----------------------------------------------------------------------------
 # Floorplan and scan targets

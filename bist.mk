@@ -173,7 +173,7 @@ bist-slack-classes:
 # The 1.0 rules run again with the rectangle's folders, final DEF and
 # extraction, and with the constraints, power figures and SRAM windows of
 # release 1.3
-BIST_VIEW_MAKE := FLOW_VIEW_STAGE=12_finish FLOW_VIEW_SPEF=12_finish $(BIST_MAKE) \
+BIST_VIEW_MAKE := FLOW_VIEW_STAGE=12_finish FLOW_VIEW_SPEF=12_finish $(BIST_MAKE) CLOCK_TEST_PINS=6 \
   FINAL_DEF=$(BIST_FINAL) GDS=$(BIST_GDS) CLOCK_SPEF_BASE=$(BIST_FLOW)/12_finish \
   POWER_LAYOUT=$(BIST_FINAL) POWER_SPEF=$(BIST_FLOW)/12_finish.spef \
   HANDOFF_SPEF=$(BIST_FLOW)/12_finish.spef HANDOFF_SPEF_slow=$(BIST_FLOW)/12_finish_slow.spef \
@@ -190,7 +190,7 @@ bist-signoff: bist-src bist-views rect-layout
 	$(SIGNOFF) run signoff/$(TOP)_bist.toml $(SIGNOFF_FLAGS) --out $(BIST_SIGNOFF)
 
 bist-checks: bist-src bist-layout
-	$(BIST_VIEW_MAKE) scan-shift power power-breakdown gated-flops clock-tree clock-tree-bad
+	$(BIST_VIEW_MAKE) scan-shift power power-breakdown gated-flops clock-tree clock-tree-bad clock-tree-test-bad
 	$(BIST_VIEW_MAKE) xcheck XCHECK_NETLIST=$(BIST_FLOW)/$(TOP).v
 	$(MAKE) bist-spare-check bist-check-floorplan bist-capture bist-capture-bad bist-pins-same bist-pins-bad
 	$(MAKE) bist-faults bist-faults-bad bist-test-power bist-test-power-bad

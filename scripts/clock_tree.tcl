@@ -133,9 +133,18 @@ foreach clock {clk pclk} {
 }
 
 # Test clock pins of the SRAMs, where the block clocks them: each must see its
-# macro's A_CLK arrival, since the Liberty times A_DOUT from A_CLK alone
+# macro's A_CLK arrival, since the Liberty times A_DOUT from A_CLK alone. The
+# release gives in CLOCK_TEST_PINS how many the block clocks (none where the
+# wrappers tie them low), so a pin that has lost its clock is counted too.
+set test_expected [expr {[info exists ::env(CLOCK_TEST_PINS)] && $::env(CLOCK_TEST_PINS) ne "" ? $::env(CLOCK_TEST_PINS) : 0}]
+if {![string is integer -strict $test_expected] || $test_expected < 0} {
+  puts "FAIL clock tree: CLOCK_TEST_PINS is \"$test_expected\", not a count"
+  exit 1
+}
+set test_clocked 0
 foreach test_pin [get_pins -quiet */A_BIST_CLK] {
   if {![llength [get_property $test_pin clocks]]} continue
+  incr test_clocked
   set macro [get_full_name [get_cells -of_objects $test_pin]]
   set test_arrival  [get_property $test_pin arrival_max_rise]
   set clock_arrival [get_property [get_pins $macro/A_CLK] arrival_max_rise]
@@ -151,6 +160,11 @@ foreach test_pin [get_pins -quiet */A_BIST_CLK] {
   }
   puts $output [format "%-5s %-6s %6s %9.3f %9s %9s %9.3f %9s  %s" test $corner 1 $test_arrival - - $difference $status $macro/A_BIST_CLK]
   puts [format "clk %s: test clock %s/A_BIST_CLK at %.3f ns, %.3f ns from A_CLK" $corner $macro $test_arrival $difference]
+}
+puts "clk $corner: $test_clocked SRAM test clock pins clocked, $test_expected expected"
+if {$test_clocked != $test_expected} {
+  puts "FAIL clock tree: $test_clocked SRAM test clock pins clocked at $corner, $test_expected expected"
+  incr failed
 }
 close $output
 

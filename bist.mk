@@ -291,6 +291,14 @@ bist-fill-gds: bist-layout bist-gds
 bist-fill-checks: bist-fill-gds
 	$(BIST_FILL_MAKE) fill-check fill-check-bad fill-timing fill-timing-bad fill-frozen fill-frozen-bad -o bist-layout -o bist-gds
 
+# The clock tree with the tiles, a listed miss outside make signoff: on the
+# flow's extraction the filled 2.2 has 0.252 ns of register skew at the slow
+# corner against plan section 7.5's 0.25 ns (0.236 ns without the tiles)
+.PHONY: bist-fill-clock
+
+bist-fill-clock: bist-fill-gds
+	$(BIST_FILL_MAKE) fill-clock -o bist-layout -o bist-gds
+
 bist-fill-signoff: bist-src bist-fill-gds
 	$(BIST_FILL_MAKE) fill-signoff -o bist-layout -o bist-gds
 

@@ -46,7 +46,7 @@ FILL_SDC_func    := $(F160_SDC)
 FILL_SDC_shift   := $(SDC_SHIFT)
 FILL_SDC_capture := constraints/$(TOP)_capture.sdc
 
-.PHONY: fill-gds fill-timing fill-timing-bad fill-check fill-check-bad fill-frozen fill-frozen-bad fill-signoff fill-checks \
+.PHONY: fill-gds fill-timing fill-timing-bad fill-clock fill-check fill-check-bad fill-frozen fill-frozen-bad fill-signoff fill-checks \
   fill-handoff fill-picture fill-ci
 
 # -----------------------------------------------------------------------------
@@ -181,6 +181,27 @@ fill-timing-bad: fill-timing
 	grep 'shift.txt: No such file' $(FILL_BAD)/fill_timing.log
 	grep '^func slow setup: sign-off slack with the fill.s change -' $(FILL_BAD)/fill_timing.log
 
+# Clock tree with the tiles: the tree check (skew, insertion, SRAM advance and
+# test clock pins against plan section 7.5) on the flow's extraction without
+# and with them, at both corners; sign-off's extraction does not see the fill
+FILL_CLOCK          := $(FILL_DIR)/clock
+FILL_TEST_PINS_RECT := 0
+FILL_TEST_PINS_BIST := 6
+
+FILL_CLOCK_RUN = CLOCK_CORNER=$(2) CLOCK_RESULT=$(FILL_CLOCK)/$(1)_$(2).txt CLOCK_DEF=$(FILL_LAYOUT_DEF) \
+  CLOCK_SDC=$(F160_SDC) CLOCK_SRAM_ADVANCE="$(F160_SRAM_ADVANCE_$(2))" CLOCK_TEST_PINS=$(FILL_TEST_PINS_$(FILL_FROM)) \
+  CLOCK_SPEF=$(FILL_DIR)/timing/$(1)/extract_$(2).spef $(CHECKER) scripts/clock_tree.tcl \
+  > $(FILL_CLOCK)/$(1)_$(2).log 2>&1 || { tail -25 $(FILL_CLOCK)/$(1)_$(2).log; exit 1; }
+
+fill-clock: fill-timing
+	@rm -rf $(FILL_CLOCK) && mkdir -p $(FILL_CLOCK)
+	$(call FILL_CLOCK_RUN,base,slow)
+	$(call FILL_CLOCK_RUN,base,fast)
+	$(call FILL_CLOCK_RUN,fill,slow)
+	$(call FILL_CLOCK_RUN,fill,fast)
+	@for run in base fill; do for corner in slow fast; do \
+	  grep -H -E '^(clk|pclk) [a-z]+: [0-9]+ sinks' $(FILL_CLOCK)/$${run}_$$corner.log || exit 1; done; done
+
 # -----------------------------------------------------------------------------
 # Sign-off, package and picture
 # -----------------------------------------------------------------------------
@@ -204,7 +225,7 @@ fill-frozen-bad: fill-gds
 fill-signoff: $(FILL_LAYOUT_SRC) fill-gds
 	$(SIGNOFF) run $(FILL_CONFIG) $(filter-out --release,$(SIGNOFF_FLAGS)) --out $(FILL_SIGNOFF)
 
-fill-checks: fill-check fill-check-bad fill-timing fill-timing-bad fill-frozen fill-frozen-bad
+fill-checks: fill-check fill-check-bad fill-timing fill-timing-bad fill-clock fill-frozen fill-frozen-bad
 
 # The 2.0 package with the filled GDS, checked against 2.1's sign-off
 FILL_VIEW_MAKE := $(FILL_LAYOUT_MAKE) BUILD=$(FILL_DIR) GDS=$(FILL_GDS) SIGNOFF_DIR=$(FILL_SIGNOFF) \

@@ -188,19 +188,19 @@ FILL_CLOCK          := $(FILL_DIR)/clock
 FILL_TEST_PINS_RECT := 0
 FILL_TEST_PINS_BIST := 6
 
-FILL_CLOCK_RUN = CLOCK_CORNER=$(2) CLOCK_RESULT=$(FILL_CLOCK)/$(1)_$(2).txt CLOCK_DEF=$(FILL_LAYOUT_DEF) \
-  CLOCK_SDC=$(F160_SDC) CLOCK_SRAM_ADVANCE="$(F160_SRAM_ADVANCE_$(2))" CLOCK_TEST_PINS=$(FILL_TEST_PINS_$(FILL_FROM)) \
-  CLOCK_SPEF=$(FILL_DIR)/timing/$(1)/extract_$(2).spef $(CHECKER) scripts/clock_tree.tcl \
-  > $(FILL_CLOCK)/$(1)_$(2).log 2>&1 || { tail -25 $(FILL_CLOCK)/$(1)_$(2).log; exit 1; }
-
+# Every run is made, and the target fails after them if any failed
 fill-clock: fill-timing
 	@rm -rf $(FILL_CLOCK) && mkdir -p $(FILL_CLOCK)
-	$(call FILL_CLOCK_RUN,base,slow)
-	$(call FILL_CLOCK_RUN,base,fast)
-	$(call FILL_CLOCK_RUN,fill,slow)
-	$(call FILL_CLOCK_RUN,fill,fast)
-	@for run in base fill; do for corner in slow fast; do \
-	  grep -H -E '^(clk|pclk) [a-z]+: [0-9]+ sinks' $(FILL_CLOCK)/$${run}_$$corner.log || exit 1; done; done
+	@failed=0; for run in base fill; do for corner in slow fast; do \
+	  case $$corner in slow) advance="$(F160_SRAM_ADVANCE_slow)" ;; fast) advance="$(F160_SRAM_ADVANCE_fast)" ;; esac; \
+	  echo "clock tree $$run $$corner"; \
+	  CLOCK_CORNER=$$corner CLOCK_RESULT=$(FILL_CLOCK)/$${run}_$$corner.txt CLOCK_DEF=$(FILL_LAYOUT_DEF) \
+	    CLOCK_SDC=$(F160_SDC) CLOCK_SRAM_ADVANCE="$$advance" CLOCK_TEST_PINS=$(FILL_TEST_PINS_$(FILL_FROM)) \
+	    CLOCK_SPEF=$(FILL_DIR)/timing/$$run/extract_$$corner.spef $(CHECKER) scripts/clock_tree.tcl \
+	    > $(FILL_CLOCK)/$${run}_$$corner.log 2>&1 || { failed=1; grep '^FAIL' $(FILL_CLOCK)/$${run}_$$corner.log \
+	    || tail -25 $(FILL_CLOCK)/$${run}_$$corner.log; }; \
+	  grep -H -E '^(clk|pclk) [a-z]+: [0-9]+ sinks' $(FILL_CLOCK)/$${run}_$$corner.log || failed=1; \
+	done; done; test $$failed = 0
 
 # -----------------------------------------------------------------------------
 # Sign-off, package and picture

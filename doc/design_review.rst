@@ -292,7 +292,7 @@ W5    minor    The near-critical list stops at 2,000       The list holds the ne
                paths a group and takes hold paths, which   within 0.3 ns at both corners. Fill only
                fill can only help through their data.      slows data, and every clock net is guarded,
                                                            so hold paths are not listed (plan 16.4).
-W6    minor    The timing bound covers endpoints within    The window is 1.0 ns, and the comparison      ``make fill-timing-bad``
+W6    minor    The timing bound covers endpoints within    The window is 1.0 ns, and the comparison       ``make fill-timing-bad``
                0.5 ns of sign-off's worst; a change of     fails when the largest change at any listed
                -0.385 ns was seen outside it.              endpoint could reach beyond it.
 W7    minor    The capacitance figures ignore the SPEF's   ``fill_timing.py`` scales by ``*C_UNIT`` and   ``make fill-timing``

@@ -1069,9 +1069,11 @@ largest change of slack at an endpoint within 1.0 ns of sign-off's worst
 was -0.344 ns (setup, slow) and -0.050 ns (hold), and sign-off's slack with
 each endpoint's change added stays at +0.155 ns (setup, slow) and +0.024 ns
 (hold, shift mode, fast corner). The port paths are among the endpoints
-compared. The clock insertion of section 17.3 was not measured with the
-tiles; the clock wires keep a guard of 1 um from them (design plan, section
-16.4).
+compared. The clock wires keep a guard of 1 um from the tiles (design
+plan, section 16.4). With the tiles, by the flow's extraction (``make
+fill-clock``, measured after release 2.2's commit), the register skew is
+0.243 ns at the slow corner and 0.085 ns at the fast one (0.237 and 0.082
+without), and the mean insertion of ``clk`` grows by 0.029 and 0.011 ns.
 
 19. Memory self-test: release 2.2
 =================================
@@ -1082,9 +1084,9 @@ the 2.0 function with the test logic, in 2.0's outline with 2.0's pins and
 supply straps: sign-off's frozen check holds its ports, pin shapes, pin
 order and outline to 2.0's final DEF, so the chip takes 2.2's abstract in
 2.0's place. The figures of this section come from run bist-10 (final DEF
-sha256 ``ef0dc2b5...``), unless a figure names another run; run
-release-10p, a clean clone of ``c659e3a``, rebuilt the same DEF and signed
-it off with the release bars. ``make bist-handoff``
+sha256 ``ef0dc2b5...``), unless a figure names another run. Release 2.2
+is commit ``3df0c26``; run release-11, a clean checkout of it, rebuilt the
+same DEF and signed it off with the release bars. ``make bist-handoff``
 builds the package in ``build/bist/handoff/`` with the files of section 10,
 and ``make bist-fill-handoff`` the same package with the filled GDS.
 
@@ -1155,10 +1157,10 @@ SRAMs, so it is an estimate.
 ============================== ============ ============
 Item                           Power (mW)   Share
 ============================== ============ ============
-SRAMs                          34.42    73.1%
-Standard cells                 12.69   26.9%
-Of those, the clock network    5.91
-Total                          47.11
+SRAMs                          34.42        73.1%
+Standard cells                 12.69        26.9%
+Of those, the clock network    5.91         --
+Total                          47.11        100%
 ============================== ============ ============
 
 The timer takes the macros' read and write energies as independent; with
@@ -1182,3 +1184,10 @@ static IR drop. The register skew is 0.236 ns at the slow corner and
 at the slow corner. The read data registers stand 45.4 um from their
 pins on average (2.0: 77.5 um). The four scan chains hold 2,092, 2,091,
 2,091 and 2,091 registers, the test registers among them.
+
+With fill, by the flow's extraction (``make bist-fill-clock``), the register
+skew is 0.252 ns at the slow corner, 2 ps over the design plan's 0.25 ns
+(section 7.5), and 0.091 ns at the fast one; the mean insertion of ``clk``
+grows by 0.021 and 0.008 ns. The latest clock pin is an unused spare flop.
+The chip's timing of the block's ports comes from the views, which are
+written without the tiles (section 18.3).

@@ -1,5 +1,5 @@
 .. -----------------------------------------------------------------------------
-.. release_notes.rst  Bude-CHN releases 1.0 to 2.1
+.. release_notes.rst  Bude-CHN releases 1.0 to 2.2
 .. -----------------------------------------------------------------------------
 
 ==============================
@@ -11,14 +11,18 @@ transparent satellite payload processor, hardened flat as ``bude_chn`` on IHP
 SG13G2 in an L-shaped outline with its north-east quarter left to the subband
 switch.
 
-Releases 1.0 to 2.1 are listed in the table below, newest first, each with
+Releases 1.0 to 2.2 are listed in the table below, newest first, each with
 the run that gave its figures and the release run that rebuilt it from a
-clean checkout of its commit. Releases 2.0 and 2.1 are described in
-sections 9 and 10, the others in sections 1 to 6.
+clean checkout of its commit. Releases 2.0, 2.1 and 2.2 are described in
+sections 9 to 11, the others in sections 1 to 6.
 
 +---------+-------------+------------------------------------------+-----------+--------------------+
 | Release | Commit      | Change                                   | Figures   | Release run        |
 +=========+=============+==========================================+===========+====================+
+| 2.2     | ``3df0c26`` | Memory self-test of the six SRAMs, in    | bist-10   | release-11         |
+|         |             | 2.0's outline with 2.0's pins; filled    |           |                    |
+|         |             | as 2.1 (run bist-fill-1)                 |           |                    |
++---------+-------------+------------------------------------------+-----------+--------------------+
 | 2.1     | ``dc56f7f`` | Release 2.0 with density fill in its GDS | fill-3    | release-9          |
 +---------+-------------+------------------------------------------+-----------+--------------------+
 | 2.0     | ``89ca45d`` | Release 1.5 in a rectangle of 1572.00 x  | rect-5    | release-8          |
@@ -582,9 +586,32 @@ package from the clean tree and passed its view check.
 
 Its open items are these. The fill's timing rests on the flow's extraction
 with the tiles grounded; the flow's own extraction reads the shift-mode hold
-at -0.005 ns with fill. Clock insertion with fill was not measured, and the
-views of 2.0 are kept. Metal2 and Metal3 fill stands at the rule's 0.42 um
+at -0.005 ns with fill. The views of 2.0 are kept. The clock tree with the
+tiles, measured after release 2.2's commit (``make fill-clock``, the flow's
+extraction), stays within plan section 7.5: skew 0.243 ns slow and 0.085 ns
+fast (0.237 and 0.082 without), mean insertion up by 0.029 and 0.011 ns. Metal2 and Metal3 fill stands at the rule's 0.42 um
 from wires that are not guarded. A metal change reruns the fill on every
 layer. The 2.1 GDS that release-9 built carried write timestamps; since
 release 2.2's work the fill step writes none, and the GDS rebuilt then
 (``60bede45...``) has fill-3's geometry.
+
+11. Release 2.2
+===============
+
+Release 2.2 adds a built-in self-test of the six SRAMs (March C- over seven
+data backgrounds, interface specification section 7; design plan section
+17, reviewed in design review section 9) and lays the block out again in
+2.0's outline with 2.0's pins, held by sign-off's frozen check against
+2.0's final DEF; the filled 2.2 is the 2.1 fill step on its GDS. Run bist-10
+signed it off (SIGNOFF PASS, 30 checks), and run bist-fill-1 gave the filled
+2.2 OPEN on TopMetal2's density alone. The same work corrected release 2.1:
+its frozen table was removed, its filled GDS is written without timestamps
+and held to a sha256, and netlists are keyed on their RTL's content.
+Release 2.2 is commit ``3df0c26``. A clean checkout of it ran ``make
+signoff SIGNOFF_FLAGS=--release`` (run release-11, 10,278 s): SIGNOFF PASS
+with the release bars on releases 1.0 to 2.0 and 2.2, the filled 2.1 and
+2.2 OPEN on TopMetal2's density alone, the project's scripts passed on all
+ten layouts, every listed DEF and GDS kept its sha256, and ``make
+bist-handoff bist-fill-handoff`` built both packages from the clean tree and
+passed their view checks. Its figures, open items and runs are in the
+README and in the run record of release 2.2.

@@ -19,7 +19,9 @@ Unless a figure names another run, it comes from run bist-10: the working
 tree that was committed unchanged as ``32ca4e8`` (``make bist-layout``,
 ``make bist-signoff SIGNOFF_FLAGS=--record``, ``make bist-checks``), final
 DEF sha256 ``ef0dc2b5...``. A second ``make bist-layout`` from the same
-files gave the same DEF. The filled 2.2 is run bist-fill-1.
+files gave the same DEF. The filled 2.2 is run bist-fill-1. Release 2.2 is
+commit ``3df0c26``: run release-11 signed off releases 1.0 to 2.2 from a
+clean checkout of it (section 8).
 
 1. Corrections of release 2.1
 =============================
@@ -243,6 +245,48 @@ by 5.44% in capacitance, and the nets of setup paths within 0.3 ns by at
 most 20.7 fF. The flow's own extraction reads -0.009 ns of setup slack with
 the tiles (+0.062 ns without).
 
+The clock tree with the tiles was measured after the release run's commit
+(commit ``eff8e07``, ``make fill-clock`` and ``make bist-fill-clock`` in the
+development build): the tree check of plan section 7.5 reads the flow's
+extraction without and with the tiles, at both corners. The filled 2.1
+stays within every limit, and ``fill-clock`` joined its checks in ``make
+signoff``. The filled 2.2 misses the slow corner's skew limit by 2 ps.
+
+=============================== ============ ============ ============ ============
+clk, flow's extraction (ns)     2.1 without  2.1 with     2.2 without  2.2 with
+=============================== ============ ============ ============ ============
+Skew, slow (limit 0.25)         0.237        0.243        0.236        0.252
+Skew, fast (limit 0.12)         0.082        0.085        0.090        0.091
+Mean insertion, slow            1.655        1.684        1.683        1.704
+Mean insertion, fast            0.681        0.692        0.693        0.701
+pclk mean insertion, slow       0.984        1.010        1.029        1.053
+=============================== ============ ============ ============ ============
+
+In 2.2 the latest clock pin with and without the tiles is the unused spare
+flop ``spare_g10_flop_0``, behind a spare clock gate on level bank 3's
+advanced leaf net (``clknet_leaf_60_clk``, +9.2 fF with the tiles), and the
+earliest is a memory test address register. The SRAM clock pins stay within
+their advance window (0.074 to 0.251 ns slow) and the test clock pins on
+their ``A_CLK`` arrival. Three wider clock guards were tried on 2.2 alone
+(runs bist-fill-2 to bist-fill-4: ``make FILL_FROM=BIST FILL_DIR=...
+FILL_CLOCK_GUARD="beside above" fill-gds fill-timing fill-clock``, um, with
+2.2's fill settings otherwise); each met the skew limit and broke a global
+density rule of 35% (M2.j to M4.j), by ``scripts/layer_density.py``:
+
+=========== ======= ========= ======= ======= ======= ============
+Run         Guard   Skew slow Metal2  Metal3  Metal4  Setup, flow
+=========== ======= ========= ======= ======= ======= ============
+bist-fill-1 1.0 0.5 0.252     36.08%  36.59%  35.58%  -0.009 ns
+bist-fill-2 2.0 1.0 0.242     32.57%  34.90%  33.20%  +0.028 ns
+bist-fill-3 2.0 0.5 0.245     32.81%  34.90%  34.07%  +0.012 ns
+bist-fill-4 1.0 1.0 0.248     35.56%  36.59%  34.43%  +0.012 ns
+=========== ======= ========= ======= ======= ======= ============
+
+The fill of 2.2 therefore keeps the guard of 2.1, and ``make
+bist-fill-clock`` stays a listed miss outside ``make signoff``. A guard
+widened on the late branch's nets alone would leave the densities as they
+are; it was not tried.
+
 8. Verdicts
 ===========
 
@@ -301,27 +345,74 @@ bist-handoff bist-fill-handoff``, and the three 2.2 lines of
 * Both packages were built from the clean tree; their manifests name
   ``c659e3a`` with a clean tree, and the view check passed 19 checks each.
 
+Run release-11 is the release run. It took a clean checkout of the release
+commit ``3df0c26`` with an empty build folder and an empty home, and ran
+``make signoff SIGNOFF_FLAGS=--release`` (10,278 s on eight cores, beside
+CI and development-build checks on the other cores for part of it), then
+``make bist-handoff bist-fill-handoff`` (39 s). The verdicts are given
+below.
+
+::
+
+    SIGNOFF PASS bude_chn: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS bude_chn_sat: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS bude_chn_lp: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS bude_chn_f160: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS bude_chn_spare: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS bude_chn_metal: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS bude_chn_rect: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN bude_chn_fill (not signed off): 29 passed; open: drc; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS bude_chn_bist: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF OPEN bude_chn_bist_fill (not signed off): 29 passed; open: drc; not applicable: frozen, rebuilt, levels, faults
+
+Releases 1.0 to 2.0 and 2.2 passed with the release bars, and each record
+check found all 18 figures of its run. The filled 2.1 and 2.2 ran without
+the bars with the density deck and the extra rules (DRC 1,376 s and
+1,491 s); each failed one rule alone::
+
+    fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
+      at (786.00, 523.53) in bude_chn [open: the block draws nothing on TopMetal2,
+      which belongs to the chip (requirements, layers); the chip fills it]
+
+The project's scripts passed on all ten layouts, 2.2's among them (scan,
+power, gated flops, clock tree with both clock pins of each SRAM, the
+four-state check, spares with pin access, floorplan, read data register
+distance, pins against 2.0's DEF, fault runs, memory test power), and the
+fill checks of 2.1 and 2.2, each with its bad inputs. ``make release-sums``
+found all 14 listed files (the final DEFs of 1.0 to 2.0 and 2.2, the GDS of
+1.4, 1.5, 2.0 and 2.2, and the filled GDS of 2.1 and 2.2) with their
+sha256s, and failed on the list with one sum changed. The two packages were
+built from the clean tree: their manifests name ``3df0c26`` with a clean
+tree, and the view check passed 19 checks on each (272 port arcs at each
+corner, 42 not compared).
+
+Two commits after the release commit add checks, run in the development
+build and again in run release-11's build folder after a checkout of
+``eff8e07`` (run release-11c): the clock tree check counts the SRAM test
+clock pins that a release clocks and fails on two bad 2.2 layouts, one pin
+off its net (``5 SRAM test clock pins clocked at slow, 6 expected``) and one
+on a register leaf net (0.169 ns from ``A_CLK``); and ``make fill-clock``
+(section 7), which joined 2.1's fill checks, while ``make bist-fill-clock``
+fails as its listed miss.
+
 9. Open and unchecked
 =====================
 
-* The whole release run (a clean checkout of a release commit through
-  ``make signoff SIGNOFF_FLAGS=--release``, about four hours for ten
-  configurations) has not been run; run release-10p covered 2.2's part
-  alone, and releases 1.0 to 2.1 were not rebuilt with the changed
-  makefiles from a clean checkout (in the development build, 2.0's layout
-  from the tree stage on and every final DEF and GDS kept their sha256s).
 * The south-west quarter is placed to 86.2% against plan 15.9's bar of 85%
   (review finding M2), though it routes without overflow.
 * The flow's own extraction reads the filled 2.2 at -0.009 ns of setup
   slack; sign-off's slack with the fill's change added stays positive. As
-  in 2.1, the fill is not seen by sign-off's extraction, and clock
-  insertion with fill was not measured.
+  in 2.1, the fill is not seen by sign-off's extraction.
+* By the flow's extraction the filled 2.2 has 0.252 ns of register skew at
+  the slow corner, against plan section 7.5's 0.25 ns (``make
+  bist-fill-clock`` fails, a listed miss outside ``make signoff``). The
+  latest pin is an unused spare flop; wider clock guards met the limit and
+  broke the 35% global density of Metal2 to Metal4 (section 7), and a guard
+  widened on the late branch alone was not tried.
 * The bench cannot tell that elements 2 to 5 were forced under ``ELEMENT``
   = 7, and it places ``DONE`` only to within about 25 cycles; the fault
   runs' expected values come from the project's own model of March C-.
 * The view check does not compare port arcs whose worst path ends at a
   clock gate's enable (one arc in 2.2).
-* ``make clock-tree-bad`` moves a register onto the clock root; no bad input
-  moves a test clock pin off its ``A_CLK`` net.
 * The runs bist-1 to bist-10 ran on working trees; bist-10's files were
   committed unchanged as ``32ca4e8``.

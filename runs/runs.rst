@@ -90,6 +90,11 @@ bist-10     32ca4e8  sign-off PASS  +0.228    0      +0.056   0 tracks  0    922
 bist-fill-1 32ca4e8+ sign-off OPEN  +0.228    0      +0.056   --        1    922,780      `2026-12-25-release-2.2.rst`_
 fill-4      c659e3a  sign-off OPEN  +0.162    0      +0.032   --        1    877,125      `2026-12-25-release-2.2.rst`_
 release-10p c659e3a  release PASS   +0.228    0      +0.056   0 tracks  0    922,780      `2026-12-25-release-2.2.rst`_
+release-11  3df0c26  release PASS   +0.228    0      +0.056   0 tracks  0    922,780      `2026-12-25-release-2.2.rst`_
+bist-fill-2 e6c1f77  fill timing    +0.028    0      --       --        --   922,780      `2026-12-25-release-2.2.rst`_
+bist-fill-3 e6c1f77  fill timing    +0.012    0      --       --        --   922,780      `2026-12-25-release-2.2.rst`_
+bist-fill-4 e6c1f77  fill timing    +0.012    0      --       --        --   922,780      `2026-12-25-release-2.2.rst`_
+release-11c eff8e07  checks         --        --     --       --        --   --           `2026-12-25-release-2.2.rst`_
 =========== ======== ============== ========= ====== ======== ========= ==== ============ ==============================
 
 Runs release-2 and release-3 signed off both releases from a clean checkout
@@ -138,7 +143,15 @@ slack at the stage named, not sign-off's. Run bist-fill-1 is the filled
 2.2, and run fill-4 signed off 2.1 again without its frozen table; their DRC
 column counts TopMetal2's density rule, the one that failed. Run
 release-10p built and signed off 2.2 (with the release bars) and the filled
-2.2 from a clean clone of c659e3a; its row holds 2.2's figures.
+2.2 from a clean clone of c659e3a; its row holds 2.2's figures. Run
+release-11 signed off releases 1.0 to 2.0 and 2.2 with the release bars,
+and the filled 2.1 and 2.2 without them, from a clean checkout of the 2.2
+release commit; its row holds 2.2's figures. Runs bist-fill-2 to
+bist-fill-4 filled 2.2 with wider clock guards (2.0 and 1.0 um, 2.0 and
+0.5 um, 1.0 and 1.0 um) to measure the clock tree with fill; they give the
+flow's setup slack with the tiles, and none was kept, since each broke a
+global density rule. Run release-11c ran the checks added after the
+release commit in release-11's build folder.
 
 Runs f160-0 to f160-4 and release-5 are of release 1.3 at 6.25 ns; run
 release-5 signed off all four releases from a clean checkout of the release

@@ -33,7 +33,7 @@ to 1.5 are in [doc/release_notes.rst](doc/release_notes.rst).
 | Hold, all modes, both corners | slack >= 0 | +0.032 ns | +0.024 ns with the fill's change | +0.056 ns; +0.062 ns with the fill's change |
 | Throughput, full tree | <= 3.98 cycles a sample | 3.941 | as 2.0 | 3.941, after a memory test |
 | Outline and pins | 2.2: 2.0's, by sign-off's frozen check | 1572.00 x 1047.06 um | as 2.0 | as 2.0: frozen check 0 changes |
-| Register skew, slow / fast | 0.25 / 0.12 ns | 0.237 / 0.082 ns | as 2.0 | 0.236 / 0.090 ns |
+| Register skew, slow / fast | 0.25 / 0.12 ns | 0.237 / 0.082 ns | 0.243 / 0.085 ns with fill, flow's extraction | 0.236 / 0.090 ns; with fill 0.252 / 0.091 ns, flow's extraction (missed by 2 ps) |
 | Read data registers from their pins | near 1.5's 49.8 um | 77.5 um | as 2.0 | 45.4 um (`make bist-capture`) |
 | Flops behind clock gates | >= 90% | 93.4% | as 2.0 | 93.65%, test logic included |
 | Idle, depth three | <= 18%, <= 70% of full load | 11.5%, 65.7% | as 2.0 | 12.2%, 65.9% |
@@ -46,21 +46,27 @@ to 1.5 are in [doc/release_notes.rst](doc/release_notes.rst).
 | Spare cells | 1% to 3%, within 200 um, pins clear | 1.98%, 0 of 2,872 pins reached | as 2.0 | 1.95%, 0 of 2,982 pins reached |
 | Coverage, mutants | >= 90%; >= 85% and >= 70% | 100%, 100%; 100%, 95% | as 2.0 | 100%, 100%; 100%, 95% |
 | Density | the kit's minimum on the block's layers | not met, no fill | met but TopMetal2 (the chip's) | 2.2 unfilled: none; filled: met but TopMetal2 |
-| Sign-off | `SIGNOFF PASS` with the release bars | PASS (release-8, release-9) | OPEN on TopMetal2 density alone (fill-4) | 2.2: PASS with the release bars, 31 checks (release-10p); filled: OPEN on TopMetal2 density alone (bist-fill-1) |
+| Sign-off | `SIGNOFF PASS` with the release bars | PASS (release-8, -9, -11) | OPEN on TopMetal2 density alone (fill-4, release-11) | 2.2: PASS with the release bars, 31 checks; filled: OPEN on TopMetal2 density alone (release-11) |
 
 ## Status
 
-Figures of 2.2 come from run bist-10, whose files are those of commit
-`32ca4e8`, and from run bist-fill-1 for the filled 2.2; run release-10p
-(commit `c659e3a`, clean clone) gave them again; those of 2.1 from
-run fill-3 (commit `1edd529`, release commit `dc56f7f`), those of 2.0 from
-run rect-5 (release commit `89ca45d`). The runs and their records are in
+Release 2.2 is commit `3df0c26`. Run release-11, a clean checkout of it
+with an empty build folder and an empty home, ran `make signoff
+SIGNOFF_FLAGS=--release` in 10,278 s: `SIGNOFF PASS` with the release bars
+on releases 1.0 to 2.0 and 2.2, the filled 2.1 and 2.2 `SIGNOFF OPEN` on
+TopMetal2's density alone, the project's scripts passed on every layout,
+and every listed DEF and GDS kept its sha256. Figures of 2.2 come from run
+bist-10 (files of commit `32ca4e8`), which release-11 gave again, and from
+run bist-fill-1 for the filled 2.2; those of 2.1 from run fill-3, those of
+2.0 from run rect-5. Later commits, up to the one that holds this README,
+add the checks named below and documents. The runs are in
 [runs/runs.rst](runs/runs.rst); 2.2's record is
 [runs/2026-12-25-release-2.2.rst](runs/2026-12-25-release-2.2.rst).
 
 Closed:
-- Releases 1.0 to 2.0 signed off with the release bars from a clean checkout
-  (run release-9), 2.1 with its one listed item, and their packages built.
+- Releases 1.0 to 2.2 rebuilt and signed off from a clean checkout of
+  2.2's release commit (run release-11); the 2.2 packages, with and without
+  fill, built from the clean tree and view-checked.
 - Release 2.1 corrected: no frozen table (the check is for a changed
   layout; `make fill-frozen` records that its DEF is 2.0's), a GDS without
   timestamps held with every released DEF and GDS to
@@ -71,40 +77,41 @@ Closed:
   review (design review section 9), the RTL and bench patches in `bist/`,
   fault runs on the project's own SRAM model, the layout in 2.0's outline
   with the read data registers back at their pins and the register skew
-  within its limit, `SIGNOFF PASS` (30 checks) and every project script on
-  its layout, and the 2.1 fill step with its checks on 2.2's GDS.
+  within its limit, and the 2.1 fill step with its checks on 2.2's GDS.
+- After the release commit (run release-11c): the clock tree check counts
+  the SRAM test clock pins and fails on a pin off its net and on one moved
+  to a register leaf net; `make fill-clock` measures the tree with the
+  tiles on the flow's extraction (2.1 within its limits, in `make signoff`).
 
 Open and unchecked:
-- The whole release run (a clean checkout through `make signoff
-  SIGNOFF_FLAGS=--release`, ten configurations, about four hours) has not
-  been run, so 2.2 has no release commit. Run release-10p did 2.2's part
-  from a clean clone of `c659e3a` with an empty home: `SIGNOFF PASS
-  bude_chn_bist: 31 passed` with the release bars, the filled 2.2 `SIGNOFF
-  OPEN` on TopMetal2's density alone, the same DEF and GDS sha256s, and
-  both packages built and view-checked from the clean tree.
 - The filled 2.1 and 2.2 stay `SIGNOFF OPEN` on TopMetal2's density, which
   the chip fills (listed in `tb/pending`), and run without the release bars.
+- The filled 2.2 has 0.252 ns of register skew at the slow corner by the
+  flow's extraction, against the plan's 0.25 ns; `make bist-fill-clock`
+  fails, a listed miss outside `make signoff`. Wider clock guards met the
+  limit but broke the kit's 35% global density on Metal2 to Metal4.
 - 2.2's south-west quarter is placed to 86.2% against the plan's judging
   bar of 85%; it routes without overflow (design review, finding M2).
 - Fill timing rests on the flow's extraction with the tiles grounded, added
   to sign-off's slack per endpoint; the flow's own extraction reads
-  -0.009 ns of setup slack on the filled 2.2. Clock insertion with fill
-  was not measured.
+  -0.009 ns of setup slack on the filled 2.2.
 - The SRAM share of the memory test's power rests on the macros' typical
   Liberty. The test does not find retention, stuck-open or read-disturb
   faults, nor faults in the macros' functional inputs (datasheet section 19).
 - The bench cannot see that every read is forced under `MBFORCE`
-  `ELEMENT` = 7, and times `DONE` only to about 25 cycles.
+  `ELEMENT` = 7, and times `DONE` only to about 25 cycles. The view check
+  does not compare port arcs whose worst path ends at a clock gate enable
+  (one in 2.2).
 - The older open items of releases 1.0 to 2.1 stand, listed in the release
   notes: the L's abstract as an OVERLAP polygon, the extra DRC rules run
   apart from the release runs, one unobservable control mutant, scan
   capture timed but not simulated, no OCV derate in the timing views.
-- `make ci` with 2.2's steps took 1,345 s alone on eight cores (clean
-  clone of `5cc7694`, empty home), over its 20-minute aim. The bench,
-  coverage and mutants of releases 1.1 and 1.2, whose RTL is part of 1.5's
-  and 2.2's, moved to `make signoff` (their lock and design checks stay in
-  CI); `make ci` then passed its 15 steps in 976 s alone on eight cores
-  (clean clone of `5cf4fce`, empty home).
+- The bench, coverage and mutants of releases 1.1 and 1.2, whose RTL is
+  part of 1.5's and 2.2's, run in `make signoff`, not in CI, which keeps
+  their lock and design checks: with them `make ci` took 1,345 s, over its
+  20-minute aim; without them 976 s alone on eight cores (clean clone of
+  `5cf4fce`) and 976 s on seven cores beside the release run (clean clone
+  of `eff8e07`).
 
 ## Documents
 
@@ -114,7 +121,7 @@ Open and unchecked:
 | [doc/plan.rst](doc/plan.rst) | Structure, clocking, floorplan, clock tree and each release's plan |
 | [doc/integration.rst](doc/integration.rst) | Datasheet for chip integration; section 19 is the memory test |
 | [doc/design_review.rst](doc/design_review.rst) | Review findings with their fixes and tests |
-| [doc/release_notes.rst](doc/release_notes.rst) | Releases 1.0 to 2.1 and the commands of releases 1.1 to 1.5 |
+| [doc/release_notes.rst](doc/release_notes.rst) | Releases 1.0 to 2.2 and the commands of releases 1.1 to 1.5 |
 | [runs/runs.rst](runs/runs.rst) | Table of runs and the record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | Tools, versions and which tool runs each step |
 
@@ -132,7 +139,7 @@ judges the design and is not part of this repository. Results go to `build/`.
 | `make bist-signoff bist-checks` | Sign-off of 2.2 and the project's scripts on its layout: scan, power, gated flops, clock tree, four-state check, spares, floorplan, read data register distance, pins, fault runs, memory test power and IR drop |
 | `make bist-faults` | The memory test against each injected SRAM fault |
 | `make bist-test-power` | Power and IR drop during a memory test |
-| `make bist-fill-gds bist-fill-checks bist-fill-signoff` | The fill step on 2.2's GDS, its checks and the filled 2.2's sign-off |
+| `make bist-fill-gds bist-fill-checks bist-fill-signoff` | The fill step on 2.2's GDS, its checks and the filled 2.2's sign-off; `make bist-fill-clock` is its clock tree with fill, a listed miss |
 | `make bist-handoff`, `make bist-fill-handoff` | The 2.2 package in `build/bist/handoff/`, without and with fill |
 | `make rect-layout`, `make fill-gds` | Releases 2.0 and 2.1 (targets `rect-*` and `fill-*`) |
 | `make handoff` | The 1.0 package; the commands of releases 1.1 to 1.5 are in the release notes |

@@ -319,3 +319,50 @@ bist-ci: bist-src
 	$(MAKE) bist-check-floorplan
 	$(SIGNOFF) run signoff/$(TOP)_bist.toml --early $(BIST_FLOW)/6_global_place.def --out $(BUILD)/signoff/bist_early
 	$(SIGNOFF) run signoff/$(TOP)_bist_fill.toml --only lock,design --out $(BUILD)/signoff/bist_fill_ci
+
+# -----------------------------------------------------------------------------
+# Fill trial: a wider guard on the late clock branch alone
+# -----------------------------------------------------------------------------
+
+# Not part of release 2.2. The clock nets from the port to every register
+# clock pin within BIST_LATE_WINDOW ns of the latest arrival (slow corner,
+# the flow's extraction without the tiles) keep BIST_LATE_GUARD um from the
+# tiles beside them and round them above and below; every other net keeps
+# the guards of release 2.1. The trial reports the clock tree and timing
+# with its tiles, and each layer's density.
+BIST_LATE_DIR    := $(BIST_DIR)/fill_late
+BIST_LATE_WINDOW := 0.03
+BIST_LATE_GUARD  := 2.0 1.0
+BIST_LATE_MAKE   := $(MAKE) FILL_FROM=BIST FILL_DIR=$(BIST_LATE_DIR) FILL_SIGNOFF=$(BUILD)/signoff/bist_fill_late \
+  FILL_CONFIG=signoff/$(TOP)_bist_fill.toml
+
+.PHONY: bist-fill-late-trial
+
+bist-fill-late-trial: bist-layout bist-gds
+	$(BIST_LATE_MAKE) $(BIST_LATE_DIR)/fill.key -o bist-layout -o bist-gds
+	$(call logged,LATE_CORNER=slow LATE_WINDOW=$(BIST_LATE_WINDOW) LATE_DEF=$(BIST_FINAL) LATE_SDC=$(F160_SDC) \
+	  LATE_SPEF=$(BIST_LATE_DIR)/timing/base/extract_slow.spef LATE_RESULT=$(BIST_LATE_DIR)/late_nets.txt \
+	  $(CHECKER) scripts/clock_late_nets.tcl,$(BIST_LATE_DIR)/late_nets.log)
+	@grep '^late nets:' $(BIST_LATE_DIR)/late_nets.log
+	python3 scripts/fill_guard_nets.py $(BIST_FINAL) $(BIST_LATE_DIR)/late_nets.txt \
+	  --tech-lef $(FILL_LEF)/sg13g2_tech.lef --out $(BIST_LATE_DIR)/guard_late.boxes
+	cp $(BIST_FINAL) $(BIST_LATE_DIR)/$(TOP).def
+	$(call logged,$(PIN_CPUS) $(PYTHON_EXE) flow/fill.py $(BIST_GDS) $(BIST_LATE_DIR)/$(TOP).gds \
+	  --report $(BIST_LATE_DIR)/fill.txt --boxes $(BIST_LATE_DIR)/fill.boxes \
+	  --macro-halo $(FILL_MACRO_HALO) --pin-halo $(FILL_PIN_HALO) \
+	  --guard $(BIST_LATE_DIR)/guard_clock.boxes $(FILL_CLOCK_GUARD) \
+	  --guard $(BIST_LATE_DIR)/guard_critical.boxes $(FILL_CRITICAL_GUARD) \
+	  --guard $(BIST_LATE_DIR)/guard_late.boxes $(BIST_LATE_GUARD) \
+	  --spares $(BIST_LATE_DIR)/spares.boxes --spare-halo $(FILL_SPARE_HALO) --processes 7,$(BIST_LATE_DIR)/fill.log)
+	$(BIST_LATE_MAKE) fill-timing fill-clock -o bist-layout -o bist-gds
+	$(PIN_CPUS) $(PYTHON_EXE) scripts/layer_density.py $(BIST_LATE_DIR)/$(TOP).gds
+
+# The kit's density deck and extra rules on the trial's GDS, from a copy of
+# the filled 2.2's configuration that names the trial's files
+.PHONY: bist-fill-late-drc
+
+bist-fill-late-drc:
+	@test -f $(BIST_LATE_DIR)/$(TOP).gds || { echo "no trial GDS: run make bist-fill-late-trial"; exit 1; }
+	sed 's|build/bist/fill/|$(BIST_LATE_DIR)/|' signoff/$(TOP)_bist_fill.toml > $(BIST_LATE_DIR)/$(TOP)_bist_fill_late.toml
+	grep -q '^gds *= *"$(BIST_LATE_DIR)/$(TOP).gds"' $(BIST_LATE_DIR)/$(TOP)_bist_fill_late.toml
+	$(SIGNOFF) run $(BIST_LATE_DIR)/$(TOP)_bist_fill_late.toml --only drc --out $(BUILD)/signoff/bist_fill_late_drc

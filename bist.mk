@@ -358,11 +358,15 @@ bist-fill-late-trial: bist-layout bist-gds
 	$(PIN_CPUS) $(PYTHON_EXE) scripts/layer_density.py $(BIST_LATE_DIR)/$(TOP).gds
 
 # The kit's density deck and extra rules on the trial's GDS, from a copy of
-# the filled 2.2's configuration that names the trial's files
+# the filled 2.2's configuration, under its name, that names the trial's
+# files, so that its listed item (TopMetal2's density) applies
 .PHONY: bist-fill-late-drc
+
+BIST_LATE_CONFIG := $(BIST_LATE_DIR)/signoff/$(TOP)_bist_fill.toml
 
 bist-fill-late-drc:
 	@test -f $(BIST_LATE_DIR)/$(TOP).gds || { echo "no trial GDS: run make bist-fill-late-trial"; exit 1; }
-	sed 's|build/bist/fill/|$(BIST_LATE_DIR)/|' signoff/$(TOP)_bist_fill.toml > $(BIST_LATE_DIR)/$(TOP)_bist_fill_late.toml
-	grep -q '^gds *= *"$(BIST_LATE_DIR)/$(TOP).gds"' $(BIST_LATE_DIR)/$(TOP)_bist_fill_late.toml
-	$(SIGNOFF) run $(BIST_LATE_DIR)/$(TOP)_bist_fill_late.toml --only drc --out $(BUILD)/signoff/bist_fill_late_drc
+	@mkdir -p $(dir $(BIST_LATE_CONFIG))
+	sed 's|build/bist/fill/|$(BIST_LATE_DIR)/|' signoff/$(TOP)_bist_fill.toml > $(BIST_LATE_CONFIG)
+	grep -q '^gds *= *"$(BIST_LATE_DIR)/$(TOP).gds"' $(BIST_LATE_CONFIG)
+	$(SIGNOFF) run $(BIST_LATE_CONFIG) --only drc --out $(BUILD)/signoff/bist_fill_late_drc

@@ -280,12 +280,25 @@ bist-fill-1 1.0 0.5 0.252     36.08%  36.59%  35.58%  -0.009 ns
 bist-fill-2 2.0 1.0 0.242     32.57%  34.90%  33.20%  +0.028 ns
 bist-fill-3 2.0 0.5 0.245     32.81%  34.90%  34.07%  +0.012 ns
 bist-fill-4 1.0 1.0 0.248     35.56%  36.59%  34.43%  +0.012 ns
+bist-fill-5 late    0.239     36.07%  36.58%  35.53%  -0.002 ns
 =========== ======= ========= ======= ======= ======= ============
 
-The fill of 2.2 therefore keeps the guard of 2.1, and ``make
-bist-fill-clock`` stays a listed miss outside ``make signoff``. A guard
-widened on the late branch's nets alone would leave the densities as they
-are; it was not tried.
+Since the skew grows on the late branch, run bist-fill-5 (``make
+bist-fill-late-trial``, commit ``0cdad54``) widened the guard on that
+branch alone: the 18 clock nets from the port to the 14 register clock
+pins within 30 ps of the latest arrival (slow corner, without the tiles;
+``scripts/clock_late_nets.tcl``) keep 2.0 um beside and 1.0 um above and
+below, and every other net keeps 2.1's guards. The skew with the tiles is
+0.239 ns slow and 0.086 ns fast, the densities stay within 0.11 points of
+bist-fill-1's, and sign-off's slack with the fill's change is +0.218 ns
+(setup) and +0.061 ns (hold). Sign-off's DRC with the density deck and
+the extra rules, on a copy of the filled 2.2's configuration that names the
+trial's files (``make bist-fill-late-drc``, 1,182 s), passed 3 of 4 items
+and left TopMetal2's density open alone, as on bist-fill-1. The trial was
+not adopted: it changes the filled 2.2's GDS, which release-11 signed off,
+so the released fill keeps the guards of 2.1 and ``make bist-fill-clock``
+stays a listed miss outside ``make signoff``; the trial is the fix for a
+later fill of 2.2.
 
 8. Verdicts
 ===========
@@ -406,9 +419,10 @@ fails as its listed miss.
 * By the flow's extraction the filled 2.2 has 0.252 ns of register skew at
   the slow corner, against plan section 7.5's 0.25 ns (``make
   bist-fill-clock`` fails, a listed miss outside ``make signoff``). The
-  latest pin is an unused spare flop; wider clock guards met the limit and
-  broke the 35% global density of Metal2 to Metal4 (section 7), and a guard
-  widened on the late branch alone was not tried.
+  latest pin is an unused spare flop; wider guards on every clock net met
+  the limit and broke the 35% global density of Metal2 to Metal4, and the
+  guard widened on the late branch alone (run bist-fill-5) met it with the
+  densities kept, but was not applied to the released fill (section 7).
 * The bench cannot tell that elements 2 to 5 were forced under ``ELEMENT``
   = 7, and it places ``DONE`` only to within about 25 cycles; the fault
   runs' expected values come from the project's own model of March C-.

@@ -94,6 +94,7 @@ release-11  3df0c26  release PASS   +0.228    0      +0.056   0 tracks  0    922
 bist-fill-2 e6c1f77  fill timing    +0.028    0      --       --        --   922,780      `2026-12-25-release-2.2.rst`_
 bist-fill-3 e6c1f77  fill timing    +0.012    0      --       --        --   922,780      `2026-12-25-release-2.2.rst`_
 bist-fill-4 e6c1f77  fill timing    +0.012    0      --       --        --   922,780      `2026-12-25-release-2.2.rst`_
+bist-fill-5 0cdad54  fill timing    -0.002    0      --       --        --   922,780      `2026-12-25-release-2.2.rst`_
 release-11c eff8e07  checks         --        --     --       --        --   --           `2026-12-25-release-2.2.rst`_
 =========== ======== ============== ========= ====== ======== ========= ==== ============ ==============================
 
@@ -150,8 +151,10 @@ release commit; its row holds 2.2's figures. Runs bist-fill-2 to
 bist-fill-4 filled 2.2 with wider clock guards (2.0 and 1.0 um, 2.0 and
 0.5 um, 1.0 and 1.0 um) to measure the clock tree with fill; they give the
 flow's setup slack with the tiles, and none was kept, since each broke a
-global density rule. Run release-11c ran the checks added after the
-release commit in release-11's build folder.
+global density rule. Run bist-fill-5 widened the guard on the late clock
+branch alone (2.0 and 1.0 um on 18 nets) and was not applied to the
+release. Run release-11c ran the checks added after the release commit in
+release-11's build folder.
 
 Runs f160-0 to f160-4 and release-5 are of release 1.3 at 6.25 ns; run
 release-5 signed off all four releases from a clean checkout of the release

@@ -88,8 +88,12 @@ Open and unchecked:
   the chip fills (listed in `tb/pending`), and run without the release bars.
 - The filled 2.2 has 0.252 ns of register skew at the slow corner by the
   flow's extraction, against the plan's 0.25 ns; `make bist-fill-clock`
-  fails, a listed miss outside `make signoff`. Wider clock guards met the
-  limit but broke the kit's 35% global density on Metal2 to Metal4.
+  fails, a listed miss outside `make signoff`. Wider guards on every clock
+  net broke the kit's 35% global density on Metal2 to Metal4; a guard
+  widened on the 18 nets of the late branch alone (`make
+  bist-fill-late-trial`, run bist-fill-5) gives 0.239 ns with the densities
+  kept and the kit's DRC open on TopMetal2 alone, but is not applied to the
+  released fill.
 - 2.2's south-west quarter is placed to 86.2% against the plan's judging
   bar of 85%; it routes without overflow (design review, finding M2).
 - Fill timing rests on the flow's extraction with the tiles grounded, added
@@ -110,8 +114,8 @@ Open and unchecked:
   part of 1.5's and 2.2's, run in `make signoff`, not in CI, which keeps
   their lock and design checks: with them `make ci` took 1,345 s, over its
   20-minute aim; without them 976 s alone on eight cores (clean clone of
-  `5cf4fce`) and 976 s on seven cores beside the release run (clean clone
-  of `eff8e07`).
+  `5cf4fce`), 976 s on seven cores beside the release run (clean clone of
+  `eff8e07`) and 968 s beside a DRC run (clean clone of `eef9d4a`).
 
 ## Documents
 

@@ -1210,6 +1210,14 @@ above and below, except on Metal3, which has no room for it (section 16.2).
 With 2.0 um beside the clock wires the Metal2 and Metal4 densities fell
 below 35%.
 
+The clock tree with the tiles is held to section 7.5's skew limits on the
+flow's extraction (``make fill-clock``, added after release 2.2's commit).
+2.1 meets them; the filled 2.2 reads 0.252 ns at the slow corner, and a
+guard of 2.0 um beside and 1.0 um round only the clock nets to the register
+clock pins within 30 ps of the latest brought it to 0.239 ns with the
+densities kept (trial bist-fill-5, run record of release 2.2, section 7),
+which a later fill of 2.2 takes.
+
 16.5 Checks
 -----------
 

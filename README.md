@@ -59,7 +59,7 @@ and every listed DEF and GDS kept its sha256. Figures of 2.2 come from run
 bist-10 (files of commit `32ca4e8`), which release-11 gave again, and from
 run bist-fill-1 for the filled 2.2; those of 2.1 from run fill-3, those of
 2.0 from run rect-5. Later commits, up to the one that holds this README,
-add the checks named below and documents. The runs are in
+add the checks named below, a fill trial (run bist-fill-5) and documents. The runs are in
 [runs/runs.rst](runs/runs.rst); 2.2's record is
 [runs/2026-12-25-release-2.2.rst](runs/2026-12-25-release-2.2.rst).
 

@@ -78,9 +78,10 @@ S2    serious  An input burst during a node that writes    Result writes have th
 S3    serious  No mode timed scan capture between the      A capture mode (``test_mode`` 1, ``scan_en``   Sign-off timing in mode
                ``pclk`` and ``clk`` trees.                 0, ``clk`` 40 ns) is timed with all paths      ``capture``
                                                            between the two trees.
-S4    serious  Disable did not say what happens to a       Disable finishes only the block in flight and  ``test=config``
-               complete block waiting in the ring or to    discards every other sample. Enabling while
-               enable written again while busy.            busy is refused with ``apb_pslverr``.
+S4    serious  Disable did not say what happens to a       Disable finishes every block whose processing  ``test=config``,
+               complete block waiting in the ring or to    has started and discards every other sample.   ``test=disable``
+               enable written again while busy.            Enabling while busy is refused with
+                                                           ``apb_pslverr``.
 ===== ======== =========================================== ============================================== ==============================
 
 3. Review of release 1.1
@@ -107,8 +108,8 @@ T3    serious  A new gate with one buffer below it clocks  Each gated branch is 
 T4    serious  A new gate on a full leaf net breaks the    Every anchored pin joins the nearest net of    Sign-off ``electrical`` on the
                fanout limit of 8.                          its signal with fewer than 8 loads.            ECO layout
 T5    serious  An access in flight when ``rst_n`` falls    The specification (section 5.1) states that    ``test=resets`` with the reset
-               can complete normally if the core has       such an access completes normally with the     in each phase of a ``SAT``
-               already performed it, which the             data from before the reset. The response       access
+               can complete normally if the core has       such an access may complete normally, with     in each phase of a ``SAT``
+               already performed it, which the             the data from before the reset. The response   access
                specification did not allow.                registers keep no reset.
 T6    minor    A write of ``SAT`` during a core reset had  "Outside a core reset" in section 4.4 and the  ``test=resets``
                two outcomes in the specification.          access outcome table.

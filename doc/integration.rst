@@ -368,8 +368,10 @@ reset of each domain is seen by the other through synchronizers.
 
 ``test_mode`` changes only while both ``rst_n`` and ``presetn`` are asserted.
 With ``test_mode`` high the APB slave runs on ``clk``, the reset
-synchronizers are bypassed, and ``scan_en`` opens every clock gate. The chip
-enters and leaves scan as follows.
+synchronizers are bypassed, and ``scan_en`` opens every clock gate. With
+``scan_en`` low the block then works as in functional mode, with the APB
+slave on ``clk`` (interface specification, section 6). The chip enters and
+leaves scan as follows.
 
 1. Assert ``rst_n`` and ``presetn`` and hold them for at least 80 ns with the
    clocks running.

@@ -98,8 +98,10 @@ negative index read as zero in the first block after enable.
 The input is processed in blocks of 256 samples, counted from the first sample
 accepted after enable. A node at level L receives 256/2^L samples of each block
 and gives 128/2^L samples to each child. Every block gives exactly 256 leaf
-samples, whatever the mask. Processing of a block starts when its 256th sample
-has been accepted.
+samples, whatever the mask. Processing of a block starts in the cycle in which
+its 256th sample is accepted or, if leaf samples of the block before it are
+still to be sent then, no later than the cycle in which the last of them is
+accepted on ``m_axis``.
 
 2.4 Output order
 ----------------
@@ -118,11 +120,11 @@ child. Only the samples of leaf children appear on ``m_axis``. In pass-through
 2.5 Throughput
 --------------
 
-With the full tree, the block sustains one input sample every four ``clk``
-cycles (34.4 MS/s) when ``m_axis_tready`` is held high. The testbench run
-``test=throughput`` measures the rate over at least eight blocks in steady
-state and prints it as ``FIGURE cycles_per_sample``. The specification's limit
-is 4.0.
+With any mask, the block sustains one input sample every four ``clk`` cycles
+(34.4 MS/s) when ``m_axis_tready`` is held high. The testbench run
+``test=throughput`` measures the rate with the full tree over at least eight
+blocks in steady state and prints it as ``FIGURE cycles_per_sample``. The
+specification's limit is 4.0.
 
 3. Streams
 ==========
@@ -236,14 +238,16 @@ A write that enables the block sets ``CTRL.ENABLE`` and ``STATUS.BUSY``
 together. It clears every node's history, restarts the input block count at
 the next accepted sample, and raises ``s_axis_tready``.
 
-A write that disables the block clears ``CTRL.ENABLE`` at once and lowers
-``s_axis_tready`` in the next cycle. The block whose processing has started, if
-any, is finished, and its leaf samples are all sent on ``m_axis``. Every other
-input sample is discarded, including a complete block whose processing has not
-started. ``STATUS.BUSY`` clears once the last leaf sample of the finished block
-has been accepted on ``m_axis``, or within 16 ``clk`` cycles when no block was
-in flight. Enabling again while ``STATUS.BUSY`` is set is refused, so software
-waits for ``STATUS.BUSY`` to clear.
+A write that disables the block clears ``CTRL.ENABLE`` at once, and
+``s_axis_tready`` falls as section 3.1 gives. Every block whose processing has started
+by cycle D, the ``clk`` cycle in which the disabling write is performed
+(section 3.1), is finished, and its leaf samples are all sent on ``m_axis``.
+Every other input sample is discarded, including a complete block whose
+processing has not started. ``STATUS.BUSY`` clears within 16 ``clk`` cycles
+after the last leaf sample of the finished blocks has been accepted on
+``m_axis``, or after cycle D when no block was in flight. Enabling again while
+``STATUS.BUSY`` is set is refused, so software waits for ``STATUS.BUSY`` to
+clear.
 
 The mask and coefficients are read by the processing only while the block is
 busy, and cannot change then.
@@ -254,9 +258,10 @@ busy, and cannot change then.
 The slave inserts wait states. An access completes within eight ``pclk``
 cycles (160 ns) after its access phase begins, depending on the phase of
 ``clk``. In test mode the APB logic runs on ``clk`` and an access completes
-within the same 160 ns.
-``apb_prdata`` and ``apb_pslverr`` are valid in the cycle in which
-``apb_pready`` is high and zero otherwise. Back-to-back accesses are allowed.
+within 11 ``clk`` cycles after its access phase begins. ``apb_pready`` is high
+only in the cycle in which an access ends. ``apb_prdata`` and ``apb_pslverr``
+are valid in the cycle in which ``apb_pready`` is high and zero otherwise.
+Back-to-back accesses are allowed.
 
 4.4 Saturation status
 ---------------------
@@ -367,12 +372,11 @@ buffers and all processing. Samples held inside the block are lost.
 low until the block is enabled again and has output. While the APB slave sees
 the core reset, it answers every access in its access phase with
 ``apb_pready`` and ``apb_pslverr`` high and changes nothing. An access in flight
-when ``rst_n`` falls ends in the same way, unless the core had already
-performed it. It then completes normally, with the data from before the
-reset. The core reset is seen by the APB
-slave from at most three ``pclk`` edges after ``rst_n`` falls until three
-``pclk`` edges after it rises, and by the core until two ``clk`` edges after it
-rises.
+when ``rst_n`` falls ends in the same way or, if the core had already
+performed it, may instead complete normally, with the data from before the
+reset. The core reset is seen by the APB slave from at most three ``pclk``
+edges after ``rst_n`` falls until at most three ``pclk`` edges after it rises,
+and by the core until two ``clk`` edges after it rises.
 
 5.2 APB reset alone
 -------------------
@@ -396,8 +400,9 @@ either order.
 ``test_mode`` is static in functional use and may change only while both
 ``rst_n`` and ``presetn`` are low. With ``test_mode`` high, the APB logic is
 clocked by ``clk``, the reset synchronizers are bypassed, and every clock gate
-is opened by ``scan_en``. Scan shift runs at 25 MHz on ``clk`` through four
-chains from ``scan_in`` to ``scan_out``.
+is opened by ``scan_en``. With ``scan_en`` low the block works as in
+functional mode, with the APB slave on ``clk``. Scan shift runs at 25 MHz on
+``clk`` through four chains from ``scan_in`` to ``scan_out``.
 
 7. Memory self-test
 ===================

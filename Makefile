@@ -88,6 +88,9 @@ FINAL_DEF     := $(FLOW_DIR)/11_finish.def
 # The DEF whose pins a derivative keeps (pin_source_def of its settings)
 PIN_SOURCE    ?=
 
+# The DEF whose register places a derivative's global placement keeps
+PLACE_SOURCE  ?=
+
 # $(call stage,name,inputs): flow/name.tcl writes name.odb and name.def. A
 # derivative may give a stage a script of its own in STAGE_SCRIPT_name.
 stage_script = $(or $(STAGE_SCRIPT_$(1)),flow/$(1).tcl)
@@ -103,7 +106,7 @@ $(eval $(call stage,2_macros,$(FLOW_DIR)/1_floorplan.def))
 $(eval $(call stage,3_pins,$(FLOW_DIR)/2_macros.def $(PIN_SOURCE)))
 $(eval $(call stage,4_scan,$(FLOW_DIR)/3_pins.def))
 $(eval $(call stage,5_grid,$(FLOW_DIR)/4_scan.def))
-$(eval $(call stage,6_global_place,$(FLOW_DIR)/5_grid.def flow/scan_stitch.tcl flow/spares.tcl $(SDC_FUNC) $(SDC_COMMON) $(SDC_EXTRA)))
+$(eval $(call stage,6_global_place,$(FLOW_DIR)/5_grid.def flow/scan_stitch.tcl flow/spares.tcl $(PLACE_SOURCE) $(SDC_FUNC) $(SDC_COMMON) $(SDC_EXTRA)))
 $(eval $(call stage,7_detail_place,$(FLOW_DIR)/6_global_place.def $(SDC_FUNC) $(SDC_COMMON) $(SDC_EXTRA)))
 $(eval $(call stage,8_cts,$(FLOW_DIR)/7_detail_place.def $(SDC_FUNC) $(SDC_COMMON) $(SDC_EXTRA) tools/tools.mk))
 $(eval $(call stage,9_route,$(FLOW_DIR)/8_cts.def $(SDC_FUNC) $(SDC_COMMON) $(SDC_EXTRA)))
@@ -197,7 +200,8 @@ SIGNOFF_FLAGS ?=
 # release 1.5, with the masks that it changed, then release 1.5 in a
 # rectangle, release 2.0, then release 2.0 with fill, release 2.1, which runs
 # without the release bars (fill.mk), then the memory self-test in 2.0's
-# outline, release 2.2, and 2.2 with fill, also without the bars (bist.mk).
+# outline, release 2.2, and 2.2 with fill, also without the bars (bist.mk),
+# then 2.2 with the scheduler's correction, release 2.3 (drain.mk).
 signoff: $(GDS) $(ROUTE_PICTURE) views
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
 	$(MAKE) scan-shift power gated-flops clock-tree
@@ -221,6 +225,8 @@ signoff: $(GDS) $(ROUTE_PICTURE) views
 	$(MAKE) bist-checks
 	$(MAKE) bist-fill-signoff
 	$(MAKE) bist-fill-checks
+	$(MAKE) drain-signoff
+	$(MAKE) drain-checks
 	$(MAKE) release-sums release-sums-bad
 
 # Every released layout keeps its file: final DEFs, and GDS from release 1.4
@@ -350,7 +356,7 @@ signoff-ci:
 signoff-early: $(FLOW_DIR)/6_global_place.def
 	$(SIGNOFF) run signoff/$(TOP).toml --early $< --out $(BUILD)/signoff/early
 
-CI_STEPS := signoff-ci place check-floorplan check-floorplan-bad equiv xcheck signoff-early eco-ci lp-ci f160-ci spare-ci metal-ci rect-ci fill-ci bist-ci
+CI_STEPS := signoff-ci place check-floorplan check-floorplan-bad equiv xcheck signoff-early eco-ci lp-ci f160-ci spare-ci metal-ci rect-ci fill-ci bist-ci drain-ci
 
 # Make stops at the first failing step, so the count is printed only on success
 ci: $(CI_STEPS)
@@ -372,3 +378,4 @@ include bist.mk
 include bist_faults.mk
 include bist_power.mk
 include fill.mk
+include drain.mk

@@ -85,12 +85,15 @@ bist-pins-bad: metal-layout
 
 # The stages of release 2.0 with 2.2's own outline, pin and placement stages.
 # The pins come from 2.0's final DEF.
+BIST_GLOBAL_PLACE := flow/bist_global_place.tcl
+BIST_PLACE_SOURCE :=
+
 BIST_MAKE := FLOW_DERIVATIVE=$(BIST_SETTINGS) $(MAKE) $(F160_TOOL_VARS) $(RECT_TOOL_VARS) $(BIST_TOOL_VARS) \
   BUILD=$(BIST_DIR) FLOW_DIR=$(BIST_FLOW) SYNTH_DIR=$(BIST_SYNTH) \
   SDC_FUNC=$(F160_SDC) SDC_EXTRA=$(SDC_FUNC) \
   STAGE_SCRIPT_1_floorplan=flow/bist_floorplan.tcl STAGE_SCRIPT_2_macros=flow/rect_macros.tcl \
-  STAGE_SCRIPT_3_pins=flow/bist_pins.tcl STAGE_SCRIPT_6_global_place=flow/bist_global_place.tcl \
-  PIN_SOURCE=$(BIST_PINS) \
+  STAGE_SCRIPT_3_pins=flow/bist_pins.tcl STAGE_SCRIPT_6_global_place=$(BIST_GLOBAL_PLACE) \
+  PIN_SOURCE=$(BIST_PINS) PLACE_SOURCE=$(BIST_PLACE_SOURCE) \
   FLOW_SETTINGS="$(FLOW_SETTINGS) $(LP_SETTINGS) $(F160_SETTINGS) $(SPARE_SETTINGS) $(RECT_SETTINGS) $(BIST_SETTINGS) tools/tools.mk" \
   SIGNOFF_DIR=$(BIST_SIGNOFF) \
   POWER_PERIOD=6.25 POWER_SDC=$(F160_SDC) POWER_FULL_LIMIT=49.16 \
@@ -189,10 +192,16 @@ bist-views: bist-src bist-layout
 bist-signoff: bist-src bist-views rect-layout
 	$(SIGNOFF) run signoff/$(TOP)_bist.toml $(SIGNOFF_FLAGS) --out $(BIST_SIGNOFF)
 
-bist-checks: bist-src bist-layout
+bist-checks: bist-layout-checks
+	$(MAKE) bist-capture-bad bist-pins-same bist-pins-bad
+
+# The checks that need no other release's layout
+.PHONY: bist-layout-checks
+
+bist-layout-checks: bist-src bist-layout
 	$(BIST_VIEW_MAKE) scan-shift power power-breakdown gated-flops clock-tree clock-tree-bad clock-tree-test-bad
 	$(BIST_VIEW_MAKE) xcheck XCHECK_NETLIST=$(BIST_FLOW)/$(TOP).v
-	$(MAKE) bist-spare-check bist-check-floorplan bist-capture bist-capture-bad bist-pins-same bist-pins-bad
+	$(MAKE) bist-spare-check bist-check-floorplan bist-capture
 	$(MAKE) bist-faults bist-faults-bad bist-test-power bist-test-power-bad
 
 # The spare bars on the routed layout, the area against its own cells without
@@ -309,15 +318,12 @@ bist-fill-handoff: bist-views bist-fill-gds
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-# The configuration against the lock, the design description against the
-# sources, the function checks of the 2.2 RTL and the fault runs, the flow
-# through global placement with its floorplan and scan check, and sign-off's
-# early checks on the placed DEF
+# The configurations of 2.2 and the filled 2.2 against the lock and their
+# design descriptions against the sources. The function checks, fault runs
+# and the flow through global placement run on 2.3, whose RTL holds 2.2's
+# (drain-ci).
 bist-ci: bist-src
-	$(SIGNOFF) run signoff/$(TOP)_bist.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/bist_ci
-	$(MAKE) bist-faults bist-faults-bad
-	$(MAKE) bist-check-floorplan
-	$(SIGNOFF) run signoff/$(TOP)_bist.toml --early $(BIST_FLOW)/6_global_place.def --out $(BUILD)/signoff/bist_early
+	$(SIGNOFF) run signoff/$(TOP)_bist.toml --only lock,design --out $(BUILD)/signoff/bist_ci
 	$(SIGNOFF) run signoff/$(TOP)_bist_fill.toml --only lock,design --out $(BUILD)/signoff/bist_fill_ci
 
 # -----------------------------------------------------------------------------

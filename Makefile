@@ -88,9 +88,6 @@ FINAL_DEF     := $(FLOW_DIR)/11_finish.def
 # The DEF whose pins a derivative keeps (pin_source_def of its settings)
 PIN_SOURCE    ?=
 
-# The DEF whose register places a derivative's global placement keeps
-PLACE_SOURCE  ?=
-
 # $(call stage,name,inputs): flow/name.tcl writes name.odb and name.def. A
 # derivative may give a stage a script of its own in STAGE_SCRIPT_name.
 stage_script = $(or $(STAGE_SCRIPT_$(1)),flow/$(1).tcl)
@@ -106,7 +103,7 @@ $(eval $(call stage,2_macros,$(FLOW_DIR)/1_floorplan.def))
 $(eval $(call stage,3_pins,$(FLOW_DIR)/2_macros.def $(PIN_SOURCE)))
 $(eval $(call stage,4_scan,$(FLOW_DIR)/3_pins.def))
 $(eval $(call stage,5_grid,$(FLOW_DIR)/4_scan.def))
-$(eval $(call stage,6_global_place,$(FLOW_DIR)/5_grid.def flow/scan_stitch.tcl flow/spares.tcl $(PLACE_SOURCE) $(SDC_FUNC) $(SDC_COMMON) $(SDC_EXTRA)))
+$(eval $(call stage,6_global_place,$(FLOW_DIR)/5_grid.def flow/scan_stitch.tcl flow/spares.tcl $(SDC_FUNC) $(SDC_COMMON) $(SDC_EXTRA)))
 $(eval $(call stage,7_detail_place,$(FLOW_DIR)/6_global_place.def $(SDC_FUNC) $(SDC_COMMON) $(SDC_EXTRA)))
 $(eval $(call stage,8_cts,$(FLOW_DIR)/7_detail_place.def $(SDC_FUNC) $(SDC_COMMON) $(SDC_EXTRA) tools/tools.mk))
 $(eval $(call stage,9_route,$(FLOW_DIR)/8_cts.def $(SDC_FUNC) $(SDC_COMMON) $(SDC_EXTRA)))

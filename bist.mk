@@ -85,15 +85,12 @@ bist-pins-bad: metal-layout
 
 # The stages of release 2.0 with 2.2's own outline, pin and placement stages.
 # The pins come from 2.0's final DEF.
-BIST_GLOBAL_PLACE := flow/bist_global_place.tcl
-BIST_PLACE_SOURCE :=
-
 BIST_MAKE := FLOW_DERIVATIVE=$(BIST_SETTINGS) $(MAKE) $(F160_TOOL_VARS) $(RECT_TOOL_VARS) $(BIST_TOOL_VARS) \
   BUILD=$(BIST_DIR) FLOW_DIR=$(BIST_FLOW) SYNTH_DIR=$(BIST_SYNTH) \
   SDC_FUNC=$(F160_SDC) SDC_EXTRA=$(SDC_FUNC) \
   STAGE_SCRIPT_1_floorplan=flow/bist_floorplan.tcl STAGE_SCRIPT_2_macros=flow/rect_macros.tcl \
-  STAGE_SCRIPT_3_pins=flow/bist_pins.tcl STAGE_SCRIPT_6_global_place=$(BIST_GLOBAL_PLACE) \
-  PIN_SOURCE=$(BIST_PINS) PLACE_SOURCE=$(BIST_PLACE_SOURCE) \
+  STAGE_SCRIPT_3_pins=flow/bist_pins.tcl STAGE_SCRIPT_6_global_place=flow/bist_global_place.tcl \
+  PIN_SOURCE=$(BIST_PINS) \
   FLOW_SETTINGS="$(FLOW_SETTINGS) $(LP_SETTINGS) $(F160_SETTINGS) $(SPARE_SETTINGS) $(RECT_SETTINGS) $(BIST_SETTINGS) tools/tools.mk" \
   SIGNOFF_DIR=$(BIST_SIGNOFF) \
   POWER_PERIOD=6.25 POWER_SDC=$(F160_SDC) POWER_FULL_LIMIT=49.16 \
@@ -176,17 +173,24 @@ bist-slack-classes:
 # The 1.0 rules run again with the rectangle's folders, final DEF and
 # extraction, and with the constraints, power figures and SRAM windows of
 # release 1.3
-BIST_VIEW_MAKE := FLOW_VIEW_STAGE=12_finish FLOW_VIEW_SPEF=12_finish $(BIST_MAKE) CLOCK_TEST_PINS=6 \
-  FINAL_DEF=$(BIST_FINAL) GDS=$(BIST_GDS) CLOCK_SPEF_BASE=$(BIST_FLOW)/12_finish \
-  POWER_LAYOUT=$(BIST_FINAL) POWER_SPEF=$(BIST_FLOW)/12_finish.spef \
-  HANDOFF_SPEF=$(BIST_FLOW)/12_finish.spef HANDOFF_SPEF_slow=$(BIST_FLOW)/12_finish_slow.spef \
-  HANDOFF_SPEF_fast=$(BIST_FLOW)/12_finish_fast.spef HANDOFF_OUTLINE=rect \
+# A release laid out as an ECO on 2.2's database (drain.mk) gives its own
+# layout target, final stage and parasitics.
+BIST_LAYOUT      := bist-layout
+BIST_VIEW_STAGE  := 12_finish
+BIST_VIEW_SPEF   := 12_finish
+BIST_FLOOR_CHECK := bist-check-floorplan
+
+BIST_VIEW_MAKE := FLOW_VIEW_STAGE=$(BIST_VIEW_STAGE) FLOW_VIEW_SPEF=$(BIST_VIEW_SPEF) $(BIST_MAKE) CLOCK_TEST_PINS=6 \
+  FINAL_DEF=$(BIST_FINAL) GDS=$(BIST_GDS) CLOCK_SPEF_BASE=$(BIST_FLOW)/$(BIST_VIEW_SPEF) \
+  POWER_LAYOUT=$(BIST_FINAL) POWER_SPEF=$(BIST_FLOW)/$(BIST_VIEW_SPEF).spef \
+  HANDOFF_SPEF=$(BIST_FLOW)/$(BIST_VIEW_SPEF).spef HANDOFF_SPEF_slow=$(BIST_FLOW)/$(BIST_VIEW_SPEF)_slow.spef \
+  HANDOFF_SPEF_fast=$(BIST_FLOW)/$(BIST_VIEW_SPEF)_fast.spef HANDOFF_OUTLINE=rect \
   PIN_TABLES="doc/integration_pins_2.0.rst doc/integration_supply_2.0.rst" PIN_TABLE_TARGET=bist-pin-table
 
-bist-gds: bist-layout
+bist-gds: $(BIST_LAYOUT)
 	$(BIST_VIEW_MAKE) gds
 
-bist-views: bist-src bist-layout
+bist-views: bist-src $(BIST_LAYOUT)
 	$(BIST_VIEW_MAKE) views
 
 bist-signoff: bist-src bist-views rect-layout
@@ -198,10 +202,10 @@ bist-checks: bist-layout-checks
 # The checks that need no other release's layout
 .PHONY: bist-layout-checks
 
-bist-layout-checks: bist-src bist-layout
+bist-layout-checks: bist-src $(BIST_LAYOUT)
 	$(BIST_VIEW_MAKE) scan-shift power power-breakdown gated-flops clock-tree clock-tree-bad clock-tree-test-bad
 	$(BIST_VIEW_MAKE) xcheck XCHECK_NETLIST=$(BIST_FLOW)/$(TOP).v
-	$(MAKE) bist-spare-check bist-check-floorplan bist-capture
+	$(MAKE) bist-spare-check $(BIST_FLOOR_CHECK) bist-capture
 	$(MAKE) bist-faults bist-faults-bad bist-test-power bist-test-power-bad
 
 # The spare bars on the routed layout, the area against its own cells without
@@ -213,7 +217,7 @@ BIST_SPARE_CHECK := SPARE_CHECK_DEF=$(BIST_FINAL) SPARE_CHECK_REFERENCE=$(BIST_F
   SPARE_CHECK_REPORT=$(BIST_FLOW)/reports/spare_check.txt \
   SPARE_CHECK_OPTIONS='$$(SPARE_CHECK_ACCESS) --reference-without-spares'
 
-bist-spare-check: bist-layout
+bist-spare-check: $(BIST_LAYOUT)
 	$(MAKE) spare-check spare-access-bad $(BIST_SPARE_CHECK)
 
 bist-handoff: bist-views
@@ -222,7 +226,7 @@ bist-handoff: bist-views
 # The datasheet's pin and supply tables of the rectangle
 .PHONY: bist-pin-table
 
-bist-pin-table: bist-layout
+bist-pin-table: $(BIST_LAYOUT)
 	$(BIST_VIEW_MAKE) pin-table
 
 # Pictures of the routed 2.2 layout, spares marked: a large one for the run
@@ -232,7 +236,7 @@ BIST_README_PICTURE := doc/bude_chn_layout_2.2.png
 
 .PHONY: bist-picture bist-drc-extra
 
-bist-picture: bist-layout
+bist-picture: $(BIST_LAYOUT)
 	$(call logged,FLOW_PICTURE_DEF=$(BIST_FINAL) FLOW_PICTURE=$(abspath $(BIST_PICTURE)) FLOW_PICTURE_WIDTH=1400 FLOW_PICTURE_CELLS='spare_g*' \
 	  $(PICTURE) flow/picture.tcl,$(BIST_DIR)/bist_picture.log)
 	$(call logged,FLOW_PICTURE_DEF=$(BIST_FINAL) FLOW_PICTURE=$(abspath $(BIST_README_PICTURE)) FLOW_PICTURE_WIDTH=640 FLOW_PICTURE_CELLS='spare_g*' \
@@ -258,7 +262,7 @@ BIST_CAPTURE_LIMIT := 55
 BIST_CAPTURE = CAPTURE_DEF=$(1) CAPTURE_LIMIT_UM=$(BIST_CAPTURE_LIMIT) CAPTURE_RESULT=$(2) \
   $(CHECKER) scripts/capture_distance.tcl
 
-bist-capture: bist-layout
+bist-capture: $(BIST_LAYOUT)
 	@mkdir -p $(BIST_FLOW)/reports
 	$(call logged,$(call BIST_CAPTURE,$(BIST_FINAL),$(BIST_FLOW)/reports/capture_distance.txt),$(BIST_FLOW)/capture_distance.log)
 	@cat $(BIST_FLOW)/reports/capture_distance.txt
@@ -319,11 +323,14 @@ bist-fill-handoff: bist-views bist-fill-gds
 # -----------------------------------------------------------------------------
 
 # The configurations of 2.2 and the filled 2.2 against the lock and their
-# design descriptions against the sources. The function checks, fault runs
-# and the flow through global placement run on 2.3, whose RTL holds 2.2's
-# (drain-ci).
+# design descriptions against the sources, the flow through global placement
+# with its floorplan and scan check, and sign-off's early checks on the
+# placed DEF. The function checks and fault runs are 2.3's (drain-ci), whose
+# RTL holds 2.2's and whose layout is 2.2's with an ECO.
 bist-ci: bist-src
 	$(SIGNOFF) run signoff/$(TOP)_bist.toml --only lock,design --out $(BUILD)/signoff/bist_ci
+	$(MAKE) bist-check-floorplan
+	$(SIGNOFF) run signoff/$(TOP)_bist.toml --early $(BIST_FLOW)/6_global_place.def --out $(BUILD)/signoff/bist_early
 	$(SIGNOFF) run signoff/$(TOP)_bist_fill.toml --only lock,design --out $(BUILD)/signoff/bist_fill_ci
 
 # -----------------------------------------------------------------------------

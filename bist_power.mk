@@ -13,9 +13,9 @@ BIST_POWER_BAD   := $(BIST_POWER_DIR)/bad
 BIST_IR_LIMIT    := 3.0
 
 # Parasitics of each corner, as the hand-off takes them
-BIST_POWER_SPEF_slow := $(BIST_FLOW)/12_finish_slow.spef
-BIST_POWER_SPEF_typ  := $(BIST_FLOW)/12_finish.spef
-BIST_POWER_SPEF_fast := $(BIST_FLOW)/12_finish_fast.spef
+BIST_POWER_SPEF_slow := $(BIST_FLOW)/$(BIST_VIEW_SPEF)_slow.spef
+BIST_POWER_SPEF_typ  := $(BIST_FLOW)/$(BIST_VIEW_SPEF).spef
+BIST_POWER_SPEF_fast := $(BIST_FLOW)/$(BIST_VIEW_SPEF)_fast.spef
 
 .PHONY: bist-test-power bist-test-power-bad
 
@@ -34,7 +34,7 @@ BIST_POWER_MAKE := $(BIST_VIEW_MAKE) POWER_DIR=$(BIST_POWER_DIR) POWER_TESTS=$(B
 # Inside that make the power rules' own pattern rule makes the file, so this
 # rule stands only outside it
 ifndef BIST_POWER_INNER
-$(BIST_POWER_SAIF): bist-layout FORCE
+$(BIST_POWER_SAIF): $(BIST_LAYOUT) FORCE
 	$(BIST_POWER_MAKE) $@
 endif
 

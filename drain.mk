@@ -1,28 +1,33 @@
 # -----------------------------------------------------------------------------
-# drain.mk  Release 2.3, block finish after a disable
+# drain.mk  Release 2.3, ECO on 2.2's routed database
 # -----------------------------------------------------------------------------
 
+# Fixed paths, so that the runs of 2.2's rules below, which move BIST_DIR
+# and BIST_FLOW, still find the ECO's stages and 2.2's database
 DRAIN_DIR     := build/drain
-DRAIN_FLOW    := $(DRAIN_DIR)/flow
-DRAIN_FINAL   := $(DRAIN_FLOW)/12_ties.def
-DRAIN_GDS     := $(DRAIN_FLOW)/$(TOP).gds
+DRAIN_ECO     := $(DRAIN_DIR)/eco
+DRAIN_NETLIST := $(DRAIN_DIR)/synth/$(TOP).v
+DRAIN_FINAL   := $(DRAIN_ECO)/eco_3_finish.def
+DRAIN_GDS     := $(DRAIN_ECO)/$(TOP).gds
 DRAIN_SIGNOFF := $(BUILD)/signoff/drain
+DRAIN_BASE    := build/bist/flow
 
-.PHONY: drain-src drain-bench drain-synth drain-layout drain-gds drain-views drain-signoff drain-checks \
-  drain-handoff drain-picture drain-ci drain-lanes
+.PHONY: drain-src drain-bench drain-synth drain-layout drain-eco-files drain-gds drain-views drain-signoff \
+  drain-checks drain-layout-checks drain-handoff drain-picture drain-ci drain-lanes
 
 # -----------------------------------------------------------------------------
-# Release 2.2's rules on 2.3's sources
+# Release 2.2's rules on 2.3's sources and database
 # -----------------------------------------------------------------------------
 
-# The 2.3 sources are 2.2's with the patches of drain/ on top. Every rule of
-# release 2.2 runs for them with its folders moved to build/drain, so that
-# the layout takes 2.2's settings, outline and pins unchanged.
+# The 2.3 sources are 2.2's with the patches of drain/ on top. 2.2's rules
+# run for them with the sources and netlist in build/drain and the layout
+# in the ECO's folder, whose last stage and parasitics they take.
 DRAIN_PATCHES := $(sort $(wildcard bist/*.patch)) $(sort $(wildcard drain/*.patch))
 DRAIN_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("drain/design.json"))["files"]))' 2>/dev/null)
 
 DRAIN_AS_BIST := BIST_DIR=$(DRAIN_DIR) BIST_PATCHES="$(DRAIN_PATCHES)" BIST_RTL_FILES="$(DRAIN_RTL)" \
-  BIST_GLOBAL_PLACE=flow/drain_global_place.tcl BIST_PLACE_SOURCE=$(BIST_FLOW)/6_global_place.def \
+  BIST_FLOW=$(DRAIN_ECO) BIST_FINAL=$(DRAIN_FINAL) BIST_GDS=$(DRAIN_GDS) BIST_LAYOUT=drain-eco-files \
+  BIST_VIEW_STAGE=eco_3_finish BIST_VIEW_SPEF=eco_2_repair BIST_FLOOR_CHECK= \
   BIST_SIGNOFF=$(DRAIN_SIGNOFF) BIST_WORK=$(DRAIN_DIR)/faults \
   BIST_PICTURE=runs/2026-12-26-release-2.3.png BIST_README_PICTURE=doc/bude_chn_layout_2.3.png
 
@@ -35,37 +40,77 @@ drain-bench:
 drain-synth:
 	$(MAKE) $(DRAIN_AS_BIST) bist-synth
 
-drain-layout: bist-global-place
-	$(MAKE) $(DRAIN_AS_BIST) bist-layout
+# 2.2's layout first, from its own rules
+drain-layout:
+	$(MAKE) bist-layout
+	$(MAKE) $(DRAIN_AS_BIST) drain-eco-files
 
-drain-gds:
+drain-gds: drain-layout
 	$(MAKE) $(DRAIN_AS_BIST) bist-gds
 
-drain-views:
+drain-views: drain-layout
 	$(MAKE) $(DRAIN_AS_BIST) bist-views
 
-drain-handoff:
+drain-handoff: drain-layout
 	$(MAKE) $(DRAIN_AS_BIST) bist-handoff
 
-drain-picture:
+drain-picture: drain-layout
 	$(MAKE) $(DRAIN_AS_BIST) bist-picture
+
+# -----------------------------------------------------------------------------
+# ECO stages
+# -----------------------------------------------------------------------------
+
+# The new registers come with their cones from the 2.3 netlist. The state
+# register keeps 2.2's cone, and flow/drain_hold.py puts the hold in front
+# of its data pins: the copied cone doubled the drain logic across the core.
+DRAIN_LIBERTY := $(ECO_LIBERTY)
+
+$(eval $(call content_key,$(DRAIN_ECO)/cones.key,$(DRAIN_NETLIST) $(DRAIN_BASE)/$(TOP).v flow/eco_cones.py flow/drain_hold.py drain/changed_registers.txt))
+
+$(DRAIN_ECO)/eco_patch.tcl: $(DRAIN_ECO)/cones.key
+	$(call logged,ECO_PREFIX=eco_drain ECO_MANUAL='u_sched.state*' python3 flow/eco_cones.py $(DRAIN_NETLIST) $(DRAIN_BASE)/$(TOP).v \
+	  $(DRAIN_LIBERTY) drain/changed_registers.txt $(DRAIN_ECO)/eco_cones.tcl $(DRAIN_ECO)/eco_cones.rpt,$(DRAIN_ECO)/eco_cones.log)
+	python3 flow/drain_hold.py $(DRAIN_ECO)/eco_cones.tcl $@
+	@head -6 $(DRAIN_ECO)/eco_cones.rpt
+
+# The cells of the logic within 12 um of a new cell may give way: the free
+# sites of 2.2's layout are gaps of one or two sites
+DRAIN_ECO_ENV := FLOW_BUILD=$(DRAIN_ECO) FLOW_ECO_START=$(DRAIN_BASE) FLOW_ECO_START_STAGE=12_finish \
+  FLOW_NETLIST=$(DRAIN_NETLIST) FLOW_SDC=$(F160_SDC) FLOW_DERIVATIVE=$(BIST_SETTINGS) FLOW_ECO_PREFIX=eco_drain \
+  FLOW_ECO_CLOCK_GATES= FLOW_ECO_MOVE_RADIUS=12 FLOW_EXTRACT_OPTIONS=
+
+DRAIN_ECO_SETTINGS := $(FLOW_SETTINGS) $(LP_SETTINGS) $(F160_SETTINGS) $(SPARE_SETTINGS) $(RECT_SETTINGS) $(BIST_SETTINGS) tools/tools.mk
+
+define drain_stage
+$(eval $(call content_key,$(DRAIN_ECO)/$(1).key,flow/$(1).tcl $(DRAIN_ECO_SETTINGS) $(2)))
+$(DRAIN_ECO)/$(1).def: $(DRAIN_ECO)/$(1).key
+	$$(call logged,$(DRAIN_ECO_ENV) $(LAYOUT) flow/$(1).tcl,$(DRAIN_ECO)/$(1).log)
+endef
+
+$(eval $(call drain_stage,eco_1_patch,$(DRAIN_ECO)/eco_patch.tcl $(DRAIN_BASE)/12_ties.def $(DRAIN_BASE)/scan_chains.txt))
+$(eval $(call drain_stage,eco_2_repair,$(DRAIN_ECO)/eco_1_patch.def $(F160_SDC) $(SDC_COMMON)))
+$(eval $(call drain_stage,eco_3_finish,$(DRAIN_ECO)/eco_2_repair.def))
+
+# Run with 2.2's rules moved to 2.3, so that the netlist rule is 2.3's
+drain-eco-files: $(DRAIN_FINAL)
 
 # -----------------------------------------------------------------------------
 # Sign-off and checks
 # -----------------------------------------------------------------------------
 
 # The frozen table's start is 2.2's final DEF
-drain-signoff: drain-views bist-layout
+drain-signoff: drain-views
 	$(SIGNOFF) run signoff/$(TOP)_drain.toml $(SIGNOFF_FLAGS) --out $(DRAIN_SIGNOFF)
 
-# The checks of release 2.2, then the disable sweep at six and ten lanes
-.PHONY: drain-layout-checks
-
-drain-checks:
-	$(MAKE) $(DRAIN_AS_BIST) bist-checks
+# The checks of 2.2 that need only the layout, but the floorplan's, whose
+# global placement is 2.2's; then the disable sweep at six and ten lanes and
+# on the 2.2 RTL
+drain-checks: drain-layout
+	$(MAKE) $(DRAIN_AS_BIST) bist-layout-checks
 	$(MAKE) drain-lanes drain-disable-bad
 
-drain-layout-checks:
+drain-layout-checks: drain-layout
 	$(MAKE) $(DRAIN_AS_BIST) bist-layout-checks
 
 # The bench's disable sweep with the lane count changed, on the 2.3 RTL
@@ -74,6 +119,7 @@ DRAIN_SWEEP := RUNS=disable:+test=disable THREADS=4
 
 drain-lanes: drain-src
 	for lanes in $(DRAIN_LANES); do \
+	  echo "disable sweep, LANES = $$lanes"; \
 	  $(MAKE) -C $(DRAIN_DIR)/src -f tb/bench.mk bench-verilator $(DRAIN_SWEEP) LANES=$$lanes \
 	    BENCH_DIR=$(abspath $(DRAIN_DIR))/lanes_$$lanes || exit 1; \
 	done
@@ -98,11 +144,8 @@ drain-disable-bad: bist-src
 # -----------------------------------------------------------------------------
 
 # The configuration against the lock, the design description against the
-# sources, the function checks of the 2.3 RTL and the fault runs, the flow
-# through global placement with its floorplan and scan check, and sign-off's
-# early checks on the placed DEF
+# sources, the function checks of the 2.3 RTL and the fault runs. The flow
+# through global placement is 2.2's (bist-ci).
 drain-ci: drain-src
 	$(SIGNOFF) run signoff/$(TOP)_drain.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/drain_ci
 	$(MAKE) $(DRAIN_AS_BIST) bist-faults bist-faults-bad
-	$(MAKE) $(DRAIN_AS_BIST) bist-check-floorplan
-	$(SIGNOFF) run signoff/$(TOP)_drain.toml --early $(DRAIN_FLOW)/6_global_place.def --out $(BUILD)/signoff/drain_early

@@ -5,16 +5,28 @@
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 
-set start_dir $::env(FLOW_ECO_START)
+set start_dir   $::env(FLOW_ECO_START)
+set start_stage [expr {[info exists ::env(FLOW_ECO_START_STAGE)] ? $::env(FLOW_ECO_START_STAGE) : "11_finish"}]
+set eco_prefix  [expr {[info exists ::env(FLOW_ECO_PREFIX)] ? $::env(FLOW_ECO_PREFIX) : "eco_sat"}]
 source $start_dir/outline.tcl
 source $build_dir/eco_patch.tcl
 
 read_corner_libraries
-read_db $start_dir/11_finish.odb
+read_db $start_dir/$start_stage.odb
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
 file mkdir $build_dir/reports
+
+# A database read back from DEF has lost the supply connections of the grid
+# stage
+if {![llength [$block getGlobalConnects]]} {
+  add_global_connection -net VDD -pin_pattern {^VDD$}       -power
+  add_global_connection -net VDD -pin_pattern {^VDD!$}      -power
+  add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$}       -ground
+  add_global_connection -net VSS -pin_pattern {^VSS!$}      -ground
+}
 
 # -----------------------------------------------------------------------------
 # Start state
@@ -148,7 +160,7 @@ proc pin_net {inst_name pin} {
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $::block "eco_sat_open_[incr ::open_nets]"]
+    set net [odb::dbNet_create $::block "${::eco_prefix}_open_[incr ::open_nets]"]
     $iterm connect $net
   }
   return $net
@@ -346,13 +358,29 @@ foreach name $eco_registers {
 # Legal places
 # -----------------------------------------------------------------------------
 
-# Old cells are locked, so only new cells move
+# Old cells are locked, so only new cells move. On a dense layout the free
+# sites lie in gaps of one or two sites, too narrow for a register, so the
+# logic cells within FLOW_ECO_MOVE_RADIUS um of a new cell may give way too,
+# and their nets are routed again with the new ones.
+set move_radius [expr {[info exists ::env(FLOW_ECO_MOVE_RADIUS)] ? $::env(FLOW_ECO_MOVE_RADIUS) : 0}]
+
 proc place_new {cells} {
   array set moving {}
   foreach inst $cells { set moving($inst) 1 }
+  set radius [um $::move_radius]
+  set centers [lmap inst $cells { center $inst }]
   set held {}
   foreach inst [$::block getInsts] {
     if {[info exists moving($inst)]} continue
+    if {$radius > 0 && [$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isSequential]
+        && ![regexp {^(clkbuf|clkload|spare_)} [$inst getName]]} {
+      lassign [center $inst] x y
+      set near 0
+      foreach point $centers {
+        if {abs([lindex $point 0] - $x) <= $radius && abs([lindex $point 1] - $y) <= $radius} { set near 1; break }
+      }
+      if {$near} continue
+    }
     lappend held [list $inst [$inst getPlacementStatus]]
     $inst setPlacementStatus LOCKED
   }
@@ -363,6 +391,15 @@ proc place_new {cells} {
   }
 }
 place_new $new_cells
+
+# Old cells that gave way
+set moved_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[lrange [dict get $before $name] 1 2] ne [$inst getLocation]} { lappend moved_cells $inst }
+}
+puts "Old cells moved for the new ones: [llength $moved_cells]"
 
 # -----------------------------------------------------------------------------
 # Clock buffers below the new gates
@@ -417,7 +454,7 @@ foreach name $eco_registers {
     if {![$iterm isOutputSignal]} { lappend sinks [list {*}[center [$iterm getInst]] $iterm] }
   }
   set groups [split_sinks $sinks]
-  set prefix "eco_sat_clock_[llength $buffers]"
+  set prefix "${::eco_prefix}_clock_[llength $buffers]"
   set leaves {}
   foreach group $groups {
     set leaf [clock_buffer $leaf_buffer "${prefix}_leaf_[llength $leaves]" $gated $group]
@@ -599,7 +636,7 @@ close $record
 # Fill back
 # -----------------------------------------------------------------------------
 
-set new_boxes [lmap inst $new_cells { $inst getBBox }]
+set new_boxes [lmap inst [concat $new_cells $moved_cells] { $inst getBBox }]
 set restored 0
 set dropped {}
 foreach entry $fillers {
@@ -634,6 +671,13 @@ global_connect
 # Wires of nets whose pins changed are destroyed and routed anew
 set touched [dict create]
 foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+foreach inst $moved_cells {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source $::env(FLOW_ECO_START)/outline.tcl
+set eco_prefix [expr {[info exists ::env(FLOW_ECO_PREFIX)] ? $::env(FLOW_ECO_PREFIX) : "eco_sat"}]
 
 load_corner_stage eco_1_patch
 set ::clock_tree_built 1
@@ -162,9 +163,12 @@ proc place_and_route {cells nets tag} {
   if {$violations} { flow_fail "routing after $tag left $violations violations" }
 }
 
+# Clock gates that the patch added, whose groups are balanced against the
+# rest of the tree (none in a patch without gates)
+set gate_pattern [expr {[info exists ::env(FLOW_ECO_CLOCK_GATES)] ? $::env(FLOW_ECO_CLOCK_GATES) : {u_*.u_sat_gate.u_cell}}]
 set gates {}
 foreach inst [$block getInsts] {
-  if {[string match {u_*.u_sat_gate.u_cell} [$inst getName]]} { lappend gates $inst }
+  if {$gate_pattern ne "" && [string match $gate_pattern [$inst getName]]} { lappend gates $inst }
 }
 set group_sinks [dict create]
 foreach gate $gates {
@@ -238,7 +242,7 @@ for {set round 0} {$round < 6} {incr round} {
       $clock disconnect
       $clock connect $best
       puts "Clock group $name: gate moved to [$best getName]"
-    } elseif {[llength [set roots [lsearch -all -inline -glob [lmap iterm [$gated getITerms] { [$iterm getInst] getName }] eco_sat_clock_*_root]]]} {
+    } elseif {[llength [set roots [lsearch -all -inline -glob [lmap iterm [$gated getITerms] { [$iterm getInst] getName }] ${::eco_prefix}_clock_*_root]]]} {
       # The gate drives its leaf buffers itself, without the root buffer
       set root [$block findInst [lindex $roots 0]]
       set output [[$root findITerm X] getNet]
@@ -300,14 +304,30 @@ if {$setup_miss || $hold_miss || $limits} {
   if {$limits} { repair_design }
   if {$setup_miss} { repair_timing -setup -setup_margin $eco_setup_margin }
   if {$hold_miss} { repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin }
-  detailed_placement
+
+  # A dense layout has no room for the repair cells but the fill's, and the
+  # finish stage fills again
+  if {[catch detailed_placement message]} {
+    puts "Repair cells not placed ($message): fill taken out"
+    set fillers [dict create]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] in $fill_cells} { dict set fillers [$inst getName] $inst }
+    }
+    set held [lmap entry $held { expr {[dict exists $fillers [[lindex $entry 0] getName]] ? [continue] : $entry} }]
+    dict for {name inst} $fillers {
+      $inst setDoNotTouch 0
+      odb::dbInst_destroy $inst
+    }
+    puts "Fillers taken out: [dict size $fillers]"
+    detailed_placement
+  }
   foreach entry $held { [lindex $entry 0] setDoNotTouch 0 }
 
   # Repair cells take the patch's prefix, so one pattern names every added cell
   set repair_count 0
   foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]]} continue
-    $inst rename "eco_sat_repair_[incr repair_count]"
+    $inst rename "${::eco_prefix}_repair_[incr repair_count]"
   }
   foreach entry $held {
     lassign $entry inst status

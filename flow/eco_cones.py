@@ -9,12 +9,14 @@
 # pair by name between the patched netlist and the routed database. Gates and
 # nets do not, so every combinational cell in a cone is copied under a new name.
 
+import os
 import re
 import sys
 from fnmatch import fnmatchcase
 
-CELL_PREFIX = "eco_sat_"
-NET_PREFIX  = "eco_sat_net_"
+PREFIX      = os.environ.get("ECO_PREFIX", "eco_sat")
+CELL_PREFIX = f"{PREFIX}_"
+NET_PREFIX  = f"{PREFIX}_net_"
 
 SEQUENTIAL  = re.compile(r"^sg13g2_(s?dfr|dll|dlh|slgcp|lgcp)")
 CLOCK_GATE  = re.compile(r"^sg13g2_s?lgcp")
@@ -130,10 +132,11 @@ def main():
     for pattern in changed_patterns:
         if not any(fnmatchcase(name, pattern) for name in kept):
             fail(f"changed pattern {pattern} matches no register of both netlists")
-    # Lockup latches come from scan stitching, not synthesis
+    # Lockup latches come from scan stitching and spare cells from the
+    # layout, not synthesis
     removed_registers = sorted(name for name, (master, _) in old_cells.items()
                                if SEQUENTIAL.match(master) and not master.startswith("sg13g2_dll")
-                               and name not in cells)
+                               and not name.startswith("spare_") and name not in cells)
     if removed_registers:
         fail(f"registers removed by the patch are not handled: {removed_registers[:5]}")
 
@@ -236,11 +239,13 @@ def main():
         master, pins = cells[name]
         reconnected.append((database_name(name), "D", net_key(pins["D"])))
 
-    # A kept register that reads new logic must be on the changed list
+    # A kept register that reads new logic must be on the changed list, or
+    # on the list of registers whose data pins a patch of its own rewires
+    manual = os.environ.get("ECO_MANUAL", "").split()
     new_nets = {net for net, key in net_keys.items() if key[0] == "new"}
     for net in new_nets:
         for load, pin in loads.get(net, []):
-            if load in kept and load not in changed:
+            if load in kept and load not in changed and not any(fnmatchcase(load, pattern) for pattern in manual):
                 fail(f"{load} reads new logic on {pin} but is not listed as changed")
 
     # -------------------------------------------------------------------------

@@ -7,8 +7,8 @@ design  = "drain/design.json"
 
 [files]
 synth = "build/drain/synth/bude_chn.v"
-def   = "build/drain/flow/12_ties.def"
-gds   = "build/drain/flow/bude_chn.gds"
+def   = "build/drain/eco/eco_3_finish.def"
+gds   = "build/drain/eco/bude_chn.gds"
 
 [decks]
 extra_rules = false

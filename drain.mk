@@ -80,7 +80,9 @@ DRAIN_ECO_ENV := FLOW_BUILD=$(DRAIN_ECO) FLOW_ECO_START=$(DRAIN_BASE) FLOW_ECO_S
   FLOW_NETLIST=$(DRAIN_NETLIST) FLOW_SDC=$(F160_SDC) FLOW_DERIVATIVE=$(BIST_SETTINGS) FLOW_ECO_PREFIX=eco_drain \
   FLOW_ECO_CLOCK_GATES= FLOW_ECO_MOVE_RADIUS=12 FLOW_EXTRACT_OPTIONS=
 
-DRAIN_ECO_SETTINGS := $(FLOW_SETTINGS) $(LP_SETTINGS) $(F160_SETTINGS) $(SPARE_SETTINGS) $(RECT_SETTINGS) $(BIST_SETTINGS) tools/tools.mk
+# Sorted, since 2.2's rules run these stages again where FLOW_SETTINGS
+# already holds the derivatives' files
+DRAIN_ECO_SETTINGS := $(sort $(FLOW_SETTINGS) $(LP_SETTINGS) $(F160_SETTINGS) $(SPARE_SETTINGS) $(RECT_SETTINGS) $(BIST_SETTINGS) tools/tools.mk)
 
 define drain_stage
 $(eval $(call content_key,$(DRAIN_ECO)/$(1).key,flow/$(1).tcl $(DRAIN_ECO_SETTINGS) $(2)))
@@ -104,11 +106,12 @@ drain-signoff: drain-views
 	$(SIGNOFF) run signoff/$(TOP)_drain.toml $(SIGNOFF_FLAGS) --out $(DRAIN_SIGNOFF)
 
 # The checks of 2.2 that need only the layout, but the floorplan's, whose
-# global placement is 2.2's; then the disable sweep at six and ten lanes and
-# on the 2.2 RTL
+# global placement is 2.2's; then every bench run in both simulators, since
+# sign-off takes at most 12 and 2.3's list leaves out the second random
+# seed, and the disable sweep at six and ten lanes and on the 2.2 RTL
 drain-checks: drain-layout
 	$(MAKE) $(DRAIN_AS_BIST) bist-layout-checks
-	$(MAKE) drain-lanes drain-disable-bad
+	$(MAKE) drain-bench drain-lanes drain-disable-bad
 
 drain-layout-checks: drain-layout
 	$(MAKE) $(DRAIN_AS_BIST) bist-layout-checks

@@ -61,7 +61,6 @@
       "+test=idle",
       "+test=masks",
       "+test=random +seed=1",
-      "+test=random +seed=2",
       "+test=backpressure",
       "+test=extremes",
       "+test=config",

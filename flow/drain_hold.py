@@ -43,7 +43,7 @@ def main():
         return "{{pin} {%s} {%s}}" % (inst, name)
 
     def new(net):
-        return "{{new} {%s_%s}}" % (PREFIX, net)
+        return "{{new} {%s_net_%s}}" % (PREFIX, net)
 
     cells = [
         ("or",     "sg13g2_or2_1"),

@@ -302,12 +302,24 @@ proc load_count {net} {
   return $count
 }
 
-proc nearest_net {nets inst} {
+# A register's clock joins a leaf net, which drives registers and gates
+# alone: the nets above the leaves that also carry SRAM clocks run earlier
+proc leaf_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match sg13g2_buf_* [$master getName]]} { return 0 }
+  }
+  return 1
+}
+
+proc nearest_net {nets inst {leaf_only 0}} {
   lassign [center $inst] x y
   set best ""
   set best_distance 1e30
   foreach net $nets {
     if {[load_count $net] >= $::fanout_limit} continue
+    if {$leaf_only && ![leaf_net $net]} continue
     set driver [net_driver $net]
     if {$driver eq ""} continue
     lassign [center [$driver getInst]] driver_x driver_y
@@ -332,7 +344,7 @@ foreach entry $anchored {
     if {$net ne "NULL" && $net ni $nets} { lappend nets $net }
   }
   set inst [$block findInst $name]
-  set net [nearest_net $nets $inst]
+  set net [nearest_net $nets $inst [expr {$pin eq "CLK" && ![string match sg13g2_*lgcp* [[$inst getMaster] getName]]}]]
   [$inst findITerm $pin] connect $net
   lappend anchor_nets $net
   puts "Anchored $name/$pin to [$net getName] ([load_count $net] loads)"

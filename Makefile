@@ -286,7 +286,7 @@ clock-tree-bad: $(FINAL_DEF)
 	  $(FINAL_DEF) > $(FLOW_DIR)/clock_bad.def
 	@! cmp -s $(FINAL_DEF) $(FLOW_DIR)/clock_bad.def || { echo "no register was moved"; exit 1; }
 	@if CLOCK_CORNER=slow CLOCK_RESULT=$(FLOW_DIR)/clock_bad.txt CLOCK_DEF=$(FLOW_DIR)/clock_bad.def CLOCK_SDC=$(SDC_FUNC) \
-	  CLOCK_SPEF=$(FLOW_DIR)/10_eco_slow.spef $(CHECKER) scripts/clock_tree.tcl > $(FLOW_DIR)/clock_bad.log 2>&1; then \
+	  CLOCK_SPEF=$(CLOCK_SPEF_BASE)_slow.spef $(CHECKER) scripts/clock_tree.tcl > $(FLOW_DIR)/clock_bad.log 2>&1; then \
 	  echo "clock-tree passed a register on the clock root"; exit 1; fi
 	grep '^FAIL clock tree' $(FLOW_DIR)/clock_bad.log
 

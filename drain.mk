@@ -28,8 +28,7 @@ DRAIN_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open(
 DRAIN_AS_BIST := BIST_DIR=$(DRAIN_DIR) BIST_PATCHES="$(DRAIN_PATCHES)" BIST_RTL_FILES="$(DRAIN_RTL)" \
   BIST_FLOW=$(DRAIN_ECO) BIST_FINAL=$(DRAIN_FINAL) BIST_GDS=$(DRAIN_GDS) BIST_LAYOUT=drain-eco-files \
   BIST_VIEW_STAGE=eco_3_finish BIST_VIEW_SPEF=eco_2_repair BIST_FLOOR_CHECK= \
-  BIST_SIGNOFF=$(DRAIN_SIGNOFF) BIST_WORK=$(DRAIN_DIR)/faults \
-  BIST_PICTURE=runs/2026-12-26-release-2.3.png BIST_README_PICTURE=doc/bude_chn_layout_2.3.png
+  BIST_SIGNOFF=$(DRAIN_SIGNOFF) BIST_WORK=$(DRAIN_DIR)/faults
 
 drain-src:
 	$(MAKE) $(DRAIN_AS_BIST) bist-src
@@ -54,8 +53,13 @@ drain-views: drain-layout
 drain-handoff: drain-layout
 	$(MAKE) $(DRAIN_AS_BIST) bist-handoff
 
+# Pictures of the routed 2.3 layout with the ECO's cells marked: a large one
+# for the run record and a small one for the README
 drain-picture: drain-layout
-	$(MAKE) $(DRAIN_AS_BIST) bist-picture
+	$(call logged,FLOW_PICTURE_DEF=$(DRAIN_FINAL) FLOW_PICTURE=$(abspath runs/2026-12-26-release-2.3.png) \
+	  FLOW_PICTURE_WIDTH=1400 FLOW_PICTURE_CELLS='eco_drain*' $(PICTURE) flow/picture.tcl,$(DRAIN_DIR)/picture.log)
+	$(call logged,FLOW_PICTURE_DEF=$(DRAIN_FINAL) FLOW_PICTURE=$(abspath doc/bude_chn_layout_2.3.png) \
+	  FLOW_PICTURE_WIDTH=640 FLOW_PICTURE_CELLS='eco_drain*' $(PICTURE) flow/picture.tcl,$(DRAIN_DIR)/readme_picture.log)
 
 # -----------------------------------------------------------------------------
 # ECO stages
@@ -90,7 +94,13 @@ $(DRAIN_ECO)/$(1).def: $(DRAIN_ECO)/$(1).key
 	$$(call logged,$(DRAIN_ECO_ENV) $(LAYOUT) flow/$(1).tcl,$(DRAIN_ECO)/$(1).log)
 endef
 
-$(eval $(call drain_stage,eco_1_patch,$(DRAIN_ECO)/eco_patch.tcl $(DRAIN_BASE)/12_ties.def $(DRAIN_BASE)/scan_chains.txt))
+# 2.2's spare pin keep-outs for the ECO's routing, but those beside the tie
+# routes
+$(DRAIN_ECO)/spare_keepouts.txt: $(DRAIN_BASE)/12_ties.def $(DRAIN_BASE)/spare_keepouts.txt flow/spare_keepout_filter.py
+	@mkdir -p $(@D)
+	python3 flow/spare_keepout_filter.py $(DRAIN_BASE)/12_ties.def $(DRAIN_BASE)/spare_keepouts.txt $@
+
+$(eval $(call drain_stage,eco_1_patch,$(DRAIN_ECO)/eco_patch.tcl $(DRAIN_ECO)/spare_keepouts.txt $(DRAIN_BASE)/12_ties.def $(DRAIN_BASE)/scan_chains.txt))
 $(eval $(call drain_stage,eco_2_repair,$(DRAIN_ECO)/eco_1_patch.def $(F160_SDC) $(SDC_COMMON)))
 $(eval $(call drain_stage,eco_3_finish,$(DRAIN_ECO)/eco_2_repair.def))
 

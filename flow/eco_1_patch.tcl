@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] spare_keepouts.tcl]
 
 set start_dir   $::env(FLOW_ECO_START)
 set start_stage [expr {[info exists ::env(FLOW_ECO_START_STAGE)] ? $::env(FLOW_ECO_START_STAGE) : "11_finish"}]
@@ -712,6 +713,7 @@ close $handle
 
 save_stage eco_1_placed
 
+spare_keepouts_on $build_dir/spare_keepouts.txt
 global_route -end_incremental
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 check_placement -verbose
@@ -723,6 +725,7 @@ detailed_route \
 check_antennas -report_file $build_dir/reports/eco_1_antenna.rpt
 set violations [regexp -all -line {^violation type} [exec cat $build_dir/reports/eco_1_drc.rpt]]
 if {$violations} { flow_fail "ECO routing left $violations violations" }
+spare_keepouts_off
 
 # -----------------------------------------------------------------------------
 # Changes

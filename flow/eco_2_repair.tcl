@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] spare_keepouts.tcl]
 source $::env(FLOW_ECO_START)/outline.tcl
 set eco_prefix [expr {[info exists ::env(FLOW_ECO_PREFIX)] ? $::env(FLOW_ECO_PREFIX) : "eco_sat"}]
 
@@ -352,6 +353,7 @@ if {$setup_miss || $hold_miss || $limits} {
   }
   puts "Nets routed anew: [dict size $touched]"
 
+  spare_keepouts_on $build_dir/spare_keepouts.txt
   global_route -end_incremental
   repair_antennas $antenna_diode -ratio_margin $antenna_margin
   detailed_route \
@@ -361,6 +363,7 @@ if {$setup_miss || $hold_miss || $limits} {
     -verbose 1
   set violations [regexp -all -line {^violation type} [exec cat $build_dir/reports/eco_2_drc.rpt]]
   if {$violations} { flow_fail "ECO repair routing left $violations violations" }
+  spare_keepouts_off
 }
 check_antennas -report_file $build_dir/reports/eco_2_antenna.rpt
 

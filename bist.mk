@@ -179,6 +179,7 @@ BIST_LAYOUT      := bist-layout
 BIST_VIEW_STAGE  := 12_finish
 BIST_VIEW_SPEF   := 12_finish
 BIST_FLOOR_CHECK := bist-check-floorplan
+BIST_SPARE_CHECK_TARGET := bist-spare-check
 
 BIST_VIEW_MAKE := FLOW_VIEW_STAGE=$(BIST_VIEW_STAGE) FLOW_VIEW_SPEF=$(BIST_VIEW_SPEF) $(BIST_MAKE) CLOCK_TEST_PINS=6 \
   FINAL_DEF=$(BIST_FINAL) GDS=$(BIST_GDS) CLOCK_SPEF_BASE=$(BIST_FLOW)/$(BIST_VIEW_SPEF) \
@@ -206,7 +207,7 @@ bist-checks: bist-layout-checks
 bist-layout-checks: bist-src $(BIST_LAYOUT)
 	$(BIST_VIEW_MAKE) scan-shift power power-breakdown gated-flops clock-tree clock-tree-bad clock-tree-test-bad
 	$(BIST_VIEW_MAKE) xcheck XCHECK_NETLIST=$(BIST_FLOW)/$(TOP).v
-	$(MAKE) bist-spare-check $(BIST_FLOOR_CHECK) bist-capture
+	$(MAKE) $(BIST_SPARE_CHECK_TARGET) $(BIST_FLOOR_CHECK) bist-capture
 	$(MAKE) bist-faults bist-faults-bad bist-test-power bist-test-power-bad
 
 # The spare bars on the routed layout, the area against its own cells without

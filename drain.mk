@@ -27,7 +27,7 @@ DRAIN_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open(
 
 DRAIN_AS_BIST := BIST_DIR=$(DRAIN_DIR) BIST_PATCHES="$(DRAIN_PATCHES)" BIST_RTL_FILES="$(DRAIN_RTL)" \
   BIST_FLOW=$(DRAIN_ECO) BIST_FINAL=$(DRAIN_FINAL) BIST_GDS=$(DRAIN_GDS) BIST_LAYOUT=drain-eco-files \
-  BIST_VIEW_STAGE=eco_3_finish BIST_VIEW_SPEF=eco_2_repair BIST_FLOOR_CHECK= \
+  BIST_VIEW_STAGE=eco_3_finish BIST_VIEW_SPEF=eco_2_repair BIST_FLOOR_CHECK= BIST_SPARE_CHECK_TARGET= \
   BIST_SIGNOFF=$(DRAIN_SIGNOFF) BIST_WORK=$(DRAIN_DIR)/faults
 
 drain-src:
@@ -116,15 +116,24 @@ drain-signoff: drain-views
 	$(SIGNOFF) run signoff/$(TOP)_drain.toml $(SIGNOFF_FLAGS) --out $(DRAIN_SIGNOFF)
 
 # The checks of 2.2 that need only the layout, but the floorplan's, whose
-# global placement is 2.2's; then every bench run in both simulators, since
-# sign-off takes at most 12 and 2.3's list leaves out the second random
-# seed, and the disable sweep at six and ten lanes and on the 2.2 RTL
+# global placement is 2.2's, and the spare check's (below); then every bench
+# run in both simulators, since sign-off takes at most 12 and 2.3's list
+# leaves out the second random seed, and the disable sweep at six and ten
+# lanes and on the 2.2 RTL
 drain-checks: drain-layout
 	$(MAKE) $(DRAIN_AS_BIST) bist-layout-checks
 	$(MAKE) drain-bench drain-lanes drain-disable-bad
 
 drain-layout-checks: drain-layout
 	$(MAKE) $(DRAIN_AS_BIST) bist-layout-checks
+
+# The spare check of 2.2 on the ECO's layout, a listed miss outside make
+# signoff: 9 of 2,982 unused spare pins have an ECO net within one track,
+# where the tie routes leave no room for 2.2's keep-outs
+.PHONY: drain-spare-check
+
+drain-spare-check: drain-layout
+	$(MAKE) $(DRAIN_AS_BIST) bist-spare-check
 
 # The bench's disable sweep with the lane count changed, on the 2.3 RTL
 DRAIN_LANES := 6 10

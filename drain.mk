@@ -53,7 +53,7 @@ drain-views: drain-layout
 drain-handoff: drain-layout
 	$(MAKE) $(DRAIN_AS_BIST) bist-handoff
 
-# Pictures of the routed 2.3 layout with the ECO's cells marked: a large one
+# Pictures of the routed 2.3 layout, the ECO's cells selected: a large one
 # for the run record and a small one for the README
 drain-picture: drain-layout
 	$(call logged,FLOW_PICTURE_DEF=$(DRAIN_FINAL) FLOW_PICTURE=$(abspath runs/2026-12-26-release-2.3.png) \

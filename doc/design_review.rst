@@ -354,3 +354,56 @@ compare kept at least 1.557 ns at the slow corner on the trial layout. In
 scan shift the test registers take random values, so the macros take random
 writes, which interface section 7.7 allows; both clock pins of each macro
 are on one net, so the macro's input switch passes no short clock pulse.
+
+10. Review of release 2.3
+=========================
+
+Plan section 18 and interface sections 2.3, 3.1 and 4.2 were reviewed
+against the requirements, with the patched RTL and the ECO's netlist, after
+the ECO layout of run drain-9 had been made. The review worked the
+disabling write in the cycle of the 256th sample and in the cycles before
+and after it, a block completed behind another, pass-through, a flush
+raising the flag, a new enable and a core reset during the drain, in the
+testbench at eight lanes with a monitor of the owed flag and the first
+issue, and enumerated the state register's hold against the patched next
+state (no mismatch; two with the hold's ``blk_owed`` term left out). The
+faults it showed are given in the table below.
+
+===== ======== =========================================== ============================================== ==============================
+Case  Severity Failing case                                Fix                                            Covered by
+===== ======== =========================================== ============================================== ==============================
+V1    serious  A complete block queued behind another,     Interface section 4.2: such a block is         ``test=disable`` (the queued
+               with the disable before the earlier         finished or discarded whole, and which of the  block whole or not at all)
+               block's last leaf sample: section 2.3 gave  two is free.
+               only a bound, so neither outcome could be
+               checked.
+V2    minor    Plan 18.1 said a queued block is finished   Plan 18.1: by cycle D+2 (D+1 in 2.2), since    Not tested: no point of
+               only if its first job issued by the         the engine stays in ``ST_RUN`` through D+2.    ``test=disable`` reaches the
+               disable; it is D+2.                                                                        finished outcome
+V3    minor    "Five to seven cycles" from the 256th       Plan 18.1: five cycles or more, five in every  The design holds the owed
+               sample to the first job was not derived;    case measured. The RTL comment still says      block until it is active,
+               every case measured took five.              five to seven.                                 whatever the delay
+V4    minor    Interface section 3.1 allowed               Sections 3.1 and 4.2: ready in the first       Interface sections 3.1, 4.2
+               ``s_axis_tready`` only while                cycle after a disabling write; the enable
+               ``CTRL.ENABLE`` is set, and 4.2 cleared it  bit clears from D+1.
+               "at once", against section 4.5.
+V5    minor    "In flight" in the ``STATUS.BUSY`` clause   Section 4.2: when no block's processing had    ``test=disable`` (BUSY polled)
+               was undefined.                              started by cycle D.
+V6    minor    Plan 18 said 2.2's figures stand but for    Plan 18: the cells that give way are named,    ``make drain-checks``
+               the new cells, and did not say why the new  the figures are measured again, and the spare
+               flops are not spare flops.                  groups are kept for mask-only changes.
+V7    minor    The new registers' scan and clock gating    Plan 18.2: ungated scan flops, one in each of  ``make drain-checks`` (scan
+               were not stated.                            three chains (2,092 registers each).           shift, gated flops 93.62%)
+V8    minor    The requirements put an ECO's patch in      Plan 18.2: each release's patches stand in     Plan 18.2
+               ``eco/``; 2.3's is in ``drain/``.           its own folder, and ``eco/`` holds 1.1's.
+===== ======== =========================================== ============================================== ==============================
+
+The plan held for a disabling write in the cycle of the 256th sample and up
+to five cycles after it (the block was finished) and one cycle before it
+(discarded, ``STATUS.BUSY`` clear by about D+4), for pass-through, and for a
+flag raised by a finish, which comes in ``ST_IDLE`` and is ignored there.
+In every run, the next queued block's first job issued 17 to 191 cycles
+before the previous block's last leaf sample, within interface section
+2.3's bound. The review did not run six or ten lanes, the ECO's netlist or
+layout, an APB reset alone while a block is owed, or an owed block behind a
+long-stalled output.

@@ -651,6 +651,14 @@ Release Changes
         the chip: the four registers, the GDS, the timing views, port slack,
         clock insertion, power, IR drop and the scan chains (2,091 or 2,092
         registers each).
+2.3     A disable finishes a block whose 256th sample was accepted by the
+        disabling write on an engine that held no other block (interface
+        specification, sections 2.3 and 4.2); up to 2.2 such a block could be
+        lost. Built as an ECO on the routed layout of release 2.2: outline,
+        pins, supply straps and the LEF's geometry are 2.2's, and 240 logic
+        cells near the new ones moved to make room for them. Not filled.
+        Changed for the chip: the GDS, the timing views, port slack, clock
+        insertion, power, IR drop and the scan chains (2,092 registers each).
 ======= ================================================================================
 
 14. Speed grade: release 1.3 at 160 MHz

@@ -133,7 +133,8 @@ specification's limit is 4.0.
 ----------------
 
 ``s_axis_tready`` is high only while the block is enabled (``STATUS.BUSY`` set
-and ``CTRL.ENABLE`` set) and its input buffer has room. It is low during and
+and ``CTRL.ENABLE`` set) or in the first cycle after a disabling write, and
+only while its input buffer has room. It is low during and
 after a core reset until the block is enabled. After a disabling write
 performed in ``clk`` cycle D, it can still be high in cycle D+1, and it is low
 from cycle D+2. A sample accepted in cycle D+1 is discarded with the other
@@ -238,16 +239,18 @@ A write that enables the block sets ``CTRL.ENABLE`` and ``STATUS.BUSY``
 together. It clears every node's history, restarts the input block count at
 the next accepted sample, and raises ``s_axis_tready``.
 
-A write that disables the block clears ``CTRL.ENABLE`` at once, and
-``s_axis_tready`` falls as section 3.1 gives. Every block whose processing has started
-by cycle D, the ``clk`` cycle in which the disabling write is performed
-(section 3.1), is finished, and its leaf samples are all sent on ``m_axis``.
-Every other input sample is discarded, including a complete block whose
-processing has not started. ``STATUS.BUSY`` clears within 16 ``clk`` cycles
-after the last leaf sample of the finished blocks has been accepted on
-``m_axis``, or after cycle D when no block was in flight. Enabling again while
-``STATUS.BUSY`` is set is refused, so software waits for ``STATUS.BUSY`` to
-clear.
+A write that disables the block, performed in ``clk`` cycle D, clears
+``CTRL.ENABLE`` from cycle D+1, and ``s_axis_tready`` falls as section 3.1
+gives. Every block whose processing has started by cycle D is finished, and
+its leaf samples are all sent on ``m_axis``. A block that completes while
+the block before it is still being processed or sent is either finished in
+the same way or discarded whole, and which of the two is free. Every other
+input sample is discarded, including a complete block whose processing has
+not started. ``STATUS.BUSY`` clears within 16 ``clk`` cycles after the last
+leaf sample of the finished blocks has been accepted on ``m_axis``, or after
+cycle D when no block's processing had started by then. Enabling again
+while ``STATUS.BUSY`` is set is refused, so software waits for
+``STATUS.BUSY`` to clear.
 
 The mask and coefficients are read by the processing only while the block is
 busy, and cannot change then.

@@ -207,6 +207,9 @@ Read after write at level-3 to level-4 hand-overs, 8 x 4     32
 Total                                                       about 1,024
 =========================================================== =========
 
+At another lane count the products line scales by 8 / ``LANES``, so the
+budget is (7,680 / ``LANES`` + 64) / 256 cycles a sample, 5.25 at six lanes.
+
 The budget at eight lanes has no margin on paper. The read-ahead buffer lets
 a parent's first results reach its child 13 cycles after issue, so most
 hand-overs cost less than the table allows. The testbench run
@@ -1470,3 +1473,81 @@ The 2.1 fill step then runs on 2.2's GDS with its keep-out check and its
 timing with fill, and ``signoff/bude_chn_bist_fill.toml`` signs the filled
 GDS off with the density deck and the kit's extra rules. Its TopMetal2
 density rule stays open for the reason of section 16.6.
+
+18. Release 2.3: block finish after a disable
+=============================================
+
+Release 2.3 is release 2.2 with the scheduler corrected so that a disable
+finishes every block whose processing has started by the disabling write,
+as interface sections 2.3 and 4.2 give. The RTL change is a patch in
+``drain/``, applied to a copy of the 2.2 sources, and the layout is an ECO
+on 2.2's routed database (``drain.mk``), so that 2.2's outline, pins, clock
+tree and placement stand, but for the new cells and the cells that give way
+to them. Laid out afresh, the patched netlist missed the full-load power
+and register skew that 2.2's layout meets.
+
+18.1 Block start
+----------------
+
+The block count for the read sequencer is made after the ring write of a
+block's 128th pair, and the block's first job issues five cycles or more
+after the handshake of its 256th sample (five in every case measured). A block whose first job has issued
+is marked active and is finished after a disable. In 2.3 the input flags the
+256th sample of each block in the cycle after its handshake. The count of
+accepted samples is the written pairs and the skid buffer's fill, so the
+flag takes one register (``block_last``) and no counter, and it does not
+depend on ``s_axis_tvalid``.
+
+If the flag comes while the engine is in ``ST_RUN``, was enabled in the
+cycle before and holds no block (none active, the read sequencer at a block
+start, no complete block waiting and the read-ahead buffer empty), the
+block is owed. The engine leaves ``ST_RUN`` only when it is disabled, was
+disabled in the cycle before and owes no block, so the engine stays in
+``ST_RUN`` through cycle D+2 after a disabling write in cycle D. An owed block is therefore
+read and issued in ``ST_RUN``, and the engine drains once its first job has
+made it active. ``s_axis_tready`` still falls as interface section 3.1
+gives, since the input runs only while the block is enabled. A block that
+completes while an earlier one is still in the engine is finished only if
+its first job has issued by cycle D+2 (D+1 in 2.2), and discarded whole
+otherwise. The issue in ``ST_RUN``,
+and so the rate, is unchanged.
+
+18.2 ECO
+--------
+
+The patch is in ``drain/``, the release's own folder, as each release's
+patches are; ``eco/`` holds release 1.1's. The patched netlist has three new
+registers (``block_last``, ``blk_owed``, ``enable_q``) and a new next state
+of ``state``. The new registers are ungated scan flops on leaf nets of the
+tree, one in each of three chains, which are then 2,092 registers long each.
+They are new cells rather than spare flops, whose groups are kept for
+changes of metal and via masks alone; a spare flop's clock comes from its
+group's gate, which this change would have to open for good. The new registers are
+placed with their cones from the patched netlist (``flow/eco_cones.py``).
+The state register keeps 2.2's cone, and ``flow/drain_hold.py`` puts the
+hold in front of its data pins: with hold = (``state`` = ``ST_RUN``) and
+(``enable_q`` or ``blk_owed``), bit 0 takes its old value or hold and bit 1
+its old value and not hold. Sign-off's equivalence check compares the
+result with the patched netlist.
+
+2.2's free sites are gaps of one or two sites between cells, too narrow for
+a register, so the logic cells within 12 um of a new cell may give way and
+their nets are routed again. The new registers' clocks join leaf nets of
+the tree, since the nets above the leaves also carry the SRAMs' advanced
+clocks. The ECO's repair stage sizes and buffers only the new cells. It
+needs the sites of the fill, which the finish stage puts back. While the
+ECO routes, 2.2's keep-outs over the spare pins stand but for those beside
+the tie routes, which were laid after the keep-outs came off.
+
+18.3 Checks and sign-off
+------------------------
+
+``signoff/bude_chn_drain.toml`` has the locked limits, 2.2's modes and goals
+and a ``[frozen]`` table that keeps the ports, pins, pin order and outline of
+2.2's final DEF. The project's own checks are those of 2.2 on the ECO's
+layout, but the floorplan check, which is 2.2's. The testbench adds
+``test=disable``, which sweeps the disabling write cycle by cycle across the
+256th sample of a block on an idle engine, for the full tree, pass-through
+and pruned trees. It runs at eight lanes in sign-off and at six and ten
+lanes in ``make drain-lanes``, and ``make drain-disable-bad`` shows it
+failing on the 2.2 RTL.

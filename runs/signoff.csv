@@ -47,6 +47,24 @@ bude_chn_bist_fill,setup_slack_ns,0.227518
 bude_chn_bist_fill,synth_cells,37113
 bude_chn_bist_fill,timed_endpoints,54101
 bude_chn_bist_fill,wire_length_um,3.20806e+06
+bude_chn_drain,bench_cycles_per_sample,3.941
+bude_chn_drain,bench_disable_discarded,140
+bude_chn_drain,bench_disable_sent,105
+bude_chn_drain,bench_window_end_ns,64921.9
+bude_chn_drain,bench_window_start_ns,24121.9
+bude_chn_drain,cell_area_um2,923555
+bude_chn_drain,core_area_um2,1.60141e+06
+bude_chn_drain,die_area_um2,1.64598e+06
+bude_chn_drain,excepted_endpoints,166
+bude_chn_drain,exceptions,18
+bude_chn_drain,hold_slack_ns,0.056384
+bude_chn_drain,max_delays_ns,6.25
+bude_chn_drain,period_ns,6.25
+bude_chn_drain,power_mw,55.1842
+bude_chn_drain,setup_slack_ns,0.171264
+bude_chn_drain,synth_cells,37190
+bude_chn_drain,timed_endpoints,54122
+bude_chn_drain,wire_length_um,3.22447e+06
 bude_chn_f160,bench_cycles_per_sample,3.941
 bude_chn_f160,bench_window_end_ns,64921.9
 bude_chn_f160,bench_window_start_ns,24121.9

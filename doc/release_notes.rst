@@ -1,5 +1,5 @@
 .. -----------------------------------------------------------------------------
-.. release_notes.rst  Bude-CHN releases 1.0 to 2.2
+.. release_notes.rst  Bude-CHN releases 1.0 to 2.3
 .. -----------------------------------------------------------------------------
 
 ==============================
@@ -11,14 +11,17 @@ transparent satellite payload processor, hardened flat as ``bude_chn`` on IHP
 SG13G2 in an L-shaped outline with its north-east quarter left to the subband
 switch.
 
-Releases 1.0 to 2.2 are listed in the table below, newest first, each with
+Releases 1.0 to 2.3 are listed in the table below, newest first, each with
 the run that gave its figures and the release run that rebuilt it from a
-clean checkout of its commit. Releases 2.0, 2.1 and 2.2 are described in
-sections 9 to 11, the others in sections 1 to 6.
+clean checkout of its commit. Releases 2.0 to 2.3 are described in sections
+9 to 12, the others in sections 1 to 6.
 
 +---------+-------------+------------------------------------------+-----------+--------------------+
 | Release | Commit      | Change                                   | Figures   | Release run        |
 +=========+=============+==========================================+===========+====================+
+| 2.3     | ``25d6727`` | A disable finishes a block completed on  | drain-9   | release-12         |
+|         |             | an idle engine; ECO on 2.2's layout      |           |                    |
++---------+-------------+------------------------------------------+-----------+--------------------+
 | 2.2     | ``3df0c26`` | Memory self-test of the six SRAMs, in    | bist-10   | release-11         |
 |         |             | 2.0's outline with 2.0's pins; filled    |           |                    |
 |         |             | as 2.1 (run bist-fill-1)                 |           |                    |
@@ -615,3 +618,27 @@ ten layouts, every listed DEF and GDS kept its sha256, and ``make
 bist-handoff bist-fill-handoff`` built both packages from the clean tree and
 passed their view checks. Its figures, open items and runs are in the
 README and in the run record of release 2.2.
+
+12. Release 2.3
+===============
+
+Release 2.3 corrects the scheduler so that a disable finishes a block whose
+256th sample was accepted in the cycle of the disabling write or earlier, on
+an engine that held no other block (interface specification sections 2.3
+and 4.2, design plan section 18). Releases 1.0 to 2.2 can lose such a
+block: when the disabling write falls one to four cycles after the 256th
+sample, no leaf sample of the block comes out and ``STATUS.BUSY`` clears. A
+block that completes while another is still in the engine behaves as
+before. The testbench run ``test=disable`` shows the fault on the 2.2 RTL
+and passes on 2.3's at 6, 8 and 10 lanes.
+
+Release 2.3 is an ECO on 2.2's routed database: three new registers with
+their cones, five gates in front of the state register, and 240 logic cells
+moved to make room. Outline, pins and supply straps are 2.2's, held by
+sign-off's frozen check against 2.2's final DEF. It is not filled. Release
+2.3 is commit ``25d6727``. Run release-12 rebuilt releases 1.0 to 2.2 from
+a clean checkout of 2.2's files with the release bars, stopped before the
+filled 2.2's sign-off, and then, in the same build folder, signed off 2.3
+with the release bars (SIGNOFF PASS, 31 checks), ran its checks (all passed
+but the spare pin access, a listed miss) and built its package. Its figures, open items and runs
+are in the README and in the run record of release 2.3.

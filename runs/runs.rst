@@ -96,6 +96,16 @@ bist-fill-3 e6c1f77  fill timing    +0.012    0      --       --        --   922
 bist-fill-4 e6c1f77  fill timing    +0.012    0      --       --        --   922,780      `2026-12-25-release-2.2.rst`_
 bist-fill-5 0cdad54  fill timing    -0.002    0      --       --        --   922,780      `2026-12-25-release-2.2.rst`_
 release-11c eff8e07  checks         --        --     --       --        --   --           `2026-12-25-release-2.2.rst`_
+drain-1     45dd6ed  power, skew    --        --     --       0 tracks  --   --           `2026-12-26-release-2.3.rst`_
+drain-2     45dd6ed+ skew           --        --     --       --        --   --           `2026-12-26-release-2.3.rst`_
+drain-3     45dd6ed  power, skew    --        --     --       --        --   --           `2026-12-26-release-2.3.rst`_
+drain-4     45dd6ed+ power, skew    --        --     --       --        --   --           `2026-12-26-release-2.3.rst`_
+drain-5     45dd6ed+ ECO stopped    -0.052    -0.177 +0.091   --        --   --           `2026-12-26-release-2.3.rst`_
+drain-6     45dd6ed+ ECO repair     -2.4      --     --       --        --   --           `2026-12-26-release-2.3.rst`_
+drain-7     45dd6ed+ ECO repair     -1.08     --     --       --        --   --           `2026-12-26-release-2.3.rst`_
+drain-8     b9c6ab0  slack          +0.101    0      +0.054   --        --   --           `2026-12-26-release-2.3.rst`_
+drain-9     ca7d522  sign-off PASS  +0.171    0      +0.056   --        0    923,555      `2026-12-26-release-2.3.rst`_
+release-12  25d6727  release PASS   +0.171    0      +0.056   --        0    923,555      `2026-12-26-release-2.3.rst`_
 =========== ======== ============== ========= ====== ======== ========= ==== ============ ==============================
 
 Runs release-2 and release-3 signed off both releases from a clean checkout
@@ -156,6 +166,13 @@ branch alone (2.0 and 1.0 um on 18 nets) and was not applied to the
 release. Run release-11c ran the checks added after the release commit in
 release-11's build folder.
 
+Runs drain-1 to drain-4 laid release 2.3 out afresh and drain-5 added a
+power recovery after the timing ECO; none met 2.2's goals. Runs drain-6 to
+drain-9 are ECOs on 2.2's routed database; drain-9 gave 2.3's figures. Run
+release-12 rebuilt releases 1.0 to 2.2 from a clean checkout and then
+signed off 2.3 in the same build folder; its row holds 2.3's figures. A
+plus sign marks a working tree on top of the commit.
+
 Runs f160-0 to f160-4 and release-5 are of release 1.3 at 6.25 ns; run
 release-5 signed off all four releases from a clean checkout of the release
 commit. Runs f160-1, f160-t1,
@@ -181,6 +198,7 @@ register skew (0.304 ns against 0.25 ns).
 .. _`2026-12-25-release-2.0.rst`: 2026-12-25-release-2.0.rst
 .. _`2026-12-25-release-2.1.rst`: 2026-12-25-release-2.1.rst
 .. _`2026-12-25-release-2.2.rst`: 2026-12-25-release-2.2.rst
+.. _`2026-12-26-release-2.3.rst`: 2026-12-26-release-2.3.rst
 
 The overflow of 13 tracks up to signoff-2 lay on 6 global-route cells at the
 output pins on the south edge of the notch, whose cells above are closed by

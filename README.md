@@ -131,9 +131,11 @@ Open and unchecked:
   capture timed but not simulated, no OCV derate in the timing views.
 - The bench, coverage and mutants of releases 1.1, 1.2 and 2.2, whose RTL
   is part of 2.3's, run in `make signoff`, not in CI, which keeps their
-  lock and design checks. `make ci` took 1,541 s, over its 20-minute aim,
-  on seven cores beside a release run and a sign-off (clean clone of
-  `ca7d522`, empty home); before 2.3 it took 976 s alone on eight cores.
+  lock and design checks. `make ci` took 1,424 s alone on eight cores
+  (clean clone of `054b8fe`, empty home), over its 20-minute aim, against
+  976 s before 2.3: 2.3's bench, with `test=disable`, runs under every
+  mutant. It took 1,541 s and 1,437 s on seven cores beside other runs
+  (clean clones of `ca7d522` and `25d6727`).
 
 ## Documents
 

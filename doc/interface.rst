@@ -243,10 +243,11 @@ A write that disables the block, performed in ``clk`` cycle D, clears
 ``CTRL.ENABLE`` from cycle D+1, and ``s_axis_tready`` falls as section 3.1
 gives. Every block whose processing has started by cycle D is finished, and
 its leaf samples are all sent on ``m_axis``. A block that completes while
-the block before it is still being processed or sent is either finished in
-the same way or discarded whole, and which of the two is free. Every other
-input sample is discarded, including a complete block whose processing has
-not started. ``STATUS.BUSY`` clears within 16 ``clk`` cycles after the last
+the block before it is still being processed or sent is, if cycle D comes
+before the cycle in which the last leaf sample of the block before it is
+accepted, either finished in the same way or discarded whole, and which of
+the two is free. Every other input sample is discarded, including a complete
+block whose processing has not started. ``STATUS.BUSY`` clears within 16 ``clk`` cycles after the last
 leaf sample of the finished blocks has been accepted on ``m_axis``, or after
 cycle D when no block's processing had started by then. Enabling again
 while ``STATUS.BUSY`` is set is refused, so software waits for

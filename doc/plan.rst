@@ -207,15 +207,22 @@ Read after write at level-3 to level-4 hand-overs, 8 x 4     32
 Total                                                       about 1,024
 =========================================================== =========
 
-At another lane count the products line scales by 8 / ``LANES``, so the
-budget is (7,680 / ``LANES`` + 64) / 256 cycles a sample, 5.25 at six lanes.
+At six lanes the products line scales by 8 / 6, and the budget is
+(1,280 + 64) / 256 = 5.25 cycles a sample. At ten lanes the products of
+levels 0 to 3 scale by 8 / 10, but the nodes of level 4 take as long as at
+eight lanes: a level-4 node's eight jobs issue in fewer than the 14 cycles in
+which the other window bank writes one history back and loads the next
+(section 3.2), so the 16 nodes take 16 x 14 = 224 cycles a block at either
+lane count. The table's other lines are not counted for ten lanes; the
+budget there is 3.7 cycles a sample, from the ten-lane run below.
 
 The budget at eight lanes has no margin on paper. The read-ahead buffer lets
 a parent's first results reach its child 13 cycles after issue, so most
 hand-overs cost less than the table allows. The testbench run
 ``test=throughput`` measured 1,009 cycles a block, 3.941 cycles per sample, at
-eight lanes. A scratch run at ten lanes gave 3.668 for 40,221 cells against
-35,971, so ``LANES`` is 8.
+eight lanes. A scratch run of the full tree at ten lanes gave 3.668 for
+40,221 cells against 35,971 (run record of the first synthesis and the lane
+count), so ``LANES`` is 8.
 
 5. Clocks, resets and modes
 ===========================

@@ -198,7 +198,9 @@ SIGNOFF_FLAGS ?=
 # rectangle, release 2.0, then release 2.0 with fill, release 2.1, which runs
 # without the release bars (fill.mk), then the memory self-test in 2.0's
 # outline, release 2.2, and 2.2 with fill, also without the bars (bist.mk),
-# then 2.2 with the scheduler's correction, release 2.3 (drain.mk).
+# then 2.2 with the scheduler's correction, release 2.3 (drain.mk), whose
+# spare check misses and goes on as listed in tb/pending (listed-miss-bad
+# shows the wrapper failing first).
 signoff: $(GDS) $(ROUTE_PICTURE) views
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
 	$(MAKE) scan-shift power gated-flops clock-tree
@@ -222,6 +224,7 @@ signoff: $(GDS) $(ROUTE_PICTURE) views
 	$(MAKE) bist-checks
 	$(MAKE) bist-fill-signoff
 	$(MAKE) bist-fill-checks
+	$(MAKE) listed-miss-bad
 	$(MAKE) drain-signoff
 	$(MAKE) drain-checks
 	$(MAKE) release-sums release-sums-bad
@@ -241,6 +244,47 @@ release-sums-bad:
 	@if sha256sum -c $(BUILD)/release_sums/bad.sha256 > $(BUILD)/release_sums/bad.log 2>&1; then \
 	  echo "release-sums passed a list with one sum changed"; exit 1; fi
 	grep -c FAILED $(BUILD)/release_sums/bad.log
+
+# A miss of one of the project's scripts stands in tb/pending under a key
+# without a colon, and scripts/listed_miss.py runs that script: OPEN lets
+# make go on, and anything but the listed item with its figure fails. The
+# wrapper must fail a check that passes while listed, a miss with no row, a
+# miss that the row does not cover, a figure that the row does not hold, a
+# check that ends without a verdict, and a key with a colon.
+.PHONY: listed-miss-bad
+
+LISTED_BAD     := $(BUILD)/listed_miss
+LISTED_RUN      = python3 scripts/listed_miss.py --key check_bad --item '^FAIL spare pin access:' --pending $(LISTED_BAD)/$(1) --
+LISTED_FAILING := sh -c 'echo "FAIL spare pin access: 9 of 2,982 unused spare pins"; exit 1'
+LISTED_PASSING := sh -c 'echo "PASS spare pin access: 0 of 2,982 unused spare pins"'
+LISTED_OTHER   := sh -c 'echo "FAIL spare pin access: 9 of 2,982 unused spare pins"; echo "FAIL spare registers: 1 of 8,368"; exit 1'
+LISTED_STALE   := sh -c 'echo "FAIL spare pin access: 10 of 2,982 unused spare pins"; exit 1'
+LISTED_CRASH   := sh -c 'echo "FAIL spare pin access: 9 of 2,982 unused spare pins"; exit 2'
+LISTED_SILENT  := sh -c 'exit 1'
+
+# $(call listed_bad,NAME,PENDING,COMMAND,MESSAGE): exit status 1 and MESSAGE
+define listed_bad
+	$(call LISTED_RUN,$(2)) $(3) > $(LISTED_BAD)/$(1).log 2>&1; \
+	  test $$? -eq 1 || { cat $(LISTED_BAD)/$(1).log; echo "listed_miss.py did not fail: $(1)"; exit 1; }
+	grep -F 'FAIL check_bad: $(4)' $(LISTED_BAD)/$(1).log
+endef
+
+listed-miss-bad:
+	@mkdir -p $(LISTED_BAD)
+	echo 'check_bad  9 of 2,982 unused spare pins crossed' > $(LISTED_BAD)/listed
+	echo 'other_check  a row of another check' > $(LISTED_BAD)/other
+	$(call LISTED_RUN,listed) $(LISTED_FAILING) > $(LISTED_BAD)/open.log 2>&1 || { cat $(LISTED_BAD)/open.log; exit 1; }
+	grep '^OPEN check_bad: listed in ' $(LISTED_BAD)/open.log
+	$(call LISTED_RUN,other) $(LISTED_PASSING) > $(LISTED_BAD)/pass.log 2>&1 || { cat $(LISTED_BAD)/pass.log; exit 1; }
+	grep '^PASS check_bad: ' $(LISTED_BAD)/pass.log
+	$(call listed_bad,unlisted,other,$(LISTED_FAILING),failed and $(LISTED_BAD)/other has no row)
+	$(call listed_bad,passed,listed,$(LISTED_PASSING),the check passed and $(LISTED_BAD)/listed still lists it)
+	$(call listed_bad,other_miss,listed,$(LISTED_OTHER),a miss that the row does not cover: FAIL spare registers)
+	$(call listed_bad,stale,listed,$(LISTED_STALE),the figure in the row is not the measured 10 of)
+	$(call listed_bad,crash,listed,$(LISTED_CRASH),the check did not run to a verdict (exit status 2))
+	$(call listed_bad,silent,listed,$(LISTED_SILENT),exit status 1 without a FAIL line)
+	python3 scripts/listed_miss.py --key 'bude_chn:spare' --item x --pending $(LISTED_BAD)/listed -- true \
+	  > $(LISTED_BAD)/colon.log 2>&1; test $$? -eq 2 || { cat $(LISTED_BAD)/colon.log; echo "listed_miss.py took a key with a colon"; exit 1; }
 
 # The kit's extra DRC rules, left out of the whole run, on the same GDS from a
 # copy of the configuration. They run on one core for about two hours.
@@ -353,7 +397,7 @@ signoff-ci:
 signoff-early: $(FLOW_DIR)/6_global_place.def
 	$(SIGNOFF) run signoff/$(TOP).toml --early $< --out $(BUILD)/signoff/early
 
-CI_STEPS := signoff-ci place check-floorplan check-floorplan-bad equiv xcheck signoff-early eco-ci lp-ci f160-ci spare-ci metal-ci rect-ci fill-ci bist-ci drain-ci
+CI_STEPS := signoff-ci place check-floorplan check-floorplan-bad equiv xcheck signoff-early eco-ci lp-ci f160-ci spare-ci metal-ci rect-ci fill-ci bist-ci drain-ci listed-miss-bad
 
 # Make stops at the first failing step, so the count is printed only on success
 ci: $(CI_STEPS)

@@ -27,7 +27,7 @@ DRAIN_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open(
 
 DRAIN_AS_BIST := BIST_DIR=$(DRAIN_DIR) BIST_PATCHES="$(DRAIN_PATCHES)" BIST_RTL_FILES="$(DRAIN_RTL)" \
   BIST_FLOW=$(DRAIN_ECO) BIST_FINAL=$(DRAIN_FINAL) BIST_GDS=$(DRAIN_GDS) BIST_LAYOUT=drain-eco-files \
-  BIST_VIEW_STAGE=eco_3_finish BIST_VIEW_SPEF=eco_2_repair BIST_FLOOR_CHECK= BIST_SPARE_CHECK_TARGET= \
+  BIST_VIEW_STAGE=eco_3_finish BIST_VIEW_SPEF=eco_2_repair BIST_FLOOR_CHECK= BIST_SPARE_CHECK_TARGET=drain-spare-listed \
   BIST_SIGNOFF=$(DRAIN_SIGNOFF) BIST_WORK=$(DRAIN_DIR)/faults
 
 drain-src:
@@ -116,10 +116,10 @@ drain-signoff: drain-views
 	$(SIGNOFF) run signoff/$(TOP)_drain.toml $(SIGNOFF_FLAGS) --out $(DRAIN_SIGNOFF)
 
 # The checks of 2.2 that need only the layout, but the floorplan's, whose
-# global placement is 2.2's, and the spare check's (below); then every bench
-# run in both simulators, since sign-off takes at most 12 and 2.3's list
-# leaves out the second random seed, and the disable sweep at six and ten
-# lanes and on the 2.2 RTL
+# global placement is 2.2's, with the spare check as a listed miss (below);
+# then every bench run in both simulators, since sign-off takes at most 12
+# and 2.3's list leaves out the second random seed, and the disable sweep at
+# six and ten lanes and on the 2.2 RTL
 drain-checks: drain-layout
 	$(MAKE) $(DRAIN_AS_BIST) bist-layout-checks
 	$(MAKE) drain-bench drain-lanes drain-disable-bad
@@ -127,13 +127,26 @@ drain-checks: drain-layout
 drain-layout-checks: drain-layout
 	$(MAKE) $(DRAIN_AS_BIST) bist-layout-checks
 
-# The spare check of 2.2 on the ECO's layout, a listed miss outside make
-# signoff: 9 of 2,982 unused spare pins have an ECO net within one track,
-# where the tie routes leave no room for 2.2's keep-outs
-.PHONY: drain-spare-check
+# The spare check of 2.2 on the ECO's layout. Its pin access misses: 9 of
+# 2,982 unused spare pins have an ECO net within one track, where the tie
+# routes leave no room for 2.2's keep-outs. The miss stands in tb/pending
+# under DRAIN_SPARE_KEY, and drain-spare-listed goes on with it listed
+# (scripts/listed_miss.py); drain-spare-check runs the check alone and fails.
+.PHONY: drain-spare-check drain-spare-listed
+
+DRAIN_SPARE_KEY   := bude_chn_drain_spare_pins
+DRAIN_SPARE_CHECK  = $(SPARE_CHECK_VIEWS) $(SPARE_CHECK_ACCESS) --reference-without-spares \
+  --reference $(DRAIN_FINAL) --def $(DRAIN_FINAL) --report $(DRAIN_ECO)/reports/spare_check.txt
 
 drain-spare-check: drain-layout
 	$(MAKE) $(DRAIN_AS_BIST) bist-spare-check
+
+# The layout comes from the caller: drain-checks through 2.2's rules
+drain-spare-listed:
+	$(MAKE) spare-access-bad SPARE_CHECK_DEF=$(DRAIN_FINAL) SPARE_CHECK_REFERENCE=$(DRAIN_FINAL) \
+	  SPARE_CHECK_REPORT=$(DRAIN_ECO)/reports/spare_check.txt SPARE_CHECK_OPTIONS='$$(SPARE_CHECK_ACCESS) --reference-without-spares'
+	python3 scripts/listed_miss.py --key $(DRAIN_SPARE_KEY) --item '^FAIL spare pin access:' -- \
+	  python3 scripts/spare_check.py $(DRAIN_SPARE_CHECK)
 
 # The bench's disable sweep with the lane count changed, on the 2.3 RTL
 DRAIN_LANES := 6 10

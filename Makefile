@@ -249,8 +249,9 @@ release-sums-bad:
 # without a colon, and scripts/listed_miss.py runs that script: OPEN lets
 # make go on, and anything but the listed item with its figure fails. The
 # wrapper must fail a check that passes while listed, a miss with no row, a
-# miss that the row does not cover, a figure that the row does not hold, a
-# check that ends without a verdict, and a key with a colon.
+# miss that the row does not cover, a figure that the row does not hold (a
+# count, a part of a larger count, or a figure that --figure finds in the
+# output), a check that ends without a verdict, and a key with a colon.
 .PHONY: listed-miss-bad
 
 LISTED_BAD     := $(BUILD)/listed_miss
@@ -261,6 +262,8 @@ LISTED_OTHER   := sh -c 'echo "FAIL spare pin access: 9 of 2,982 unused spare pi
 LISTED_STALE   := sh -c 'echo "FAIL spare pin access: 10 of 2,982 unused spare pins"; exit 1'
 LISTED_CRASH   := sh -c 'echo "FAIL spare pin access: 9 of 2,982 unused spare pins"; exit 2'
 LISTED_SILENT  := sh -c 'exit 1'
+LISTED_SKEW    := sh -c 'echo "clk slow: 7981 sinks, skew 0.252 ns (limit 0.25)"; echo "FAIL clock tree: 1 clocks over"; exit 1'
+LISTED_FIGURE  := --figure '^clk slow: .*skew ([0-9.]+ ns) '
 
 # $(call listed_bad,NAME,PENDING,COMMAND,MESSAGE): exit status 1 and MESSAGE
 define listed_bad
@@ -273,6 +276,9 @@ listed-miss-bad:
 	@mkdir -p $(LISTED_BAD)
 	echo 'check_bad  9 of 2,982 unused spare pins crossed' > $(LISTED_BAD)/listed
 	echo 'other_check  a row of another check' > $(LISTED_BAD)/other
+	echo 'check_bad  19 of 2,982 unused spare pins crossed' > $(LISTED_BAD)/larger
+	echo 'check_bad  register skew 0.252 ns against 0.25 ns' > $(LISTED_BAD)/skew
+	echo 'check_bad  register skew 0.251 ns against 0.25 ns' > $(LISTED_BAD)/skew_stale
 	$(call LISTED_RUN,listed) $(LISTED_FAILING) > $(LISTED_BAD)/open.log 2>&1 || { cat $(LISTED_BAD)/open.log; exit 1; }
 	grep '^OPEN check_bad: listed in ' $(LISTED_BAD)/open.log
 	$(call LISTED_RUN,other) $(LISTED_PASSING) > $(LISTED_BAD)/pass.log 2>&1 || { cat $(LISTED_BAD)/pass.log; exit 1; }
@@ -281,6 +287,13 @@ listed-miss-bad:
 	$(call listed_bad,passed,listed,$(LISTED_PASSING),the check passed and $(LISTED_BAD)/listed still lists it)
 	$(call listed_bad,other_miss,listed,$(LISTED_OTHER),a miss that the row does not cover: FAIL spare registers)
 	$(call listed_bad,stale,listed,$(LISTED_STALE),the figure in the row is not the measured 10 of)
+	$(call listed_bad,larger,larger,$(LISTED_FAILING),the figure in the row is not the measured 9 of)
+	python3 scripts/listed_miss.py --key check_bad --item '^FAIL clock tree: 1 clocks' $(LISTED_FIGURE) --pending $(LISTED_BAD)/skew -- \
+	  $(LISTED_SKEW) > $(LISTED_BAD)/skew.log 2>&1 || { cat $(LISTED_BAD)/skew.log; exit 1; }
+	grep '^OPEN check_bad: ' $(LISTED_BAD)/skew.log
+	python3 scripts/listed_miss.py --key check_bad --item '^FAIL clock tree: 1 clocks' $(LISTED_FIGURE) --pending $(LISTED_BAD)/skew_stale -- \
+	  $(LISTED_SKEW) > $(LISTED_BAD)/skew_stale.log 2>&1; test $$? -eq 1 || { cat $(LISTED_BAD)/skew_stale.log; echo "listed_miss.py did not fail: skew_stale"; exit 1; }
+	grep -F 'FAIL check_bad: the figure in the row is not the measured 0.252 ns' $(LISTED_BAD)/skew_stale.log
 	$(call listed_bad,crash,listed,$(LISTED_CRASH),the check did not run to a verdict (exit status 2))
 	$(call listed_bad,silent,listed,$(LISTED_SILENT),exit status 1 without a FAIL line)
 	python3 scripts/listed_miss.py --key 'bude_chn:spare' --item x --pending $(LISTED_BAD)/listed -- true \

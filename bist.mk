@@ -303,12 +303,17 @@ BIST_FILL_MAKE := $(MAKE) FILL_FROM=BIST FILL_DIR=$(BIST_FILL_DIR) FILL_SIGNOFF=
 bist-fill-gds: bist-layout bist-gds
 	$(BIST_FILL_MAKE) fill-gds -o bist-layout -o bist-gds
 
+# The clock tree with the tiles misses: on the flow's extraction the filled
+# 2.2 has 0.252 ns of register skew at the slow corner against plan section
+# 7.5's 0.25 ns (0.236 ns without the tiles). The miss stands in tb/pending
+# under BIST_FILL_CLOCK_KEY, and the checks go on with it listed;
+# bist-fill-clock runs the tree check alone and fails.
+BIST_FILL_CLOCK_KEY := bude_chn_bist_fill_clock
+
 bist-fill-checks: bist-fill-gds
 	$(BIST_FILL_MAKE) fill-check fill-check-bad fill-timing fill-timing-bad fill-frozen fill-frozen-bad -o bist-layout -o bist-gds
+	$(BIST_FILL_MAKE) fill-clock FILL_CLOCK_LISTED=fill_slow FILL_CLOCK_KEY=$(BIST_FILL_CLOCK_KEY) -o bist-layout -o bist-gds
 
-# The clock tree with the tiles, a listed miss outside make signoff: on the
-# flow's extraction the filled 2.2 has 0.252 ns of register skew at the slow
-# corner against plan section 7.5's 0.25 ns (0.236 ns without the tiles)
 .PHONY: bist-fill-clock
 
 bist-fill-clock: bist-fill-gds

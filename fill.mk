@@ -188,18 +188,33 @@ FILL_CLOCK          := $(FILL_DIR)/clock
 FILL_TEST_PINS_RECT := 0
 FILL_TEST_PINS_BIST := 6
 
+# A run whose miss stands in tb/pending, named as "fill_slow", and the row's
+# key: scripts/listed_miss.py runs it, which goes on with the listed skew
+# and fails on any other miss or figure
+FILL_CLOCK_LISTED :=
+FILL_CLOCK_KEY    :=
+FILL_CLOCK_WRAP    = python3 scripts/listed_miss.py --key $(FILL_CLOCK_KEY) --item '^FAIL clock tree: 1 clocks or SRAMs over' \
+  --figure "^clk $$corner: .*, skew ([0-9.]+ ns) " --
+
+# One run's settings, for the shell's run and corner
+FILL_CLOCK_ENV = CLOCK_CORNER=$$corner CLOCK_RESULT=$(FILL_CLOCK)/$${run}_$$corner.txt CLOCK_DEF=$(FILL_LAYOUT_DEF) \
+  CLOCK_SDC=$(F160_SDC) CLOCK_SRAM_ADVANCE="$$advance" CLOCK_TEST_PINS=$(FILL_TEST_PINS_$(FILL_FROM)) \
+  CLOCK_SPEF=$(FILL_DIR)/timing/$$run/extract_$$corner.spef
+
 # Every run is made, and the target fails after them if any failed
 fill-clock: fill-timing
 	@rm -rf $(FILL_CLOCK) && mkdir -p $(FILL_CLOCK)
 	@failed=0; for run in base fill; do for corner in slow fast; do \
 	  case $$corner in slow) advance="$(F160_SRAM_ADVANCE_slow)" ;; fast) advance="$(F160_SRAM_ADVANCE_fast)" ;; esac; \
 	  echo "clock tree $$run $$corner"; \
-	  CLOCK_CORNER=$$corner CLOCK_RESULT=$(FILL_CLOCK)/$${run}_$$corner.txt CLOCK_DEF=$(FILL_LAYOUT_DEF) \
-	    CLOCK_SDC=$(F160_SDC) CLOCK_SRAM_ADVANCE="$$advance" CLOCK_TEST_PINS=$(FILL_TEST_PINS_$(FILL_FROM)) \
-	    CLOCK_SPEF=$(FILL_DIR)/timing/$$run/extract_$$corner.spef $(CHECKER) scripts/clock_tree.tcl \
-	    > $(FILL_CLOCK)/$${run}_$$corner.log 2>&1 || { failed=1; grep '^FAIL' $(FILL_CLOCK)/$${run}_$$corner.log \
-	    || tail -25 $(FILL_CLOCK)/$${run}_$$corner.log; }; \
-	  grep -H -E '^(clk|pclk) [a-z]+: [0-9]+ sinks' $(FILL_CLOCK)/$${run}_$$corner.log || failed=1; \
+	  log=$(FILL_CLOCK)/$${run}_$$corner.log; \
+	  if [ "$${run}_$$corner" = "$(FILL_CLOCK_LISTED)" ]; then \
+	    $(FILL_CLOCK_ENV) $(FILL_CLOCK_WRAP) $(CHECKER) scripts/clock_tree.tcl > $$log 2>&1 || failed=1; \
+	    grep -E '^(OPEN|PASS|FAIL) $(FILL_CLOCK_KEY):' $$log || { failed=1; tail -25 $$log; }; \
+	  else \
+	    $(FILL_CLOCK_ENV) $(CHECKER) scripts/clock_tree.tcl > $$log 2>&1 || { failed=1; grep '^FAIL' $$log || tail -25 $$log; }; \
+	  fi; \
+	  grep -H -E '^(clk|pclk) [a-z]+: [0-9]+ sinks' $$log || failed=1; \
 	done; done; test $$failed = 0
 
 # -----------------------------------------------------------------------------

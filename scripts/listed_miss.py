@@ -8,7 +8,8 @@
 #
 #   PASS KEY  the check passed and no row lists it
 #   OPEN KEY  the check failed on the listed item alone, and the row holds
-#             the figure of its FAIL line
+#             the measured figure: the count of each FAIL line ("9 of
+#             2,982"), or the first group of --figure on the check's output
 #
 # Exit status 0 for those two, 1 for every other outcome: the check passed
 # while a row still lists it (the row must be removed), it failed with no
@@ -17,7 +18,7 @@
 # status other than 0 or 1, a FAIL status with no FAIL line). Exit status 2
 # on arguments or a pending list that cannot be read.
 #
-#   listed_miss.py --key KEY --item REGEX [--pending FILE] -- COMMAND ...
+#   listed_miss.py --key KEY --item REGEX [--figure REGEX] [--pending FILE] -- COMMAND ...
 
 import argparse
 import re
@@ -43,7 +44,20 @@ def read_rows(path):
     return rows
 
 
-def verdict(key, item, rows, status, output, pending="tb/pending"):
+def measured_figures(fails, output, figure):
+    """The figures that the row must hold, or None where one is missing."""
+    if figure is None:
+        found = [FIGURE.search(line) for line in fails]
+        if not all(found):
+            return None
+        return [match.group(0) for match in found]
+    match = re.search(figure, output, re.MULTILINE)
+    if match is None:
+        return None
+    return [match.group(1) if match.groups() else match.group(0)]
+
+
+def verdict(key, item, rows, status, output, pending="tb/pending", figure=None):
     """Verdict word and message for one run of the check."""
     fails = [line for line in output.splitlines() if line.startswith("FAIL")]
     listed = key in rows
@@ -62,12 +76,13 @@ def verdict(key, item, rows, status, output, pending="tb/pending"):
         return "FAIL", f"a miss that the row does not cover: {other[0]}"
     if not listed:
         return "FAIL", f"failed and {pending} has no row {key}: {fails[0]}"
-    for line in fails:
-        measured = FIGURE.search(line)
-        if measured is None:
-            return "FAIL", f"no figure in the FAIL line: {line}"
-        if measured.group(0) not in rows[key]:
-            return "FAIL", f"the figure in the row is not the measured {measured.group(0)}: {rows[key]}"
+    measured = measured_figures(fails, output, figure)
+    if measured is None:
+        return "FAIL", "no figure in the output: " + (fails[0] if figure is None else figure)
+    for value in measured:
+        # Whole figures only: 9 of 2,982 is not in 19 of 2,982
+        if not re.search(r"(?<![0-9.,])" + re.escape(value) + r"(?![0-9])", rows[key]):
+            return "FAIL", f"the figure in the row is not the measured {value}: {rows[key]}"
     return "OPEN", f"listed in {pending}: {rows[key]}"
 
 
@@ -75,6 +90,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--key", required=True, help="the row's key, without a colon")
     parser.add_argument("--item", required=True, help="regular expression that every FAIL line must match")
+    parser.add_argument("--figure", help="regular expression whose first group on the output is the figure")
     parser.add_argument("--pending", default="tb/pending", help="the pending list")
     parser.add_argument("command", nargs=argparse.REMAINDER, help="-- and the check's command")
     args = parser.parse_args()
@@ -90,13 +106,15 @@ def main():
     try:
         rows = read_rows(args.pending)
         re.compile(args.item)
+        if args.figure is not None:
+            re.compile(args.figure)
     except (OSError, ValueError, re.error) as error:
         print(f"listed_miss.py: {error}", file=sys.stderr)
         return 2
 
     run = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     sys.stdout.write(run.stdout)
-    word, message = verdict(args.key, args.item, rows, run.returncode, run.stdout, args.pending)
+    word, message = verdict(args.key, args.item, rows, run.returncode, run.stdout, args.pending, args.figure)
     print(f"{word} {args.key}: {message}")
     return 0 if word in ("PASS", "OPEN") else 1
 

@@ -51,9 +51,9 @@ $(METAL_NETLIST): $(METAL_SYNTH)/synth.key
 
 metal-synth: $(METAL_NETLIST)
 
-# Function checks of the release 1.5 configuration, for CI
+# Lock and design checks of the release 1.5 configuration, for CI
 metal-ci: metal-src
-	$(SIGNOFF) run signoff/$(TOP)_metal.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/metal_ci
+	$(SIGNOFF) run signoff/$(TOP)_metal.toml --only $(CI_SOURCE_CHECKS) --out $(BUILD)/signoff/metal_ci
 
 # -----------------------------------------------------------------------------
 # ECO on the released 1.4 layout

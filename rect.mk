@@ -211,8 +211,8 @@ rect-check-floorplan: rect-synth
 
 # The configuration against the lock, the design description against the
 # sources, the flow through global placement with its floorplan and scan
-# check, and sign-off's early checks on the placed DEF. The function checks of
-# the 1.5 RTL are metal-ci's.
+# check, and sign-off's early checks on the placed DEF. The function checks
+# are 2.3's (drain-ci), whose RTL holds 1.5's.
 rect-ci: rect-src
 	$(SIGNOFF) run signoff/$(TOP)_rect.toml --only lock,design --out $(BUILD)/signoff/rect_ci
 	$(MAKE) rect-check-floorplan

@@ -380,9 +380,9 @@ V1    serious  A complete block queued behind another,     Interface section 4.2
 V2    minor    Plan 18.1 said a queued block is finished   Plan 18.1: by cycle D+2 (D+1 in 2.2), since    Not tested: no point of
                only if its first job issued by the         the engine stays in ``ST_RUN`` through D+2.    ``test=disable`` reaches the
                disable; it is D+2.                                                                        finished outcome
-V3    minor    "Five to seven cycles" from the 256th       Plan 18.1: five cycles or more, five in every  The design holds the owed
-               sample to the first job was not derived;    case measured. The RTL comment still says      block until it is active,
-               every case measured took five.              five to seven.                                 whatever the delay
+V3    minor    "Five to seven cycles" from the 256th       Plan 18.1 and the RTL comment: five cycles or  The design holds the owed
+               sample to the first job was not derived;    more, five in every case measured.             block until it is active,
+               every case measured took five.                                                             whatever the delay
 V4    minor    Interface section 3.1 allowed               Sections 3.1 and 4.2: ready in the first       Interface sections 3.1, 4.2
                ``s_axis_tready`` only while                cycle after a disabling write; the enable
                ``CTRL.ENABLE`` is set, and 4.2 cleared it  bit clears from D+1.

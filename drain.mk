@@ -118,11 +118,11 @@ drain-signoff: drain-views
 # The checks of 2.2 that need only the layout, but the floorplan's, whose
 # global placement is 2.2's, with the spare check as a listed miss (below);
 # then every bench run in both simulators, since sign-off takes at most 12
-# and 2.3's list leaves out the second random seed, and the disable sweep at
-# six and ten lanes and on the 2.2 RTL
+# and 2.3's list leaves out the second random seed, the disable sweep at six
+# and ten lanes and on the 2.2 RTL, and test=disable on bad 2.3 RTL
 drain-checks: drain-layout
 	$(MAKE) $(DRAIN_AS_BIST) bist-layout-checks
-	$(MAKE) drain-bench drain-lanes drain-disable-bad
+	$(MAKE) drain-bench drain-lanes drain-disable-bad drain-bad-finish
 
 drain-layout-checks: drain-layout
 	$(MAKE) $(DRAIN_AS_BIST) bist-layout-checks
@@ -173,6 +173,24 @@ drain-disable-bad: bist-src
 	    BENCH_DIR=$(abspath $(DRAIN_BAD_SRC))/build/tb > $(DRAIN_DIR)/disable_bad/bench.log 2>&1; then \
 	  cat $(DRAIN_DIR)/disable_bad/bench.log; echo "test=disable passed the 2.2 RTL"; exit 1; fi
 	grep -m 1 'block 0 not sent in full' $(DRAIN_BAD_SRC)/build/tb/verilator/disable.log
+
+# The phase after the block before must fail on bad 2.3 RTL, which drops
+# the block queued behind another at a disable, even one that started before
+# the last leaf sample of the block before (drain/bad/finish.patch). The full
+# tree comes out dropped and pass-through cut short.
+.PHONY: drain-bad-finish
+
+DRAIN_FINISH_SRC := $(DRAIN_DIR)/bad_finish/src
+
+drain-bad-finish: drain-src
+	rm -rf $(DRAIN_FINISH_SRC) && mkdir -p $(DRAIN_FINISH_SRC)
+	cp -r $(DRAIN_DIR)/src/. $(DRAIN_FINISH_SRC)/
+	patch -d $(DRAIN_FINISH_SRC) -p1 -s --no-backup-if-mismatch < drain/bad/finish.patch
+	@if $(MAKE) -C $(DRAIN_FINISH_SRC) -f tb/bench.mk bench-verilator $(DRAIN_SWEEP) \
+	    BENCH_DIR=$(abspath $(DRAIN_FINISH_SRC))/build/tb > $(DRAIN_DIR)/bad_finish/bench.log 2>&1; then \
+	  cat $(DRAIN_DIR)/bad_finish/bench.log; echo "test=disable passed drain/bad/finish.patch"; exit 1; fi
+	grep -m 1 'full_tree, .*block 1 dropped' $(DRAIN_FINISH_SRC)/build/tb/verilator/disable.log
+	grep -m 1 'pass_through, .*block 1 ended after' $(DRAIN_FINISH_SRC)/build/tb/verilator/disable.log
 
 # -----------------------------------------------------------------------------
 # Continuous integration

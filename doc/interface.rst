@@ -247,11 +247,11 @@ the block before it is still being processed or sent is, if cycle D comes
 before the cycle in which the last leaf sample of the block before it is
 accepted, either finished in the same way or discarded whole, and which of
 the two is free. Every other input sample is discarded, including a complete
-block whose processing has not started. ``STATUS.BUSY`` clears within 16 ``clk`` cycles after the last
-leaf sample of the finished blocks has been accepted on ``m_axis``, or after
-cycle D when no block's processing had started by then. Enabling again
-while ``STATUS.BUSY`` is set is refused, so software waits for
-``STATUS.BUSY`` to clear.
+block whose processing has not started. ``STATUS.BUSY`` clears within 16
+``clk`` cycles after the last leaf sample of the finished blocks has been
+accepted on ``m_axis``, or after cycle D when no block's processing had
+started by then. Enabling again while ``STATUS.BUSY`` is set is refused, so
+software waits for ``STATUS.BUSY`` to clear.
 
 The mask and coefficients are read by the processing only while the block is
 busy, and cannot change then.

@@ -1552,9 +1552,14 @@ the tie routes, which were laid after the keep-outs came off.
 ``signoff/bude_chn_drain.toml`` has the locked limits, 2.2's modes and goals
 and a ``[frozen]`` table that keeps the ports, pins, pin order and outline of
 2.2's final DEF. The project's own checks are those of 2.2 on the ECO's
-layout, but the floorplan check, which is 2.2's. The testbench adds
-``test=disable``, which sweeps the disabling write cycle by cycle across the
-256th sample of a block on an idle engine, for the full tree, pass-through
-and pruned trees. It runs at eight lanes in sign-off and at six and ten
-lanes in ``make drain-lanes``, and ``make drain-disable-bad`` shows it
-failing on the 2.2 RTL.
+layout, but the floorplan check, which is 2.2's. The spare check's pin
+access misses on the ECO's layout and is listed in ``tb/pending``. The
+testbench adds ``test=disable``, which sweeps the disabling write cycle by
+cycle across the 256th sample of a block on an idle engine, for the full
+tree, pass-through and pruned trees. It then disables near the end of a
+block queued behind another, which may be finished or discarded whole, and
+after the last leaf sample of the block before, which must be finished. It
+runs at eight lanes in sign-off and at six and ten lanes in ``make
+drain-lanes``. ``make drain-disable-bad`` shows it failing on the 2.2 RTL,
+and ``make drain-bad-finish`` on RTL that discards a queued block at every
+disable.

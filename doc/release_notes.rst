@@ -636,9 +636,15 @@ Release 2.3 is an ECO on 2.2's routed database: three new registers with
 their cones, five gates in front of the state register, and 240 logic cells
 moved to make room. Outline, pins and supply straps are 2.2's, held by
 sign-off's frozen check against 2.2's final DEF. It is not filled. Release
-2.3 is commit ``25d6727``. Run release-12 rebuilt releases 1.0 to 2.2 from
-a clean checkout of 2.2's files with the release bars, stopped before the
-filled 2.2's sign-off, and then, in the same build folder, signed off 2.3
-with the release bars (SIGNOFF PASS, 31 checks), ran its checks (all passed
-but the spare pin access, a listed miss) and built its package. Its figures, open items and runs
-are in the README and in the run record of release 2.3.
+2.3 is commit ``25d6727``. Run release-12 rebuilt releases 1.0 to 2.2 from a
+clean checkout of 2.2's files with the release bars, stopped before the
+filled 2.2's sign-off, and then, in the same build folder, ran 2.3's
+sign-off with the release bars (SIGNOFF PASS, 31 checks), ran its checks
+(all passed but the spare pin access) and built its package. Run
+release-12c, in the same build folder, ran the filled 2.2's fill checks and
+sign-off (OPEN on TopMetal2's density alone) and 2.3's sign-off and checks
+again with the later commits' checks. Release 2.3 is not signed off: 9 of
+2,982 unused spare pins have an ECO net within one track, a miss listed in
+``tb/pending`` that ``make signoff`` runs and goes on with, and ``make
+signoff`` has not run in one piece with its files. Its figures, open items
+and runs are in the README and in the run record of release 2.3.

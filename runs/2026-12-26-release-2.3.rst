@@ -181,28 +181,139 @@ drain-handoff``::
   commit  25d672746faba8495e25ef75d333525b6e7c173c
   tree    clean
 
-6. Not checked and open
+6. After the release commit
+===========================
+
+6.1 Listed misses
+-----------------
+
+The two misses of the project's scripts that had been left outside ``make
+signoff`` came back into it as listed misses: 2.3's spare check (section 3)
+and the filled 2.2's clock tree check with the tiles (run record of release
+2.2, section 7). Each has a row in ``tb/pending`` under a key without a
+colon, with its figure and cause: ``bude_chn_drain_spare_pins`` (9 of 2,982
+unused spare pins reached) and ``bude_chn_bist_fill_clock`` (register skew
+0.252 ns at the slow corner). ``scripts/listed_miss.py`` runs the check and
+lets make go on, printing ``OPEN``, only when every FAIL line is the listed
+item and the row holds the measured figure. ``make listed-miss-bad``, in
+``make signoff`` and in CI, shows it failing on a pass with the row still
+there, a miss with no row, another miss, another figure (10 of 2,982; 9 of
+2,982 against a row of 19 of 2,982; 0.252 ns against a row of 0.251 ns), a
+run that ends with exit status 2 or with no FAIL line, and a key with a
+colon. ``make drain-checks`` runs 2.2's bad spare layouts on the ECO's
+layout too, which had not run on it: the failing check stopped make before
+them.
+
+6.2 A block queued behind another
+---------------------------------
+
+Interface section 4.2 now leaves the outcome of a block completed behind
+another free only when the disabling write comes before the last leaf
+sample of the block before; from that sample on, the block has started by
+section 2.3 and is finished. ``test=disable`` gained a phase for it: block 1
+completes while block 0 is still being sent through an ``m_axis`` ready in
+20% of cycles, and the write starts after the last leaf sample of block 0,
+at six leads from 0 to 6.25 cycles, for the full tree, pass-through and
+depth three. Block 1 must come out whole and bit-exact with ``STATUS.BUSY``
+set until its last leaf sample. On the 2.3 RTL every point sent block 1,
+in both simulators and at 6, 8 and 10 lanes::
+
+  disable after block 0: 18 points, block 1 sent 18, dropped 0, partial 0
+
+``make drain-bad-finish``, in ``drain-checks``, runs the phase on RTL that
+discards a queued block at every disable (``drain/bad/finish.patch``) and
+requires it to fail::
+
+  disable after block 0, case full_tree, lead 0.00 cycles, write between cycles 2
+  and 16 after the last leaf sample of block 0: block 1 dropped
+  disable after block 0, case pass_through, ...: block 1 ended after 32 of 256 leaf samples
+
+The run's simulated time grew by 24.5%, and its figures ``disable_sent``
+(105) and ``disable_discarded`` (140) are unchanged. The RTL comment on the
+owed block now gives five or more cycles to the first job (design review
+section 10, V3); synthesis gave the same netlist, sha256 ``e7418fb2...``, so
+the ECO's cones and layout stand.
+
+6.3 Run release-12c
+-------------------
+
+Run release-12c ran these checks in release-12's build folder after
+checkouts of ``ffba8a4``, ``3346621`` and ``c69f4fd``. With ``ffba8a4``,
+``make listed-miss-bad drain-checks`` passed (1,870 s) with::
+
+  FAIL spare pin access: 9 of 2,982 unused spare pins have another net's wire or via
+  on Metal1 or Metal2 within one track (14 shapes, first spare_g07_buf_0 A under
+  eco_drain_hold_net_run_either on Metal2)
+  OPEN bude_chn_drain_spare_pins: listed in tb/pending: 9 of 2,982 unused spare pins ...
+
+and the wire added over a clear spare pin gave ``FAIL spare pin access: 11
+of 2,982``. With ``3346621``, ``make bist-fill-gds bist-fill-checks`` built
+the filled 2.2, which release-12 had not reached, with the listed sha256
+(``0f2670c6...``), and passed (352 s) with::
+
+  clk slow: 8393 sinks, insertion 1.604 to 1.856 ns (mean 1.704), skew 0.252 ns (limit 0.25)
+  OPEN bude_chn_bist_fill_clock: listed in tb/pending: register skew 0.252 ns ...
+
+``make release-sums`` then found all 16 listed files with their sha256s,
+the filled 2.2's GDS among them. ``make drain-signoff
+SIGNOFF_FLAGS=--release`` with the two rows in ``tb/pending``, whose keys
+are the project's own, gave release-12's verdict and figures (1,551 s),
+and ``make bist-fill-signoff SIGNOFF_FLAGS=--release``, which runs without
+the bars, gave release-11's (2,375 s)::
+
+  SIGNOFF PASS bude_chn_drain: 31 passed; not applicable: rebuilt, levels, faults
+  figures: ... power_mw=55.184 ... setup_slack_ns=0.17126 hold_slack_ns=0.056384 ...
+  SIGNOFF OPEN bude_chn_bist_fill (not signed off): 29 passed; open: drc; not applicable:
+  frozen, rebuilt, levels, faults
+    fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' [open: ...]
+
+With ``c69f4fd`` (the new phase of ``test=disable`` and the RTL comment),
+``make drain-signoff SIGNOFF_FLAGS=--release`` gave ``SIGNOFF PASS`` with
+31 checks and the same figures again (1,480 s, record 20 of 20), and
+``make listed-miss-bad drain-checks`` passed (2,066 s): the spare miss
+listed as before, ``make drain-bad-finish`` failing the bad RTL as
+required, and the queued block sent at 18 of 18 points in both simulators
+and at 6 and 10 lanes::
+
+  disable after block 0: 18 points, block 1 sent 18, dropped 0, partial 0
+  disable behind a block: block 1 sent 0, dropped 16, incomplete at the write 8
+
+CI (``.ci/run`` on a clean clone of ``c69f4fd`` with an empty home, seven
+cores beside the sign-off) passed 17 steps in 1,019 s. It now runs the
+bench, coverage and mutants of 2.3 alone, whose RTL holds every earlier
+release's, and the lock and design checks of the others; the same CI on
+``ffba8a4``, with the function checks of 1.0 and 1.5 still in it, took
+1,553 s beside a check run.
+
+7. Not checked and open
 =======================
 
-* 9 of 2,982 unused spare pins have an ECO net within one track (section 3,
-  ``make drain-spare-check``, outside ``make signoff``).
+* 2.3 is not signed off: its spare check misses (9 of 2,982 unused spare
+  pins have an ECO net within one track, section 3), a miss listed in
+  ``tb/pending``, and ``make signoff`` has not run in one piece with its
+  files; release-12 and release-12c ran its parts in one build folder
+  after checkouts.
 * 2.3 is not filled; the 2.1 fill step has not run on its GDS.
-* The filled 2.2 was not signed off again in release-12 (release-11 did);
-  ``make signoff`` with 2.3 has not run in one piece.
-* ``test=disable`` never saw a block held behind a slow output come out
-  whole in the fixed RTL (it was dropped at every point), so only one of
-  that phase's two outcomes is exercised. Its rule assumes that
+* When the write comes before the last leaf sample of the block before,
+  the 2.3 RTL dropped the queued block at every point of ``test=disable``;
+  the whole outcome, which the bench accepts, was seen only on bad RTL
+  that runs on into the queued block. The rule of that phase assumes that
   ``s_axis_tready`` is still high in the cycle after the disabling write,
-  which the RTL holds and the specification allows; two of its checks (a
-  leaf sample of a discarded block before the decision, a partial later
-  block) were not seen failing on a bad input.
-* The bound of interface section 2.3 for a block completed behind another
-  (processing starts no later than the last leaf sample of the block before)
-  is not checked by a test.
+  which the RTL holds and the specification allows.
+* Two checks of ``test=disable`` were not seen failing on a bad design.
+  A partial queued block in the phase behind a block: three bad designs
+  that run on into the queued block gave it whole or dropped. A leaf
+  sample of a discarded block before the bench's decision in the sweep:
+  the decision comes about five cycles after ``s_axis_tready`` falls and a
+  first job issues five or more cycles after the 256th sample, so such a
+  sample comes after the decision, where a design that sends one anyway
+  fails the check of an ``m_axis`` transfer with no complete input block.
+* The phase after the block before starts its write after the last leaf
+  sample of block 0, so it holds interface section 2.3's bound from one
+  side only: a design that starts block 1 a few cycles after that sample
+  passes, since its block has started by the time the write is performed.
 * Sign-off's bench takes at most 12 runs, so 2.3's list leaves out the
   second random seed; ``make drain-checks`` runs all 13 runs in both
   simulators.
-* The RTL comment on the owed block still gives five to seven cycles from
-  the 256th sample to the first job (design review section 10, V3).
 * 2.3's setup slack at sign-off is +0.171 ns against 2.2's +0.228 ns
   (section 4).

@@ -106,6 +106,7 @@ drain-7     45dd6ed+ ECO repair     -1.08     --     --       --        --   -- 
 drain-8     b9c6ab0  slack          +0.101    0      +0.054   --        --   --           `2026-12-26-release-2.3.rst`_
 drain-9     ca7d522  sign-off PASS  +0.171    0      +0.056   --        0    923,555      `2026-12-26-release-2.3.rst`_
 release-12  25d6727  release PASS   +0.171    0      +0.056   --        0    923,555      `2026-12-26-release-2.3.rst`_
+release-12c c69f4fd  release PASS   +0.171    0      +0.056   --        0    923,555      `2026-12-26-release-2.3.rst`_
 =========== ======== ============== ========= ====== ======== ========= ==== ============ ==============================
 
 Runs release-2 and release-3 signed off both releases from a clean checkout
@@ -170,8 +171,12 @@ Runs drain-1 to drain-4 laid release 2.3 out afresh and drain-5 added a
 power recovery after the timing ECO; none met 2.2's goals. Runs drain-6 to
 drain-9 are ECOs on 2.2's routed database; drain-9 gave 2.3's figures. Run
 release-12 rebuilt releases 1.0 to 2.2 from a clean checkout and then
-signed off 2.3 in the same build folder; its row holds 2.3's figures. A
-plus sign marks a working tree on top of the commit.
+signed off 2.3 in the same build folder; its row holds 2.3's figures. Run
+release-12c ran, in release-12's build folder after later checkouts, the
+checks that later commits brought into ``make signoff``, the filled 2.2's
+fill checks and sign-off, which release-12 had not reached, and 2.3's
+sign-off with the release bars again; its row holds 2.3's figures. A plus
+sign marks a working tree on top of the commit.
 
 Runs f160-0 to f160-4 and release-5 are of release 1.3 at 6.25 ns; run
 release-5 signed off all four releases from a clean checkout of the release

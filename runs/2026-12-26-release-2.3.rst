@@ -279,7 +279,8 @@ and at 6 and 10 lanes::
   disable behind a block: block 1 sent 0, dropped 16, incomplete at the write 8
 
 CI (``.ci/run`` on a clean clone of ``c69f4fd`` with an empty home, seven
-cores beside the sign-off) passed 17 steps in 1,019 s. It now runs the
+cores beside the sign-off) passed 17 steps in 1,019 s, and on a clean
+clone of ``8a373b4``, alone on eight cores, in 962 s. It now runs the
 bench, coverage and mutants of 2.3 alone, whose RTL holds every earlier
 release's, and the lock and design checks of the others; the same CI on
 ``ffba8a4``, with the function checks of 1.0 and 1.5 still in it, took

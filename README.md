@@ -116,8 +116,9 @@ Closed:
   release-12c.
 - CI runs the bench, coverage and mutants of 2.3 alone, whose RTL holds
   every earlier release's, and the lock and design checks of the others:
-  `make ci` took 1,019 s on seven cores beside a sign-off (clean clone
-  of `c69f4fd`, empty home), within its 20-minute aim.
+  `make ci` took 962 s alone on eight cores (clean clone of `8a373b4`,
+  empty home) and 1,019 s on seven cores beside a sign-off (`c69f4fd`),
+  within its 20-minute aim.
 
 Open and unchecked:
 - 9 of 2,982 unused spare pins of 2.3 have an ECO net within one track on
